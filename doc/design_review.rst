@@ -1,0 +1,87 @@
+..
+   ===========================================================================
+   design_review.rst: faults found in the plan and their fixes
+   ===========================================================================
+
+=============
+Design review
+=============
+
+The plan of Alfreton-DWE (levels, data flow, floorplan, clocking, power and
+budgets, now given in the Alfreton-DWE specification) was reviewed before design
+work, with the requirements and the plan as the only input. Concrete cases were
+worked through it step by step and its budgets were recomputed from the kit's
+LEF and Liberty data. Only faults that could be shown with a failing case were
+kept. Findings R1 to R8 come from that review and R9 from a second reading of
+the plan. Every fix is in the plan and in the specifications.
+
+1 Findings
+==========
+
+Severity is serious where the fault breaks function or misses a target, moderate
+where it breaks a protocol rule in a case that integration can meet, and minor
+where a figure or a bound was wrong or missing. The findings are in the
+following table.
+
+=====  ========  ==============================================  =============================================  ==========================================
+ID     Severity  Failing case                                    Fix                                            Covered by
+=====  ========  ==============================================  =============================================  ==========================================
+R1     serious   Metal1 rails and Metal5 straps both run east    Metal5 and TopMetal1 straps continue through   ``tests/check_floorplan`` in CI (no
+                 to west, so a row is fed only where a           the corridor. Each TopMetal1 strap has a slot  placed cell on an unpowered row), and
+                 TopMetal1 strap crosses it. With both layers    about 6 um tall at the trunk, the rows under   signoff ``grid`` and ``ir`` at both
+                 kept out of the corridor, the clock buffers,    a slot hold no cells, and channels carry the   levels
+                 the first local clock buffer at each tap and    grid wherever top-level cells stand.
+                 the top's chain registers sit on floating
+                 rails.
+R2     serious   The reset distribution registers are scan       The reset wrapper holds the distributed reset  scan shift simulation through every chain
+                 flops. A 0 shifted into one of them clears a    inactive while ``scan_en`` is high, and the    with patterns of 0s and 1s, at both levels
+                 whole partition for a cycle and destroys the    shift constraints hold ``rst_n`` at 1.
+                 contents of its chains.
+R3     serious   Ten of 50 tile rows with 48 x 48 boxes and the  The camera rate is stated for boxes averaging  ``+test=workload`` (figure
+                 rest at 19.6 x 19.6 average 768 samples a box.  768 samples or fewer over any 16 consecutive   ``bench_samples_per_kcycle``, goal 1569,
+                 The band needs 330 read beats a tile, and one   tiles. The banded case and its rate are        read latency 64) and ``+test=banded``
+                 spare half per partition cannot carry read      derived in the specification and stated in     (figure ``bench_banded_samples_per_kcycle``)
+                 time over from the small rows, so the frame     the README.
+                 runs at 1.52 samples a cycle against 1.569.
+R4     moderate  Destination base 0 and stride 1288 put row 3    ``DST_BASE`` and ``DST_STRIDE`` must be        ``+test=commands`` (frame start refused,
+                 of tile column 14 at byte 4088, so its 16-byte  multiples of 16 bytes. A frame start that      no write issued), and the AXI rule checks
+                 write burst crosses 4096. Reads were split at   breaks the rule is refused with error 6.       of the memory model in every run
+                 4 KB, writes were not.
+R5     moderate  A reset between the two beats of a write        ``rst_n`` is also the reset of the AXI slave   ``+test=reset`` (reset in mid-burst and in
+                 burst with 16 reads outstanding, or 40 words    and of the ISP stream logic. The testbench     mid-packet, minimum length, a transfer in
+                 into a mesh row, leaves the NoC or the ISP out  resets its memory model and stream drivers     the first cycle after release)
+                 of step after release.                          with the design.
+R6     minor     16 bursts of about 4.4 beats hold 70 beats in   The specification states a read latency        ``+test=workload`` with the memory model at
+                 flight, so full rate needs a bounded read       bound of 64 cycles.                            64 cycles, and ``+test=axi`` with latency
+                 latency, and the plan gave no bound.                                                           jitter
+R7     minor     Four corners of 20 bits and the box size of 12  The descriptor takes two flits with a part     RTL assertion of fill before read, and
+                 bits need 92 bits, more than one flit carries.  bit, and the ordering of fill before read is   ``+test=identity`` and ``+test=edges``
+                                                                 counted from the second flit.                  comparing every output word
+R8     minor     184.32 Msamples/s is 1.569 samples a cycle, so  Goal locked at 1569, figures corrected, top    signoff ``lock`` and ``goals``, and
+                 a goal of 1566 would pass a rate that misses    region widened to about 1,000 um for a strip   ``tests/check_floorplan`` in CI
+                 the cameras. 28 x 28 is 784 samples, not 768.   of about 5,560 x 1,170 um.
+                 Each chain edge has 116 signals, not 115. The
+                 strip added to 5,320 um and left 57 um beside
+                 the mesh SRAM.
+R9     serious   Register writes for the next plane, sent while  A frame start copies every register into a     ``+test=commands`` (register writes for the
+                 a frame is being processed, would move the      working set that the walker, scheduler and     next frame sent during a frame, and a second
+                 source reads and output writes of the tiles     output stage use until that frame is done. A   frame started right after the first)
+                 still to come in the running frame.             later frame start is held until the
+                                                                 frame-done packet of the running frame has
+                                                                 been sent.
+=====  ========  ==============================================  =============================================  ==========================================
+
+2 Checked and found to hold
+===========================
+
+The review also worked the following cases through and found that the plan
+holds for them, so nothing was changed. The four-bank mapping reads every 4 x 4
+window without a bank conflict, clamped edge taps included, and the fill header
+needs 14 of its 16 bits. The five-cycle fill path and the ordering of fill
+before read hold for both copies, and the RTL asserts the fill latency, fill
+before read and one address per SRAM cycle. The result chain needs 0.25 words a
+cycle and four credits give about 0.7, and the RTL asserts the credit count. The
+staging SRAM holds eight slots of 64 words. The SRAM read fits at the slow
+corner, and hold padding for about 1,000 SRAM inputs and 530 hop inputs comes to
+about 2 to 3% of the cell area. The H-tree wires are short in RC terms, and the
+IR split and the TopMetal2 feed stay well inside the LEF's current limits.

@@ -1,0 +1,585 @@
+..
+   ===========================================================================
+   spec.rst: design, floorplan, clocking and budgets
+   ===========================================================================
+
+==========================
+Alfreton-DWE specification
+==========================
+
+Alfreton-DWE is a tiled fisheye dewarp engine for an automotive surround-view
+SoC. It reads an 8-bit source plane over AXI4, resamples it through a mesh of
+source coordinates with a separable Catmull-Rom bicubic filter, and writes the
+corrected plane back over AXI4 in tiles of 16 x 16 samples. It is built in IHP
+SG13G2 at 117.5 MHz (8.51 ns) as a strip of about 5:1, with a top level and its
+two SRAMs at the center and four copies of one hardened partition, two on each
+side. The engine produces 2 output samples a cycle (235 Msamples/s).
+
+The ports, the registers, the packet and chain formats and the filter
+arithmetic are given in the Alfreton-DWE interface specification.
+This document gives the structure, the rates, the floorplan, the clocking and
+the budgets. Figures marked "first estimate" come from hand calculation and are
+replaced by measured figures, with the name of the run, as runs land. Kit
+figures are taken from the SG13G2 LEF and Liberty files.
+
+1 Levels and names
+==================
+
+The names in the following table are fixed and are used by the RTL, the
+constraints, the flow and the sign-off configurations.
+
+=============================  ==================================================================
+Item                           Name
+=============================  ==================================================================
+Top level                      ``dwe_top``, configured in ``signoff/dwe_top.toml``
+Partition                      ``dwe_part``, configured in ``signoff/dwe_part.toml``
+Partition instances            ``u_part_w1``, ``u_part_w0``, ``u_part_e0``, ``u_part_e1``, west to
+                               east (0 is the inner copy of a side, 1 the outer)
+Clock                          ``clk``, port and SDC clock at both levels
+Reset                          ``rst_n``, active low
+Modes                          ``func`` and ``shift`` (section 10)
+Sizing parameter               ``COEF_BITS`` (section 11)
+=============================  ==================================================================
+
+There is one clock domain, and both ports of every SRAM run on ``clk``. The
+only asynchronous input is ``rst_n``. It is synchronized once in the top and
+reaches each partition through a distribution register of its own in the top.
+Reset behavior is given in section 7 of the Alfreton-DWE interface
+specification.
+
+2 Units and data flow
+=====================
+
+2.1 Top level
+-------------
+
+The top contains the units in the following table. The cell count is a first
+estimate.
+
+=====================  ===================================================================
+Unit                   Function
+=====================  ===================================================================
+Command decoder        Parses register writes, mesh rows and frame starts from the command
+                       stream and sends frame-done and error packets on the status stream.
+                       Copies the registers into a working set at each frame start.
+Mesh walker            Keeps three mesh rows of up to 81 points in the mesh SRAM (2P 256x32,
+                       243 words used). For each tile it reads the four corner points and
+                       forms the clamped and aligned source box.
+Prefetch scheduler     Assigns tiles to partitions, issues one read burst for each box row
+                       (up to 8 beats, split at 4 KB), keeps up to 16 bursts outstanding on
+                       one ARID and steers the returning beats into the east or west DMA
+                       output register. The two descriptor flits of a tile follow its last
+                       fill flit.
+Output stage           Receives result words from both inward chains, writes them into the
+                       staging SRAM (2P 512x32, 8 slots of 64 words) and writes each
+                       finished tile as 16 two-beat bursts. Frees the slot on its 16th
+                       write response and the buffer half on the tile's last result word.
+Total                  about 14,000 cells (first estimate)
+=====================  ===================================================================
+
+2.2 Partition
+-------------
+
+The partition contains the units in the following table. It is hardened once
+and placed four times.
+
+=====================  ===================================================================
+Unit                   Function
+=====================  ===================================================================
+Chain ports            A register on every chain input at the inner edge and on every chain
+                       output at the outer edge, with no logic between register and pin.
+                       Every fill flit is passed outward one cycle after it is registered.
+Tile buffer            Four banks of 2P 512x32, one for each combination of row parity and
+                       column-group parity. Each half holds a 64 x 64 box. Port A writes
+                       fills, port B reads windows. A 4 x 4 window reads all four banks in
+                       each of two cycles.
+Coordinate stepper     Interpolates the four corners across the tile, one output position
+                       every two cycles.
+Weight generator       Forms the four Catmull-Rom weights for x and y, ``COEF_BITS`` wide.
+Bicubic filter         Two horizontal 4-tap sums a cycle and one vertical 4-tap sum over two
+                       cycles, rounded and clamped to 8 bits.
+Return queue           Packs four samples a word, merges the words of the outer copy, and
+                       holds the sender on per-hop credits.
+Total                  about 17,000 cells (first estimate)
+=====================  ===================================================================
+
+2.3 Data flow
+-------------
+
+A frame starts with a frame-start packet followed by the mesh rows. The walker
+forms one source box for each tile in raster order, and the scheduler gives the
+tile to a partition that has a free buffer half and a free staging slot. The box
+is read row by row over AXI4 and sent outward on the fill chain of that side,
+followed by the tile's two descriptor flits. The partition steps through the 256
+output positions of the tile, reads a 4 x 4 window for each, filters it and
+returns the samples inward, four to a word. The output stage gathers the 64
+words of a tile in its staging slot and writes the tile out. Each partition
+works on one tile while the next is filled into its other half.
+
+3 Links and fill latency
+========================
+
+Each side of the top has one outward chain and one inward chain through its two
+partitions. Every hop runs from a register in one level to a register in the
+next, with only wire and buffers between, and takes one cycle. The signals of
+one partition edge are in the following table. Their formats are given in
+sections 5 and 6 of the Alfreton-DWE interface specification.
+
+==========  ======  =========  ========================================
+Chain       Width   Direction  Content
+==========  ======  =========  ========================================
+Fill        80      outward    fill, descriptor and configuration flits
+Result      35      inward     32-bit data, valid, last, source
+Credit      1       outward    one pulse for each result word drained
+Total       116
+==========  ======  =========  ========================================
+
+The fill latency is counted from the top's DMA output register to the write in
+the outermost bank. It is five cycles, as the following table shows, against
+the bound of six on which the scheduler's buffer swap depends.
+
+=====  ===================================================  ===============
+Edge   Event                                                Level
+=====  ===================================================  ===============
+0      DMA output register launches the flit                top
+1      input register of the inner copy captures it         inner copy
+2      output register of the inner copy                    inner copy
+3      input register of the outer copy                     outer copy
+4      bank write register (address, data, enables)         outer copy
+5      SRAM write                                           outer copy bank
+=====  ===================================================  ===============
+
+In the inner copy the bank write register follows at edge 2 and the SRAM writes
+at edge 3. The first descriptor flit stands between the last fill flit of a box
+and the second descriptor flit, so the last fill write of a half happens no
+later than the cycle in which the second descriptor flit is registered. The
+first read of the tile comes at least two cycles after that, so no read of a
+half precedes its last fill write in either copy.
+
+The result chain of a side carries 0.25 words a cycle at the design rate (two
+copies at 0.125 words a cycle each). Four credits over a credit loop of about
+six cycles allow about 0.7 words a cycle (first estimate).
+
+4 Throughput
+============
+
+4.1 Design rate
+---------------
+
+A partition reads a window in two cycles, so it produces one sample every two
+cycles and a tile every 512 cycles. The figures that follow from this are in
+the following table.
+
+==========================================  ==============================================
+Figure                                      Value
+==========================================  ==============================================
+Engine rate                                 4 x 0.5 = 2 samples a cycle
+Engine rate at 117.5 MHz                    235 Msamples/s
+Tile rate at the design rate                one tile every 128 cycles
+Four cameras, 1280 x 800, 4:2:0, 30 fps     1280 x 800 x 1.5 x 30 x 4 = 184.32 Msamples/s
+Camera need at 117.5 MHz                    1.569 samples a cycle (78% of design rate)
+Tile rate at the camera need                one tile every 163.2 cycles
+==========================================  ==============================================
+
+4.2 Read port
+-------------
+
+A box row is read as one burst of 8-byte beats starting at the box origin, which
+is aligned down to 8 samples. For a bounding box of w x h samples the alignment
+adds 3.5 samples a row on average, and the last beat of a row carries another
+3.5 unused samples on average, so a box costs about h x (w / 8 + 7 / 8) read
+beats. The read port moves one beat a cycle. The load for a few boxes is given
+in the following table.
+
+=====================  ==========  =================  =================
+Box (samples)          Beats       Load at 2 samples  Load at camera
+                                   a cycle            need
+=====================  ==========  =================  =================
+identity, 27 x 20      80          63%                49%
+27.7 x 27.7 (768)      120         94%                74%
+28 x 28 (784)          123         96%                75%
+48 x 48 (2304)         330         258%               202%
+=====================  ==========  =================  =================
+
+The load at the design rate is beats x 4 / 512, and at the camera need it is
+beats / 163.2. A box on the identity mesh is 27 samples wide after alignment and
+20 rows tall, so it costs exactly 4 beats a row. A uniform square box meets the
+camera need up to about 32.8 x 32.8 samples and the design rate up to about 28.7
+x 28.7.
+
+4.3 Condition on source boxes
+-----------------------------
+
+Each partition has only one spare buffer half, so the engine prefetches about
+one tile ahead of each partition. Read time that small boxes leave idle cannot
+be lent to large boxes later in the frame. The camera rate therefore holds for
+frames whose source boxes average 768 samples or fewer over any 16 consecutive
+tiles in raster order, not merely over the frame.
+
+4.4 Banded frames
+-----------------
+
+A frame with 50 tile rows, of which 10 have 48 x 48 boxes and 40 have boxes of
+19.6 x 19.6 samples, averages 768 samples a box. A 48 x 48 box costs 330 beats,
+so the band runs read-bound at one tile every 330 cycles (0.78 samples a cycle).
+A 19.6 x 19.6 box costs 65 beats, so the other rows run at the design rate, one
+tile every 128 cycles. For T tiles a row the frame takes T x (10 x 330 + 40 x
+128) = 8,420 T cycles for 12,800 T samples, which is 1.52 samples a cycle
+against the 1.569 needed. Its reads (5,907 T beats) would fit in the 6,400 T
+cycles of the design rate if read time could move between rows, which it cannot.
+Any 16 consecutive tiles inside the band average 2,304 samples, so the frame
+breaks the condition of section 4.3. The testbench measures such a frame
+(``+test=banded``).
+
+4.5 Read latency
+----------------
+
+The engine reaches its rates with a read latency of up to 64 cycles from the
+address handshake to the first data beat, and one beat a cycle after it. With 16
+bursts of b beats outstanding and a latency of L cycles, the read port can move
+at most 16 b / (L + b) beats a cycle. For 28-sample box rows (b = 4.375) and L =
+64 that is 70 / 68.4 = 1.02 beats a cycle, so the port stays busy. The port
+stays busy at L = 64 while bursts average 4.27 beats or more. Narrower boxes
+lower the available read rate: a box of 12 x 64 samples (768 samples, 2.375
+beats a row, 152 beats) gets 0.57 beats a cycle against the 0.93 that the camera
+need asks for. The condition of section 4.3 therefore assumes bursts that
+average about 4.3 beats or more, which is a box about 27 samples wide before
+alignment.
+
+4.6 Measured throughput
+-----------------------
+
+The testbench measures throughput over a window that opens in the cycle in which
+the first frame-start header is accepted (``cmd_tvalid`` and ``cmd_tready`` high
+on a header of type 0x03) and closes in the first cycle in which ``sts_tvalid``
+is high on a frame-done header (0x81). The figure is floor(W x H x 1000 /
+cycles) for an output plane of W x H samples. The window includes the loading of
+the first mesh rows, the first fill and the drain of the last tiles, so a short
+frame reads lower than the steady rate. In the workload run the memory model
+answers reads after 64 cycles and then delivers one beat a cycle. The figures
+and their goals are in the following table.
+
+=====================================  ====================  ========  ===========================
+Figure                                 Run                   Goal      Value
+=====================================  ====================  ========  ===========================
+``bench_peak_samples_per_kcycle``      ``+test=identity``    >= 1900   below 2000 (first estimate)
+``bench_samples_per_kcycle``           ``+test=workload``    >= 1569   below 2000 (first estimate)
+``bench_banded_samples_per_kcycle``    ``+test=banded``      none      below 1569 (first estimate)
+=====================================  ====================  ========  ===========================
+
+5 Floorplan
+===========
+
+5.1 Strip
+---------
+
+The outline is a strip with the ISP to the north and the NoC to the south, whose
+height is set by those neighbors. The top region stands at the center with two
+partitions on each side, and the west pair is placed MY so that every copy has
+its inner edge toward the center. The widths from west to east are in the
+following table.
+
+====================  ============  ==================
+Element               Width (um)    Basis
+====================  ============  ==================
+``u_part_w1``, MY     1,100         first estimate
+channel               40            at most 40 um
+``u_part_w0``, MY     1,100         first estimate
+channel               40            at most 40 um
+top region            1,000         first estimate
+channel               40            at most 40 um
+``u_part_e0``         1,100         first estimate
+channel               40            at most 40 um
+``u_part_e1``         1,100         first estimate
+Strip                 5,560         first estimate
+====================  ============  ==================
+
+The strip is 5,560 x 1,170 um (4 x 1,100 + 1,000 + 4 x 40), a ratio of 4.75 to
+1 (first estimate). The outline is fixed at RTL freeze from the first
+synthesized areas, and any length beyond what the partitions need at 52% goes
+to the top region.
+
+5.2 Partition
+-------------
+
+The partition is described in its own R0 view, with the inner edge to the west.
+The four SRAMs stand in one column on the outer side, in R0 or MX only, because
+their power pins run upright on Metal4 and must be crossed by Metal5 straps. A
+2P 512x32 macro is 685.49 x 219.77 um, with every signal pin on its south edge
+in R0 (kit LEF). The column from north to south is given in the following table.
+
+==========================  ============  ==============================
+Element                     Height (um)   Note
+==========================  ============  ==============================
+edge margin                 15.46         remainder
+bank 0, R0                  219.77        pins south
+pin channel                 80            capture registers of banks 0, 1
+bank 1, MX                  219.77        pins north
+corridor                    100           both chains cross here
+bank 2, R0                  219.77        pins south
+pin channel                 80            capture registers of banks 2, 3
+bank 3, MX                  219.77        pins north
+edge margin                 15.46         remainder
+Total                       1,170
+==========================  ============  ==============================
+
+The corridor spans 535 to 635 um from the north edge and is centered on the
+partition. Across the width, the logic region on the inner side is about 320 um
+(stepper, weights, filter and return queue), the SRAM column 685.49 um, and the
+remaining 94.5 um holds the macro halos and the routing beside the column (first
+estimate). The core is 1,287,000 um2, of which the four macros take 602,600 um2,
+so at most 684,400 um2 is left before halos. Utilization is measured as cell
+area over core area less macros and their halos and starts at 52%, which leaves
+room for at most about 356,000 um2 of cells at this outline, less the share of
+the halos (first estimate).
+
+5.3 Top region
+--------------
+
+The top region is about 1,000 um wide (first estimate). The mesh SRAM (2P
+256x32, 702.83 x 136.97 um, kit LEF) stands in the north half near the command
+pins and the staging SRAM (2P 512x32, 685.49 x 219.77 um) in the south half near
+the AXI pins, both in R0 or MX with their pins toward the logic. This leaves 297
+um beside the mesh SRAM and 315 um beside the staging SRAM for logic and
+routing. The east and west DMA output registers and result input registers sit
+at the region's east and west edges in the corridor band.
+
+5.4 Pins
+--------
+
+The pin placement at both levels is given in the following table.
+
+===========================  ===============================  ==================================================
+Pins                         Place                            Layer and spacing
+===========================  ===============================  ==================================================
+top stream, clock, scan      north center, 89 pins            Metal2 or Metal4
+top ``axi_*``                south center, 224 pins           Metal2 or Metal4
+partition chains             inner and outer edge, corridor   Metal3 at two tracks (0.84 um), 116 pins in 97.4 um
+partition reset and test     inner edge, outside corridor     Metal3
+partition ``clk``            center, in the corridor          Metal4, under a free Metal5 track
+===========================  ===============================  ==================================================
+
+The north pins of the top are ``cmd_*``, ``sts_*``, ``clk``, ``rst_n`` and
+``scan_*``. The reset and test pins of the partition are ``rst_n``,
+``position`` and ``scan_*``.
+
+There are no pins on the east or west ends of the strip. The chain pins of the
+inner and outer edges stand at equal heights, so each hop is a straight Metal3
+wire across a 40 um channel. The MY placement of the west pair keeps pin heights
+and the center clock pin in place. Top-level nets that reach an outer copy
+(reset and scan) cross the inner copy on Metal5 between its straps.
+
+6 Clocking
+==========
+
+The clock enters at north center and is distributed by an H-tree that the
+project's H-tree script builds from the floorplan by query. A TopMetal1 trunk
+drops to the root buffer at the center of the corridor. TopMetal1 trunks run
+east and west along the corridor to a buffer in the channel between the inner
+and outer copy of each side, which is the midpoint between their taps. Metal5
+branches run from there to the clock pin of each copy, where its local tree
+starts. TopMetal1 prefers vertical wires, so the script draws the horizontal
+trunks itself. Buffers stand only in the top region and in channels. The top's
+own tree hangs from a fifth branch of the root buffer, whose delay the script
+matches to the partition branches.
+
+The segments and the estimated insertion delay at the slow corner are in the
+following table.
+
+==============================  ==========  ============  =============================
+Segment                         Layer       Length (um)   Delay (ns, first estimate)
+==============================  ==========  ============  =============================
+north edge to root buffer       TopMetal1   585           0.25
+root to channel buffer          TopMetal1   1,660         0.35
+channel buffer to each tap      Metal5      570           0.25
+partition local tree                                      1.30
+Insertion delay                                           2.15
+==============================  ==========  ============  =============================
+
+The channel buffers stand 1,660 um either side of the center, midway between the
+taps of the inner and outer copy at 1,090 and 2,230 um from the center. The
+clock targets are in the following table.
+
+=====================================================  ===========  =============================
+Target                                                 Limit        Value
+=====================================================  ===========  =============================
+insertion delay                                        5.1 ns       about 2.2 ns (first estimate)
+arrival spread among the four taps                     100 ps       equal by symmetry
+skew across all registers and SRAM clock pins          0.7 ns       no estimate yet
+SRAM clock pin to its capture registers                0.2 ns       SRAM clock no later
+chain port registers to the mean arrival of the level  0.15 ns      used in section 7.2
+=====================================================  ===========  =============================
+
+The taps are equal by symmetry because the MY placement of the west pair leaves
+each clock pin at the center of its copy. Each partition has one scan-enabled
+clock gate on its filter datapath, with its test pin on ``scan_en``.
+
+7 Timing budgets
+================
+
+7.1 SRAM read and input hold
+----------------------------
+
+The SRAM figures in the following table come from the kit Liberty files of the
+2P 512x32 macro.
+
+=====================================  ================  ================
+Arc                                    Slow (1.08 V)     Fast (1.32 V)
+=====================================  ================  ================
+clock to ``DOUT``                      6.45 to 6.86 ns   up to 2.44 ns
+hold of ``DIN`` and ``BM``             0.45 to 1.03 ns   0.08 to 0.40 ns
+hold of ``ADDR``                       0.17 to 0.85 ns   up to 0.34 ns
+=====================================  ================  ================
+
+The read path closes as 6.86 ns x 1.05 + 0.19 ns setup + 0.25 ns uncertainty =
+7.64 ns of 8.51 ns, which leaves 0.87 ns for the wire from ``DOUT`` to its
+capture register. The capture register sits within about 100 um of the pins,
+with no logic before it, so the wire takes little of that margin. The SRAM clock
+pin is no later than its capture registers, so their offset adds to the margin
+rather than taking from it. SRAM inputs are driven straight from registers and
+padded for hold. The bit masks are tied high and carry no timing. There are 970
+timed SRAM inputs in the design (43 on port A and 11 on port B of each 512x32
+macro, 42 and 10 on the mesh SRAM). Hold padding on these and on about 534 hop
+inputs (116 in each copy, 35 a side in the top) is expected to take 2 to 3% of
+the cell area against the limit of 10% (first estimate).
+
+7.2 Hop hold
+------------
+
+Every hop is launched and captured from different taps. The worst is the hop
+from the top to an inner copy, whose clock paths part at the root buffer and
+each run about 2 ns to the registers. The hold budget is built up in the
+following table.
+
+==================================================  ==========  ===================
+Term                                                ns          Basis
+==================================================  ==========  ===================
+tap arrival spread                                  0.10        target
+port register offset from mean arrival, both ends   0.30        2 x 0.15
+OCV on the separate clock paths                     0.20        5% of 2 x 2 ns
+hold uncertainty                                    0.05        requirement
+Sum                                                 0.65
+less minimum clock to output and wire               0.20        first estimate
+Minimum input delay                                 -0.45       -(0.65 - 0.20)
+==================================================  ==========  ===================
+
+The clock paths of 2 ns follow from section 6 (0.35 + 0.25 + 1.3 ns on the
+partition side, a matched branch on the top side) and are a first estimate. The
+hop between the inner and outer copy parts at the channel buffer, with about
+1.55 ns of separate clock path on each side, so it needs less. The clock to
+output delay of ``sg13g2_dfrbp_1`` at the fast corner starts at 0.13 ns (kit
+Liberty).
+
+7.3 Partition port budgets
+--------------------------
+
+Port budgets are counted from the mean clock arrival at the partition's
+registers. Every chain hop splits the period evenly, so each side closes its
+ports without knowing its neighbor. The budgets in functional mode are in the
+following table.
+
+=======================================================  =====  ==========  ==========
+Ports                                                    Dir    Max (ns)    Min (ns)
+=======================================================  =====  ==========  ==========
+``inner_fill``, ``inner_res_credit``, ``outer_res_*``    in     4.25        -0.45
+``rst_n``, ``position``                                  in     4.25        -0.45
+``inner_res_*``, ``outer_fill``, ``outer_res_credit``    out    4.25        0
+``scan_en``                                              in     held at 0
+=======================================================  =====  ==========  ==========
+
+4.25 ns is half of 8.51 ns, rounded down. With the minimum input delay of -0.45
+ns, every copy pads its own inputs for the worst hop. The minimum output delay
+of 0 leaves all of the padding to the receiving side, so it is done once. The
+top pads the inputs of its own result registers in the same way. In shift mode
+the scan ports have 16 ns in and out.
+
+The budgets hold in all four placements for the following reasons. They are
+relative to each copy's own mean clock arrival, and the four taps arrive within
+100 ps of one another. The worst hop sets the minimum delay, and the hop between
+copies has less separate clock path. MY mirrors the west pair about a
+north-south axis, which changes no path inside the copy, keeps every pin at its
+height and leaves the clock pin at the center, so each hop in the west is the
+same straight 40 um wire as in the east. The SRAMs of the west copies appear as
+MY and R180 in the assembled strip, which keeps their Metal4 power pins upright
+under the Metal5 straps. The outer copies' ``outer_res_*`` inputs are tied and
+their ``outer_fill`` and ``outer_res_credit`` outputs are open, so the outer
+edge of an outer copy has no path to another register.
+
+7.4 Top port budgets
+--------------------
+
+The top's port budgets in functional mode are in the following table, counted
+from the mean clock arrival at the registers.
+
+============================  ==========  ==============================
+Ports                         In and out  Reason
+============================  ==========  ==============================
+``cmd_*``, ``sts_*``          4.3 ns      ISP stream logic on its far side
+``axi_*``                     3.4 ns      NoC port at the south edge
+``scan_*``                    3.4 ns      16 ns in shift mode
+============================  ==========  ==============================
+
+8 Power
+=======
+
+The partition grid is made of Metal1 rails, Metal5 horizontal straps, which
+also cross the SRAMs' Metal4 power pins, and TopMetal1 vertical straps, which
+are the partition's supply pins. Metal5 and TopMetal1 straps continue through
+the corridor so that its rows are powered. Each TopMetal1 strap has a slot about
+6 um tall where the H-tree trunk crosses it, Metal5 leaves the branch tracks
+free, and the rows under a slot hold no cells. The top has the same grid in its
+region and in every channel where top-level cells stand. It adds TopMetal2
+straps from north to south over the whole strip, on top of the TopMetal1 straps
+of both levels, fed by the SoC straps at the north and south edges. The grid
+script draws these straps and their TopVia2 arrays through OpenDB because
+pdngen lays TopMetal2 east to west.
+
+Static IR drop is at most 3% per rail. The drops of the two levels add, so the
+limit is split as 1.5% for the partition, from its TopMetal1 pins to its cells,
+and 1.5% for the top, from the SoC straps to the partition pins and the top's
+cells. Current density in every segment and via is held to the DC limits of the
+technology LEF.
+
+9 Scan and test
+===============
+
+Every register is replaced by a scan flop after synthesis. Each partition has
+four chains (``scan_in[3:0]``, ``scan_out[3:0]``), declared in the RTL and
+stitched by location. The top joins its own registers and the sixteen partition
+chains into eight chains (``scan_in[7:0]``, ``scan_out[7:0]``) of similar
+length. Top chain 2p + k passes through chains k and k + 2 of partition p, with
+p counted from 0 at ``u_part_w1``. A lockup latch is placed wherever a chain
+passes between taps. No chain ends on the first stage of the reset
+synchronizer. The SRAM BIST pins are tied off and the ``*_DLY`` pins are tied
+to 1.
+
+The reset wrapper holds the distributed reset inactive while ``scan_en`` is
+high, and the shift constraints hold ``rst_n`` at 1, so that shifting never
+clears a register. A scan shift simulation shifts patterns of 0s and 1s through
+every chain at both levels.
+
+10 Modes
+========
+
+The two modes are in the following table. Setup is checked at the slow corner
+(1.08 V, 125 C) and hold at the slow and fast corners, with 5% OCV and an
+uncertainty of 0.25 ns for setup and 0.05 ns for hold.
+
+=========  ================  ===========  =========  =========================
+Mode       ``clk``           ``scan_en``  ``rst_n``  Port budgets
+=========  ================  ===========  =========  =========================
+``func``   8.51 ns           0            driven     sections 7.3 and 7.4
+``shift``  40 ns (25 MHz)    1            1          16 ns in and out
+=========  ================  ===========  =========  =========================
+
+11 Sizing parameter
+===================
+
+``COEF_BITS`` sets the width of the Catmull-Rom weights and so of the filter
+multipliers, which take 8-bit samples by ``COEF_BITS``-bit weights in the
+horizontal stage. It is 10 as the RTL default, and 8 to 12 are accepted. It
+moves the partition's size more than any other parameter, but not the
+throughput, because the filter is pipelined to at most one multiply or one
+4-input sum a stage and still accepts one window every two cycles. The
+arithmetic is given in sections 8.5 and 8.6 of the Alfreton-DWE interface
+specification.
