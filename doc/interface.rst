@@ -95,9 +95,9 @@ The partition ``dwe_part`` is instantiated four times, as ``u_part_w1``,
 their chain inputs from the top. The outer copies take them from the inner copy
 of their side. The ports are listed in the following table.
 
-===============================  =====  ========================================================
+===============================  =====  ==============================================================
 Port                             Dir    Function
-===============================  =====  ========================================================
+===============================  =====  ==============================================================
 ``clk``                          in     core clock (one tap of the clock tree)
 ``rst_n``                        in     reset from the top's distribution register, active low
 ``position``                     in     0 for the inner copy, 1 for the outer copy, tied in the top
@@ -116,7 +116,7 @@ Port                             Dir    Function
 ``scan_en``                      in     scan shift enable
 ``scan_in[3:0]``                 in     scan chain inputs
 ``scan_out[3:0]``                out    scan chain outputs
-===============================  =====================================================
+===============================  =====  ==============================================================
 
 Every chain port is connected to a register inside the partition with no logic
 between the register and the pin. The outer copy's ``outer_fill`` and
