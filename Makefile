@@ -1,0 +1,70 @@
+# ============================================================================
+# Makefile: Alfreton-DWE implementation flow
+# ============================================================================
+
+SHELL    := /bin/bash
+OPENROAD ?= openroad
+YOSYS    ?= yosys
+PYTHON   ?= python3
+THREADS  ?= 8
+STAMP    := $(PYTHON) flow/common/stamp.py
+
+.PHONY: all synth floorplan place check_floorplan image clean_part FORCE
+all: place
+
+# ---- dwe_part --------------------------------------------------------------
+PART       := dwe_part
+PART_BUILD := build/$(PART)
+PART_RTL   ?= $(sort $(wildcard rtl/dwe_part*.sv)) rtl/dwe_sram_2p512x32.sv rtl/dwe_clock_gate.sv
+PART_FLOW  := flow/$(PART)
+PART_SDC   := constraints/$(PART).func.sdc
+PART_ENV   := DESIGN=$(PART) BUILD_DIR=$(PART_BUILD) SDC_FILE=$(PART_SDC)
+STAGE_LIB  := flow/common/load.tcl flow/common/stage.tcl flow/common/flow.py
+TOOLS      := "$(shell $(YOSYS) -V)" "$(shell $(OPENROAD) -version 2>/dev/null | head -1)"
+
+# A stage's key holds a hash of its inputs and changes only with their
+# content, so a stage reruns only when something it reads has changed.
+define run_stage
+	@start=$$(date +%s); echo "$(PART): $(1)"; \
+	$(2) > $(PART_BUILD)/$(1).log 2>&1 || { tail -30 $(PART_BUILD)/$(1).log; exit 1; }; \
+	echo "$(PART): $(1) done in $$(( $$(date +%s) - start )) s" | tee -a $(PART_BUILD)/times.txt
+endef
+
+synth:     $(PART_BUILD)/1_synth.v
+floorplan: $(PART_BUILD)/2_floorplan.odb
+place:     $(PART_BUILD)/3_place.odb
+
+$(PART_BUILD)/1_synth.key: FORCE
+	@mkdir -p $(PART_BUILD)
+	@$(STAMP) $@ $(TOOLS) $(PART_RTL) $(PART_FLOW)/synth.tcl $(PART_FLOW)/config.tcl
+
+$(PART_BUILD)/1_synth.v: $(PART_BUILD)/1_synth.key
+	$(call run_stage,1_synth,$(PART_ENV) RTL_FILES="$(PART_RTL)" $(YOSYS) -c $(PART_FLOW)/synth.tcl)
+
+$(PART_BUILD)/2_floorplan.key: $(PART_BUILD)/1_synth.v FORCE
+	@$(STAMP) $@ $(TOOLS) $< $(PART_SDC) $(STAGE_LIB) $(PART_FLOW)/config.tcl \
+	  $(PART_FLOW)/floorplan.py $(PART_FLOW)/macros.py $(PART_FLOW)/pins.py $(PART_FLOW)/pdn.tcl
+
+$(PART_BUILD)/2_floorplan.odb: $(PART_BUILD)/2_floorplan.key
+	$(call run_stage,2_floorplan,$(PART_ENV) $(OPENROAD) -threads $(THREADS) -python -exit $(PART_FLOW)/floorplan.py)
+
+$(PART_BUILD)/3_place.key: $(PART_BUILD)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(TOOLS) $< $(PART_SDC) $(STAGE_LIB) $(PART_FLOW)/config.tcl \
+	  flow/common/scan_stitch.tcl $(PART_FLOW)/place.tcl
+
+$(PART_BUILD)/3_place.odb: $(PART_BUILD)/3_place.key
+	$(call run_stage,3_place,$(PART_ENV) $(OPENROAD) -threads $(THREADS) -exit $(PART_FLOW)/place.tcl)
+
+# ---- dwe_part checks and views ---------------------------------------------
+check_floorplan: $(PART_BUILD)/3_place.odb
+	$(PART_ENV) $(OPENROAD) -threads $(THREADS) -python -exit tests/check_floorplan.py $<
+
+image: $(PART_BUILD)/3_place.odb
+	mkdir -p doc/images
+	$(PYTHON_EXE) flow/common/layout_image.py $(PART_BUILD)/3_place.def doc/images/$(PART)_placed.png
+
+clean_part:
+	rm -rf $(PART_BUILD)
+
+# ---- top level -------------------------------------------------------------
+-include flow/dwe_top/top.mk

@@ -1,0 +1,53 @@
+# ============================================================================
+# dwe_part.func.sdc: dwe_part constraints, functional mode
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ---- clock clk -------------------------------------------------------------
+create_clock -name clk -period 8.51 [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# ---- mode ------------------------------------------------------------------
+# Functional mode: the scan muxes select their data inputs and the clock gate
+# follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# ---- drivers and loads -----------------------------------------------------
+set inputs  [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $inputs
+set_load 0.010 $outputs
+
+# ---- port groups -----------------------------------------------------------
+set hop_inputs  [get_ports {inner_fill[*] inner_res_credit outer_res_data[*] outer_res_valid
+                            outer_res_last outer_res_source}]
+set hop_outputs [get_ports {outer_fill[*] outer_res_credit inner_res_data[*] inner_res_valid
+                            inner_res_last inner_res_source}]
+set control_inputs [get_ports {rst_n position}]
+set scan_inputs    [get_ports {scan_en scan_in[*]}]
+set scan_outputs   [get_ports {scan_out[*]}]
+set outside [at_mean_arrival clk]
+
+# ---- chain hops ------------------------------------------------------------
+# Half the period each side of a hop. The negative minimum pads every copy's
+# inputs for the top-to-inner hop, whose unshared clock path is the longest.
+set_input_delay  {*}$outside -max  4.25 $hop_inputs
+set_input_delay  {*}$outside -min -0.45 $hop_inputs
+set_output_delay {*}$outside -max  4.25 $hop_outputs
+set_output_delay {*}$outside -min  0.00 $hop_outputs
+
+# ---- reset and position ----------------------------------------------------
+# rst_n comes from the top's distribution register, so it is timed as a hop
+# although the partition's registers use it as an asynchronous clear.
+set_input_delay  {*}$outside -max  4.25 $control_inputs
+set_input_delay  {*}$outside -min -0.45 $control_inputs
+
+# ---- scan ports ------------------------------------------------------------
+set_input_delay  {*}$outside -max  4.25 $scan_inputs
+set_input_delay  {*}$outside -min -0.45 $scan_inputs
+set_output_delay {*}$outside -max  4.25 $scan_outputs
+set_output_delay {*}$outside -min  0.00 $scan_outputs

@@ -1,0 +1,81 @@
+# ============================================================================
+# config.tcl: dwe_part flow settings by stage
+# ============================================================================
+
+set design                dwe_part
+set threads               8
+
+# ---- kit -------------------------------------------------------------------
+set platform_dir          $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir              $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_master           RM_IHPSG13_2P_512x32_c2_bm_bist
+set tech_lef              $platform_dir/lef/sg13g2_tech.lef
+set cell_lef              $platform_dir/lef/sg13g2_stdcell.lef
+set sram_lef              $sram_dir/lef/$sram_master.lef
+set slow_libs             [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                                $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs             [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                                $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+set site                  CoreSite
+set tie_high              {sg13g2_tiehi L_HI}
+set tie_low               {sg13g2_tielo L_LO}
+
+# ---- synthesis -------------------------------------------------------------
+set synth_keep_cost       2000
+set synth_driver          sg13g2_buf_4
+set synth_load_ff         6.0
+set synth_period_ps       8510
+set synth_dont_use        {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+                           sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2
+                           sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_dlygate4sd*
+                           sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+
+# ---- floorplan -------------------------------------------------------------
+set utilization           0.52
+set core_rows             307
+set core_margin_x         4.80
+set core_margin_y         3.78
+set min_logic_width       200.0
+set bank_pattern          {u_bank_([0-3])}
+set bank_orient           {0 R0 1 MX 2 R0 3 MX}
+set pin_channel           80.0
+set macro_halo            8.0
+
+# ---- pins ------------------------------------------------------------------
+set pin_layer             Metal3
+set pin_pitch             0.84
+set pin_depth             0.60
+set test_pin_gap          6.0
+set clock_pin_layer       Metal4
+set clock_pin_size        {0.60 2.00}
+
+# ---- power grid ------------------------------------------------------------
+set rail_width            0.44
+set strap_m5_width        1.2
+set strap_m5_rows         6
+set strap_tm1_width       2.2
+set strap_tm1_pitch       75.6
+set strap_tm1_offset      13.6
+set trunk_slot_height     6.0
+
+# ---- placement -------------------------------------------------------------
+set place_density         0.60
+set place_dont_use        {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set repair_slew_margin    20
+set repair_cap_margin     20
+set repair_setup_margin   0.05
+set check_max_utilization 0.70
+set scan_chains           4
+set scan_stripe           30.24
+set scan_enable           scan_en
+set scan_in_pattern       {scan_in[%d]}
+set scan_out_pattern      {scan_out[%d]}
+set scan_data_pin         SCD
+set scan_enable_pin       SCE
+set scan_output_pin       Q
+
+# ---- routing ---------------------------------------------------------------
+set min_signal_layer      Metal2
+set max_signal_layer      Metal4
+set track_pitch_x         0.48
+set track_pitch_y         0.42
