@@ -1,0 +1,68 @@
+# ============================================================================
+# settings.py: top-level floorplan, grid and scan settings
+# ============================================================================
+
+import os
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+PLATFORM = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+SRAM_DIR = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram")
+SRAMS    = ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"]
+BUILD    = os.environ.get("TOP_BUILD", "build/dwe_top")
+PART_LEF = os.environ.get("PART_LEF", "build/dwe_part/views/dwe_part.lef")
+PART_LIB = os.environ.get("PART_LIB", "build/dwe_part/views/dwe_part_slow.lib")
+
+
+def lefs():
+    return ([os.path.join(PLATFORM, "lef", "sg13g2_tech.lef"),
+             os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef")]
+            + [os.path.join(SRAM_DIR, "lef", name + ".lef") for name in SRAMS]
+            + [PART_LEF])
+
+
+def slow_libs():
+    return ([os.path.join(PLATFORM, "lib", "sg13g2_stdcell_slow_1p08V_125C.lib")]
+            + [os.path.join(SRAM_DIR, "lib", name + "_slow_1p08V_125C.lib") for name in SRAMS]
+            + [PART_LIB])
+
+
+# ----------------------------------------------------------------------------
+# Floorplan (um)
+# ----------------------------------------------------------------------------
+TOP_REGION_WIDTH     = 1000.0     # top logic and its two SRAMs
+CHANNEL_WIDTH        = 40.0       # beside every partition
+END_CHANNEL_WIDTH    = 40.0       # outside each outer copy
+MESH_SRAM            = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+STAGING_SRAM         = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+MESH_NORTH_GAP       = 100.0      # command and status registers above the mesh SRAM
+STAGING_SOUTH_GAP    = 120.0      # AXI registers below the staging SRAM
+SRAM_HALO            = 10.0
+PARTITION_HALO       = 1.0
+SLOT_HEIGHT          = 6.0        # TopMetal1 opening for the H-tree trunk
+CHAIN_REGISTER_DEPTH = 90.0       # from the inner copy's edge
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+PIN_LAYERS     = ["Metal2", "Metal4"]   # alternate along the edge
+PIN_TRACK      = 0.48
+PIN_STEP       = 2                      # tracks between neighbouring pins
+PIN_SIZE       = (0.24, 1.0)
+NORTH_PREFIXES = ["cmd_", "scan_in", "clk", "rst_n", "scan_en", "scan_out", "sts_"]
+SOUTH_PREFIXES = ["axi_ar", "axi_r", "axi_aw", "axi_w", "axi_b"]
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+TOPMETAL2_WIDTH   = 2.2
+TOPVIA2_PITCH     = 25.2       # along the strap, between via arrays
+FEED_PIN_LENGTH   = 10.0       # supply pins at the north and south ends
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+TOP_CHAINS       = 8
+LOCKUP_CELL      = "sg13g2_dllrq_1"
+SYNC_FIRST_STAGE = "u_reset_sync.stage_1"

@@ -1,0 +1,90 @@
+# ============================================================================
+# top.mk: dwe_top stages, included by the Makefile
+# ============================================================================
+
+TOP          := dwe_top
+TOP_BUILD    := build/$(TOP)
+TOP_FLOW     := flow/$(TOP)
+TOP_THREADS  ?= 4
+TOP_RTL      ?= $(sort $(wildcard rtl/*.sv))
+TOP_SDC      := constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIB     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+# The partition's signed views once it has written them, else an abstract of
+# its latest placement.
+PART_VIEWS   := build/dwe_part/views
+ifneq ($(wildcard $(PART_VIEWS)/dwe_part.lef),)
+PART_LEF     ?= $(PART_VIEWS)/dwe_part.lef
+PART_LIB     ?= $(PART_VIEWS)/dwe_part_slow.lib
+else
+PART_LEF     ?= $(TOP_BUILD)/abstract/dwe_part.lef
+PART_LIB     ?= $(TOP_BUILD)/abstract/dwe_part_slow.lib
+endif
+
+TOP_SLOW_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+                 $(SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+                 $(PART_LIB)
+TOP_ENV      := TOP_BUILD=$(TOP_BUILD) TOP_RTL="$(TOP_RTL)" TOP_SLOW_LIBS="$(TOP_SLOW_LIBS)" \
+                PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB)
+TOP_OPENROAD := $(TOP_ENV) $(OPENROAD) -threads $(TOP_THREADS) -exit
+TOP_PYTHON   := $(TOP_ENV) $(OPENROAD) -threads $(TOP_THREADS) -python -exit
+
+.PHONY: top_synth top_abstract top_floorplan top_place top_check_floorplan top_image clean_top
+
+define top_stage
+	@start=$$(date +%s); echo "$(TOP): $(1)"; mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports; \
+	( $(2) ) > $(TOP_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }; \
+	echo "$(TOP): $(1) done in $$(( $$(date +%s) - start )) s" | tee -a $(TOP_BUILD)/times.txt
+endef
+
+top_synth:     $(TOP_BUILD)/1_synth.v
+top_abstract:  $(TOP_BUILD)/abstract/dwe_part.lef
+top_floorplan: $(TOP_BUILD)/2_floorplan.odb
+top_place:     $(TOP_BUILD)/3_place.odb
+
+# ---- synthesis ---------------------------------------------------------------
+$(TOP_BUILD)/1_synth.key: FORCE
+	@mkdir -p $(TOP_BUILD)
+	@$(STAMP) $@ $(TOOLS) $(TOP_RTL) $(TOP_FLOW)/synth.tcl
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.key
+	$(call top_stage,1_synth,$(TOP_ENV) $(YOSYS) -c $(TOP_FLOW)/synth.tcl)
+
+# ---- partition abstract ------------------------------------------------------
+$(TOP_BUILD)/abstract.key: build/dwe_part/3_place.odb FORCE
+	@mkdir -p $(TOP_BUILD)
+	@$(STAMP) $@ $(TOOLS) $< constraints/dwe_part.func.sdc $(TOP_FLOW)/abstract.tcl
+
+$(TOP_BUILD)/abstract/dwe_part.lef $(TOP_BUILD)/abstract/dwe_part_slow.lib &: $(TOP_BUILD)/abstract.key
+	$(call top_stage,abstract,PART_DB=build/dwe_part/3_place.odb $(TOP_OPENROAD) $(TOP_FLOW)/abstract.tcl)
+
+# ---- floorplan and grid ------------------------------------------------------
+$(TOP_BUILD)/2_floorplan.key: $(TOP_BUILD)/1_synth.v $(PART_LEF) $(PART_LIB) FORCE
+	@$(STAMP) $@ $(TOOLS) $(TOP_BUILD)/1_synth.v $(PART_LEF) $(PART_LIB) $(TOP_FLOW)/settings.py \
+	  $(TOP_FLOW)/floorplan.py $(TOP_FLOW)/grid.tcl $(TOP_FLOW)/power_straps.py
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.key
+	$(call top_stage,2_floorplan,$(TOP_PYTHON) $(TOP_FLOW)/floorplan.py && \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/grid.tcl && $(TOP_PYTHON) $(TOP_FLOW)/power_straps.py)
+
+# ---- placement ---------------------------------------------------------------
+$(TOP_BUILD)/3_place.key: $(TOP_BUILD)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(TOOLS) $< $(TOP_SDC) $(TOP_FLOW)/settings.py $(TOP_FLOW)/place_global.tcl \
+	  $(TOP_FLOW)/scan_stitch.py $(TOP_FLOW)/place_detail.tcl $(TOP_FLOW)/load.tcl
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.key
+	$(call top_stage,3_place,$(TOP_OPENROAD) $(TOP_FLOW)/place_global.tcl && \
+	  $(TOP_PYTHON) $(TOP_FLOW)/scan_stitch.py && $(TOP_OPENROAD) $(TOP_FLOW)/place_detail.tcl)
+
+# ---- checks and picture ------------------------------------------------------
+top_check_floorplan: $(TOP_BUILD)/3_place.odb
+	$(TOP_PYTHON) $(TOP_FLOW)/check_floorplan_top.py $<
+
+top_image: $(TOP_BUILD)/3_place.odb
+	$(TOP_OPENROAD) $(TOP_FLOW)/write_def.tcl
+	$(PYTHON_EXE) $(TOP_FLOW)/layout_image.py $(TOP_BUILD)/3_place.def doc/images/$(TOP)_placed.png
+
+clean_top:
+	rm -rf $(TOP_BUILD)
