@@ -46,6 +46,7 @@ add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 12.6 -offset 3.0 -spac
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
-pdngen
+# The supply pins are the TopMetal2 straps' ends, drawn by power_straps.py.
+pdngen -dont_add_pins
 
 write_db $build/2_2_grid.odb

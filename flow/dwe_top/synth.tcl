@@ -22,6 +22,11 @@ read_liberty -lib $sram_lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 # The partition is hardened on its own, so only its ports are read here.
 read_slang --top dwe_top --blackboxed-module dwe_part {*}$::env(TOP_RTL)
 hierarchy -check -top dwe_top
+
+# Every partition and the top logic get a reset register of their own, placed
+# near the logic it clears. Kept, or synthesis merges the five into one.
+yosys proc
+yosys {setattr -set keep 1 w:u_reset_*.released %ci1 t:* %i}
 chformal -remove
 # The netlist reader of the timer takes no parameters on a macro instance.
 setparam -unset COEF_BITS t:dwe_part

@@ -84,7 +84,7 @@ top_check_floorplan: $(TOP_BUILD)/3_place.odb
 
 top_image: $(TOP_BUILD)/3_place.odb
 	$(TOP_OPENROAD) $(TOP_FLOW)/write_def.tcl
-	$(PYTHON_EXE) $(TOP_FLOW)/layout_image.py $(TOP_BUILD)/3_place.def doc/images/$(TOP)_placed.png
+	$(TOP_ENV) $(PYTHON_EXE) $(TOP_FLOW)/layout_image.py $(TOP_BUILD)/3_place.def doc/images/$(TOP)_placed.png
 
 clean_top:
 	rm -rf $(TOP_BUILD)

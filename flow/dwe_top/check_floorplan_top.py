@@ -1,0 +1,255 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan_top.py: placed top against its floorplan and scan rules
+# ============================================================================
+
+import os
+import re
+import sys
+from collections import defaultdict
+
+import odb
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import settings as cfg
+
+tech = Tech()
+design = Design(tech)
+design.readDb(sys.argv[1])
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+failures = []
+
+
+def um(value):
+    return value / dbu
+
+
+def check(condition, message):
+    print(f"{'ok  ' if condition else 'FAIL'} {message}")
+    if not condition:
+        failures.append(message)
+
+
+# ----------------------------------------------------------------------------
+# Partitions and channels
+# ----------------------------------------------------------------------------
+partitions = {}
+for inst in block.getInsts():
+    match = re.fullmatch(r"u_part_([we][01])", inst.getName())
+    if match and inst.getMaster().isBlock():
+        partitions[match.group(1)] = inst
+check(sorted(partitions) == ["e0", "e1", "w0", "w1"], f"four partitions found: {sorted(partitions)}")
+if len(partitions) != 4:
+    sys.exit(1)
+
+for key, inst in sorted(partitions.items()):
+    expected = "MY" if key.startswith("w") else "R0"
+    check(inst.getOrient() == expected, f"u_part_{key} is {inst.getOrient()}, expected {expected}")
+    check(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"), f"u_part_{key} is fixed")
+
+boxes = {key: inst.getBBox() for key, inst in partitions.items()}
+order = sorted(partitions, key=lambda key: boxes[key].xMin())
+check(order == ["w1", "w0", "e0", "e1"], f"order west to east: {order}")
+gaps = {"west end": boxes["w1"].xMin() - die.xMin(),
+        "w1 to w0": boxes["w0"].xMin() - boxes["w1"].xMax(),
+        "e0 to e1": boxes["e1"].xMin() - boxes["e0"].xMax(),
+        "east end": die.xMax() - boxes["e1"].xMax()}
+for name, gap in gaps.items():
+    check(0 <= um(gap) <= 40.0 + 1e-6, f"channel {name} is {um(gap):.2f} um (at most 40)")
+region_west, region_east = boxes["w0"].xMax(), boxes["e0"].xMin()
+check(um(region_east - region_west) >= cfg.TOP_REGION_WIDTH,
+      f"top region with its channels is {um(region_east - region_west):.2f} um wide")
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+# Their pins lie on the bottom edge in R0: the mesh SRAM faces them south and
+# the staging SRAM north, toward the logic between them.
+middle = (die.yMin() + die.yMax()) // 2
+for master, orient, north in ((cfg.MESH_SRAM, "R0", True), (cfg.STAGING_SRAM, "MX", False)):
+    found = [inst for inst in block.getInsts() if inst.getMaster().getName() == master]
+    check(len(found) == 1, f"one {master}")
+    for inst in found:
+        box = inst.getBBox()
+        check(inst.getOrient() == orient, f"{inst.getName()} is {inst.getOrient()}, expected {orient}")
+        check(region_west <= box.xMin() and box.xMax() <= region_east, f"{inst.getName()} in the top region")
+        half = box.yMin() >= middle if north else box.yMax() <= middle
+        check(half, f"{inst.getName()} in the {'north' if north else 'south'} half")
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+north_prefixes = ("cmd_", "sts_", "clk", "rst_n", "scan_")
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    name = bterm.getName()
+    side = "north" if name.startswith(north_prefixes) else "south" if name.startswith("axi_") else None
+    for pin in bterm.getBPins():
+        for box in pin.getBoxes():
+            layer = box.getTechLayer().getName()
+            at = "north" if box.yMax() == die.yMax() else "south" if box.yMin() == die.yMin() else "other"
+            if at != side or layer not in ("Metal2", "Metal4") or not region_west <= box.xMin() <= region_east:
+                check(False, f"pin {name} on {layer} at the {at} edge, x {um(box.xMin()):.2f} (expected {side})")
+check(True, "signal pins: north and south centre only, Metal2 or Metal4")
+
+# ----------------------------------------------------------------------------
+# Supply
+# ----------------------------------------------------------------------------
+shapes = defaultdict(list)
+vias = defaultdict(list)
+for name in ("VDD", "VSS"):
+    net = block.findNet(name)
+    for wire in net.getSWires():
+        for box in wire.getWires():
+            if box.isVia():
+                via = box.getBlockVia() or box.getTechVia()
+                vias[name].append((via.getName(), (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2))
+            else:
+                shapes[(name, box.getTechLayer().getName())].append(box)
+    pins = [box for bterm in [block.findBTerm(name)] if bterm for pin in bterm.getBPins() for box in pin.getBoxes()]
+    check(any(box.yMax() == die.yMax() for box in pins) and any(box.yMin() == die.yMin() for box in pins)
+          and all(box.getTechLayer().getName() == "TopMetal2" for box in pins),
+          f"{name} fed on TopMetal2 at the north and south edges ({len(pins)} pins)")
+    upright = [box for box in shapes[(name, "TopMetal2")] if box.getDY() > box.getDX()]
+    check(upright and all(box.yMin() == die.yMin() and box.yMax() == die.yMax() for box in upright),
+          f"{name}: {len(upright)} TopMetal2 straps north to south over the whole strip")
+
+# every partition supply pin on TopMetal1 under a TopMetal2 strap
+covered, total = 0, 0
+for key, inst in partitions.items():
+    for iterm in inst.getITerms():
+        if iterm.getSigType() not in ("POWER", "GROUND") or iterm.getNet() is None:
+            continue
+        name = iterm.getNet().getName()
+        for mpin in iterm.getMTerm().getMPins():
+            for geometry in mpin.getGeometry():
+                if geometry.getTechLayer().getName() != "TopMetal1":
+                    continue
+                box = inst.getBBox()
+                x_low = box.xMax() - geometry.xMax() if inst.getOrient() == "MY" else box.xMin() + geometry.xMin()
+                x_high = x_low + geometry.getDX()
+                total += 1
+                covered += any(strap.xMin() <= (x_low + x_high) // 2 <= strap.xMax()
+                               for strap in shapes[(name, "TopMetal2")])
+check(total > 0 and covered == total, f"partition TopMetal1 supply pins under TopMetal2: {covered} of {total}")
+
+# TopMetal1 open over the trunk slot
+slot = [box for box in block.getBlockages() if box.getBBox().getDX() == die.dx()]
+if slot:
+    band = slot[0].getBBox()
+    crossing = [box for name in ("VDD", "VSS") for box in shapes[(name, "TopMetal1")]
+                if box.yMin() < band.yMin() and box.yMax() > band.yMax()]
+    check(not crossing, f"no top TopMetal1 strap crosses the trunk slot ({len(crossing)} do)")
+else:
+    check(False, "trunk slot blockage found")
+
+# No placed cell on an unpowered row: both of its rails must reach a via
+# stack of their own net.
+powered = []
+for name in ("VDD", "VSS"):
+    stack_points = sorted((y, x) for via, x, y in vias[name] if via.startswith("via1_"))
+    for rail in shapes[(name, "Metal1")]:
+        center_y = (rail.yMin() + rail.yMax()) // 2
+        if any(y == center_y and rail.xMin() <= x <= rail.xMax() for y, x in stack_points):
+            powered.append((center_y, rail.xMin(), rail.xMax()))
+rails_by_y = defaultdict(list)
+for y, x_low, x_high in powered:
+    rails_by_y[y].append((x_low, x_high))
+unpowered = []
+cells = 0
+for inst in block.getInsts():
+    if inst.getMaster().isBlock() or not inst.isPlaced():
+        continue
+    cells += 1
+    box = inst.getBBox()
+    for y in (box.yMin(), box.yMax()):
+        if not any(x_low <= box.xMin() and box.xMax() <= x_high for x_low, x_high in rails_by_y.get(y, [])):
+            unpowered.append(inst.getName())
+            break
+check(not unpowered, f"{cells} placed cells, {len(unpowered)} on an unpowered rail {unpowered[:3]}")
+
+# ----------------------------------------------------------------------------
+# Chain registers
+# ----------------------------------------------------------------------------
+for key, side in (("w0", "west"), ("e0", "east")):
+    part = partitions[key]
+    edge = part.getBBox().xMax() if side == "west" else part.getBBox().xMin()
+    far = []
+    count = 0
+    for iterm in part.getITerms():
+        if not iterm.getMTerm().getName().startswith("inner_") or iterm.getNet() is None:
+            continue
+        for other in iterm.getNet().getITerms():
+            inst = other.getInst()
+            if inst.getMaster().isBlock() or other.getMTerm().getName() not in ("D", "Q"):
+                continue
+            count += 1
+            box = inst.getBBox()
+            distance = max(abs(box.xMin() - edge), abs(box.xMax() - edge))
+            if um(distance) > cfg.CHAIN_REGISTER_DEPTH + 1.0 or abs(box.yMin() - iterm.getBBox().yMin()) > 60 * dbu:
+                far.append(inst.getName())
+    check(count > 0 and not far, f"{side} chain registers: {count}, {len(far)} away from their pins {far[:3]}")
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+def scan_sinks(net):
+    # the next cell of a chain, through any buffers that repair put in
+    found = []
+    for iterm in net.getITerms():
+        inst, pin = iterm.getInst(), iterm.getMTerm().getName()
+        if not iterm.isInputSignal():
+            continue
+        if pin == "SCD" or (inst.getMaster().getName() == cfg.LOCKUP_CELL and pin == "D") \
+                or (inst in partitions.values() and pin.startswith("scan_in")):
+            found.append(iterm)
+        elif inst.getMaster().getName().startswith(("sg13g2_buf_", "sg13g2_dlygate")):
+            found += scan_sinks(inst.findITerm("X").getNet())
+    return found
+
+
+lengths = []
+for number in range(cfg.TOP_CHAINS):
+    bterm = block.findBTerm(f"scan_in[{number}]")
+    net = bterm.getNet() if bterm else None
+    length, lockups, seen = 0, 0, set()
+    while net is not None:
+        sinks = scan_sinks(net)
+        if len(sinks) != 1 or sinks[0].getInst().getName() in seen:
+            break
+        inst = sinks[0].getInst()
+        seen.add(inst.getName())
+        if inst.getMaster().isBlock():
+            break
+        if inst.getMaster().getName() == cfg.LOCKUP_CELL:
+            lockups += 1
+            reset = inst.findITerm("RESET_B").getNet()
+            check(reset is not None and any(it.getMTerm().getName() == "L_HI" for it in reset.getITerms()),
+                  f"lockup {inst.getName()} has RESET_B tied high")
+        else:
+            length += 1
+        net = inst.findITerm("Q").getNet()
+    ends_in = sinks[0].getInst().getName() if net is not None and len(sinks) == 1 else None
+    check(ends_in in [inst.getName() for inst in partitions.values()] and lockups == 1,
+          f"chain {number}: {length} top flops, {lockups} lockup latch, into {ends_in}")
+    lengths.append(length)
+if lengths and min(lengths) > 0:
+    check(max(lengths) - min(lengths) <= max(2, 0.05 * max(lengths)),
+          f"top segments of similar length: {min(lengths)} to {max(lengths)}")
+
+first = [inst for inst in block.getInsts()
+         if inst.getName().startswith(cfg.SYNC_FIRST_STAGE) and inst.getMaster().isSequential()]
+if len(first) == 1:
+    loads = [iterm.getInst().getName() for iterm in first[0].findITerm("Q").getNet().getITerms()
+             if iterm.isInputSignal()]
+    check(len(set(loads)) == 1 and "stage_2" in loads[0],
+          f"synchronizer first stage feeds only its second stage: {sorted(set(loads))}")
+else:
+    check(False, "synchronizer first stage found")
+
+print(f"check_floorplan_top: {'FAIL' if failures else 'PASS'} ({len(failures)} failures)")
+sys.exit(1 if failures else 0)
