@@ -11,24 +11,25 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_dont_use $place_dont_use
 
 # ---- global placement ------------------------------------------------------
-# Timing-driven placement is left off: it stopped on the scan-replaced netlist.
-global_placement -density $place_density
+# Chains are stitched by location, so only once cells have their places.
+global_placement -density $place_density -timing_driven
 source flow/common/scan_stitch.tcl
 
 # ---- electrical repair -----------------------------------------------------
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/[lindex $tie_high 0]/[lindex $tie_high 1]
-repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/[lindex $tie_low 0]/[lindex $tie_low 1]
+foreach tie [list $tie_high $tie_low] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 5 $library/$cell/$port
+}
 
 # ---- timing repair ---------------------------------------------------------
 repair_timing -setup -setup_margin $repair_setup_margin
 
 # ---- legal placement -------------------------------------------------------
-set_placement_padding -global -left 1 -right 1
 detailed_placement
-set_placement_padding -global -left 0 -right 0
 optimize_mirroring
 check_placement -verbose
 
