@@ -8,12 +8,13 @@ source flow/dwe_top/load.tcl
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# The synchronizer and the reset registers stay single cells: a clone of the
-# first stage would feed logic other than the second stage.
-set_dont_touch [get_cells {u_reset_sync.stage_* u_reset_*.released*}]
-
+# Scan enable is freed while the electrical repair buffers its tree, which
+# is skipped under case analysis. Setup is then repaired in functional mode,
+# where scan_en also reaches the reset and ready logic.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 
 # ----------------------------------------------------------------------------
