@@ -256,5 +256,14 @@ for inst in cells:
             break
 check(unpowered == 0, f"no placed cell on an unpowered row ({unpowered} found)")
 
+# The trunk slot splits every TopMetal1 strap, so the grid is one piece only
+# through the Metal4 straps that cross it.
+for net_name in ("VDD", "VSS"):
+    try:
+        connected = tcl(f"check_power_grid -net {net_name}") == "1"
+    except Exception:
+        connected = False
+    check(connected, f"{net_name} grid is one connected piece")
+
 print(f"{len(failures)} failed" if failures else "floorplan check passed")
 sys.exit(1 if failures else 0)

@@ -51,6 +51,7 @@ set clock_pin_size        {0.60 2.00}
 
 # ---- power grid ------------------------------------------------------------
 set rail_width            0.44
+set strap_m4_width        1.2
 set strap_m5_width        1.2
 set strap_m5_rows         6
 set strap_tm1_width       2.2

@@ -47,7 +47,15 @@ add_pdn_stripe -grid core -layer Metal5 -width $strap_m5_width -spacing $m5_spac
   -pitch [expr {2 * $m5_step}] -offset $m5_offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width \
   -pitch $strap_tm1_pitch -offset $strap_tm1_offset
+
+# The slot leaves no vertical supply across the corridor centre line, so one
+# Metal4 strap of each net in the logic region joins the grid's two halves.
+# Each lies midway between TopMetal1 straps, clear of their via stacks.
+add_pdn_stripe -grid core -layer Metal4 -width $strap_m4_width -number_of_straps 1 \
+  -spacing [expr {$strap_tm1_pitch / 2 - $strap_m4_width}] -pitch $strap_tm1_pitch \
+  -offset [expr {$strap_tm1_offset + $strap_tm1_pitch * 0.75}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal4 Metal5}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # ---- SRAM supply pins ------------------------------------------------------
