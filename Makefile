@@ -36,20 +36,22 @@ place:     $(PART_BUILD)/3_place.odb
 
 $(PART_BUILD)/1_synth.key: FORCE
 	@mkdir -p $(PART_BUILD)
-	@$(STAMP) $@ $(TOOLS) $(PART_RTL) $(PART_FLOW)/synth.tcl $(PART_FLOW)/config.tcl
+	@$(STAMP) $@ $(TOOLS) $(PART_RTL) $(PART_FLOW)/synth.tcl \
+	  $(PART_FLOW)/config.tcl@kit,synthesis
 
 $(PART_BUILD)/1_synth.v: $(PART_BUILD)/1_synth.key
 	$(call run_stage,1_synth,$(PART_ENV) RTL_FILES="$(PART_RTL)" $(YOSYS) -c $(PART_FLOW)/synth.tcl)
 
 $(PART_BUILD)/2_floorplan.key: $(PART_BUILD)/1_synth.v FORCE
-	@$(STAMP) $@ $(TOOLS) $< $(PART_SDC) $(STAGE_LIB) $(PART_FLOW)/config.tcl \
+	@$(STAMP) $@ $(TOOLS) $< $(PART_SDC) $(STAGE_LIB) \
+	  $(PART_FLOW)/config.tcl@kit,floorplan,pins,power\ grid,routing \
 	  $(PART_FLOW)/floorplan.py $(PART_FLOW)/macros.py $(PART_FLOW)/pins.py $(PART_FLOW)/pdn.tcl
 
 $(PART_BUILD)/2_floorplan.odb: $(PART_BUILD)/2_floorplan.key
 	$(call run_stage,2_floorplan,$(PART_ENV) $(OPENROAD) -threads $(THREADS) -python -exit $(PART_FLOW)/floorplan.py)
 
 $(PART_BUILD)/3_place.key: $(PART_BUILD)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $(TOOLS) $< $(PART_SDC) $(STAGE_LIB) $(PART_FLOW)/config.tcl \
+	@$(STAMP) $@ $(TOOLS) $< $(PART_SDC) $(STAGE_LIB) $(PART_FLOW)/config.tcl@kit,placement,routing \
 	  flow/common/scan_stitch.tcl $(PART_FLOW)/place.tcl
 
 $(PART_BUILD)/3_place.odb: $(PART_BUILD)/3_place.key

@@ -65,7 +65,6 @@ set place_dont_use        {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_df
 set repair_slew_margin    20
 set repair_cap_margin     20
 set repair_setup_margin   0.05
-set check_max_utilization 0.70
 set scan_chains           4
 set scan_stripe           30.24
 set scan_enable           scan_en
@@ -80,3 +79,6 @@ set min_signal_layer      Metal2
 set max_signal_layer      Metal4
 set track_pitch_x         0.48
 set track_pitch_y         0.42
+
+# ---- checks ----------------------------------------------------------------
+set check_max_utilization 0.70
