@@ -17,10 +17,8 @@ set_timing_derate -late  1.05 -cell_delay -net_delay
 set_case_analysis 0 [get_ports scan_en]
 
 # ---- drivers and loads -----------------------------------------------------
-set inputs  [all_inputs -no_clocks]
-set outputs [all_outputs]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $inputs
-set_load 0.010 $outputs
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
 
 # ---- port groups -----------------------------------------------------------
 set hop_inputs  [get_ports {inner_fill[*] inner_res_credit outer_res_data[*] outer_res_valid
