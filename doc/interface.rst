@@ -407,7 +407,7 @@ the nearest edge sample.
 8.5 Catmull-Rom weights
 -----------------------
 
-With C = ``COEF_BITS`` (10; 8 to 12 accepted), S = 2^(C - 2) and a fraction
+With C = ``COEF_BITS`` (12 by default; 8 to 12 accepted), S = 2^(C - 2) and a fraction
 t from 0 to 255, the weights are signed C-bit integers::
 
     n0 = -t^3 + 512 t^2 - 65536 t

@@ -577,9 +577,20 @@ Mode       ``clk``           ``scan_en``  ``rst_n``  Port budgets
 
 ``COEF_BITS`` sets the width of the Catmull-Rom weights and so of the filter
 multipliers, which take 8-bit samples by ``COEF_BITS``-bit weights in the
-horizontal stage. It is 10 as the RTL default, and 8 to 12 are accepted. It
-moves the partition's size more than any other parameter, but not the
-throughput, because the filter is pipelined to at most one multiply or one
-4-input sum a stage and still accepts one window every two cycles. The
+horizontal stage. 8 to 12 are accepted. It moves the partition's size more
+than any other parameter, but not the throughput, because the filter is
+pipelined to at most one multiply or one 4-input sum a stage and still accepts one window every two cycles. The
 arithmetic is given in sections 8.5 and 8.6 of the Alfreton-DWE interface
 specification.
+
+The RTL default is 12, chosen at the first synthesis to come nearest the
+partition's planned 17,000 cells. The following table gives the partition's
+synthesized cell count (run ``r01-synth``, slow Liberty, before scan
+replacement and placement repair).
+
+=========  ======
+COEF_BITS  Cells
+=========  ======
+10         14,663
+12         16,093
+=========  ======

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dwe_part_filter #(
-  parameter int COEF_BITS = 10
+  parameter int COEF_BITS = 12
 ) (
   input  logic                   clk,
   input  logic [63:0]            taps,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dwe_part_weights #(
-  parameter int COEF_BITS = 10
+  parameter int COEF_BITS = 12
 ) (
   input  logic                   clk,
   input  logic [7:0]             fraction_x,

@@ -1,0 +1,69 @@
+# ============================================================================
+# dwe_top.toml: sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/dwe_top.limits.toml"
+design = "designs/dwe_top.json"
+patience = 4
+
+[files]
+synth = "build/dwe_top/1_synth.v"
+odb   = "build/dwe_top/6_final.odb"
+gds   = "build/dwe_top/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/dwe_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dwe_top.shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "dwe_part"
+lef  = "build/dwe_part/views/dwe_part.lef"
+gds  = "build/dwe_part/6_final.gds"
+lib  = { slow = "build/dwe_part/views/dwe_part_slow.lib", typical = "build/dwe_part/views/dwe_part_typ.lib", fast = "build/dwe_part/views/dwe_part_fast.lib" }
+
+# ---------------------------------------------------------------------------
+# Reset crossing
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pin, released through the two-stage synchronizer u_reset_sync"
+
+# ---------------------------------------------------------------------------
+# Inserted test logic
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are added after synthesis"
+
+# ---------------------------------------------------------------------------
+# Constant outputs
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awlen"]
+reason = "AXI4 fields fixed by the interface specification, section 1.1: 8-byte read and 16-byte write alignment, bursts of at most 8 beats, two-beat writes"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rlast"]
+reason = "read beats are counted from the design's own ARLEN (interface specification, section 1.1)"
