@@ -47,6 +47,10 @@ load_ff   = 10
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# the mesh SRAM of the top, needed by the top-level bench that tests the partition
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 # ---------------------------------------------------------------------------
 # Inserted test logic
 # ---------------------------------------------------------------------------
