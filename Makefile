@@ -70,3 +70,22 @@ clean_part:
 
 # ---- top level -------------------------------------------------------------
 -include flow/dwe_top/top.mk
+
+# ---- checks run in CI ------------------------------------------------------
+SIGNOFF ?= signoff
+.PHONY: check check_model check_function check_early
+
+check: check_model check_function check_floorplan top_check_floorplan check_early
+	@echo "check: every step passed"
+
+check_model:
+	$(PYTHON) model/test_model.py
+
+check_function:
+	$(SIGNOFF) run signoff/dwe_part.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_dwe_part
+	$(SIGNOFF) run signoff/dwe_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_dwe_top
+
+# The top's early run reads the abstract written from the partition's placement.
+check_early: $(PART_BUILD)/3_place.odb $(TOP_BUILD)/3_place.odb
+	$(SIGNOFF) run signoff/dwe_part.toml --early $(PART_BUILD)/3_place.odb
+	$(SIGNOFF) run signoff/dwe_top.toml --early $(TOP_BUILD)/3_place.odb -D part_views=$(TOP_BUILD)/abstract

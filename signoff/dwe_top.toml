@@ -6,6 +6,10 @@ include = "signoff/dwe_top.limits.toml"
 design = "designs/dwe_top.json"
 patience = 4
 
+# The partition's signed views; CI points this at the abstract of its placement
+[vars]
+part_views = "build/dwe_part/views"
+
 [files]
 synth = "build/dwe_top/1_synth.v"
 odb   = "build/dwe_top/6_final.odb"
@@ -33,9 +37,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "dwe_part"
-lef  = "build/dwe_part/views/dwe_part.lef"
+lef  = "$part_views/dwe_part.lef"
 gds  = "build/dwe_part/6_final.gds"
-lib  = { slow = "build/dwe_part/views/dwe_part_slow.lib", typical = "build/dwe_part/views/dwe_part_typ.lib", fast = "build/dwe_part/views/dwe_part_fast.lib" }
+lib  = { slow = "$part_views/dwe_part_slow.lib", typical = "$part_views/dwe_part_typ.lib", fast = "$part_views/dwe_part_fast.lib" }
 
 # ---------------------------------------------------------------------------
 # Reset crossing

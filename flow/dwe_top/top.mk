@@ -58,7 +58,7 @@ $(TOP_BUILD)/abstract.key: build/dwe_part/3_place.odb FORCE
 	@$(STAMP) $@ $(TOOLS) $< constraints/dwe_part.func.sdc $(TOP_FLOW)/abstract.tcl
 
 $(TOP_BUILD)/abstract/dwe_part.lef $(TOP_BUILD)/abstract/dwe_part_slow.lib &: $(TOP_BUILD)/abstract.key
-	$(call top_stage,abstract,PART_DB=build/dwe_part/3_place.odb $(TOP_OPENROAD) $(TOP_FLOW)/abstract.tcl)
+	$(call top_stage,abstract,for corner in slow typ fast; do PART_DB=build/dwe_part/3_place.odb CORNER=$$corner $(TOP_OPENROAD) $(TOP_FLOW)/abstract.tcl || exit 1; done)
 
 # ---- floorplan and grid ------------------------------------------------------
 $(TOP_BUILD)/2_floorplan.key: $(TOP_BUILD)/1_synth.v $(PART_LEF) $(PART_LIB) FORCE
