@@ -57,6 +57,12 @@ set_input_delay  {*}$outside -min 0.0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 3.4 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
+# Scan data into the partitions is cut in this mode. scan_en is 0, so every
+# partition flop takes D and its scan-data pin is never seen (Q = SCE ? SCD : D),
+# but the partition's timing model keeps the scan_in arc without that
+# condition. The shift mode times these paths against its 40 ns period.
+set_false_path -to [get_pins {u_part_*/scan_in[*]}]
+
 # ----------------------------------------------------------------------------
 # Reset
 # ----------------------------------------------------------------------------
