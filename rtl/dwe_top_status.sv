@@ -41,6 +41,7 @@ module dwe_top_status (
   logic [1:0]  done_word;
   logic        sending_done;
   logic [15:0] frame_number;
+  logic [15:0] frame_number_next;
 
   logic        output_free;
   logic        load_error;
@@ -78,6 +79,19 @@ module dwe_top_status (
   end
 
   // --------------------------------------------------------------------------
+  // Frame number
+  // --------------------------------------------------------------------------
+
+  // The increment is formed a cycle ahead, so that the late sts_tready only
+  // enables the load. Frame-done packets are three words apart at least.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      frame_number_next <= 16'd1;
+    else
+      frame_number_next <= frame_number + 16'd1;
+  end
+
+  // --------------------------------------------------------------------------
   // Output register
   // --------------------------------------------------------------------------
 
@@ -91,7 +105,7 @@ module dwe_top_status (
       frame_number <= '0;
     end else begin
       if (frame_done_sent)
-        frame_number <= frame_number + 16'd1;
+        frame_number <= frame_number_next;
       if (output_free) begin
         if (done_word == 2'd1) begin
           sts_tdata  <= {tiles_cut, tiles_written};
