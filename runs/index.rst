@@ -1,0 +1,29 @@
+..
+   ===========================================================================
+   index.rst: table of implementation runs
+   ===========================================================================
+
+====
+Runs
+====
+
+The runs that decided something are listed in the following table, one row a
+run and level, newest last. Slack is at the slow corner (1.08 V, 125 C) with
+5% OCV and 0.25 ns setup uncertainty, on estimated placement parasitics and
+ideal clocks. Hold is not repaired before the clock tree, so it is given with
+ideal clocks for information only. Overflow is from a global-route probe where
+one was run, and no run has reached detailed routing, so there is no DRC count.
+
+=======================  ========  ===========  ============  ========  ===========  ========  ===========  ==========================
+Run                      Level     Stage        WNS (ns)      TNS (ns)  Hold (ns)    Overflow  DRC          Area
+=======================  ========  ===========  ============  ========  ===========  ========  ===========  ==========================
+``r01-synth``            dwe_part  synthesis    n/a           n/a       n/a          n/a       n/a          16,093 cells
+``r01-synth``            dwe_top   synthesis    n/a           n/a       n/a          n/a       n/a          12,334 cells
+``r02-bench``            both      RTL bench    n/a           n/a       n/a          n/a       n/a          n/a
+``r03-part-place``       dwe_part  placement    +0.41         0.00      -0.57        7,357     not routed   259,585 um2 of cells
+``r04-top-place``        dwe_top   placement    -1.98         -11.78    not judged   none run  not routed   311,725 um2 of cells
+``r05-top-place``        dwe_top   placement    -0.017        -0.03     not judged   none run  not routed   311,725 um2 of cells
+``r06-part-signoff``     dwe_part  sign-off     not timed     n/a       n/a          n/a       n/a          n/a
+=======================  ========  ===========  ============  ========  ===========  ========  ===========  ==========================
+
+Each run has a record beside this file under the run's name.
