@@ -12,8 +12,9 @@ budgets, now given in the Alfreton-DWE specification) was reviewed before design
 work, with the requirements and the plan as the only input. Concrete cases were
 worked through it step by step and its budgets were recomputed from the kit's
 LEF and Liberty data. Only faults that could be shown with a failing case were
-kept. Findings R1 to R8 come from that review and R9 from a second reading of
-the plan. Every fix is in the plan and in the specifications.
+kept. Findings R1 to R8 come from that review, R9 from a second reading of the
+plan and R10 from deriving the read-port figures of the specification. Every
+fix is in the plan and in the specifications.
 
 1 Findings
 ==========
@@ -69,6 +70,12 @@ R9     serious   Register writes for the next plane, sent while  A frame start c
                  still to come in the running frame.             later frame start is held until the
                                                                  frame-done packet of the running frame has
                                                                  been sent.
+R10    moderate  A tall, narrow box (12 x 64) is read as 64      None in the design: more outstanding bursts    no bench run yet; listed as open in the
+                 bursts of about 2.4 beats. Sixteen bursts at a  would need a deeper read queue. The            specification and the README
+                 read latency of 64 cycles move 16 x 2.4 / 66.4  specification states that the camera rate
+                 = 0.57 beats a cycle against the 0.93 that the  also needs read bursts of 4.3 beats or more
+                 768-sample condition assumes, so a frame of     on average at a 64-cycle latency.
+                 such boxes misses the camera rate.
 =====  ========  ==============================================  =============================================  ==========================================
 
 2 Checked and found to hold
