@@ -51,10 +51,11 @@ def plane_sample(x, y, noise):
 # -----------------------------------------------------------------------------
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, window=0):
         self.name = name
         self.noise = Noise(seed)
-        self.memory = bytearray(MEMORY_BYTES)
+        self.window = window
+        self.memory = bytearray(window + MEMORY_BYTES)
         self.loaded_words = set()
         self.commands = []
 
@@ -172,12 +173,15 @@ def banded_case():
 
 
 def edges_case():
-    case = Case("edges", 0xED6E5)
+    # The bench memory is placed at 0x01F80000, so that the second frame's
+    # tile row runs across the 32 MB line at 0x02000000.
+    window = 0x01F80000
+    case = Case("edges", 0xED6E5, window)
 
     # Every source row crosses a 4 KB boundary at column 104.
-    source_base = 0x10000 - 104
+    source_base = window + 0x10000 - 104
     case.plane(source_base, 4096, 189, 93)
-    case.registers(source_base, 4096, (189, 93), 0x80000, 128, (128, 96))
+    case.registers(source_base, 4096, (189, 93), window + 0x70000, 128, (128, 96))
     case.frame_start()
     rows = [[(fixed_point(25 * m - 10), fixed_point(17 * n - 8)) for m in range(9)] for n in range(7)]
     rows[0][0] = (0, 0)
@@ -191,8 +195,8 @@ def edges_case():
     case.mesh(rows)
 
     # Second frame on a plane of 3 x 2 samples, narrower than the filter window.
-    case.plane(0x90000, 8, 3, 2)
-    case.registers(0x90000, 8, (3, 2), 0x98000, 32, (32, 16))
+    case.plane(window + 0x90000, 8, 3, 2)
+    case.registers(window + 0x90000, 8, (3, 2), 0x02000000 - 16, 32, (32, 16))
     case.frame_start()
     case.mesh([
         [(0, 0), (fixed_point(1.5), fixed_point(0.25)), (fixed_point(5), 0)],
@@ -301,6 +305,15 @@ def write_lines(folder, name, lines):
         handle.write("\n".join(lines) + "\n")
 
 
+# Word addresses in the files count from the bench memory's base
+def window_words(case, words):
+    first = case.window // 8
+    placed = {address - first: value for address, value in words.items()}
+    if any(address < 0 or address >= MEMORY_BYTES // 8 for address in placed):
+        sys.exit(f"{case.name}: a word lies outside the bench memory")
+    return placed
+
+
 def write_case(case):
     initial = bytes(case.memory)
     loaded = {address: int.from_bytes(initial[8 * address:8 * address + 8], "little")
@@ -313,14 +326,14 @@ def write_case(case):
     folder = os.path.join(CASES_FOLDER, case.name)
     os.makedirs(folder, exist_ok=True)
     write_lines(folder, "command.hex", stream_lines(case.commands))
-    write_lines(folder, "memory.hex", word_lines(loaded))
-    write_lines(folder, "expected.hex", word_lines(engine.writes))
+    write_lines(folder, "memory.hex", word_lines(window_words(case, loaded)))
+    write_lines(folder, "expected.hex", word_lines(window_words(case, engine.writes)))
     write_lines(folder, "status.hex", stream_lines(engine.status))
     first = frames[0].working
     write_lines(folder, "params.hex", [HEADER_LINE] + [
         f"{len(frames):08X}",
         f"{first.output_width * first.output_height:08X}",
-        f"{0:08X}",
+        f"{case.window:08X}",
     ])
     return engine
 

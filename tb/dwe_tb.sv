@@ -227,6 +227,7 @@ module dwe_tb;
     for (int i = 0; i < 4; i++) params[i] = '0;
     $readmemh({folder, "params.hex"}, params);
     samples = longint'(params[1]);
+    u_memory.base = params[2];
     if (u_command.count == 0) stop({"no command words in ", folder});
     window_start = -1;
     window_end   = -1;

@@ -59,6 +59,7 @@ module dwe_tb_memory (
   int unsigned read_error_pct  = 0;
   int unsigned write_error_pct = 0;
   logic [31:0] random_state    = 32'h1234_5678;
+  logic [31:0] base            = '0;
 
   // --------------------------------------------------------------------------
   // Contents
@@ -150,8 +151,8 @@ module dwe_tb_memory (
           bad_words++;
           if (bad_words <= 8) begin
             string remark = written[i] ? "" : ", never written";
-            $display("error: word 0x%05x (byte 0x%06x): expected %016x, memory %016x%s",
-                     i, i * 8, expected_zeros[i], storage[i], remark);
+            $display("error: word 0x%05x (byte 0x%08x): expected %016x, memory %016x%s",
+                     i, base + 32'(i * 8), expected_zeros[i], storage[i], remark);
           end
         end
       end
@@ -218,16 +219,16 @@ module dwe_tb_memory (
 
       // read address
       if (axi_arvalid && axi_arready) begin
-        automatic longint first = 64'(axi_araddr);
+        automatic longint first = 64'(axi_araddr) - 64'(base);
         automatic longint bytes = 64'(axi_arlen + 1) * 8;
         ar_total++;
         if (axi_arlen > 7)
           fail($sformatf("ARLEN %0d above 7 (addr 0x%08x)", axi_arlen, axi_araddr));
         if (axi_araddr[2:0] != 0)
           fail($sformatf("read address 0x%08x not a multiple of 8", axi_araddr));
-        if ((first % 4096) + bytes > 4096)
+        if ((64'(axi_araddr) % 4096) + bytes > 4096)
           fail($sformatf("read burst crosses 4 KB: addr 0x%08x len %0d", axi_araddr, axi_arlen));
-        if (first + bytes > BYTES)
+        if (first < 0 || first + bytes > BYTES)
           fail($sformatf("read burst outside memory: addr 0x%08x len %0d", axi_araddr, axi_arlen));
         if (read_count >= MAX_OUTSTANDING)
           fail($sformatf("read burst accepted with %0d already outstanding (addr 0x%08x)",
@@ -235,7 +236,7 @@ module dwe_tb_memory (
         if (read_count < QUEUE_DEPTH) begin
           automatic int unsigned slot = (read_head + read_count) % QUEUE_DEPTH;
           automatic int unsigned delay;
-          read_address[slot] = axi_araddr;
+          read_address[slot] = axi_araddr - base;
           read_length[slot]  = axi_arlen & 8'h07;
           delay              = jitter == 0 ? latency : latency + random_next() % (jitter + 1);
           read_due[slot]     = cycle + longint'(delay);
@@ -275,9 +276,9 @@ module dwe_tb_memory (
           fail($sformatf("AWLEN %0d, not 1 (addr 0x%08x)", axi_awlen, axi_awaddr));
         if (axi_awaddr[3:0] != 0)
           fail($sformatf("write address 0x%08x not a multiple of 16", axi_awaddr));
-        if (64'(axi_awaddr) + 16 > BYTES)
+        if (axi_awaddr < base || 64'(axi_awaddr - base) + 16 > BYTES)
           fail($sformatf("write burst outside memory: addr 0x%08x", axi_awaddr));
-        aw_address[(aw_head + aw_count) % QUEUE_DEPTH] = axi_awaddr;
+        aw_address[(aw_head + aw_count) % QUEUE_DEPTH] = axi_awaddr - base;
         aw_count++;
       end
 
@@ -298,12 +299,12 @@ module dwe_tb_memory (
           automatic logic [63:0] data = w_data[(w_head + beat) % QUEUE_DEPTH];
           automatic int unsigned target = (word + beat) % WORDS;
           if (!listed(target))
-            fail($sformatf("write to word 0x%05x (byte 0x%06x), not an output word, data %016x",
-                           target, target * 8, data));
+            fail($sformatf("write to word 0x%05x (byte 0x%08x), not an output word, data %016x",
+                           target, base + target * 8, data));
           else if (data != expected_zeros[target] && mismatch_notes < 4) begin
             mismatch_notes++;
-            $display("note: cycle %0d: word 0x%05x (byte 0x%06x) written %016x, expected %016x",
-                     cycle, target, target * 8, data, expected_zeros[target]);
+            $display("note: cycle %0d: word 0x%05x (byte 0x%08x) written %016x, expected %016x",
+                     cycle, target, base + target * 8, data, expected_zeros[target]);
           end
           storage[target] = data;
           written[target] = 1'b1;
