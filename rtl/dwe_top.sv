@@ -71,15 +71,20 @@ module dwe_top (
   );
 
   // Assertions start in the first cycle after reset, and stay off while the
-  // reset state is unknown.
+  // reset state is unknown. The pin itself gates them too, because from a
+  // random start a reset that is already low has no edge, and the registers
+  // clear only on the first clock edge.
   logic checking;
+  logic checking_registered;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n)
-      checking <= 1'b0;
+      checking_registered <= 1'b0;
     else
-      checking <= 1'b1;
+      checking_registered <= 1'b1;
   end
+
+  assign checking = checking_registered & rst_n;
 
   dwe_reset_register u_reset_w1 (
     .clk         (clk),

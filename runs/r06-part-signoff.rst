@@ -23,3 +23,14 @@ registers keep their random state until the first clock edge, where the
 top's assertions (enabled by a register of that random state) are sampled.
 The bench must assert the reset with an edge after time 0. The mutants check
 failed as in ``r02-bench``. Both are listed as pending.
+
+Two changes followed. The top's assertions are now gated by ``rst_n`` as well
+as by their enable register, and the bench judges its first reset from the
+clock edge after the one that first sees it, while every later reset is judged
+from its first edge. Gate simulation of the synthesized partition then passed
+all ten runs from three random starts and from all ones::
+
+    OPEN  gatesim      10 of 11 items passed, 35 s
+          error final/build: files.odb: there is no file build/dwe_part/6_final.odb
+
+The remaining item is the final netlist, which needs a routed database.

@@ -152,6 +152,10 @@ module dwe_tb;
   endfunction
 
   always @(posedge clk) begin
+    // From a random start the first reset has acted only after its first
+    // edge, since a flop's clear that is low from time 0 sees no edge.
+    logic reset_acted;
+    reset_acted = reset_seen;
     cycle <= cycle + 1;
 
     // reset and the three release edges
@@ -161,9 +165,10 @@ module dwe_tb;
     end else if (since_release < 1000) begin
       since_release++;
     end
-    if (reset_seen && !rst_n)
-      check_quiet("rst_n low");
-    else if (reset_seen && since_release <= 3)
+    if (!rst_n) begin
+      if (reset_acted)
+        check_quiet("rst_n low");
+    end else if (reset_seen && since_release <= 3)
       check_quiet($sformatf("release cycle %0d of 3 after rst_n rose", since_release));
     else if (reset_seen && since_release == 4 && !cmd_tready)
       stop($sformatf("cycle %0d: cmd_tready low in the first cycle after release", cycle));
