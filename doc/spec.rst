@@ -519,6 +519,27 @@ Ports                         In and out  Reason
 ``scan_*``                    3.4 ns      16 ns in shift mode
 ============================  ==========  ==============================
 
+7.5 Timing exceptions
+---------------------
+
+The exceptions of both levels are in the following table, with the reason
+that each is true.
+
+==============================================  ======  =========================================================
+Exception                                       Mode    Reason
+==============================================  ======  =========================================================
+``rst_n``: maximum delay 4.0 ns, no hold check  func    Asynchronous assertion; the pin reaches only the two
+                                                        synchronizer stages, which release on ``clk``.
+False path to ``u_part_*/scan_in[*]``           func    ``scan_en`` is 0 by case analysis. Every partition
+                                                        chain's first flop is a scan flop whose select pin is
+                                                        on ``scan_en``, so its output follows D and the
+                                                        scan-data pin is never seen. The partition's timing
+                                                        model keeps the ``scan_in`` arc without that condition.
+                                                        The partition's floorplan check holds every scan flop's
+                                                        select pin to ``scan_en``, and shift mode times the
+                                                        same paths against 40 ns.
+==============================================  ======  =========================================================
+
 8 Power
 =======
 
