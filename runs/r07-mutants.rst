@@ -1,0 +1,38 @@
+..
+   ===========================================================================
+   r07-mutants.rst: better tests for surviving mutants
+   ===========================================================================
+
+=========================================
+r07-mutants: tests for surviving mutants
+=========================================
+
+Each survivor of ``r02-bench`` was traced through the bench's ten runs with a
+scratch monitor (not committed). One top-level survivor was caught by moving
+the edges case to a memory window at 0x01F80000, so that its second frame
+writes a tile row across the line at 0x02000000 and a lost carry into address
+bit 25 of the walker's tile address fails ``+test=edges``. The results are in
+the following table.
+
+=========  =================  =================  ==================
+Level      All modules        Control logic      Verdict
+=========  =================  =================  ==================
+dwe_top    30 of 30           17 of 20           pass
+dwe_part   25 of 30           18 of 20           fail (26 needed)
+=========  =================  =================  ==================
+
+No test at the top's ports reaches the partition's five survivors:
+
+- the return queue's credit check: at the specified rates the fewest credits
+  left while a word waited was 3, in every run;
+- the filter enable in the descriptor path: it matters only if a disabled copy
+  is given a tile, which the scheduler never does;
+- an inverted bit of the sample packing register: the mutant also flips it on
+  every idle cycle, and samples of a word always come exactly two cycles apart,
+  so the two flips cancel;
+- the own and forwarded word order (two mutants): the order changes by a cycle,
+  and the top's ports may see the two copies' words in any order.
+
+A bench at the partition's own ports can see the credit count and the merge
+order, which section 9 of the interface specification fixes. Until it passes,
+the item stays pending.
