@@ -59,3 +59,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added after synthesis"
+
+# ---------------------------------------------------------------------------
+# Partition bench at its own ports
+# ---------------------------------------------------------------------------
+[[extra_bench]]
+top      = "dwe_part_tb"
+files    = ["tb/dwe_part_tb.sv"]
+plusargs = ["+test=part_inner", "+test=part_inner +seed=2 +drain=15", "+test=part_outer +seed=3 +drain=25"]
