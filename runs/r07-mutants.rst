@@ -19,6 +19,7 @@ Level      All modules        Control logic      Verdict
 =========  =================  =================  ==================
 dwe_top    30 of 30           17 of 20           pass
 dwe_part   25 of 30           18 of 20           fail (26 needed)
+dwe_part   28 of 30           19 of 20           pass, with the partition bench
 =========  =================  =================  ==================
 
 No test at the top's ports reaches the partition's five survivors:
@@ -33,6 +34,12 @@ No test at the top's ports reaches the partition's five survivors:
 - the own and forwarded word order (two mutants): the order changes by a cycle,
   and the top's ports may see the two copies' words in any order.
 
-A bench at the partition's own ports can see the credit count and the merge
-order, which section 9 of the interface specification fixes. Until it passes,
-the item stays pending.
+A bench at the partition's own ports was then added as an extra bench of the
+partition (``tb/dwe_part_tb.sv``, three runs, cases from
+``model/gen_part_cases.py``). It withholds credits for 200 cycles at a time,
+checks every data bit, the last and source flags and each copy's order, and
+checks that own and forwarded words alternate when both wait, as section 9 of
+the interface specification fixes. The partition then caught 28 of 30 over all
+modules and 19 of 20 in control logic, and passes. The survivors are the
+filter enable (a disabled copy is never given a tile), the packing bit whose
+idle flips cancel, and a window flag whose two stages always agree.
