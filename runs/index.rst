@@ -25,6 +25,7 @@ Run                      Level     Stage        WNS (ns)      TNS (ns)  Hold (ns
 ``r05-top-place``        dwe_top   placement    -0.017        -0.03     not judged   none run  not routed   311,725 um2 of cells
 ``r06-part-signoff``     dwe_part  sign-off     not timed     n/a       n/a          n/a       n/a          n/a
 ``r07-mutants``          both      RTL bench    n/a           n/a       n/a          n/a       n/a          n/a
+``r08-working-set``      dwe_top   RTL bench    n/a           n/a       n/a          n/a       n/a          n/a
 =======================  ========  ===========  ============  ========  ===========  ========  ===========  ==========================
 
 Each run has a record beside this file under the run's name.
