@@ -9,7 +9,7 @@ PYTHON   ?= python3
 THREADS  ?= 8
 STAMP    := $(PYTHON) flow/common/stamp.py
 
-.PHONY: all synth floorplan place check_floorplan image clean_part FORCE
+.PHONY: all synth floorplan place cts route final check_floorplan image clean_part FORCE
 all: place
 
 # ---- dwe_part --------------------------------------------------------------
@@ -52,10 +52,54 @@ $(PART_BUILD)/2_floorplan.odb: $(PART_BUILD)/2_floorplan.key
 
 $(PART_BUILD)/3_place.key: $(PART_BUILD)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(TOOLS) $< $(PART_SDC) $(STAGE_LIB) $(PART_FLOW)/config.tcl@kit,placement,routing \
-	  flow/common/scan_stitch.tcl $(PART_FLOW)/place.tcl
+	  flow/common/scan_stitch.tcl $(PART_FLOW)/capture.tcl $(PART_FLOW)/corridor.tcl $(PART_FLOW)/place.tcl
 
 $(PART_BUILD)/3_place.odb: $(PART_BUILD)/3_place.key
 	$(call run_stage,3_place,$(PART_ENV) $(OPENROAD) -threads $(THREADS) -exit $(PART_FLOW)/place.tcl)
+
+cts:       $(PART_BUILD)/4_cts.odb
+
+$(PART_BUILD)/4_cts.key: $(PART_BUILD)/3_place.odb FORCE
+	@$(STAMP) $@ $(TOOLS) $< $(PART_SDC) $(STAGE_LIB) $(PART_FLOW)/config.tcl@kit,placement,clock\ tree,routing \
+	  $(PART_FLOW)/corridor.tcl $(PART_FLOW)/cts.tcl
+
+$(PART_BUILD)/4_cts.odb: $(PART_BUILD)/4_cts.key
+	$(call run_stage,4_cts,$(PART_ENV) $(OPENROAD) -threads $(THREADS) -exit $(PART_FLOW)/cts.tcl)
+
+route:     $(PART_BUILD)/5_route.odb
+
+$(PART_BUILD)/5_route.key: $(PART_BUILD)/4_cts.odb FORCE
+	@$(STAMP) $@ $(TOOLS) $< $(PART_SDC) $(STAGE_LIB) $(PART_FLOW)/config.tcl@kit,placement,routing \
+	  $(PART_FLOW)/corridor.tcl $(PART_FLOW)/route.tcl
+
+$(PART_BUILD)/5_route.odb: $(PART_BUILD)/5_route.key
+	@mkdir -p $(PART_BUILD)/reports
+	$(call run_stage,5_route,$(PART_ENV) $(OPENROAD) -threads $(THREADS) -exit $(PART_FLOW)/route.tcl)
+
+final:     $(PART_BUILD)/6_final.odb
+gds:       $(PART_BUILD)/6_final.gds
+views:     $(PART_BUILD)/views/dwe_part_fast.lib
+
+$(PART_BUILD)/6_final.key: $(PART_BUILD)/5_route.odb FORCE
+	@$(STAMP) $@ $(TOOLS) $< $(STAGE_LIB) $(PART_FLOW)/config.tcl@kit,routing $(PART_FLOW)/final.tcl
+
+$(PART_BUILD)/6_final.odb: $(PART_BUILD)/6_final.key
+	$(call run_stage,6_final,$(PART_ENV) $(OPENROAD) -threads $(THREADS) -exit $(PART_FLOW)/final.tcl)
+
+KIT_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+           $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+           $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+           $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+$(PART_BUILD)/6_final.gds: $(PART_BUILD)/6_final.odb flow/common/stream_gds.py
+	$(call run_stage,6_gds,$(PYTHON_EXE) flow/common/stream_gds.py $(PART_BUILD)/6_final.def $(PART) $@ \
+	  --lef $(KIT_LEF) --gds $(KIT_GDS) && cp $@ $(PART_BUILD)/views/$(PART).gds)
+
+# Each corner's view is written in a session of its own.
+$(PART_BUILD)/views/dwe_part_fast.lib: $(PART_BUILD)/6_final.odb $(PART_FLOW)/views.tcl
+	$(call run_stage,6_views,for corner in slow typ fast; do \
+	  CORNER=$$corner $(PART_ENV) $(OPENROAD) -threads $(THREADS) -exit $(PART_FLOW)/views.tcl || exit 1; done)
 
 # ---- dwe_part checks and views ---------------------------------------------
 check_floorplan: $(PART_BUILD)/3_place.odb
@@ -70,6 +114,10 @@ clean_part:
 
 # ---- top level -------------------------------------------------------------
 -include flow/dwe_top/top.mk
+
+# ---- simulations and measurements ------------------------------------------
+-include tests/sim.mk
+-include measure/measure.mk
 
 # ---- checks run in CI ------------------------------------------------------
 SIGNOFF ?= signoff

@@ -17,8 +17,12 @@ set_timing_derate -late  1.05 -cell_delay -net_delay
 set_case_analysis 0 [get_ports scan_en]
 
 # ---- drivers and loads -----------------------------------------------------
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.010 [all_outputs]
+# The partition's timing views are written without a driver or load, because
+# write_timing_model would count the driver into every arc the top reads.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+  set_load 0.010 [all_outputs]
+}
 
 # ---- port groups -----------------------------------------------------------
 set hop_inputs  [get_ports {inner_fill[*] inner_res_credit outer_res_data[*] outer_res_valid

@@ -53,13 +53,14 @@ banks = macros.find_banks(session)
 # ---- macro column ----------------------------------------------------------
 # Orientation as set, order north to south, and signal pins facing the
 # partner bank across the pin channel.
-orient = dict(zip(*[iter(session.words("bank_orient"))] * 2))
-partner = {0: 1, 1: 0, 2: 3, 3: 2}
+order = macros.column_order(session)
+orient = macros.column_orient(session)
+partner = {order[0]: order[1], order[1]: order[0], order[2]: order[3], order[3]: order[2]}
 keep_outs = {}
 for bank, inst in sorted(banks.items()):
     box = inst.getBBox()
-    check(inst.getOrient() == orient[str(bank)],
-          f"bank {bank} orientation {inst.getOrient()} (plan {orient[str(bank)]})")
+    check(inst.getOrient() == orient[bank],
+          f"bank {bank} orientation {inst.getOrient()} (plan {orient[bank]})")
     check(box.xMax() <= core.xMax() and core.xMax() - box.xMax() < session.dbu(0.48),
           f"bank {bank} flush with the outer core edge")
     signal = [iterm.getAvgXY()[2] for iterm in inst.getITerms()
@@ -69,8 +70,8 @@ for bank, inst in sorted(banks.items()):
     facing = (pin_y < centre_y(box)) == (centre_y(other) < centre_y(box))
     check(signal and facing, f"bank {bank} pins face bank {partner[bank]}")
     keep_outs[bank] = (box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo)
-heights = [banks[bank].getBBox().yMin() for bank in range(4)]
-check(heights == sorted(heights, reverse=True), "banks 0 to 3 stand from north to south")
+heights = [banks[bank].getBBox().yMin() for bank in order]
+check(heights == sorted(heights, reverse=True), f"banks {order} stand from north to south")
 
 # ---- keep-outs and utilization ---------------------------------------------
 intruders = 0
@@ -98,8 +99,8 @@ netlist_utilization = cell_area(logic) / free
 placed_utilization = cell_area(cells) / free
 target = session.number("utilization")
 limit = session.number("check_max_utilization")
-check(abs(netlist_utilization - target) <= 0.03,
-      f"netlist utilization {netlist_utilization:.3f} within 0.03 of {target:.2f}")
+check(netlist_utilization <= target + 0.03,
+      f"netlist utilization {netlist_utilization:.3f} at most {target:.2f} + 0.03")
 check(placed_utilization <= limit, f"placed utilization {placed_utilization:.3f} at most {limit:.2f}")
 print(f"      die {session.microns(die.dx()):.2f} x {session.microns(die.dy()):.2f} um, "
       f"free area {free:.0f} um2, {len(cells)} cells")
@@ -110,8 +111,8 @@ top_layer = session.design.getDb().getTech().findLayer(limits["routing"]["top_la
 check(session.setting("max_signal_layer") == top_layer.getName(),
       f"flow routes signals up to {session.setting('max_signal_layer')} ({top_layer.getName()} allowed)")
 
-low_edge = banks[2].getBBox().yMax() + halo
-high_edge = banks[1].getBBox().yMin() - halo
+low_edge = banks[order[2]].getBBox().yMax() + halo
+high_edge = banks[order[1]].getBBox().yMin() - halo
 
 
 def pin_box(name):

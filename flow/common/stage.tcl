@@ -8,9 +8,21 @@ set build $::env(BUILD_DIR)
 
 proc read_flow_sdc {} {
   read_sdc $::env(SDC_FILE)
+}
 
-  # Scan enable is freed for the flow, so that shift paths get hold repair.
+# Scan enable is freed for electrical and hold repair, so that its net gets a
+# buffer tree and the shift paths through the scan inputs get padded too.
+# Setup stays in the functional mode, where scan enable is constant.
+proc repair_electrical {slew_margin cap_margin} {
   unset_case_analysis [get_ports $::scan_enable]
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  set_case_analysis 0 [get_ports $::scan_enable]
+}
+
+proc repair_hold {margin} {
+  unset_case_analysis [get_ports $::scan_enable]
+  repair_timing -hold -hold_margin $margin
+  set_case_analysis 0 [get_ports $::scan_enable]
 }
 
 proc report_stage {name} {

@@ -35,9 +35,17 @@ set utilization           0.52
 set core_rows             307
 set core_margin_x         4.80
 set core_margin_y         3.78
-set min_logic_width       200.0
+# The channels beyond the logic region are kept free of logic, which crossed
+# the banks there and overflowed global routing, so the logic region is sized
+# for the cells alone and sets the outline.
+set min_logic_width       360.0
 set bank_pattern          {u_bank_([0-3])}
-set bank_orient           {0 R0 1 MX 2 R0 3 MX}
+# Banks 0 and 2 take the same write data, as do 1 and 3, so each pair faces
+# one pin channel and its write-data nets stay inside that channel.
+set bank_column           {0 2 1 3}
+set channel_open_depth    60.0
+set port_strip            30.0
+set outer_port_pattern    outer_*
 set pin_channel           80.0
 set macro_halo            8.0
 
@@ -65,6 +73,7 @@ set place_dont_use        {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_df
 set repair_slew_margin    20
 set repair_cap_margin     20
 set repair_setup_margin   0.05
+set capture_pin_pattern   B_DOUT*
 set scan_chains           4
 set scan_stripe           30.24
 set scan_enable           scan_en
@@ -74,11 +83,24 @@ set scan_data_pin         SCD
 set scan_enable_pin       SCE
 set scan_output_pin       Q
 
+# ---- clock tree ------------------------------------------------------------
+set clock_wire_layer      Metal4
+set clock_root_buffer     sg13g2_buf_16
+set clock_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size    8
+set clock_cluster_diameter 60
+set clock_buffer_distance 100
+set repair_hold_margin    0.10
+
 # ---- routing ---------------------------------------------------------------
 set min_signal_layer      Metal2
 set max_signal_layer      Metal4
 set track_pitch_x         0.48
 set track_pitch_y         0.42
+set route_adjustments     {Metal2 0.5 Metal3 0.15 Metal4 0.15}
+set antenna_margin        30
+set fill_cells            {sg13g2_fill_2 sg13g2_fill_1}
+set route_end_iteration   64
 
 # ---- checks ----------------------------------------------------------------
 set check_max_utilization 0.70

@@ -72,6 +72,7 @@ tcl("make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # ---- macros, rows and pins -------------------------------------------------
 macros.place_banks(session, sram)
 macros.block_trunk_rows(session)
+macros.block_channels(session, sram)
 tcl("cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo")
 pins.place_pins(session)
 

@@ -30,16 +30,23 @@ def find_banks(session):
     return banks
 
 
+def column_order(session):
+    """Bank numbers from north to south."""
+    return [int(word) for word in session.words("bank_column")]
+
+
 def column_rows(session, sram, core_height):
-    """Bottom edge of each bank above the core's bottom, north bank first."""
+    """Bottom edge of each bank above the core's bottom."""
     height = session.microns(sram.getHeight())
     channel = session.number("pin_channel")
-    return {
-        0: core_height - height,
-        1: core_height - 2 * height - channel,
-        2: height + channel,
-        3: 0.0,
-    }
+    bottoms = [core_height - height, core_height - 2 * height - channel,
+               height + channel, 0.0]
+    return dict(zip(column_order(session), bottoms))
+
+
+def column_orient(session):
+    """North bank of each pin channel in R0 (pins south), south bank in MX."""
+    return dict(zip(column_order(session), ["R0", "MX", "R0", "MX"]))
 
 
 def keep_out_area(session, sram, core_height):
@@ -59,7 +66,7 @@ def place_banks(session, sram):
     block = session.block
     core = block.getCoreArea()
     core_height = session.microns(core.dy())
-    orient = dict(zip(*[iter(session.words("bank_orient"))] * 2))
+    orient = column_orient(session)
     site = 0.48
     x_left = session.microns(core.xMax() - sram.getWidth()) - session.microns(core.xMin())
     x_left = session.microns(core.xMin()) + int(x_left / site) * site
@@ -68,11 +75,11 @@ def place_banks(session, sram):
     # pins (bottom edge in R0) into the pin channel that it shares.
     for bank, inst in find_banks(session).items():
         y = session.microns(core.yMin()) + column_rows(session, sram, core_height)[bank]
-        inst.setOrient(orient[str(bank)])
+        inst.setOrient(orient[bank])
         inst.setLocation(session.dbu(x_left), session.dbu(y))
         inst.setPlacementStatus("FIRM")
         box = inst.getBBox()
-        print(f"Bank {bank}: {inst.getName()} {orient[str(bank)]} at "
+        print(f"Bank {bank}: {inst.getName()} {orient[bank]} at "
               f"({session.microns(box.xMin()):.2f}, {session.microns(box.yMin()):.2f})")
 
 
@@ -104,3 +111,22 @@ def block_trunk_rows(session):
             removed += 1
     print(f"Trunk slot: {removed} rows removed from {session.microns(low):.2f} "
           f"to {session.microns(high):.2f} um")
+
+
+def block_channels(session, sram):
+    """Soft blockages over the pin channels and the corridor beyond the logic region."""
+    block = session.block
+    core = block.getCoreArea()
+    banks = find_banks(session)
+    x_edge = min(inst.getBBox().xMin() for inst in banks.values())
+    bottoms = sorted(inst.getBBox().yMin() for inst in banks.values())
+    tops = sorted(inst.getBBox().yMax() for inst in banks.values())
+
+    # South channel, corridor, north channel
+    depths = [session.number("channel_open_depth"), 0.0, session.number("channel_open_depth")]
+    for y_low, y_high, depth in zip(tops[:-1], bottoms[1:], depths):
+        x_low = x_edge + session.dbu(depth)
+        blockage = odb.dbBlockage_create(block, x_low, y_low, core.xMax(), y_high)
+        blockage.setSoft()
+        print(f"Soft blockage from ({session.microns(x_low):.2f}, {session.microns(y_low):.2f}) "
+              f"to ({session.microns(core.xMax()):.2f}, {session.microns(y_high):.2f})")

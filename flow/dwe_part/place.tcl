@@ -13,12 +13,15 @@ set_dont_use $place_dont_use
 # ---- global placement ------------------------------------------------------
 # Chains are stitched by location, so only once cells have their places.
 global_placement -density $place_density -timing_driven
+source flow/dwe_part/capture.tcl
+source flow/dwe_part/corridor.tcl
 source flow/common/scan_stitch.tcl
 
 # ---- electrical repair -----------------------------------------------------
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+harden_corridor
+repair_electrical $repair_slew_margin $repair_cap_margin
 foreach tie [list $tie_high $tie_low] {
   lassign $tie cell port
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
@@ -30,6 +33,7 @@ repair_timing -setup -setup_margin $repair_setup_margin
 
 # ---- legal placement -------------------------------------------------------
 detailed_placement
+clear_corridor
 optimize_mirroring
 check_placement -verbose
 
