@@ -44,7 +44,6 @@ set bank_pattern          {u_bank_([0-3])}
 # one pin channel and its write-data nets stay inside that channel.
 set bank_column           {0 2 1 3}
 set channel_open_depth    60.0
-set port_strip            30.0
 set outer_port_pattern    outer_*
 set pin_channel           80.0
 set macro_halo            8.0

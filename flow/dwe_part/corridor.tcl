@@ -4,9 +4,8 @@
 
 # A cell in the corridor that joins a pin channel must cross a bank, which
 # has no routing resource on Metal2 to Metal4, so global routing overflows.
-# The corridor is soft during global placement, made hard once the ports
-# have their buffers, and cleared after each legalisation of the cells that
-# were put into the strip left open for those buffers.
+# The corridor is a soft blockage, which keeps logic out of it during global
+# placement, and repair buffers that serve a pin channel are moved there.
 
 proc corridor_box {} {
   set block   [ord::get_db_block]
@@ -23,12 +22,22 @@ proc corridor_box {} {
   return [list $x_edge [lindex $tops 1] [[$block getCoreArea] xMax] [lindex $bottoms 2]]
 }
 
-proc harden_corridor {} {
+# Global placement treats the soft blockage as a density target, so it can
+# leave some cells in the corridor. They go to the logic region's edge.
+proc evict_corridor {} {
   set block [ord::get_db_block]
   lassign [corridor_box] x_low y_low x_high y_high
-  set x_high [expr {$x_high - round($::port_strip * [$block getDbUnitsPerMicron])}]
-  odb::dbBlockage_create $block $x_low $y_low $x_high $y_high
-  puts "Corridor: hard blockage from y = [expr {$y_low / 1000.0}] to [expr {$y_high / 1000.0}] um"
+  set halo  [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed]} continue
+    lassign [$inst getLocation] x y
+    if {$x < $x_low || $y < $y_low || $y >= $y_high} continue
+    $inst setLocation [expr {$x_low - $halo - [$master getWidth]}] $y
+    incr moved
+  }
+  puts "Corridor: $moved cells moved to the logic region"
 }
 
 proc on_port {inst} {
@@ -42,54 +51,60 @@ proc on_port {inst} {
   return 0
 }
 
-# Each cell goes to the side where most of the pins that it drives are: the
-# pin channel beyond the bank to the south or north, or the logic region.
+# A cell east of the logic region goes where most of its pins east of the
+# logic region are: the pin channel beyond the bank to the south or north, or
+# the corridor band at the logic region's edge. Chains of buffers move one
+# cell a round, so the rounds repeat until nothing moves.
 proc clear_corridor {} {
   set block [ord::get_db_block]
   lassign [corridor_box] x_low y_low x_high y_high
   set halo  [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
-  set south_top    0
-  set north_bottom 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::sram_master} continue
     set box [$inst getBBox]
     if {[$box yMax] == $y_low} { set south_top [expr {[$box yMin] - $halo}] }
     if {[$box yMin] == $y_high} { set north_bottom [expr {[$box yMax] + $halo}] }
   }
-  set moved 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$inst isFixed]} continue
-    lassign [$inst getLocation] x y
-    if {$x < $x_low || $y < $y_low || $y >= $y_high || [on_port $inst]} continue
-    set side(south) 0
-    set side(north) 0
-    set side(west)  0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
-      foreach other [$net getITerms] {
-        if {[$other getInst] eq $inst} continue
-        set box [$other getBBox]
-        set other_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {$other_y < $y_low} {
-          incr side(south)
-        } elseif {$other_y >= $y_high} {
-          incr side(north)
-        } else {
-          incr side(west)
+  set total 0
+  for {set round 0} {$round < 8} {incr round} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [$inst isFixed] || [on_port $inst]} continue
+      lassign [$inst getLocation] x y
+      if {$x < $x_low} continue
+      set here [expr {$y < $y_low ? "south" : ($y >= $y_high ? "north" : "corridor")}]
+      array set side {south 0 north 0 corridor 0}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+        foreach other [$net getITerms] {
+          if {[$other getInst] eq $inst} continue
+          set box [$other getBBox]
+          if {[$box xMax] < $x_low} continue
+          set other_y [expr {([$box yMin] + [$box yMax]) / 2}]
+          incr side([expr {$other_y < $y_low ? "south" : ($other_y >= $y_high ? "north" : "corridor")}])
         }
+        if {[llength [$net getBTerms]] > 0} { incr side(corridor) }
       }
+      set best $here
+      foreach name {south north corridor} { if {$side($name) > $side($best)} { set best $name } }
+      if {$best eq $here} continue
+      switch $best {
+        south    { $inst setLocation $x [expr {$south_top - [$master getHeight]}] }
+        north    { $inst setLocation $x $north_bottom }
+        corridor { $inst setLocation [expr {$x_low - $halo - [$master getWidth]}] [expr {($y_low + $y_high) / 2}] }
+      }
+      incr moved
     }
-    set best west
-    foreach name {south north} { if {$side($name) > $side($best)} { set best $name } }
-    switch $best {
-      south { $inst setLocation $x [expr {$south_top - [$master getHeight]}] }
-      north { $inst setLocation $x $north_bottom }
-      west  { $inst setLocation [expr {$x_low - $halo - [$master getWidth]}] $y }
-    }
-    incr moved
+    incr total $moved
+    if {$moved == 0} break
   }
-  puts "Corridor: $moved cells moved out"
-  if {$moved > 0} { detailed_placement }
+  puts "Corridor: $total cells moved"
+  return $total
+}
+proc legalize {} {
+  clear_corridor
+  detailed_placement
+  if {[clear_corridor] > 0} { detailed_placement }
 }

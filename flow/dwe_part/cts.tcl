@@ -32,8 +32,7 @@ repair_electrical $repair_slew_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_hold $repair_hold_margin
 repair_timing -setup -setup_margin $repair_setup_margin
-detailed_placement
-clear_corridor
+legalize
 optimize_mirroring
 check_placement -verbose
 

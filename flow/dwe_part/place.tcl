@@ -15,12 +15,12 @@ set_dont_use $place_dont_use
 global_placement -density $place_density -timing_driven
 source flow/dwe_part/capture.tcl
 source flow/dwe_part/corridor.tcl
+evict_corridor
 source flow/common/scan_stitch.tcl
 
 # ---- electrical repair -----------------------------------------------------
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-harden_corridor
 repair_electrical $repair_slew_margin $repair_cap_margin
 foreach tie [list $tie_high $tie_low] {
   lassign $tie cell port
@@ -32,8 +32,7 @@ foreach tie [list $tie_high $tie_low] {
 repair_timing -setup -setup_margin $repair_setup_margin
 
 # ---- legal placement -------------------------------------------------------
-detailed_placement
-clear_corridor
+legalize
 optimize_mirroring
 check_placement -verbose
 

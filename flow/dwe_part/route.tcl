@@ -29,8 +29,7 @@ global_route -start_incremental
 repair_electrical $repair_slew_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_hold $repair_hold_margin
-detailed_placement
-clear_corridor
+legalize
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage global_route_repair
