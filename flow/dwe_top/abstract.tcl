@@ -3,7 +3,7 @@
 # ============================================================================
 
 # The partition's signed views replace this abstract once they are written.
-# Until then the top is planned from the partition's latest placed database,
+# Until then the top is planned from the partition's latest database,
 # with a timing model of each corner from that placement. Each corner runs in
 # a session of its own, because with several corners loaded the fast model
 # takes the slow clock-to-output.
@@ -26,7 +26,14 @@ read_sdc constraints/dwe_part.func.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
+# From the partition's clock tree on, the model carries its insertion delay
+# and the clock pin loads only the tree's first buffer.
+if {[llength [get_cells -quiet clkbuf_*]]} {
+  set_propagated_clock [all_clocks]
+}
+
 if {$corner eq "slow"} {
   write_abstract_lef $output/dwe_part.lef
+  exec python3 flow/dwe_top/abstract_slot.py $output/dwe_part.lef
 }
 write_timing_model -library_name dwe_part_$corner $output/dwe_part_$corner.lib

@@ -66,3 +66,20 @@ FEED_PIN_LENGTH   = 10.0       # supply pins at the north and south ends
 TOP_CHAINS       = 8
 LOCKUP_CELL      = "sg13g2_dllrq_1"
 SYNC_FIRST_STAGE = "u_reset_sync.stage_1"
+
+# ----------------------------------------------------------------------------
+# Clock H-tree
+# ----------------------------------------------------------------------------
+CLOCK_PORT         = "clk"
+HTREE_BUFFER       = "sg13g2_buf_16"
+HTREE_TRUNK_WIDTH  = 1.64       # TopMetal1 minimum width
+HTREE_BRANCH_WIDTH = 0.80       # Metal5
+HTREE_PAD          = 0.42       # via landing on Metal2 to Metal5, above minimum area
+HTREE_VIAS         = ["Via1_XX", "Via2_XX", "Via3_XX", "Via4_XX", "TopVia1EWNS"]
+HTREE_NETS         = {"root": "clk_htree_root", "west": "clk_htree_west", "east": "clk_htree_east",
+                      "top": "clk_top"}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+ANTENNA_CELL = "sg13g2_antennanp"

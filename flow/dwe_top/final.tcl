@@ -1,0 +1,69 @@
+# ============================================================================
+# final.tcl: fill, extraction, netlist and reports of the top
+# ============================================================================
+
+set stage_input 5_route.odb
+source flow/dwe_top/corners.tcl
+set reports $build/reports
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Plain fill only: the kit's decap cells break Metal1 spacing beside routed
+# wires.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/6_final.v
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+# One rule deck serves both corners, so the two files differ only in name.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+foreach corner {slow fast} {
+  write_spef $build/6_final_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_final_$corner.spef
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -digits 3 \
+    > $reports/final_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -digits 3 \
+    > $reports/final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+# report_clock_skew counts the partitions' clock pins as registers with no
+# insertion delay of their own, so the spread of the top's register clock
+# pins is listed here instead.
+sta::worst_slack -max
+set summary [open $reports/final_clock.rpt w]
+foreach corner {slow fast} {
+  set times {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[string match "u_part_*" [get_full_name $pin]]} continue
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] eq $corner} { lappend times [sta::time_sta_ui [$path arrival]] }
+    }
+    $paths finish
+  }
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  puts $summary [format "%-5s %5d top clock pins, arrival %.3f .. %.3f ns, spread %.3f ns, mean %.3f ns" \
+                   $corner [llength $times] $low $high [expr {$high - $low}] [mean_clock_arrival clk $corner]]
+}
+close $summary
+puts [exec cat $reports/final_clock.rpt]
+check_antennas -report_file $reports/final_antenna.rpt
+report_figures "final"
+report_design_area

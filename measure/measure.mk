@@ -1,0 +1,139 @@
+# ============================================================================
+# measure.mk: the project's own measurements of both levels
+# ============================================================================
+
+MEASURE_BUILD   := build/measure
+MEASURE_THREADS ?= 4
+STA             ?= sta
+MEASURE_PYTHON  ?= python3
+MEASURE_ODB_PY  = $(OPENROAD) -no_init -threads $(MEASURE_THREADS) -python -exit
+
+# ---- inputs ----------------------------------------------------------------
+# Final views by default. The flow extracts one nominal SPEF for each level,
+# so both corners read it. Each can be pointed elsewhere on make's command
+# line, for example at a sign-off run's layout/final.v and parasitics/CORNER.spef,
+# which are extracted with maximum RC at slow and minimum RC at fast.
+MEASURE_TOP_NETLIST    ?= build/dwe_top/6_final.v
+MEASURE_TOP_SPEF_slow  ?= build/dwe_top/6_final_slow.spef
+MEASURE_TOP_SPEF_fast  ?= build/dwe_top/6_final_fast.spef
+MEASURE_PART_NETLIST   ?= build/dwe_part/views/dwe_part.v
+MEASURE_PART_SPEF_slow ?= build/dwe_part/views/dwe_part.spef
+MEASURE_PART_SPEF_fast ?= build/dwe_part/views/dwe_part.spef
+MEASURE_PART_FLOORPLAN ?= build/dwe_part/2_floorplan.odb
+MEASURE_PART_ODB       ?= build/dwe_part/6_final.odb
+MEASURE_TOP_ODB        ?= build/dwe_top/6_final.odb
+MEASURE_PART_CONFIG    ?= flow/dwe_part/config.tcl
+MEASURE_PART_SIGNOFF   ?= build/signoff/dwe_part
+MEASURE_TOP_SIGNOFF    ?= build/signoff/dwe_top
+MEASURE_TECH_LEF       ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+# Placed databases, for runs before routing
+MEASURE_PLACED_PART    ?= build/dwe_part/3_place.odb
+MEASURE_PLACED_TOP     ?= build/dwe_top/3_place.odb
+MEASURE_PLACED_LIB     ?= build/dwe_top/abstract/dwe_part_slow.lib
+
+# Inputs are checked, never made: every target here runs on the files as they
+# stand and fails when one is missing, so no flow stage is started from here.
+require = @for file in $(1); do test -f $$file || { echo "missing input file: $$file"; exit 1; }; done
+
+.PHONY: measure measure_placed flat_timing hop_hold clock_report utilization hold_buffers \
+        current_density ir_total placed_timing
+
+measure: flat_timing hop_hold clock_report utilization hold_buffers current_density ir_total
+
+# ---- flat sessions ---------------------------------------------------------
+# One sta session for each mode and corner.
+# $(1) folder, $(2) mode, $(3) corner, $(4) top netlist, $(5) partition netlist,
+# $(6) top SPEF, $(7) partition SPEF, $(8) kind of parasitics
+define flat_session
+$(1)/$(2)_$(3)/summary.txt: FORCE
+	$$(call require,measure/flat_session.tcl constraints/dwe_top.$(2).sdc $(4) $(5) $(6) $(7))
+	@mkdir -p $$(@D)
+	@echo "flat session $(2) $(3): $$(@D)"
+	@MEASURE_MODE=$(2) MEASURE_CORNER=$(3) MEASURE_OUT=$$(@D) TOP_NETLIST=$(strip $(4)) PART_NETLIST=$(strip $(5)) \
+	  TOP_SPEF=$(strip $(6)) PART_SPEF=$(strip $(7)) PARASITICS_KIND=$(strip $(8)) \
+	  $(STA) -no_init -no_splash -threads $(MEASURE_THREADS) -exit measure/flat_session.tcl \
+	  > $$(@D)/session.log 2>&1 || { tail -20 $$(@D)/session.log; rm -f $$@; exit 1; }
+endef
+
+FLAT := $(MEASURE_BUILD)/flat
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call flat_session,$(FLAT),$(mode),$(corner),\
+  $(MEASURE_TOP_NETLIST),$(MEASURE_PART_NETLIST),$(MEASURE_TOP_SPEF_$(corner)),$(MEASURE_PART_SPEF_$(corner)),extracted))))
+
+flat_arguments = $(foreach session,$(2),--session $(session)=$(1)/$(session))
+corner_arguments = $(foreach corner,slow fast,--session $(corner)=$(1)/func_$(corner))
+
+flat_timing: $(foreach session,func_slow func_fast shift_slow shift_fast,$(FLAT)/$(session)/summary.txt)
+	$(MEASURE_PYTHON) measure/flat_timing.py --require-extracted \
+	  $(call flat_arguments,$(FLAT),func_slow func_fast shift_slow shift_fast) --out $(MEASURE_BUILD)/flat_timing.txt
+
+hop_hold: $(FLAT)/func_slow/summary.txt $(FLAT)/func_fast/summary.txt
+	$(MEASURE_PYTHON) measure/hop_hold.py --require-extracted $(call corner_arguments,$(FLAT)) \
+	  --out $(MEASURE_BUILD)/hop_hold.rst
+
+clock_report: $(FLAT)/func_slow/summary.txt $(FLAT)/func_fast/summary.txt
+	$(MEASURE_PYTHON) measure/clock.py --require-extracted $(call corner_arguments,$(FLAT)) \
+	  --out $(MEASURE_BUILD)/clock.txt
+
+# ---- databases -------------------------------------------------------------
+utilization:
+	$(call require,$(MEASURE_PART_FLOORPLAN) $(MEASURE_PART_ODB) $(MEASURE_PART_CONFIG))
+	@mkdir -p $(MEASURE_BUILD)
+	$(MEASURE_ODB_PY) measure/utilization.py --netlist $(MEASURE_PART_FLOORPLAN) \
+	  --final $(MEASURE_PART_ODB) --config $(MEASURE_PART_CONFIG) --out $(MEASURE_BUILD)/utilization.txt
+
+hold_buffers:
+	$(call require,$(MEASURE_PART_ODB) $(MEASURE_TOP_ODB))
+	@mkdir -p $(MEASURE_BUILD)
+	$(MEASURE_ODB_PY) measure/hold_buffers.py --level dwe_part=$(MEASURE_PART_ODB) \
+	  --level dwe_top=$(MEASURE_TOP_ODB) --out $(MEASURE_BUILD)/hold_buffers.txt
+
+# ---- power grid ------------------------------------------------------------
+current_density:
+	$(call require,$(MEASURE_PART_ODB) $(MEASURE_TOP_ODB) $(MEASURE_TECH_LEF))
+	@mkdir -p $(MEASURE_BUILD)
+	$(MEASURE_ODB_PY) measure/current_density.py --tech-lef $(MEASURE_TECH_LEF) \
+	  --level dwe_part=$(MEASURE_PART_ODB),$(MEASURE_PART_SIGNOFF)/ir \
+	  --level dwe_top=$(MEASURE_TOP_ODB),$(MEASURE_TOP_SIGNOFF)/ir --out $(MEASURE_BUILD)/current_density.txt
+
+ir_total:
+	@mkdir -p $(MEASURE_BUILD)
+	$(MEASURE_PYTHON) measure/ir_total.py --level dwe_part=$(MEASURE_PART_SIGNOFF) \
+	  --level dwe_top=$(MEASURE_TOP_SIGNOFF) --out $(MEASURE_BUILD)/ir_total.txt
+
+# ---- placed databases ------------------------------------------------------
+# The same measurements on the placed databases, with netlists written from
+# them and wire parasitics estimated from placement. Their figures only show
+# that the scripts run: no clock tree is built and no extracted SPEF is read.
+PLACED := $(MEASURE_BUILD)/placed
+
+$(PLACED)/dwe_part.v $(PLACED)/dwe_part.spef &: FORCE
+	$(call require,$(MEASURE_PLACED_PART))
+	@mkdir -p $(PLACED)
+	VIEW_DB=$(MEASURE_PLACED_PART) VIEW_PREFIX=$(PLACED)/dwe_part $(OPENROAD) -no_init -threads $(MEASURE_THREADS) \
+	  -exit measure/placed_views.tcl > $(PLACED)/dwe_part_views.log 2>&1
+
+$(PLACED)/dwe_top.v $(PLACED)/dwe_top.spef &: FORCE
+	$(call require,$(MEASURE_PLACED_TOP) $(MEASURE_PLACED_LIB))
+	@mkdir -p $(PLACED)
+	VIEW_DB=$(MEASURE_PLACED_TOP) VIEW_PREFIX=$(PLACED)/dwe_top VIEW_LIBS=$(MEASURE_PLACED_LIB) $(OPENROAD) -no_init \
+	  -threads $(MEASURE_THREADS) -exit measure/placed_views.tcl > $(PLACED)/dwe_top_views.log 2>&1
+
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call flat_session,$(PLACED),$(mode),$(corner),\
+  $(PLACED)/dwe_top.v,$(PLACED)/dwe_part.v,$(PLACED)/dwe_top.spef,$(PLACED)/dwe_part.spef,estimated))))
+
+placed_timing: $(foreach session,func_slow func_fast shift_slow shift_fast,$(PLACED)/$(session)/summary.txt)
+
+# Every step runs, and the target fails if any of them failed.
+measure_placed: placed_timing
+	$(call require,$(MEASURE_PART_FLOORPLAN) $(MEASURE_PLACED_PART) $(MEASURE_PLACED_TOP))
+	@status=0; \
+	$(MEASURE_PYTHON) measure/flat_timing.py $(call flat_arguments,$(PLACED),func_slow func_fast shift_slow shift_fast) \
+	  --out $(PLACED)/flat_timing.txt || status=1; \
+	$(MEASURE_PYTHON) measure/hop_hold.py $(call corner_arguments,$(PLACED)) --out $(PLACED)/hop_hold.rst || status=1; \
+	$(MEASURE_PYTHON) measure/clock.py $(call corner_arguments,$(PLACED)) --out $(PLACED)/clock.txt || status=1; \
+	$(MEASURE_ODB_PY) measure/utilization.py --netlist $(MEASURE_PART_FLOORPLAN) --final $(MEASURE_PLACED_PART) \
+	  --config $(MEASURE_PART_CONFIG) --out $(PLACED)/utilization.txt || status=1; \
+	$(MEASURE_ODB_PY) measure/hold_buffers.py --level dwe_part=$(MEASURE_PLACED_PART) \
+	  --level dwe_top=$(MEASURE_PLACED_TOP) --out $(PLACED)/hold_buffers.txt || status=1; \
+	exit $$status
