@@ -81,7 +81,8 @@ gds:       $(PART_BUILD)/6_final.gds
 views:     $(PART_BUILD)/views/dwe_part_fast.lib
 
 $(PART_BUILD)/6_final.key: $(PART_BUILD)/5_route.odb FORCE
-	@$(STAMP) $@ $(TOOLS) $< $(STAGE_LIB) $(PART_FLOW)/config.tcl@kit,routing $(PART_FLOW)/final.tcl
+	@$(STAMP) $@ $(TOOLS) $< $(STAGE_LIB) $(PART_FLOW)/config.tcl@kit,routing $(PART_FLOW)/final.tcl \
+	  flow/common/abstract_slot.py
 
 $(PART_BUILD)/6_final.odb: $(PART_BUILD)/6_final.key
 	$(call run_stage,6_final,$(PART_ENV) $(OPENROAD) -threads $(THREADS) -exit $(PART_FLOW)/final.tcl)

@@ -482,12 +482,16 @@ following table.
 Ports                                                    Dir    Max (ns)    Min (ns)
 =======================================================  =====  ==========  ==========
 ``inner_fill``, ``inner_res_credit``, ``outer_res_*``    in     4.25        -0.45
-``rst_n``, ``position``                                  in     4.25        -0.45
+``rst_n``                                                in     3.00        -0.45
+``position``                                             in     4.25        -0.45
 ``inner_res_*``, ``outer_fill``, ``outer_res_credit``    out    4.25        0
 ``scan_en``                                              in     held at 0
 =======================================================  =====  ==========  ==========
 
-4.25 ns is half of 8.51 ns, rounded down. With the minimum input delay of -0.45
+4.25 ns is half of 8.51 ns, rounded down. ``rst_n`` has 3.00 ns outside,
+because its buffer tree to about 1,650 registers inside, padded for removal at
+the minimum delay, takes more than half the period (run r09-part-route). The
+top's distribution registers drive it with no logic. With the minimum input delay of -0.45
 ns, every copy pads its own inputs for the worst hop. The minimum output delay
 of 0 leaves all of the padding to the receiving side, so it is done once. The
 top pads the inputs of its own result registers in the same way. In shift mode

@@ -25,6 +25,14 @@ sdc  = ["constraints/dwe_part.shift.sdc"]
 # ---------------------------------------------------------------------------
 # Port budgets (the partition's own, from the specification, section 9)
 # ---------------------------------------------------------------------------
+# The reset's tree to every register takes more than half the period
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [-0.45, 3.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
 [[timing.port]]
 name      = "*"
 modes     = ["func"]

@@ -22,3 +22,4 @@ write_spef $views/dwe_part.spef
 
 # ---- abstract --------------------------------------------------------------
 write_abstract_lef $views/dwe_part.lef
+exec python3 flow/common/abstract_slot.py $views/dwe_part.lef

@@ -40,8 +40,7 @@ write_db $build/5_1_grt.odb
 # they break the kit's Metal1 rule M1.b.
 filler_placement $fill_cells
 check_placement -verbose
-detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-  -output_drc $build/reports/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 check_antennas -report_file $build/reports/antenna.rpt
 
 # ---- database --------------------------------------------------------------

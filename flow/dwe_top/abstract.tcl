@@ -34,6 +34,6 @@ if {[llength [get_cells -quiet clkbuf_*]]} {
 
 if {$corner eq "slow"} {
   write_abstract_lef $output/dwe_part.lef
-  exec python3 flow/dwe_top/abstract_slot.py $output/dwe_part.lef
+  exec python3 flow/common/abstract_slot.py $output/dwe_part.lef
 }
 write_timing_model -library_name dwe_part_$corner $output/dwe_part_$corner.lib

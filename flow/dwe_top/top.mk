@@ -72,7 +72,7 @@ PART_ABSTRACT_DB := $(firstword $(wildcard build/dwe_part/4_cts.odb) build/dwe_p
 
 $(TOP_BUILD)/abstract.key: $(PART_ABSTRACT_DB) FORCE
 	@mkdir -p $(TOP_BUILD)
-	@$(STAMP) $@ $(TOOLS) $< constraints/dwe_part.func.sdc $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/abstract_slot.py
+	@$(STAMP) $@ $(TOOLS) $< constraints/dwe_part.func.sdc $(TOP_FLOW)/abstract.tcl flow/common/abstract_slot.py
 
 $(TOP_BUILD)/abstract/dwe_part.lef $(TOP_BUILD)/abstract/dwe_part_slow.lib &: $(TOP_BUILD)/abstract.key
 	$(call top_stage,abstract,for corner in slow typ fast; do PART_DB=$(PART_ABSTRACT_DB) CORNER=$$corner $(TOP_OPENROAD) $(TOP_FLOW)/abstract.tcl || exit 1; done)
