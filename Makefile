@@ -89,13 +89,14 @@ $(PART_BUILD)/6_final.odb: $(PART_BUILD)/6_final.key
 
 KIT_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+SRAM_EMPTY_CELLS := RM_IHPSG13_2P_BITKIT_16x2_.*
 KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
            $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
 $(PART_BUILD)/6_final.gds: $(PART_BUILD)/6_final.odb flow/common/stream_gds.py
-	$(call run_stage,6_gds,$(PYTHON_EXE) flow/common/stream_gds.py $(PART_BUILD)/6_final.def $(PART) $@ \
-	  --lef $(KIT_LEF) --gds $(KIT_GDS) && cp $@ $(PART_BUILD)/views/$(PART).gds)
+	$(call run_stage,6_gds,( $(PYTHON_EXE) flow/common/stream_gds.py $(PART_BUILD)/6_final.def $(PART) $@ \
+	  --lef $(KIT_LEF) --gds $(KIT_GDS) --allow-empty '$(SRAM_EMPTY_CELLS)' && cp $@ $(PART_BUILD)/views/$(PART).gds ))
 
 # Each corner's view is written in a session of its own.
 $(PART_BUILD)/views/dwe_part_fast.lib: $(PART_BUILD)/6_final.odb $(PART_FLOW)/views.tcl

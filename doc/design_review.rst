@@ -76,6 +76,12 @@ R10    moderate  A tall, narrow box (12 x 64) is read as 64      None in the des
                  = 0.57 beats a cycle against the 0.93 that the  also needs read bursts of 4.3 beats or more
                  768-sample condition assumes, so a frame of     on average at a 64-cycle latency.
                  such boxes misses the camera rate.
+R11    serious   Found by a global-route probe, not a review:    Banks 0 and 2, and 1 and 3, share a pin        global-route probes of run r09-part-route,
+                 logic spread over the pin channels and the      channel; channels and corridor hold no logic;  routed in r10-first-pass
+                 corridor joins cells on both sides of a bank,   read-data registers stand beside DOUT; the
+                 where Metal2 to Metal4 have no resource, and    logic region is 360 um, so the partition is
+                 the write data of banks 0 and 2 runs in two     1063.20 um wide.
+                 channels. Overflow 13,743 at 52% utilization.
 =====  ========  ==============================================  =============================================  ==========================================
 
 2 Checked and found to hold

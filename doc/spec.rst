@@ -619,3 +619,29 @@ COEF_BITS  Cells
 10         14,663
 12         16,093
 =========  ======
+
+12 RTL freeze and outline
+=========================
+
+The RTL is frozen at the first full pass of both levels to GDS (runs
+``r09-part-route`` and ``r10-first-pass``). A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit. The outline of
+each level is fixed from those runs as given in the following table.
+
+============  ==================  ====================================================
+Level         Die (um)            Set by
+============  ==================  ====================================================
+``dwe_part``  1063.20 x 1168.02   SRAM column 685.49 um, halo 8 um, logic region 360 um
+``dwe_top``   5492.80 x 1168.02   four partitions, top region 1,000 um, 40 um channels
+============  ==================  ====================================================
+
+The strip is 4.70 to 1. The partition is wider than section 5.2 estimates for
+52% utilization, because the pin channels and the corridor carry no logic (run
+``r09-part-route``). Logic spread into them joined cells on both sides of a
+bank, where Metal2 to Metal4 have no routing resource. Its netlist
+utilization is 39% and its placed utilization 45%. Two changes to section 5.2
+follow from the same run. Banks 0 and 2 take the same write data, as do banks 1
+and 3, so the column from north to south is bank 0 (R0), bank 2 (MX), corridor,
+bank 1 (R0), bank 3 (MX), and each pair shares one pin channel. The read-data
+registers stand beside their ``DOUT`` pins, which took the SRAM read path from
++0.21 to +0.69 ns at placement.

@@ -10,9 +10,10 @@ Runs
 The runs that decided something are listed in the following table, one row a
 run and level, newest last. Slack is at the slow corner (1.08 V, 125 C) with
 5% OCV and 0.25 ns setup uncertainty, on estimated placement parasitics and
-ideal clocks. Hold is not repaired before the clock tree, so it is given with
-ideal clocks for information only. Overflow is from a global-route probe where
-one was run, and no run has reached detailed routing, so there is no DRC count.
+ideal clocks. Up to run r09, hold is not repaired before the clock tree, so it is given with
+ideal clocks for information only, and overflow is from a global-route probe.
+Run r10 gives sign-off's own slack on extracted parasitics (hold at the fast
+corner) and the detailed router's violation count.
 
 =======================  ========  ===========  ============  ========  ===========  ========  ===========  ==========================
 Run                      Level     Stage        WNS (ns)      TNS (ns)  Hold (ns)    Overflow  DRC          Area
@@ -26,6 +27,9 @@ Run                      Level     Stage        WNS (ns)      TNS (ns)  Hold (ns
 ``r06-part-signoff``     dwe_part  sign-off     not timed     n/a       n/a          n/a       n/a          n/a
 ``r07-mutants``          both      RTL bench    n/a           n/a       n/a          n/a       n/a          n/a
 ``r08-working-set``      dwe_top   RTL bench    n/a           n/a       n/a          n/a       n/a          n/a
+``r09-part-route``       dwe_part  4_cts        +0.11         0.00      n/a          0         not routed   partition 1063.20 um wide
+``r10-first-pass``       dwe_part  GDS          +0.229        0.00      -0.094       0         0            291,844 um2 of cells
+``r10-first-pass``       dwe_top   GDS          -0.869        -7.17     met          0         0            290,903 um2 of cells
 =======================  ========  ===========  ============  ========  ===========  ========  ===========  ==========================
 
 Each run has a record beside this file under the run's name.

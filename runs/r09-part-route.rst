@@ -3,9 +3,9 @@
    r09-part-route.rst: partition floorplan for routing
    ===========================================================================
 
-=============================================
+==============================================
 r09-part-route: dwe_part floorplan for routing
-=============================================
+==============================================
 
 The placement of run r03 overflowed global routing by 13,743 (Metal3 7,353)
 with the layer adjustments of the final flow (Metal2 0.5, Metal3 and Metal4

@@ -71,3 +71,8 @@ reason = "AXI4 fields fixed by the interface specification, section 1.1: 8-byte 
 what   = "unread_input"
 names  = ["axi_rlast"]
 reason = "read beats are counted from the design's own ARLEN (interface specification, section 1.1)"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1, RESET_B tied high) where a scan chain passes between clock taps"

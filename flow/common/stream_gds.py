@@ -9,6 +9,7 @@ Usage: python stream_gds.py DEF TOP OUT.gds --lef A.lef ... --gds B.gds ...
 
 import argparse
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -19,6 +20,7 @@ parser.add_argument("top")
 parser.add_argument("out")
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--gds", nargs="+", required=True)
+parser.add_argument("--allow-empty", default="", help="cells that may have no layout")
 args = parser.parse_args()
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
@@ -51,7 +53,10 @@ result = db.Layout()
 result.dbu = layout.dbu
 result.create_cell(args.top).copy_tree(top)
 
-empty = [cell.name for cell in result.each_cell() if cell.is_empty()]
+# The SRAM layouts hold bit-cell placeholders with no shapes of their own.
+allowed = re.compile(args.allow_empty) if args.allow_empty else None
+empty = [cell.name for cell in result.each_cell()
+         if cell.is_empty() and not (allowed and allowed.fullmatch(cell.name))]
 orphans = [cell.name for cell in result.each_cell()
            if cell.name != args.top and cell.parent_cells() == 0]
 for name in empty:

@@ -9,7 +9,10 @@ set views $build/views
 file mkdir $views
 
 # ---- database and netlists -------------------------------------------------
-# Both are written before extraction, which drops the router's patches.
+# Cells added after the grid (repair, clock tree, hold and fill) get their
+# supply pins tied here. Both are written before extraction, which drops the
+# router's patches.
+global_connect
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -52,9 +53,11 @@ output.dbu = layout.dbu
 top = output.create_cell(top_name)
 top.copy_tree(layout.cell(top_name))
 
+# The SRAM layouts hold bit-cell placeholders with no shapes of their own.
+placeholder = re.compile(r"RM_IHPSG13_2P_BITKIT_16x2_.*")
 errors = 0
 for cell in output.each_cell():
-    if cell.is_empty():
+    if cell.is_empty() and not placeholder.fullmatch(cell.name):
         print(f"stream: ERROR cell {cell.name} has no layout")
         errors += 1
     elif cell.name != top_name and cell.parent_cells() == 0:
