@@ -28,9 +28,9 @@ DRC and LVS, sign-off          clean               see the table below
 cells, final                   20,133              see ``signoff/pending``
 =============================  ==================  ==================
 
-The partition's whole run is OPEN. It fails only on the antenna rule, on four
-hold paths from the static ``position`` input, and on the missing record of
-the run. Its grid and IR check first failed because cells added after the grid
+The partition's whole run with ``--record`` passes 26 checks and is open only
+on the antenna rule and on four hold paths from the static ``position`` input;
+its figures are in ``runs/signoff.csv``. Its grid and IR check first failed because cells added after the grid
 had no supply pins tied, and ``global_connect`` was added to the final stage;
 the IR drop is then 0.136%. The top's run misses setup on the path from
 ``axi_rvalid`` into the west fill registers, which fans out to about 160
