@@ -12,7 +12,18 @@ set reports $build/reports
 # Plain fill only: the kit's decap cells break Metal1 spacing beside routed
 # wires.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# global_connect passes over dont-touch cells, which left the H-tree buffers'
+# supply pins on no net, so their flag is lifted around it.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held { $inst setDoNotTouch 1 }
 check_placement -verbose
 
 write_db $build/6_final.odb
