@@ -60,5 +60,9 @@ The skew at slow comes from the top's own branch, whose registers arrive at
 was matched to the partitions' launch time as read from the Liberty views,
 which counts more than the registers' clock arrival. The per-hop report is in
 ``doc/handoff/hop_hold.rst``. Current density and the IR total over both levels
-were not measured, because the top's IR run could not count the H-tree
-buffers' current.
+were not measured at the top. Its IR run first could not count the H-tree
+buffers' current, because ``global_connect`` passes over dont-touch cells.
+With that fixed in the final stage (partial run ``--only grid,ir,power,macros``
+after it), the top's VDD and VSS are still cut off at ``u_part_w1`` and the west
+end channel, so the drop is not computed. The partition's worst current is
+0.21 of the technology LEF's DC limit, on Metal1.
