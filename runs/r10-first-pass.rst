@@ -37,6 +37,11 @@ the IR drop is then 0.136%. The top's run misses setup on the path from
 registers, slew and capacitance on a few pins, 10 antenna nets, supply pins of
 the H-tree buffers that are on no net, and the supply of ``u_part_w1``.
 
+The top's whole run had not finished the kit's DRC deck when the session had to
+land, about 40 minutes after it started, so the top's DRC has no result from
+this run. Its LVS compared every pin of the partitions and SRAMs and found the
+supply opens of the grid check.
+
 The project's own measurements on the routed netlists and extracted SPEF
 (``make flat_timing hop_hold clock_report hold_buffers utilization``) are in
 the following table.
