@@ -21,3 +21,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0               # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.25]
+
+# outline fixed at RTL freeze: 1063.20 x 1168.02 um
+[[goal]]
+figure = "die_area_um2"
+max = 1241839

@@ -65,3 +65,13 @@ min = 1569                     # 184.32 Msamples/s (four 1280x800 4:2:0 cameras 
 [[goal]]
 figure = "bench_peak_samples_per_kcycle"
 min = 1900                     # 95% of 2 samples a cycle (235 Msamples/s)
+
+# tall, narrow boxes of 768 samples (16 x 48 and 12 x 64) at a 64-cycle read latency
+[[goal]]
+figure = "bench_narrow_samples_per_kcycle"
+min = 1569
+
+# outline fixed at RTL freeze: 5492.80 x 1168.02 um, a 4.70:1 strip
+[[goal]]
+figure = "die_area_um2"
+max = 6415701
