@@ -12,9 +12,10 @@ budgets, now given in the Alfreton-DWE specification) was reviewed before design
 work, with the requirements and the plan as the only input. Concrete cases were
 worked through it step by step and its budgets were recomputed from the kit's
 LEF and Liberty data. Only faults that could be shown with a failing case were
-kept. Findings R1 to R8 come from that review, R9 from a second reading of the
-plan and R10 from deriving the read-port figures of the specification. Every
-fix is in the plan and in the specifications.
+kept. Findings R1 to R8 come from that review, R9 and R12 to R15 from a second
+reading of the plan and the requirements, R10 from deriving the read-port
+figures of the specification and R11 from a global-route probe. Every fix is in
+the plan and in the specifications.
 
 1 Findings
 ==========
@@ -70,18 +71,38 @@ R9     serious   Register writes for the next plane, sent while  A frame start c
                  still to come in the running frame.             later frame start is held until the
                                                                  frame-done packet of the running frame has
                                                                  been sent.
-R10    moderate  A tall, narrow box (12 x 64) is read as 64      None in the design: more outstanding bursts    no bench run yet; listed as open in the
-                 bursts of about 2.4 beats. Sixteen bursts at a  would need a deeper read queue. The            specification and the README
-                 read latency of 64 cycles move 16 x 2.4 / 66.4  specification states that the camera rate
-                 = 0.57 beats a cycle against the 0.93 that the  also needs read bursts of 4.3 beats or more
-                 768-sample condition assumes, so a frame of     on average at a 64-cycle latency.
-                 such boxes misses the camera rate.
+R10    serious   A tall, narrow box is read as one short burst   The read queue holds 32 bursts, derived in     ``+test=narrow`` (figure
+                 a row. A 16 x 48 box (768 samples) needs 48     the specification for the worst 768-sample     ``bench_narrow_samples_per_kcycle``, goal
+                 bursts a tile and a 12 x 64 box 64. Sixteen     shapes (12 x 64 needs 26.7 at a 64-cycle       1569, a frame of 12 x 64 and 16 x 48 boxes
+                 bursts outstanding at a read latency of 64      latency). The condition on burst length that   at read latency 64)
+                 cycles take at least 192 and 256 cycles for     the specification had added is withdrawn, so
+                 these tiles, against the 163 that the camera    the camera rate depends on box size alone.
+                 rate allows.
 R11    serious   Found by a global-route probe, not a review:    Banks 0 and 2, and 1 and 3, share a pin        global-route probes of run r09-part-route,
                  logic spread over the pin channels and the      channel; channels and corridor hold no logic;  routed in r10-first-pass
                  corridor joins cells on both sides of a bank,   read-data registers stand beside DOUT; the
                  where Metal2 to Metal4 have no resource, and    logic region is 360 um, so the partition is
                  the write data of banks 0 and 2 runs in two     1063.20 um wide.
                  channels. Overflow 13,743 at 52% utilization.
+R12    serious   Four mesh rows sent before their frame start    Mesh rows follow their frame start. A row      ``+test=commands`` (a mesh row before any
+                 fill the mesh SRAM, and the frame start then    that arrives with no frame running, or beyond  frame start and one beyond the last row of
+                 waits behind them on the command stream, so     the frame's last row, is consumed and dropped  frame 0, each answered by error 4)
+                 the stream hangs.                               with error 4.
+R13    moderate  A source base of 0x1004 puts sample 0 on byte   ``SRC_BASE`` must be a multiple of 8 bytes. A  ``+test=commands`` (frame start with
+                 lane 4 of the first beat, so every box is read  frame start that breaks the rule is refused    ``SRC_BASE`` 0x4 refused with error 6,
+                 four samples off.                               with error 6.                                  detail bit 0 set)
+R14    serious   R2's fix holds the distributed reset inactive   The reset synchronizer stages and every reset  the scan simulation's capture cycle
+                 only while ``scan_en`` is high. A 0 left in a   distribution register (the                     (``make sim_checks``)
+                 reset distribution register or in the last      ``dwe_reset_register`` copies) are left out
+                 synchronizer stage clears a partition when      of the scan chains as non-scan flops, which
+                 ``scan_en`` falls for the capture cycle.        the stitcher skips by query, and ``rst_n`` is
+                                                                 held high in test.
+R15    moderate  The plan gave no sign for the 12.4 mesh         Points are unsigned 12.4 and clamped to the    ``+test=edges`` (corners at 0xFFFF beyond
+                 coordinates. A corner at x = -3 stored as       source plane before interpolation, as the      the plane, every output word compared with
+                 0xFFD0 is read as 4093 if the coordinates are   interface specification states. Samples of a   the reference model)
+                 unsigned.                                       tile whose corner lies outside the plane are
+                                                                 placed between the clamped corners, which the
+                                                                 README lists as a limitation.
 =====  ========  ==============================================  =============================================  ==========================================
 
 2 Checked and found to hold

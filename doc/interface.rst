@@ -45,7 +45,7 @@ Port                       Dir    Function
 ``axi_rresp[1:0]``         in     read response
 ``axi_rlast``              in     last read beat (not used, see section 1.1)
 ``axi_rvalid``             in     read data valid
-``axi_rready``             out    read data ready
+``axi_rready``             out    read data ready, driven from a register (section 1.2)
 ``axi_awaddr[31:0]``       out    write address
 ``axi_awlen[7:0]``         out    write burst length minus one (always 1)
 ``axi_awvalid``            out    write address valid
@@ -85,6 +85,20 @@ Write addresses are multiples of 16 bytes, so ``axi_awaddr[3:0]`` is always 0.
 ``axi_arlen[7:3]`` is always 0 and ``axi_awlen`` is always 1. The design counts
 the beats of each read burst from its own ``axi_arlen`` and does not read
 ``axi_rlast``.
+
+1.2 Read data channel
+---------------------
+
+Every read beat is captured in a register at the pins before it is used, and
+``axi_rready`` is driven from a register, so it never depends on
+``axi_rvalid`` in the same cycle. A beat that arrives while the design cannot
+take it is held in a second register, and ``axi_rready`` stays low until that
+register has drained, so no beat is lost. Out of reset ``axi_rready``
+is high except while that second register holds a beat, which lasts at most
+two cycles after the last beat of each source box, while the box's descriptor
+flits take the fill chain. The port register adds one cycle between the
+handshake of a beat and its use. The read latency bound of section 8.3 is
+counted at the pins, and the design's read queue covers that cycle within it.
 
 2 Partition ports
 =================
@@ -181,7 +195,10 @@ A frame of ``OUT_SIZE`` width *W* and height *H* needs *H* / 16 + 1 mesh rows of
 *W* / 16 + 1 points, sent after its frame start in order from row 0 (top). Mesh
 point (*m*, *n*) is the source position of output sample (16 *m*, 16 *n*). A
 point word holds the source position in unsigned 12.4 fixed point: x in bits
-[15:0] and y in bits [31:16].
+[15:0] and y in bits [31:16]. There is no sign bit, so each coordinate runs
+from 0 to 4095.9375. A negative position written in two's complement is read
+as a large positive one (0xFFD0, meant as x = -3, is read as 4093). Every
+point is clamped to the source plane before it is used (section 8.2).
 
 The decoder stores three mesh rows at a time. It holds ``cmd_tready`` low on the
 header of mesh row *n* until tile row *n* - 3 has been read by the walker, so the
@@ -362,9 +379,15 @@ the previous tile. Tiles may finish and be written in any order.
 
 Each mesh point is first clamped to the source plane: x to [0, 16 (*SW* - 1)]
 and y to [0, 16 (*SH* - 1)], where *SW* and *SH* are the ``SRC_SIZE`` width and
-height. Let xmin and xmax be the integer parts (x >> 4) of the smallest and
-largest x of the tile's four clamped corners, and ymin and ymax likewise. The
-box is::
+height. The clamped points are the corners from which the box and every sample
+position of the tile are formed (section 8.4). Samples of a tile whose corner
+lies outside the plane are therefore placed between the clamped corners, not
+at their true source positions. A corner written as a negative number in two's
+complement is clamped to the right or bottom edge. A mesh that must keep its
+true geometry up to the edge of the plane holds every point inside the plane.
+
+Let xmin and xmax be the integer parts (x >> 4) of the smallest and largest x
+of the tile's four clamped corners, and ymin and ymax likewise. The box is::
 
     x0 = max(xmin - 1, 0) rounded down to a multiple of 8
     x1 = min(xmax + 2, SW - 1)
@@ -384,9 +407,11 @@ was not cut the value never saturates.
 For each box row y from y0 to y0 + height - 1 in order, the scheduler reads
 ceil(width / 8) beats starting at byte address ``SRC_BASE + y x SRC_STRIDE +
 x0``. The read is one INCR burst, or two where it would cross a 4 KB boundary,
-split at the boundary. Up to 16 bursts are outstanding. The design reaches its
-full rate with a read latency of up to 64 cycles from the address handshake to
-the first data beat, at one beat a cycle.
+split at the boundary. Up to 32 bursts are outstanding, which covers a read
+latency of up to 64 cycles from the address handshake to the first data beat at
+the pins, at one beat a cycle, for every box shape that section 8.2 allows. The
+engine's rate then depends on box size alone, as the Alfreton-DWE
+specification states.
 
 8.4 Sample positions
 --------------------

@@ -66,10 +66,12 @@ Mesh walker            Keeps three mesh rows of up to 81 points in the mesh SRAM
                        243 words used). For each tile it reads the four corner points and
                        forms the clamped and aligned source box.
 Prefetch scheduler     Assigns tiles to partitions, issues one read burst for each box row
-                       (up to 8 beats, split at 4 KB), keeps up to 16 bursts outstanding on
+                       (up to 8 beats, split at 4 KB), keeps up to 32 bursts outstanding on
                        one ARID and steers the returning beats into the east or west DMA
                        output register. The two descriptor flits of a tile follow its last
                        fill flit.
+AXI read port          Registers every read beat at the pins, with a skid register that
+                       holds a beat arriving while the scheduler stalls.
 Output stage           Receives result words from both inward chains, writes them into the
                        staging SRAM (2P 512x32, 8 slots of 64 words) and writes each
                        finished tile as 16 two-beat bursts. Frees the slot on its 16th
@@ -214,7 +216,8 @@ Each partition has only one spare buffer half, so the engine prefetches about
 one tile ahead of each partition. Read time that small boxes leave idle cannot
 be lent to large boxes later in the frame. The camera rate therefore holds for
 frames whose source boxes average 768 samples or fewer over any 16 consecutive
-tiles in raster order, not merely over the frame.
+tiles in raster order, not merely over the frame. The condition is on box size
+alone and holds for every box shape that the box rules allow (section 4.5).
 
 4.4 Banded frames
 -----------------
@@ -231,20 +234,50 @@ Any 16 consecutive tiles inside the band average 2,304 samples, so the frame
 breaks the condition of section 4.3. The testbench measures such a frame
 (``+test=banded``).
 
-4.5 Read latency
-----------------
+4.5 Read latency and read queue
+-------------------------------
 
 The engine reaches its rates with a read latency of up to 64 cycles from the
-address handshake to the first data beat, and one beat a cycle after it. With 16
-bursts of b beats outstanding and a latency of L cycles, the read port can move
-at most 16 b / (L + b) beats a cycle. For 28-sample box rows (b = 4.375) and L =
-64 that is 70 / 68.4 = 1.02 beats a cycle, so the port stays busy. The port
-stays busy at L = 64 while bursts average 4.27 beats or more. Narrower boxes
-lower the available read rate: a box of 12 x 64 samples (768 samples, 2.375
-beats a row, 152 beats) gets 0.57 beats a cycle against the 0.93 that the camera
-need asks for. The condition of section 4.3 therefore assumes bursts that
-average about 4.3 beats or more, which is a box about 27 samples wide before
-alignment.
+address handshake to the first data beat at the pins, and one beat a cycle
+after it. Every beat is registered at the pins before the scheduler uses it, so
+the scheduler sees each beat one cycle after its handshake. The read queue
+below covers that cycle as well as the latency.
+
+Each box row is read as one burst, so a box of h rows takes h bursts a tile. A
+burst holds an entry of the read queue from the cycle in which the scheduler
+issues it to the cycle in which its last beat leaves the port register. That is
+one cycle in the address register, the latency L, one cycle in the port
+register and b beats, or L + b + 2 cycles. To finish one tile every 163.2
+cycles (section 4.1), the queue must hold N bursts with::
+
+    N >= h x (L + b + 2) / 163.2
+
+A box as the walker forms it (interface specification, section 8.2) is w
+samples wide after alignment, so b = ceil(w / 8). For boxes of 768 samples, N
+rises as the box gets taller and narrower. The walker cuts every box to 64
+rows, so the worst shape of 768 samples is 12 x 64. The shapes in the
+following table are computed at L = 64.
+
+=============  ==========  ==========  ==============  =============
+Box (w x h)    Bursts a    Beats a     Cycles a        Bursts needed
+               tile        burst       burst
+=============  ==========  ==========  ==============  =============
+12 x 64        64          2           68              26.7
+16 x 48        48          2           68              20.0
+24 x 32        32          3           69              13.5
+32 x 24        24          4           70              10.3
+48 x 16        16          6           72              7.1
+=============  ==========  ==========  ==============  =============
+
+The scheduler keeps up to 32 bursts outstanding, 20% above the 26.7 that 12 x
+64 boxes need. With 12 x 64 boxes the queue covers a latency of up to 32 x
+163.2 / 64 - 4 = 77.6 cycles, which leaves 13 cycles of margin on the bound of
+64. A box row meets a 4 KB boundary and takes a second burst in about (b - 1) /
+512 of rows, 0.2% for 2-beat rows, which the margin absorbs. No box takes more
+than 64 bursts apart from such splits, and 64 bursts of 8 beats need 29.0
+entries, so the queue never holds the rate below what the read port itself
+allows. The read port moves 128 beats for a 12 x 64 box and stops for the two
+descriptor flits, 130 of the 163.2 cycles.
 
 4.6 Measured throughput
 -----------------------
@@ -256,8 +289,9 @@ is high on a frame-done header (0x81). The figure is floor(W x H x 1000 /
 cycles) for an output plane of W x H samples. The window includes the loading of
 the first mesh rows, the first fill and the drain of the last tiles, so a short
 frame reads lower than the steady rate. In the workload run the memory model
-answers reads after 64 cycles and then delivers one beat a cycle. The figures
-and their goals are in the following table.
+answers reads after 64 cycles and then delivers one beat a cycle. The narrow
+run reads a frame of 12 x 64 and 16 x 48 boxes only, at the same latency. The
+figures and their goals are in the following table.
 
 =====================================  ====================  ========  ===========================
 Figure                                 Run                   Goal      Value
@@ -265,6 +299,7 @@ Figure                                 Run                   Goal      Value
 ``bench_peak_samples_per_kcycle``      ``+test=identity``    >= 1900   below 2000 (first estimate)
 ``bench_samples_per_kcycle``           ``+test=workload``    >= 1569   below 2000 (first estimate)
 ``bench_banded_samples_per_kcycle``    ``+test=banded``      none      below 1569 (first estimate)
+``bench_narrow_samples_per_kcycle``    ``+test=narrow``      >= 1569   below 2000 (first estimate)
 =====================================  ====================  ========  ===========================
 
 5 Floorplan
@@ -522,6 +557,11 @@ Ports                         In and out  Reason
 ``axi_*``                     3.4 ns      NoC port at the south edge
 ``scan_*``                    3.4 ns      16 ns in shift mode
 ============================  ==========  ==============================
+
+The inputs of the AXI read data channel (``axi_rvalid``, ``axi_rdata``,
+``axi_rresp``) go to the registers of the read port with at most a load select
+before them, so their budget covers little more than the wire from the south
+pins. ``axi_rlast`` is not used.
 
 7.5 Timing exceptions
 ---------------------

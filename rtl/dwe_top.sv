@@ -251,6 +251,53 @@ module dwe_top (
   );
 
   // --------------------------------------------------------------------------
+  // AXI read port
+  // --------------------------------------------------------------------------
+
+  // The R channel is registered at the pins. axi_rready comes from a register,
+  // so a beat can still arrive in the cycle after the scheduler stalls. The
+  // skid register holds that beat, and axi_rready stays low until it drains.
+  logic        read_valid;
+  logic [63:0] read_data;
+  logic [1:0]  read_resp;
+  logic        read_ready;
+  logic        skid_valid;
+  logic [63:0] skid_data;
+  logic [1:0]  skid_resp;
+  logic        port_beat;
+  logic        read_advance;
+
+  assign port_beat    = axi_rvalid & axi_rready;
+  assign read_advance = ~read_valid | read_ready;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      axi_rready <= 1'b0;
+      read_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      axi_rready <= read_advance | ~(skid_valid | port_beat);
+      if (read_advance) begin
+        read_valid <= skid_valid | port_beat;
+        skid_valid <= 1'b0;
+      end else begin
+        skid_valid <= skid_valid | port_beat;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (axi_rready) begin
+      skid_data <= axi_rdata;
+      skid_resp <= axi_rresp;
+    end
+    if (read_advance) begin
+      read_data <= skid_valid ? skid_data : axi_rdata;
+      read_resp <= skid_valid ? skid_resp : axi_rresp;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Prefetch scheduler
   // --------------------------------------------------------------------------
 
@@ -292,10 +339,10 @@ module dwe_top (
     .axi_arlen          (axi_arlen),
     .axi_arvalid        (axi_arvalid),
     .axi_arready        (axi_arready),
-    .axi_rdata          (axi_rdata),
-    .axi_rresp          (axi_rresp),
-    .axi_rvalid         (axi_rvalid),
-    .axi_rready         (axi_rready),
+    .read_data          (read_data),
+    .read_resp          (read_resp),
+    .read_valid         (read_valid),
+    .read_ready         (read_ready),
     .west_fill          (west_fill),
     .east_fill          (east_fill)
   );
@@ -494,6 +541,7 @@ module dwe_top (
   always_ff @(posedge clk) begin
     if (checking) begin
       assert (!(mesh_write_enable && mesh_read_enable && mesh_write_address == mesh_read_address));
+      assert (!(axi_rready && skid_valid));
     end
   end
 

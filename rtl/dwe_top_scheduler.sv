@@ -35,10 +35,10 @@ module dwe_top_scheduler (
   output logic [7:0]  axi_arlen,
   output logic        axi_arvalid,
   input  logic        axi_arready,
-  input  logic [63:0] axi_rdata,
-  input  logic [1:0]  axi_rresp,
-  input  logic        axi_rvalid,
-  output logic        axi_rready,
+  input  logic [63:0] read_data,
+  input  logic [1:0]  read_resp,
+  input  logic        read_valid,
+  output logic        read_ready,
 
   output logic [79:0] west_fill,
   output logic [79:0] east_fill
@@ -193,14 +193,17 @@ module dwe_top_scheduler (
   logic [2:0]  burst_length;
   logic        burst_issue;
   logic        row_finished;
-  logic [4:0]  outstanding;
+  logic [5:0]  outstanding;
   logic        burst_complete;
 
   assign row_tail      = {1'b0, row_address[2:0]} + {1'b0, pair_max};
   assign row_crosses   = (&row_address[8:3]) & row_tail[3];
   assign second_length = row_tail[2:0];
-  assign burst_issue   = reading & (~axi_arvalid | axi_arready) & (outstanding != 5'd16);
   assign row_finished  = second_burst | ~row_crosses;
+
+  // Up to 32 bursts outstanding, so that boxes of 768 samples down to 12
+  // samples wide keep the camera rate at a 64-cycle read latency.
+  assign burst_issue = reading & (~axi_arvalid | axi_arready) & (outstanding != 6'd32);
 
   always_comb begin
     if (second_burst) begin
@@ -252,9 +255,9 @@ module dwe_top_scheduler (
   end
 
   // burst lengths in issue order, for counting beats
-  logic [2:0] length_fifo [16];
-  logic [3:0] length_write;
-  logic [3:0] length_read;
+  logic [2:0] length_fifo [32];
+  logic [4:0] length_write;
+  logic [4:0] length_read;
 
   always_ff @(posedge clk) begin
     if (burst_issue)
@@ -268,13 +271,13 @@ module dwe_top_scheduler (
       outstanding  <= '0;
     end else begin
       if (burst_issue)
-        length_write <= length_write + 4'd1;
+        length_write <= length_write + 5'd1;
       if (burst_complete)
-        length_read <= length_read + 4'd1;
+        length_read <= length_read + 5'd1;
       if (burst_issue && !burst_complete)
-        outstanding <= outstanding + 5'd1;
+        outstanding <= outstanding + 6'd1;
       else if (burst_complete && !burst_issue)
-        outstanding <= outstanding - 5'd1;
+        outstanding <= outstanding - 6'd1;
     end
   end
 
@@ -314,7 +317,7 @@ module dwe_top_scheduler (
   assign head_height  = queue_height[queue_read];
   assign head_corners = queue_corners[queue_read];
 
-  assign beat_taken     = axi_rvalid & axi_rready;
+  assign beat_taken     = read_valid & read_ready;
   assign burst_complete = beat_taken & (beat == length_fifo[length_read]);
   assign pair_last      = pair == head_width[5:3];
   assign row_last       = row == head_height;
@@ -333,11 +336,11 @@ module dwe_top_scheduler (
       chain_next = CHAIN_DESCRIPTOR_0;
   end
 
-  // R beats flow at one a cycle, held only for the two descriptor flits
+  // read beats flow at one a cycle, held only for the two descriptor flits
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       chain_state <= CHAIN_FILL;
-      axi_rready  <= 1'b0;
+      read_ready  <= 1'b0;
       configured  <= 1'b0;
       beat        <= '0;
       pair        <= '0;
@@ -345,14 +348,14 @@ module dwe_top_scheduler (
       read_errors <= '0;
     end else begin
       chain_state <= chain_next;
-      axi_rready  <= chain_next == CHAIN_FILL;
+      read_ready  <= chain_next == CHAIN_FILL;
       if (frame_start)
         configured <= 1'b0;
       else if (chain_state == CHAIN_CONFIG_1)
         configured <= 1'b1;
       if (frame_start)
         read_errors <= '0;
-      else if (beat_taken && axi_rresp != 2'b00 && read_errors != 8'hFF)
+      else if (beat_taken && read_resp != 2'b00 && read_errors != 8'hFF)
         read_errors <= read_errors + 8'd1;
       if (beat_taken) begin
         beat <= burst_complete ? 3'd0 : beat + 3'd1;
@@ -383,7 +386,7 @@ module dwe_top_scheduler (
 
   always_comb begin
     side_flit_valid = 1'b0;
-    side_flit       = {fill_header, axi_rdata};
+    side_flit       = {fill_header, read_data};
     west_next       = '0;
     east_next       = '0;
     case (chain_state)
@@ -434,7 +437,7 @@ module dwe_top_scheduler (
       assert (!(assign_valid && half_busy[chosen][chosen_half]));
       assert (!(half_free && !half_busy[half_free_part][half_free_half]));
       assert (!(beat_taken && descriptor_count == 2'd0));
-      assert (outstanding <= 5'd16);
+      assert (outstanding <= 6'd32);
     end
   end
 
