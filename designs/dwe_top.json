@@ -55,6 +55,7 @@
       "+test=identity",
       "+test=workload",
       "+test=banded",
+      "+test=narrow",
       "+test=edges",
       "+test=axi",
       "+test=axi +case=edges +seed=2 +read_errors=20",

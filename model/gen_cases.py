@@ -278,7 +278,31 @@ def small_case():
     return case
 
 
-CASES = (identity_case, workload_case, banded_case, edges_case, commands_case, small_case)
+def narrow_case():
+    # Rows of kind Q hold points at x = 8 m + 1.5 and rows of kind P at 8 m + 5.25.
+    # A tile between two Q rows gets a box of 12 x 64 and every other tile one of
+    # 16 x 48, so every box holds 768 samples and is read as 2-beat bursts.
+    case = Case("narrow", 0x4A220)
+    columns = 16
+    kinds = "QQPQQPQQPQQPQ"
+    steps = {"QQ": 60, "QP": 44, "PQ": 44}
+    offsets = {"Q": 1.5, "P": 5.25}
+    tops = [1.375]
+    for upper, lower in zip(kinds, kinds[1:]):
+        tops.append(tops[-1] + steps[upper + lower])
+    width = 8 * columns + 16
+    height = int(tops[-1]) + 4
+    case.plane(0x00000, width, width, height)
+    case.registers(0x00000, width, (width, height), 0x40000, 16 * columns,
+                   (16 * columns, 16 * (len(kinds) - 1)))
+    case.frame_start()
+    case.mesh([[(fixed_point(8 * m + offsets[kind]), fixed_point(top)) for m in range(columns + 1)]
+               for kind, top in zip(kinds, tops)])
+    return case
+
+
+CASES = (identity_case, workload_case, banded_case, edges_case, commands_case, small_case, narrow_case)
+NARROW_SHAPES = {(16, 48), (12, 64)}
 
 
 # -----------------------------------------------------------------------------
@@ -357,12 +381,22 @@ def summarize(case, engine):
 
 
 def main():
+    chosen = sys.argv[1:]
+    known = [build.__name__[:-len("_case")] for build in CASES]
+    if any(name not in known for name in chosen):
+        sys.exit(f"unknown case among {' '.join(chosen)}; cases are {' '.join(known)}")
     for build in CASES:
+        if chosen and build.__name__[:-len("_case")] not in chosen:
+            continue
         case = build()
         engine = write_case(case)
         window = summarize(case, engine)
-        if case.name == "workload" and window > WINDOW_LIMIT:
-            sys.exit(f"workload: 16-tile box average {window:.1f} exceeds {WINDOW_LIMIT}")
+        if case.name in ("workload", "narrow") and window > WINDOW_LIMIT:
+            sys.exit(f"{case.name}: 16-tile box average {window:.1f} exceeds {WINDOW_LIMIT}")
+        if case.name == "narrow":
+            shapes = {(tile.box.width, tile.box.height) for frame in engine.frames for tile in frame.tiles}
+            if shapes != NARROW_SHAPES:
+                sys.exit(f"narrow: box shapes {sorted(shapes)}, expected {sorted(NARROW_SHAPES)}")
     return 0
 
 

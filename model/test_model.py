@@ -112,6 +112,15 @@ exact = [(16 * 1, 0), (16 * 61, 0), (16 * 1, 16 * 10), (16 * 61, 16 * 10)]
 box = model.source_box(exact, 200, 100)
 check("box of exactly 64", (box.x0, box.width, box.height, box.cut), (0, 64, 13, False))
 
+# tall, narrow boxes of 768 samples, read as 2-beat bursts
+tall = [(16 * 9 + 8, 16 * 3), (16 * 17 + 8, 16 * 3), (16 * 9 + 8, 16 * 63), (16 * 17 + 8, 16 * 63)]
+box = model.source_box(tall, 200, 100)
+check("12 x 64 box", (box.x0, box.y0, box.width, box.height), (8, 2, 12, 64))
+check("12 x 64 bursts", model.read_bursts(box, 0, 256)[:2], [(0x208, 2), (0x308, 2)])
+tall = [(16 * 9 + 8, 16 * 3), (16 * 21 + 4, 16 * 3), (16 * 9 + 8, 16 * 47), (16 * 21 + 4, 16 * 47)]
+box = model.source_box(tall, 200, 100)
+check("16 x 48 box", (box.x0, box.y0, box.width, box.height), (8, 2, 16, 48))
+
 check("4 KB split", model.split_burst(0xFF0, 4), [(0xFF0, 2), (0x1000, 2)])
 check("ends on 4 KB", model.split_burst(0xFE0, 4), [(0xFE0, 4)])
 check("starts on 4 KB", model.split_burst(0x3000, 8), [(0x3000, 8)])

@@ -383,6 +383,10 @@ module dwe_tb;
         case_name   = "banded";
         figure_name = "banded_samples_per_kcycle";
       end
+      "narrow": begin
+        case_name   = "narrow";
+        figure_name = "narrow_samples_per_kcycle";
+      end
       "edges": case_name = "edges";
       "axi": begin
         case_name                = "workload";

@@ -37,13 +37,15 @@ module dwe_tb_memory (
   // --------------------------------------------------------------------------
   // Sizes
   // --------------------------------------------------------------------------
-  localparam int          WORDS          = 1 << 17;
-  localparam longint      BYTES          = 64'(WORDS) * 8;
-  localparam int          MAX_OUTSTANDING = 16;
-  localparam int          QUEUE_DEPTH    = 64;
-  localparam int          WRITE_AHEAD    = 32;
-  localparam int          B_LATENCY      = 2;
-  localparam logic [1:0]  SLVERR         = 2'b10;
+  localparam int          WORDS           = 1 << 17;
+  localparam longint      BYTES           = 64'(WORDS) * 8;
+  // At most 32 read bursts may be outstanding. The queue holds twice that, so
+  // that a burst beyond the bound is reported and never lost.
+  localparam int          MAX_OUTSTANDING = 32;
+  localparam int          QUEUE_DEPTH     = 64;
+  localparam int          WRITE_AHEAD     = 32;
+  localparam int          B_LATENCY       = 2;
+  localparam logic [1:0]  SLVERR          = 2'b10;
 
   // --------------------------------------------------------------------------
   // Settings, written by the bench before reset is released
@@ -233,7 +235,9 @@ module dwe_tb_memory (
         if (read_count >= MAX_OUTSTANDING)
           fail($sformatf("read burst accepted with %0d already outstanding (addr 0x%08x)",
                          read_count, axi_araddr));
-        if (read_count < QUEUE_DEPTH) begin
+        if (read_count >= QUEUE_DEPTH)
+          fail($sformatf("read burst dropped, model queue of %0d full (addr 0x%08x)", QUEUE_DEPTH, axi_araddr));
+        else begin
           automatic int unsigned slot = (read_head + read_count) % QUEUE_DEPTH;
           automatic int unsigned delay;
           read_address[slot] = axi_araddr - base;

@@ -1,5 +1,5 @@
 # ============================================================================
-# sim.mk: scan shift and four-state reset simulations
+# sim.mk: scan shift and capture, four-state reset simulations
 # ============================================================================
 
 # ---- inputs ----------------------------------------------------------------
@@ -7,7 +7,7 @@
 # pass PART_DB=build/dwe_part/3_place.odb TOP_DB=build/dwe_top/3_place.odb.
 PART_DB          ?= build/dwe_part/6_final.odb
 TOP_DB           ?= build/dwe_top/6_final.odb
-SIM_BUILD        := build/sim
+SIM_BUILD        ?= build/sim
 SIM_PART_NETLIST ?= $(SIM_BUILD)/dwe_part.v
 SIM_TOP_NETLIST  ?= $(SIM_BUILD)/dwe_top.v
 SIM_SEED         ?= 1
@@ -63,7 +63,7 @@ $(SIM_CELLS): $(SIM_LIBERTY)
 	$(YOSYS) -q -l $(SIM_BUILD)/sg13g2_cells.log -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
 
 # ============================================================================
-# Scan shift (Verilator, two-state, random start)
+# Scan shift and capture (Verilator, two-state, random start)
 # ============================================================================
 SCAN_MODELS := $(SIM_CELLS) $(SIM_GATE_MODEL) $(SIM_SRAM_MODELS)
 VERILATOR_FLAGS := --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \

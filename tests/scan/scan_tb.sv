@@ -1,5 +1,5 @@
 // ============================================================================
-// scan_tb.sv: scan shift flush through every chain
+// scan_tb.sv: scan shift flush and capture through every chain
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -105,6 +105,27 @@ module scan_tb;
                  RESET_PINS, $realtime);
     end
 
+  // Reset nets and pins must also stay high while scan_en is low for capture
+  logic                  capturing = 1'b0;
+  logic [RESET_NETS-1:0] reset_net_fell = '0;
+  int                    capture_pins_low = 0;
+
+  always @(reset_net or reset_pin or capturing)
+    if (capturing) begin
+      for (int index = 0; index < RESET_NETS; index++)
+        if (reset_net[index] !== 1'b1 && !reset_net_fell[index]) begin
+          reset_net_fell[index] = 1'b1;
+          $display("scan_tb: MISS: capture: reset net %s is %b at %0.1f ns, scan_en %b, rst_n high",
+                   reset_net_name[index], reset_net[index], $realtime, scan_en);
+        end
+      if (RESET_PINS - $countones(reset_pin) > capture_pins_low) begin
+        if (capture_pins_low == 0)
+          $display("scan_tb: MISS: capture: %0d of %0d reset pins low at %0.1f ns",
+                   RESET_PINS - $countones(reset_pin), RESET_PINS, $realtime);
+        capture_pins_low = RESET_PINS - $countones(reset_pin);
+      end
+    end
+
   // --------------------------------------------------------------------------
   // Chains from the netlist trace
   // --------------------------------------------------------------------------
@@ -204,6 +225,23 @@ module scan_tb;
       end
     end
 
+    // ---- capture cycle -----------------------------------------------------
+    // The tail segment leaves 0s in every chain. scan_en falls for one edge
+    // with rst_n high, and every reset net is watched from its fall until a
+    // full cycle after the capture edge.
+    watching = 1'b0;
+    foreach (reset_register[index])
+      if (reset_register_name[index] != "")
+        $display("scan_tb:   %-22s holds %b before capture", reset_register_name[index], reset_register[index]);
+    capturing = 1'b1;
+    scan_en = 1'b0;
+    @(posedge clk);
+    @(negedge clk);
+    scan_en = 1'b1;
+    @(posedge clk);
+    @(negedge clk);
+    capturing = 1'b0;
+
     // ---- summary -----------------------------------------------------------
     misses = 0;
     total_checked = 0;
@@ -220,6 +258,8 @@ module scan_tb;
     end
 `ifdef LEVEL_TOP
     foreach (reset_register[index]) begin
+      if (reset_register_name[index] == "")
+        continue;
       $display("scan_tb:   %-22s held the walking zero for %0d cycles", reset_register_name[index],
                reset_register_zeros[index]);
       if (reset_register_zeros[index] == 0) begin
@@ -230,6 +270,9 @@ module scan_tb;
 `endif
     $display("scan_tb:   %0d reset pins watched, %0d falls while shifting", RESET_PINS, reset_drops);
     misses += reset_drops;
+    $display("scan_tb:   capture cycle: %0d reset nets watched, %0d fell, at most %0d of %0d reset pins low",
+             RESET_NETS, $countones(reset_net_fell), capture_pins_low, RESET_PINS);
+    misses += $countones(reset_net_fell) + capture_pins_low;
     if (misses != 0 || total_checked == 0)
       $fatal(1, "scan_tb: FAIL: %0d misses in %0d compared bits", misses, total_checked);
     $display("scan_tb: PASS: %0d bits compared", total_checked);

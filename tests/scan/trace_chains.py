@@ -14,9 +14,6 @@ INVERTERS = re.compile(r"sg13g2_inv_\d+$")
 LOCKUPS = re.compile(r"sg13g2_dllrq_\d+$")
 TIES = re.compile(r"sg13g2_tie(hi|lo)$")
 REGISTERS = re.compile(r"sg13g2_(s?df\w+|dl[hl]\w+)$")
-RESET_REGISTERS = ["u_reset_sync.stage_1", "u_reset_sync.stage_2", "u_reset_top.released",
-                   "u_reset_w1.released", "u_reset_w0.released", "u_reset_e0.released",
-                   "u_reset_e1.released"]
 
 
 class NetlistError(Exception):
@@ -193,6 +190,7 @@ class Level:
         self.net_of = {}
         self.driver = {}
         self.master = {}
+        self.inputs = {}
         for signal, direction in module.direction.items():
             if direction == "input":
                 for bit in module.bits(signal):
@@ -225,6 +223,8 @@ class Level:
                     direction = directions.get(bit, directions.get(base))
                     if direction is None:
                         raise NetlistError(f"{instance}: {master} has no pin {bit}")
+                    if direction == "input":
+                        self.inputs.setdefault(instance, []).append(bit)
                     if direction == "output":
                         if net in self.driver:
                             raise NetlistError(f"net {net} has two drivers")
@@ -232,21 +232,70 @@ class Level:
 
     def root(self, net):
         """First driver behind buffers and inverters."""
+        net = self.root_net(net)
+        source = self.driver.get(net)
+        if source is None:
+            return ("undriven", net)
+        if source[0] == "port":
+            return source
+        return (source[0], self.master[source[0]])
+
+    def root_net(self, net):
+        """Net driven by the first driver behind buffers and inverters."""
         seen = set()
         while net not in seen:
             seen.add(net)
             source = self.driver.get(net)
-            if source is None:
-                return ("undriven", net)
-            if source[0] == "port":
-                return source
+            if source is None or source[0] == "port":
+                return net
             instance = source[0]
             master = self.master[instance]
-            if BUFFERS.match(master) or INVERTERS.match(master):
-                net = self.net_of[(instance, "A")]
+            if not (BUFFERS.match(master) or INVERTERS.match(master)):
+                return net
+            net = self.net_of[(instance, "A")]
+        return net
+
+    def reset_structure(self):
+        """Reset nets at this level and the registers that drive them.
+
+        A reset net is the output of the first driver behind the buffers on a
+        RESET_B pin or on a child's rst_n pin. A reset register drives the
+        gate of such a net, or the D pin of another reset register.
+        """
+        nets = {}
+        for master, instance, pins in self.module.instances:
+            pin = "rst_n" if master in self.modules else "RESET_B"
+            if (instance, pin) not in self.net_of:
                 continue
-            return (instance, master)
-        return ("loop", net)
+            net = self.root_net(self.net_of[(instance, pin)])
+            source = self.driver.get(net)
+            if source is not None and source[0] != "port" and TIES.match(self.master[source[0]]):
+                continue
+            nets.setdefault(net, []).append((instance, pin))
+        registers = set()
+        pending = []
+        for net in nets:
+            source = self.driver.get(net)
+            if source is None or source[0] == "port":
+                continue
+            pending.append(source[0])
+        while pending:
+            instance = pending.pop()
+            master = self.master[instance]
+            if REGISTERS.match(master) and not LOCKUPS.match(master):
+                if instance in registers:
+                    continue
+                registers.add(instance)
+                inputs = ["D"]
+            elif master not in self.modules:
+                inputs = self.inputs.get(instance, [])
+            else:
+                continue
+            for pin in inputs:
+                source = self.driver.get(self.root_net(self.net_of[(instance, pin)]))
+                if source is not None and source[0] != "port" and REGISTERS.match(self.master[source[0]]):
+                    pending.append(source[0])
+        return nets, registers
 
 
 class Tracer:
@@ -335,6 +384,7 @@ def check_level(tracer, module_name, misses):
         except NetlistError as error:
             misses.append(str(error))
     used_flops, used_children, used_latches, sources = {}, {}, set(), {}
+    reset_registers = level.reset_structure()[1]
     for chain in chains:
         sources.setdefault(chain["input"], []).append(chain["output"])
         for element in chain["elements"]:
@@ -362,7 +412,7 @@ def check_level(tracer, module_name, misses):
             tie = level.root(level.net_of.get((instance, "RESET_B"), "1'b1"))
             if tie[1] != "sg13g2_tiehi":
                 misses.append(f"{module_name}: lockup latch {instance} has RESET_B from {tie}")
-        elif REGISTERS.match(master):
+        elif REGISTERS.match(master) and instance not in reset_registers:
             misses.append(f"{module_name}: register {instance} ({master}) is not a scan flop")
     return chains
 
@@ -454,18 +504,44 @@ except (NetlistError, OSError, KeyError, ValueError) as error:
 if not chains:
     stop(misses)
 
-# ---- reset registers -------------------------------------------------------
+# ---- reset registers and reset nets ----------------------------------------
+# A reset register may stand outside the chains, held by rst_n in test.
 order = {chain["output"]: flatten(tracer, arguments.top, chain) for chain in chains}
-resets = {}
-top_instances = {instance for _, instance, _ in modules[arguments.top].instances}
-if any(instance.startswith("u_reset_") for instance in top_instances):
-    for register in RESET_REGISTERS:
-        found = [(output, index, name) for output, names in order.items()
-                 for index, name in enumerate(names) if name.split("$")[0] == register]
-        if len(found) != 1:
-            misses.append(f"reset register {register} found on {len(found)} chain positions")
-        else:
-            resets[register] = found[0]
+positions = {name: (output, index) for output, names in order.items() for index, name in enumerate(names)}
+top_level = tracer.level(arguments.top)
+reset_nets, reset_registers = top_level.reset_structure()
+resets, unchained = {}, []
+for register in sorted(reset_registers):
+    if register in positions:
+        resets[register.split("$")[0]] = positions[register] + (register,)
+    else:
+        unchained.append(register.split("$")[0])
+
+# Each reset net is probed at its driver, or at the child pin where the
+# driver is a port of this level.
+watched = []
+for net, loads in sorted(reset_nets.items()):
+    source = top_level.driver.get(net)
+    children = [f"{instance}/{pin}" for instance, pin in loads if pin == "rst_n"]
+    if source is None:
+        misses.append(f"reset net {net} has no driver")
+        continue
+    if source[0] == "port":
+        label, probe = f"port {source[1]}", f"dut.{escaped(source[1].split('[')[0])}"
+    else:
+        feeding = sorted({register.split("$")[0] for register in reset_registers
+                          if any(top_level.root_net(top_level.net_of[(source[0], pin)]) ==
+                                 top_level.net_of.get((register, "Q"))
+                                 for pin in top_level.inputs.get(source[0], []))})
+        label = f"{source[0]}.{source[1]} from {' '.join(feeding) or top_level.master[source[0]]}"
+        probe = f"dut.{escaped(source[0])}.{source[1]}"
+    watched.append((label, probe, len(loads)))
+    for child in children:
+        instance = child.split("/")[0]
+        watched.append((child, f"dut.{escaped(instance)}.rst_n", 1))
+
+if not watched:
+    misses.append(f"{arguments.top}: no reset net found on any RESET_B or rst_n pin")
 
 roots = {}
 probes = reset_pins(tracer, arguments.top, "dut", roots)
@@ -480,6 +556,8 @@ summary = {
                 "partitions": [f"{element[1]}/{element[2]}" for element in chain["elements"] if element[0] == "child"]}
                for chain in chains],
     "reset_registers": {name: {"chain": place[0], "position": place[1]} for name, place in resets.items()},
+    "reset_registers_outside_chains": unchained,
+    "reset_nets_watched": [{"net": label, "loads": loads} for label, _, loads in watched],
     "reset_nets": roots,
     "misses": misses,
 }
@@ -493,6 +571,10 @@ for chain in chains:
           f"{len(chain['latches'])} lockup latches{', inverted' if chain['inverted'] else ''}{through}")
 for name, place in resets.items():
     print(f"  {name:<22} {place[0]} position {place[1]}")
+for name in unchained:
+    print(f"  {name:<22} outside the chains")
+for label, _, loads in watched:
+    print(f"  reset net {label}: {loads} loads")
 for root, count in sorted(roots.items()):
     print(f"  reset nets in {root}: {count}")
 if misses:
@@ -517,5 +599,9 @@ if resets:
 else:
     probe_text += "wire [RESET_REGISTERS-1:0] reset_register = 1'b0;\n"
     probe_text += "string reset_register_name [RESET_REGISTERS] = '{\"\"};\n"
+probe_text += f"localparam int RESET_NETS = {len(watched)};\n"
+probe_text += "wire [RESET_NETS-1:0] reset_net = {\n  " + ",\n  ".join(probe for _, probe, _ in reversed(watched)) + "};\n"
+probe_text += ("string reset_net_name [RESET_NETS] = '{" +
+               ", ".join(f'"{label}"' for label, _, _ in watched) + "};\n")
 write_if_changed(arguments.probes, probe_text)
 print("trace_chains: PASS")
