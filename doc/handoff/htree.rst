@@ -1,0 +1,214 @@
+..
+   ===========================================================================
+   htree.rst: the top's clock H-tree and how to rebuild it
+   ===========================================================================
+
+=============
+Clock H-tree
+=============
+
+The core clock of ``dwe_top`` enters at the north edge and reaches the four
+partitions through an H-tree that ``flow/dwe_top/htree.py`` draws on the placed
+database. A TopMetal1 trunk drops from the clock pin to a root buffer at the
+height of the partitions' clock pins, which stand in their corridor. From the root, TopMetal1
+trunks run east and west to one buffer in each channel between an inner and an
+outer copy. Metal5 branches run from each channel buffer to the clock pins of
+its two copies, where the partitions' own trees start. A fifth branch from the
+root feeds the top's own tree. The script finds every object by query, so it
+rebuilds the tree on a changed floorplan without edits.
+
+1 Structure
+===========
+
+The segments of the tree are in the following table. Lengths are those that
+the script reported for run ``r10-first-pass``.
+
+==================  =========  ==========  =============================================  ===========
+Net                 Layer      Width (um)  From, to                                       Length (um)
+==================  =========  ==========  =============================================  ===========
+``clk``             TopMetal1  1.64        clock pin at the north edge to ``htree_root``  575.84
+``clk_htree_root``  TopMetal1  1.64        ``htree_root`` to both channel buffers         3,263.03
+``clk_htree_root``  Metal5     0.80        ``htree_root`` to ``htree_top``                4.54
+``clk_htree_west``  Metal5     0.80        ``htree_west`` to ``u_part_w1`` and ``w0``     1,110.56
+``clk_htree_east``  Metal5     0.80        ``htree_east`` to ``u_part_e0`` and ``e1``     1,110.56
+==================  =========  ==========  =============================================  ===========
+
+The trunk width is the minimum width of TopMetal1. TopMetal1 prefers vertical
+wires, so the router would not run the horizontal trunks, and the script draws
+them itself. Every buffer pin is reached by a stack of Via1 to Via4 and
+TopVia1, with 0.42 um landing pads on Metal2 to Metal4. Each branch ends in a
+Via4 on the partition's Metal4 clock pin.
+
+Each channel buffer stands at the midpoint between the clock pins of its two
+copies, so the four branches differ in length only by the few sites between a
+buffer's ideal and its legal position (547 to 556 um in run
+``r10-first-pass``). The root stands at the clock pin, 16 um west of the die
+center in that run, so the west trunk was 1,598 um and the east one 1,643 um.
+The wide TopMetal1 trunks are short in RC terms, and the taps arrived within
+1 ps of one another (section 6).
+
+2 Finding the floorplan
+=======================
+
+The script reads the placed database of the top and takes the following from
+it, in order.
+
+=====================  ====================================================================
+Object                 How it is found
+=====================  ====================================================================
+partitions             instances named ``u_part_w1``, ``u_part_w0``, ``u_part_e0`` and
+                       ``u_part_e1`` whose master is a block. Any other set stops the script.
+taps                   the center of each partition's ``clk`` pin. The four must stand at one
+                       height within 0.01 um, which becomes the trunk height.
+slot                   the gap between the top grid's vertical TopMetal1 straps that holds
+                       the trunk height. Its edges must clear the trunk by the TopMetal1
+                       spacing.
+buffer rows            for each buffer, the first row above the slot that spans the wanted x
+channel buffer x       the midpoint between the taps of the inner and outer copy of a side
+root x                 the x of the clock pin as the floorplan placed it
+free columns           x positions where a trunk-wide TopMetal1 column, with its spacing,
+                       clears every TopMetal1 strap between the trunk and the pin
+=====================  ====================================================================
+
+Each buffer is placed at the legal site, within 60 sites of its target, whose
+pin lands nearest the target and whose via columns are free of the TopMetal1
+straps. The root's input column must be free up to the north edge, because the
+drop runs there. A channel buffer's output column must be free too, because
+the via stacks from the straps to the rails would meet the Metal5 branch. The
+clock pin is then moved onto TopMetal1 at the root's input column, so the drop
+needs no via stack at the die edge. Cells that the placer left under a buffer
+are moved off it and legalized again by the clock tree stage.
+
+3 Buffers
+=========
+
+Every H-tree buffer is an ``sg13g2_buf_16`` in the first row above the slot.
+The rows under the slot hold no cells. The buffers of run ``r10-first-pass`` are
+in the following table, with the position of their lower left corner.
+
+================  ====================  ==================================================
+Buffer            Position (um)         Drives
+================  ====================  ==================================================
+``htree_root``    2,727.84, 589.68      both trunks and the top's branch
+``htree_top``     2,714.88, 589.68      the top's own tree, through its delay cells
+``htree_west``    1,121.76, 589.68      branches to ``u_part_w1`` and ``u_part_w0``
+``htree_east``    4,362.72, 589.68      branches to ``u_part_e0`` and ``u_part_e1``
+================  ====================  ==================================================
+
+The top's branch buffer stands beside the root on its output side and is fed
+on Metal5 from the root's output stack, which keeps that wire clear of the
+root's input stack. The clock tree stage (``flow/dwe_top/cts.tcl``) builds the
+top's register tree under ``htree_top`` and then puts delay cells
+(``htree_delay_*``) ahead of that tree until the mean arrival at the top's
+registers reaches the partitions' launch instant at the slow corner. Run
+``r10-first-pass`` took seven delay cells. Every H-tree buffer, delay cell and
+net is dont-touch in the later stages, so no repair resizes, buffers or
+reroutes it.
+
+4 Flow stages
+=============
+
+The tree passes through the stages of the top in the following table.
+
+==============  ==================================  ================================================
+Stage           Script                              What it does to the tree
+==============  ==================================  ================================================
+``top_cts``     ``flow/dwe_top/htree.py``           places the buffers, creates the nets, draws the
+                                                    wires as special wiring, writes
+                                                    ``4_1_htree.odb``, ``htree.json``,
+                                                    ``htree_parasitics.tcl`` and ``reports/htree.rpt``
+``top_cts``     ``flow/dwe_top/cts.tcl``            builds the top's tree and its delay cells
+``top_route``   ``flow/dwe_top/detail_route.tcl``   routes around the special wiring
+``top_route``   ``flow/dwe_top/htree_wires.py``     turns the drawn shapes into routed wires of the
+                                                    same geometry, held by a non-default rule
+``top_final``   ``flow/dwe_top/final.tcl``          extracts the tree with every other net
+==============  ==================================  ================================================
+
+Until extraction, placement estimates would take the drawn nets for thin
+signal wire, about 100 times their resistance. The script therefore writes a
+pi model and Elmore delays for each net from its own geometry and the
+technology LEF's layer values, and every stage sources them after each
+estimate.
+
+5 Rebuilding on a changed floorplan
+===================================
+
+The tree is rebuilt by the ordinary flow. A change to the floorplan changes the
+key of the floorplan stage, and make reruns placement and then ``top_cts``,
+which runs the script on the new placement::
+
+    make top_gds
+
+The script can also be run alone on a placed database, which writes
+``4_1_htree.odb`` and the files above into the top's build folder::
+
+    TOP_BUILD=build/dwe_top openroad -python -exit flow/dwe_top/htree.py 3_place.odb
+
+It must start from a database without the tree, and stops if one of its nets
+exists. The following cases need no change to the script.
+
+================================  ============================================================
+Change                            Effect
+================================  ============================================================
+a partition moved east or west    the taps, channel midpoints and branch lengths follow. The
+                                  channel buffer must still find a row above the slot near the
+                                  new midpoint, which holds while the two copies of a side keep
+                                  a channel with rows between them.
+other outline or strip length     the root follows the clock pin and the trunks follow the
+                                  channel buffers. The floorplan script takes the slot from the
+                                  gap in the partitions' TopMetal1 supply pins and the grid
+                                  opens the top's straps there, so the slot follows the
+                                  partitions' corridor.
+other partition height            the tap height comes from the partition's LEF. All four
+                                  copies must keep their clock pins at one height, so a moved
+                                  copy keeps its y or all four move together.
+================================  ============================================================
+
+A floorplan that breaks one of these rules stops the script with a message
+naming the rule (taps not at one height, slot too narrow for the trunk, no row
+above the slot, no free site near a target). A partition moved north or south
+alone, or a fifth copy, needs a change to the script, because the tree is a
+single horizontal H with one channel buffer a side.
+
+6 Clock figures
+===============
+
+The clock figures are measured by ``measure/clock.py`` (``make clock_report``)
+on the flat netlists of both levels with extracted parasitics. The figures of
+run ``r10-first-pass`` are in the following table, against the specification's
+limits. They are refreshed from the final run.
+
+==========================================  ==========  ==========  ========
+Figure                                      Slow        Fast        Limit
+==========================================  ==========  ==========  ========
+insertion delay (latest register arrival)   3.194 ns    1.359 ns    5.1 ns
+skew over every flop and SRAM clock pin     0.961 ns    0.329 ns    0.7 ns
+tap spread over the four partitions         0.001 ns    0.001 ns    0.1 ns
+tap arrival (late)                          0.698 ns    0.323 ns
+partition registers, earliest to latest     2.021 to    0.932 to
+                                            2.490 ns    1.176 ns
+top registers, earliest to latest           2.716 to    1.155 to
+                                            3.194 ns    1.359 ns
+==========================================  ==========  ==========  ========
+
+The skew at the slow corner misses its limit in run ``r10-first-pass``. The
+tree itself is matched (the four taps arrive within 1 ps), and the miss comes
+from the top's branch, whose delay cells matched the top's registers to the
+partitions' launch instant as the partitions' Liberty views give it. That
+instant counts the partitions' clock-to-output as well as their register
+arrival, so the top's registers arrive about 0.7 ns after the partitions'.
+
+7 Picture
+=========
+
+The routed tree of run ``r10-first-pass`` is shown below, drawn from the final
+database by ``flow/dwe_top/htree_image.py`` (``make htree_image``). Partitions
+are light grey and the top's SRAMs dark grey. The TopMetal1 trunks are red and
+the Metal5 branches blue, drawn over the trunk where both run from an inner tap
+to its channel buffer. The four H-tree buffers are black, the partitions' clock
+pins green, and the routed wires and delay cells of the top's own tree orange.
+Wires and cells are drawn wider than they are, so that they show at this scale.
+
+.. image:: ../images/dwe_top_htree.png
+   :width: 100%
+   :alt: Routed clock H-tree of dwe_top

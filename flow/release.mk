@@ -1,0 +1,114 @@
+# ============================================================================
+# release.mk: whole rebuild with sign-off, and the hand-off views
+# ============================================================================
+
+SIGNOFF_LOG   := build/release
+HANDOFF       := build/handoff
+TOP_VIEWS     ?= $(TOP_BUILD)/views
+RELEASE_RUN   ?= r10-first-pass
+
+# Sign-off's own extraction, maximum RC at slow and minimum RC at fast
+PART_SIGNOFF_OUT ?= build/signoff/dwe_part
+TOP_SIGNOFF_OUT  ?= build/signoff/dwe_top
+SPEF_slow        := parasitics/slow_1p08V_125C.spef
+SPEF_fast        := parasitics/fast_1p32V_m40C.spef
+
+SIM_RESULTS     := scan_shift_part scan_shift_top reset_four_state
+MEASURE_RESULTS := flat_timing hop_hold clock utilization hold_buffers current_density ir_total
+
+.PHONY: signoff handoff top_views budgets htree_image
+
+# Under make -n the sub-makes only list their steps, and nothing is logged.
+dry_run  = $(findstring n,$(firstword -$(MAKEFLAGS)))
+step_log = $(if $(dry_run),,2>&1 | tee $(SIGNOFF_LOG)/$(1).log)
+
+# ---- whole rebuild and sign-off --------------------------------------------
+# Each level is built by a make of its own, because the top reads the
+# partition's views only when they exist as its makefile is read. A failed
+# build stops here. After it, both sign-off runs and every script run whatever
+# the others gave, and the last step prints each result and fails unless both
+# levels say SIGNOFF PASS and every script passes. OPEN exits 0 from signoff,
+# so the verdict line itself is tested.
+signoff:
+	$(MAKE) synth floorplan place cts route final gds views
+	$(MAKE) top_synth top_floorplan top_place top_cts top_route top_final top_gds
+	@rm -rf $(SIGNOFF_LOG) && mkdir -p $(SIGNOFF_LOG)
+	-$(SIGNOFF) run signoff/dwe_part.toml --record 2>&1 | tee $(SIGNOFF_LOG)/dwe_part.log
+	-$(SIGNOFF) run signoff/dwe_top.toml --record 2>&1 | tee $(SIGNOFF_LOG)/dwe_top.log
+	-$(MAKE) -k sim_checks $(call step_log,sim_checks)
+	-$(MAKE) -k measure $(call step_log,measure)
+	@status=0; echo; echo "signoff: results (logs in $(SIGNOFF_LOG))"; \
+	for level in dwe_part dwe_top; do \
+	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOG)/$$level.log 2>/dev/null | tail -1); \
+	  printf '  %-18s %s\n' $$level "$${verdict:-no verdict}"; \
+	  test "$$verdict" = "SIGNOFF PASS" || status=1; \
+	done; \
+	for script in $(SIM_RESULTS) $(MEASURE_RESULTS); do \
+	  name=$$script; case " $(MEASURE_RESULTS) " in *" $$script "*) name=$${script//_/ };; esac; \
+	  result=$$(grep -h "^$$name: " $(SIGNOFF_LOG)/sim_checks.log $(SIGNOFF_LOG)/measure.log 2>/dev/null | tail -1); \
+	  outcome=$${result#*: }; printf '  %-18s %s\n' $$script "$${outcome:-no result}"; \
+	  case "$$outcome" in PASS*|pass*) ;; *) status=1;; esac; \
+	done; \
+	test $$status -eq 0 && echo "signoff: every level and script passes" || { echo "signoff: FAIL"; exit 1; }
+
+# ---- top views -------------------------------------------------------------
+# The assembled top as one block for the SoC: an abstract and a timing model
+# of each corner, each corner in a session of its own.
+top_views: $(TOP_VIEWS)/dwe_top_fast.lib
+
+$(TOP_VIEWS)/dwe_top.lef $(TOP_VIEWS)/dwe_top_fast.lib &: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/views.tcl
+	@mkdir -p $(TOP_VIEWS); echo "$(TOP): views in $(TOP_VIEWS)"
+	@for corner in slow typ fast; do \
+	  CORNER=$$corner TOP_VIEWS=$(TOP_VIEWS) PART_VIEWS=$(PART_VIEWS) THREADS=$(TOP_THREADS) \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/views.tcl > $(TOP_VIEWS)/$$corner.log 2>&1 \
+	  || { tail -30 $(TOP_VIEWS)/$$corner.log; exit 1; }; done
+
+# ---- hand-off --------------------------------------------------------------
+# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, as SOURCE:NAME. The
+# SPEF files are sign-off's own, so each must be newer than its database.
+HANDOFF_dwe_part := $(PART_BUILD)/6_final.gds:dwe_part.gds \
+  $(foreach file,dwe_part.lef dwe_part_slow.lib dwe_part_typ.lib dwe_part_fast.lib dwe_part.v,$(PART_BUILD)/views/$(file):$(file)) \
+  $(PART_SIGNOFF_OUT)/$(SPEF_slow):dwe_part_slow.spef $(PART_SIGNOFF_OUT)/$(SPEF_fast):dwe_part_fast.spef \
+  constraints/dwe_part.func.sdc:dwe_part.func.sdc constraints/dwe_part.shift.sdc:dwe_part.shift.sdc
+HANDOFF_dwe_top := $(TOP_BUILD)/6_final.gds:dwe_top.gds \
+  $(foreach file,dwe_top.lef dwe_top_slow.lib dwe_top_typ.lib dwe_top_fast.lib,$(TOP_VIEWS)/$(file):$(file)) \
+  $(TOP_BUILD)/6_final.v:dwe_top.v \
+  $(TOP_SIGNOFF_OUT)/$(SPEF_slow):dwe_top_slow.spef $(TOP_SIGNOFF_OUT)/$(SPEF_fast):dwe_top_fast.spef \
+  constraints/dwe_top.func.sdc:dwe_top.func.sdc constraints/dwe_top.shift.sdc:dwe_top.shift.sdc
+
+handoff: $(PART_BUILD)/6_final.gds $(PART_BUILD)/views/dwe_part_fast.lib $(TOP_BUILD)/6_final.gds \
+         $(TOP_VIEWS)/dwe_top_fast.lib
+	@for spef in $(PART_SIGNOFF_OUT)/$(SPEF_slow) $(PART_SIGNOFF_OUT)/$(SPEF_fast); do \
+	  test ! -f $$spef -o $$spef -nt $(PART_BUILD)/6_final.odb || \
+	  { echo "handoff: $$spef is older than $(PART_BUILD)/6_final.odb; run signoff on dwe_part again"; exit 1; }; done
+	@for spef in $(TOP_SIGNOFF_OUT)/$(SPEF_slow) $(TOP_SIGNOFF_OUT)/$(SPEF_fast); do \
+	  test ! -f $$spef -o $$spef -nt $(TOP_BUILD)/6_final.odb || \
+	  { echo "handoff: $$spef is older than $(TOP_BUILD)/6_final.odb; run signoff on dwe_top again"; exit 1; }; done
+	@rm -rf $(HANDOFF)
+	@for level in dwe_part dwe_top; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  files="$(HANDOFF_dwe_part)"; test $$level = dwe_top && files="$(HANDOFF_dwe_top)"; \
+	  for pair in $$files; do \
+	    source=$${pair%%:*}; \
+	    test -f $$source || { echo "handoff: missing $$source"; exit 1; }; \
+	    cp $$source $(HANDOFF)/$$level/$${pair#*:}; \
+	  done; \
+	done
+	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
+
+# ---- generated documents ---------------------------------------------------
+# Both read the routed databases as they stand and start no flow stage. Name
+# the run whose databases they read with RELEASE_RUN.
+budgets:
+	$(call require,$(MEASURE_TOP_NETLIST) $(MEASURE_PART_NETLIST) $(MEASURE_TOP_SPEF_slow) $(MEASURE_TOP_SPEF_fast) \
+	  $(MEASURE_PART_SPEF_slow) $(MEASURE_PART_SPEF_fast))
+	$(MEASURE_PYTHON) measure/budgets.py --run $(RELEASE_RUN) --work $(MEASURE_BUILD)/budgets --sta $(STA) \
+	  --threads $(MEASURE_THREADS) --top-netlist $(MEASURE_TOP_NETLIST) --part-netlist $(MEASURE_PART_NETLIST) \
+	  --top-spef slow=$(MEASURE_TOP_SPEF_slow) --top-spef fast=$(MEASURE_TOP_SPEF_fast) \
+	  --part-spef slow=$(MEASURE_PART_SPEF_slow) --part-spef fast=$(MEASURE_PART_SPEF_fast) \
+	  --out doc/handoff/budgets.rst
+
+htree_image:
+	$(call require,$(MEASURE_TOP_ODB))
+	$(TOP_PYTHON) $(TOP_FLOW)/htree_image.py $(MEASURE_TOP_ODB) doc/images/dwe_top_htree.png
