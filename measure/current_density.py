@@ -15,6 +15,7 @@ import odb
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 BUCKET_UM = 20.0
+NEAR_UM = 3.0
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--tech-lef", required=True)
@@ -150,30 +151,66 @@ def segment_width(metal, row):
     return max(min(metal.width(x, y, horizontal) for x, y in samples) for horizontal in (True, False))
 
 
-def via_arrays(vias, rows):
+def via_arrays(vias, rows, scale):
     """Rows of each via, by a node inside it, with the via's cut count.
 
     The grid solver splits a via into nodes and merges nearby ones, so the
     rows of one via carry its current between them. Its cuts are in parallel
     between the same two pads and share that current, so each via is judged
     by the sum of its rows over its cuts.
+
+    The solver also puts a via's row on the nearest node of each layer, which
+    can lie just outside the via (a TopVia2 array between two TopMetal2 nodes,
+    an SRAM pin node beside its Metal5 strap). A row with no node inside any
+    via goes to the nearest via of its layers within NEAR_UM, and the largest
+    such distance is reported.
     """
     size = 5000
-    arrays = []
+    near = round(NEAR_UM * scale)
+    members_by_via = defaultdict(set)
     taken = set()
     buckets_by_pair = defaultdict(lambda: defaultdict(list))
     for index, row in rows:
         for x, y in ((row[1], row[2]), (row[4], row[5])):
             buckets_by_pair[row[0], row[3]][x // size, y // size].append((index, x, y))
     for pair, buckets in buckets_by_pair.items():
-        for (x0, y0, x1, y1), cuts in vias.get(pair, []):
+        for number, ((x0, y0, x1, y1), cuts) in enumerate(vias.get(pair, [])):
             members = {node[0] for i in range(x0 // size, x1 // size + 1) for j in range(y0 // size, y1 // size + 1)
                        for node in buckets.get((i, j), [])
                        if x0 <= node[1] <= x1 and y0 <= node[2] <= y1 and node[0] not in taken}
             if members:
                 taken |= members
-                arrays.append((pair, (x0, y0), len(cuts), sorted(members)))
-    return arrays, taken
+                members_by_via[pair, number] |= members
+
+    # rows left over, to the nearest via of their layers
+    farthest = 0
+    boxes_by_pair = defaultdict(lambda: defaultdict(list))
+    for pair, placed in vias.items():
+        for number, ((x0, y0, x1, y1), _) in enumerate(placed):
+            for i in range((x0 - near) // size, (x1 + near) // size + 1):
+                for j in range((y0 - near) // size, (y1 + near) // size + 1):
+                    boxes_by_pair[pair][i, j].append(number)
+    for index, row in rows:
+        if index in taken:
+            continue
+        pair = (row[0], row[3])
+        best = None
+        for x, y in ((row[1], row[2]), (row[4], row[5])):
+            for number in boxes_by_pair[pair].get((x // size, y // size), []):
+                x0, y0, x1, y1 = vias[pair][number][0]
+                distance = max(x0 - x, 0, x - x1, y0 - y, 0, y - y1)
+                if distance <= near and (best is None or distance < best[0]):
+                    best = (distance, number)
+        if best is not None:
+            taken.add(index)
+            members_by_via[pair, best[1]].add(index)
+            farthest = max(farthest, best[0])
+
+    arrays = []
+    for (pair, number), members in members_by_via.items():
+        (x0, y0, _, _), cuts = vias[pair][number]
+        arrays.append((pair, (x0, y0), len(cuts), sorted(members)))
+    return arrays, taken, farthest
 
 
 def judge_net(block, net_name, path, limits, lines, failures):
@@ -206,7 +243,7 @@ def judge_net(block, net_name, path, limits, lines, failures):
         if layer not in worst or ratio > worst[layer][0]:
             worst[layer] = (ratio, row, capacity, unit)
 
-    arrays, taken = via_arrays(vias, via_rows)
+    arrays, taken, farthest = via_arrays(vias, via_rows, scale)
     unmatched += [row for index, row in via_rows if index not in taken]
     for (bottom_name, top_name), (x, y), cuts, members in arrays:
         bottom = tech.findLayer(bottom_name)
@@ -232,6 +269,7 @@ def judge_net(block, net_name, path, limits, lines, failures):
             failures.append(f"{net_name} {layer}: {ratio:.3f} of the DC limit at ({row[1] / scale:.2f}, {row[2] / scale:.2f})")
     off_axis = sum(1 for row in rows if row[0] == row[3] and row[1] != row[4] and row[2] != row[5])
     lines.append(f"  {net_name:<6}  {len(rows)} segments and vias read from {path}, {off_axis} segments off an axis")
+    lines.append(f"  {net_name:<6}  via rows placed by proximity lie at most {farthest / scale:.2f} um outside their via")
     if unmatched:
         first = unmatched[0]
         failures.append(f"{net_name}: {len(unmatched)} rows match no wire or via of the database, first "
@@ -253,6 +291,10 @@ try:
     for level in arguments.level:
         name, _, paths = level.partition("=")
         database_path, _, folder = paths.partition(",")
+        if not os.path.isfile(database_path):
+            raise Undecided(f"{name}: no database {database_path}")
+        if not os.path.isdir(folder):
+            raise Undecided(f"{name}: no folder {folder}")
         files = sorted(glob.glob(os.path.join(folder, "*.current.csv")))
         if not files:
             raise Undecided(f"{name}: no *.current.csv in {folder}")
@@ -260,6 +302,13 @@ try:
         if database is None or database.getChip() is None:
             raise Undecided(f"{name}: cannot read {database_path}")
         block = database.getChip().getBlock()
+
+        # Every supply net with a grid needs its own current file
+        supplies = sorted(net.getName() for net in block.getNets()
+                          if net.getSigType() in ("POWER", "GROUND") and net.getSWires())
+        found = sorted(re.sub(r"\.current\.csv$", "", os.path.basename(path)) for path in files)
+        if not supplies or found != supplies:
+            raise Undecided(f"{name}: current files for {found}, supply nets {supplies}")
         lines.append(f"{name} ({database_path})")
         lines.append(f"  {'Net':<6}  {'Layer':<10}  {'I (mA)':>9}  {'Width/cuts':>13}  {'Limit':>6}  {'Ratio':>7}  Place (um)")
         level_failures = []

@@ -114,28 +114,123 @@ for name in ("VDD", "VSS"):
     check(any(box.yMax() == die.yMax() for box in pins) and any(box.yMin() == die.yMin() for box in pins)
           and all(box.getTechLayer().getName() == "TopMetal2" for box in pins),
           f"{name} fed on TopMetal2 at the north and south edges ({len(pins)} pins)")
-    upright = [box for box in shapes[(name, "TopMetal2")] if box.getDY() > box.getDX()]
-    check(upright and all(box.yMin() == die.yMin() and box.yMax() == die.yMax() for box in upright),
-          f"{name}: {len(upright)} TopMetal2 straps north to south over the whole strip")
+    columns = defaultdict(list)
+    for box in shapes[(name, "TopMetal2")]:
+        if box.getDY() > box.getDX():
+            columns[(box.xMin(), box.xMax())].append(box)
+    short = [um(x_low) for (x_low, _), boxes in sorted(columns.items())
+             if not (any(box.yMin() == die.yMin() for box in boxes) and any(box.yMax() == die.yMax() for box in boxes))]
+    check(columns and not short, f"{name}: {len(columns)} TopMetal2 straps reach both edges {short[:4]}")
 
-# every partition supply pin on TopMetal1 under a TopMetal2 strap
-covered, total = 0, 0
-for key, inst in partitions.items():
-    for iterm in inst.getITerms():
-        if iterm.getSigType() not in ("POWER", "GROUND") or iterm.getNet() is None:
+# Supply nets in one piece
+# Shapes join where they overlap or touch on one layer. All pin shapes of a
+# macro count as one node, because the macro joins them inside.
+def corners(box, x=0, y=0):
+    return (box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
+
+
+def connect(layer_shapes, parent):
+    def find(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    bucket = 20 * dbu
+    for boxes in layer_shapes.values():
+        cells = defaultdict(list)
+        for index, (rect, _) in enumerate(boxes):
+            for column in range(rect[0] // bucket, rect[2] // bucket + 1):
+                for row in range(rect[1] // bucket, rect[3] // bucket + 1):
+                    cells[(column, row)].append(index)
+        for members in cells.values():
+            for position, first in enumerate(members):
+                rect, node = boxes[first]
+                for second in members[position + 1:]:
+                    other, other_node = boxes[second]
+                    if rect[0] <= other[2] and other[0] <= rect[2] and rect[1] <= other[3] and other[1] <= rect[3]:
+                        parent[find(node)] = find(other_node)
+    return find
+
+
+for name in ("VDD", "VSS"):
+    net = block.findNet(name)
+    parent = []
+    layer_shapes = defaultdict(list)
+    landings = []
+
+    def node():
+        parent.append(len(parent))
+        return len(parent) - 1
+
+    for wire in net.getSWires():
+        for box in wire.getWires():
+            if box.isVia():
+                via = box.getBlockVia() or box.getTechVia()
+                origin_x, origin_y = box.getViaXY()
+                index = node()
+                for part in via.getBoxes():
+                    rect = corners(part, origin_x, origin_y)
+                    layer_shapes[part.getTechLayer().getName()].append((rect, index))
+                    if part.getTechLayer().getName() == "TopVia2":
+                        landings.append(rect)
+            else:
+                index = node()
+                layer_shapes[box.getTechLayer().getName()].append((corners(box), index))
+    feeds = []
+    bterm = block.findBTerm(name)
+    for pin in bterm.getBPins() if bterm else []:
+        for box in pin.getBoxes():
+            index = node()
+            feeds.append(index)
+            layer_shapes[box.getTechLayer().getName()].append((corners(box), index))
+    macro_pins = {}
+    partition_pins = []
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
             continue
-        name = iterm.getNet().getName()
-        for mpin in iterm.getMTerm().getMPins():
-            for geometry in mpin.getGeometry():
-                if geometry.getTechLayer().getName() != "TopMetal1":
-                    continue
-                box = inst.getBBox()
-                x_low = box.xMax() - geometry.xMax() if inst.getOrient() == "MY" else box.xMin() + geometry.xMin()
-                x_high = x_low + geometry.getDX()
-                total += 1
-                covered += any(strap.xMin() <= (x_low + x_high) // 2 <= strap.xMax()
-                               for strap in shapes[(name, "TopMetal2")])
-check(total > 0 and covered == total, f"partition TopMetal1 supply pins under TopMetal2: {covered} of {total}")
+        for iterm in inst.getITerms():
+            if iterm.getNet() is None or iterm.getNet().getName() != name:
+                continue
+            label = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+            index = node()
+            macro_pins[label] = index
+            for layer, rect in iterm.getGeometries():
+                bounds = corners(rect)
+                layer_shapes[layer.getName()].append((bounds, index))
+                if inst in partitions.values() and layer.getName() == "TopMetal1":
+                    partition_pins.append((label, bounds))
+
+    find = connect(layer_shapes, parent)
+    pieces = defaultdict(list)
+    for index in range(len(parent)):
+        pieces[find(index)].append(index)
+    fed = {find(index) for index in feeds}
+    main = max(pieces, key=lambda root: len(pieces[root]))
+    extents = defaultdict(list)
+    for boxes in layer_shapes.values():
+        for rect, index in boxes:
+            extents[find(index)].append(rect)
+    apart = [f"x {um(min(rect[0] for rect in extents[root])):.1f} to {um(max(rect[2] for rect in extents[root])):.1f}"
+             for root in sorted(pieces, key=lambda root: min(rect[0] for rect in extents[root])) if root != main]
+    cut_off = sorted(label for label, index in macro_pins.items() if find(index) != main)
+    check(len(pieces) == 1 and fed == {main},
+          f"{name} in one piece with its {len(feeds)} feed pins: {len(pieces)} pieces, {len(fed)} of them fed, "
+          f"apart {apart[:8]}, macro pins cut off {cut_off[:4]}")
+    bare = [label for label, (x_low, y_low, x_high, y_high) in partition_pins
+            if not any(x_low <= cut[0] and cut[2] <= x_high and y_low <= cut[1] and cut[3] <= y_high
+                       for cut in landings)]
+    check(partition_pins and not bare,
+          f"{name}: {len(partition_pins) - len(bare)} of {len(partition_pins)} partition TopMetal1 pin shapes "
+          f"carry a TopVia2 {sorted(set(bare))[:4]}")
+
+# TopMetal2 of the two nets apart by at least the layer's spacing
+spacing2 = block.getTech().findLayer("TopMetal2").getSpacing()
+close = [(um(power.xMin()), um(power.yMin()))
+         for power in shapes[("VDD", "TopMetal2")] for ground in shapes[("VSS", "TopMetal2")]
+         if power.xMin() - spacing2 < ground.xMax() and ground.xMin() < power.xMax() + spacing2
+         and power.yMin() - spacing2 < ground.yMax() and ground.yMin() < power.yMax() + spacing2]
+check(not close, f"VDD and VSS TopMetal2 at least {um(spacing2):.2f} um apart: {len(close)} closer {close[:3]}")
 
 # TopMetal1 open over the trunk slot
 slot = [box for box in block.getBlockages() if box.getBBox().getDX() == die.dx()]

@@ -1,5 +1,5 @@
 # ============================================================================
-# power_straps.py: trunk slots, Metal5 and TopMetal2 straps
+# power_straps.py: trunk slot, Metal5 and TopMetal2 straps, joining bars
 # ============================================================================
 
 import os
@@ -51,8 +51,9 @@ def stripe_wire(net):
 # Trunk slot
 # ----------------------------------------------------------------------------
 # The H-tree trunk crosses on TopMetal1, so every TopMetal1 strap of the top
-# opens over the slot. Rails and vias inside the slot would be left floating
-# and are removed with it; the rows there are blocked.
+# opens over the slot. Rails, vias and the stacks' Metal5 pads inside the
+# slot would be left floating and are removed with it; the rows there are
+# blocked.
 opened = 0
 for net in supplies.values():
     for wire in net.getSWires():
@@ -65,7 +66,8 @@ for net in supplies.values():
                     odb.dbSBox_destroy(box)
                 continue
             name = box.getTechLayer().getName()
-            if name == "Metal1" and slot_low <= center_y <= slot_high:
+            filled = name == "Metal1" or box.getWireShapeType() == "DRCFILL"
+            if filled and slot_low <= center_y <= slot_high:
                 odb.dbSBox_destroy(box)
             elif name == "TopMetal1" and box.getDY() > box.getDX():
                 shape = box.getWireShapeType()
@@ -107,22 +109,6 @@ def cuts_across(extent, cut, spacing, enclosure):
     return max(1, (extent - 2 * enclosure + spacing) // (cut + spacing))
 
 
-def placed(inst, geometry):
-    box = inst.getBBox()
-    orient = inst.getOrient()
-    x_low, x_high = geometry.xMin(), geometry.xMax()
-    y_low, y_high = geometry.yMin(), geometry.yMax()
-    if orient in ("MY", "R180"):
-        x_low, x_high = box.xMax() - x_high, box.xMax() - x_low
-    else:
-        x_low, x_high = box.xMin() + x_low, box.xMin() + x_high
-    if orient in ("MX", "R180"):
-        y_low, y_high = box.yMax() - y_high, box.yMax() - y_low
-    else:
-        y_low, y_high = box.yMin() + y_low, box.yMin() + y_high
-    return x_low, y_low, x_high, y_high
-
-
 def topmetal1_straps():
     straps = {name: [] for name in supplies}
     for name, net in supplies.items():
@@ -133,17 +119,14 @@ def topmetal1_straps():
     for inst in block.getInsts():
         if not inst.getMaster().isBlock() or inst.getMaster().getName() in cfg.SRAMS:
             continue
-        for mterm in inst.getMaster().getMTerms():
-            if mterm.getSigType() not in ("POWER", "GROUND"):
+        # pin shapes as placed, by the instance's own transform (the west pair is MY)
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if iterm.getSigType() not in ("POWER", "GROUND") or net is None or net.getName() not in straps:
                 continue
-            net = inst.getITerm(mterm).getNet()
-            if net is None or net.getName() not in straps:
-                continue
-            for mpin in mterm.getMPins():
-                for geometry in mpin.getGeometry():
-                    if geometry.getTechLayer().getName() != "TopMetal1":
-                        continue
-                    straps[net.getName()].append(placed(inst, geometry))
+            for pin_layer, rect in iterm.getGeometries():
+                if pin_layer.getName() == "TopMetal1":
+                    straps[net.getName()].append((rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
     return straps
 
 
@@ -195,13 +178,53 @@ for index, y in enumerate(range(first, die.yMax() - metal5_width, metal5_step)):
 print(f"power_straps: {drawn} Metal5 straps in the top region")
 
 # ----------------------------------------------------------------------------
-# TopMetal2 straps
+# TopMetal2 straps and joining bars
 # ----------------------------------------------------------------------------
 # pdngen lays TopMetal2 east to west, so the north-south straps over every
 # TopMetal1 strap of both levels are drawn here, fed at both ends.
+#
+# The partitions span the whole height, so nothing below TopMetal2 can join
+# the grid of one partition or channel to the next. An east-west TopMetal2
+# bar near each edge does it, VDD in the north and VSS in the south. A strap
+# of the other net stops short of the bar and passes under it on its own
+# TopMetal1 strap, with a TopVia2 array on each side, so every strap still
+# reaches both edges.
 width2 = to_dbu(cfg.TOPMETAL2_WIDTH)
 feed = to_dbu(cfg.FEED_PIN_LENGTH)
 via_pitch = to_dbu(cfg.TOPVIA2_PITCH)
+spacing2 = layer("TopMetal2").getSpacing()
+bar_width = to_dbu(cfg.BAR_WIDTH)
+bar_depth = to_dbu(cfg.BAR_DEPTH)
+bars = {"VDD": (die.yMax() - bar_depth - bar_width, die.yMax() - bar_depth),
+        "VSS": (die.yMin() + bar_depth, die.yMin() + bar_depth + bar_width)}
+
+columns = {name: {} for name in supplies}
+for name in supplies:
+    for x_low, y_low, x_high, y_high in straps[name]:
+        columns[name].setdefault((x_low, x_high), []).append((y_low, y_high))
+bar_spans = {name: (min((x_low + x_high) // 2 for x_low, x_high in columns[name]) - width2 // 2,
+                    max((x_low + x_high) // 2 for x_low, x_high in columns[name]) + width2 // 2)
+             for name in supplies}
+
+# TopVia2 arrays: four rows, one cut across a strap
+rows = 4
+cut2, cut_spacing2, enclosure2 = to_dbu(0.9), to_dbu(1.06), to_dbu(0.5)
+array_height = rows * cut2 + (rows - 1) * cut_spacing2 + 2 * enclosure2
+array_step = rows * cut2 + rows * cut_spacing2
+grid = db_tech.getManufacturingGrid()
+
+
+def array_centers(low, high):
+    """Centres of via arrays over low .. high: one flush at each end, at most one pitch apart."""
+    length = high - low
+    if length < array_height:
+        return []
+    free = length - array_height
+    count = 1 if free < array_step else min(free // array_step, -(-free // via_pitch)) + 1
+    step = free // (count - 1) // grid * grid if count > 1 else 0
+    return [low + array_height // 2 + index * step for index in range(count)]
+
+
 count = 0
 for name, net in supplies.items():
     net.setSpecial()
@@ -210,27 +233,33 @@ for name, net in supplies.items():
     bterm.setSigType("POWER" if name == "VDD" else "GROUND")
     bterm.setIoType("INOUT")
     bterm.setSpecial()
-    columns = {}
-    for x_low, y_low, x_high, y_high in straps[name]:
-        columns.setdefault((x_low, x_high), []).append((y_low, y_high))
-    for (x_low, x_high), pieces in sorted(columns.items()):
+    other = "VSS" if name == "VDD" else "VDD"
+    bar_low, bar_high = bars[other]
+    span_west, span_east = bar_spans[other]
+    odb.dbSBox_create(wire, layer("TopMetal2"), bar_spans[name][0], bars[name][0],
+                      bar_spans[name][1], bars[name][1], "STRIPE", 0)
+    for (x_low, x_high), pieces in sorted(columns[name].items()):
         center = (x_low + x_high) // 2
         left, right = center - width2 // 2, center + width2 // 2
-        odb.dbSBox_create(wire, layer("TopMetal2"), left, die.yMin(), right, die.yMax(), "STRIPE", 1)
+        segments = [(die.yMin(), die.yMax())]
+        if left < span_east + spacing2 and right > span_west - spacing2:
+            segments = [(die.yMin(), bar_low - spacing2), (bar_high + spacing2, die.yMax())]
+        for start, end in segments:
+            odb.dbSBox_create(wire, layer("TopMetal2"), left, start, right, end, "STRIPE", 1)
         for y_start, y_end in ((die.yMin(), die.yMin() + feed), (die.yMax() - feed, die.yMax())):
             pin = odb.dbBPin_create(bterm)
             odb.dbBox_create(pin, layer("TopMetal2"), left, y_start, right, y_end)
             pin.setPlacementStatus("FIRM")
-        across = cuts_across(min(x_high - x_low, width2), to_dbu(0.9), to_dbu(1.06), to_dbu(0.5))
-        topvia2 = via_array(f"top_via2_{across}x4", "TopVia2", to_dbu(0.9), to_dbu(1.06), "TopMetal1", "TopMetal2",
-                            to_dbu(0.5), to_dbu(0.5), across, 4)
-        half = to_dbu((4 * 0.9 + 3 * 1.06) / 2 + 0.5)
+        across = cuts_across(min(x_high - x_low, width2), cut2, cut_spacing2, enclosure2)
+        topvia2 = via_array(f"top_via2_{across}x{rows}", "TopVia2", cut2, cut_spacing2, "TopMetal1", "TopMetal2",
+                            enclosure2, enclosure2, across, rows)
         for y_low, y_high in pieces:
-            y = y_low + half
-            while y + half <= y_high:
-                odb.dbSBox_create(wire, topvia2, center, y, "STRIPE")
-                y += via_pitch
+            for start, end in segments:
+                for y in array_centers(max(y_low, start), min(y_high, end)):
+                    odb.dbSBox_create(wire, topvia2, center, y, "STRIPE")
         count += 1
 print(f"power_straps: {count} TopMetal2 straps with TopVia2 arrays, fed at the north and south edges")
+print(f"power_straps: VDD bar at y {bars['VDD'][0] / dbu:.2f} to {bars['VDD'][1] / dbu:.2f} um, "
+      f"VSS bar at y {bars['VSS'][0] / dbu:.2f} to {bars['VSS'][1] / dbu:.2f} um")
 
 design.writeDb(os.path.join(cfg.BUILD, "2_floorplan.odb"))

@@ -59,6 +59,8 @@ SOUTH_PREFIXES = ["axi_ar", "axi_r", "axi_aw", "axi_w", "axi_b"]
 TOPMETAL2_WIDTH   = 2.2
 TOPVIA2_PITCH     = 25.2       # along the strap, between via arrays
 FEED_PIN_LENGTH   = 10.0       # supply pins at the north and south ends
+BAR_WIDTH         = 4.0        # joining bars, below the kit's 5 um wide-metal class
+BAR_DEPTH         = 24.0       # from the die edge, room for two TopVia2 arrays outside
 
 # ----------------------------------------------------------------------------
 # Scan
