@@ -122,7 +122,10 @@ for name, orient, y in [(cfg.MESH_SRAM, "R0", None), (cfg.STAGING_SRAM, "MX", cf
 # ----------------------------------------------------------------------------
 # Rows, halos and the trunk slot
 # ----------------------------------------------------------------------------
-design.evalTclString("cut_rows -halo_width_x 0 -halo_width_y 0")
+# Rows end a micron short of an SRAM's top and bottom edges. A rail on the
+# row boundary just above the staging SRAM stood 0.09 um from the SRAM's edge
+# metal and broke the kit's Metal1 spacing rule M1.b (run r10-first-pass).
+design.evalTclString("cut_rows -halo_width_x 0 -halo_width_y 1.0")
 
 for inst in list(srams.values()) + list(partitions.values()):
     halo = to_dbu(cfg.SRAM_HALO if inst in srams.values() else cfg.PARTITION_HALO)
