@@ -63,6 +63,12 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 # condition. The shift mode times these paths against its 40 ns period.
 set_false_path -to [get_pins {u_part_*/scan_in[*]}]
 
+# The same holds for the partitions' last chains. Their scan_out[3:2] pins
+# reach only the lockup latches, whose one load is the scan-data pin of the
+# top's first flop in each chain, which scan_en = 0 never selects.
+# flow/dwe_top/check_floorplan_top.py checks that structure on the placed top.
+set_false_path -through [get_pins {u_part_*/scan_out[2] u_part_*/scan_out[3]}]
+
 # ----------------------------------------------------------------------------
 # Reset
 # ----------------------------------------------------------------------------

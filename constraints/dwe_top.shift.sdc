@@ -15,8 +15,8 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# Every register shifts. The reset is held inactive so that the synchronizer
-# and the distribution registers shift like any other flop.
+# Every scan flop shifts. The reset is held inactive, so the synchronizer and
+# the reset distribution registers, which are in no chain, stay released.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports rst_n]
 

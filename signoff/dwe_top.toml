@@ -75,4 +75,4 @@ reason = "read beats are counted from the design's own ARLEN (interface specific
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "lockup latches (sg13g2_dllrq_1, RESET_B tied high) where a scan chain passes between clock taps"
+reason = "lockup latches (sg13g2_dlhq_1) where a scan chain passes from a partition tap to the top's own clock tree"

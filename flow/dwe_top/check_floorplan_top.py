@@ -299,52 +299,79 @@ def scan_sinks(net):
         inst, pin = iterm.getInst(), iterm.getMTerm().getName()
         if not iterm.isInputSignal():
             continue
-        if pin == "SCD" or (inst.getMaster().getName() == cfg.LOCKUP_CELL and pin == "D") \
-                or (inst in partitions.values() and pin.startswith("scan_in")):
+        if pin == "SCD" or (inst.getMaster().getName() == cfg.LOCKUP_CELL and pin == "D"):
             found.append(iterm)
         elif inst.getMaster().getName().startswith(("sg13g2_buf_", "sg13g2_dlygate")):
             found += scan_sinks(inst.findITerm("X").getNet())
     return found
 
 
-lengths = []
+def scan_ports(net):
+    # scan_out ports on the net, through any buffers that repair put in
+    found = [bterm.getName() for bterm in net.getBTerms() if bterm.getName().startswith("scan_out")]
+    for iterm in net.getITerms():
+        if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith("sg13g2_buf_"):
+            found += scan_ports(iterm.getInst().findITerm("X").getNet())
+    return found
+
+
+def partition_loads(net):
+    found = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal() or iterm.getInst().getMaster().getName() == cfg.ANTENNA_CELL:
+            continue
+        if iterm.getInst().getMaster().getName().startswith(("sg13g2_buf_", "sg13g2_dlygate")):
+            found += partition_loads(iterm.getInst().findITerm("X").getNet())
+        else:
+            found.append(iterm)
+    return found
+
+
 for number in range(cfg.TOP_CHAINS):
     bterm = block.findBTerm(f"scan_in[{number}]")
-    net = bterm.getNet() if bterm else None
-    length, lockups, seen = 0, 0, set()
-    while net is not None:
-        sinks = scan_sinks(net)
-        if len(sinks) != 1 or sinks[0].getInst().getName() in seen:
-            break
-        inst = sinks[0].getInst()
-        seen.add(inst.getName())
-        if inst.getMaster().isBlock():
-            break
-        if inst.getMaster().getName() == cfg.LOCKUP_CELL:
-            lockups += 1
-            reset = inst.findITerm("RESET_B").getNet()
-            check(reset is not None and any(it.getMTerm().getName() == "L_HI" for it in reset.getITerms()),
-                  f"lockup {inst.getName()} has RESET_B tied high")
-        else:
-            length += 1
-        net = inst.findITerm("Q").getNet()
-    ends_in = sinks[0].getInst().getName() if net is not None and len(sinks) == 1 else None
-    check(ends_in in [inst.getName() for inst in partitions.values()] and lockups == 1,
-          f"chain {number}: {length} top flops, {lockups} lockup latch, into {ends_in}")
-    lengths.append(length)
+    targets = partition_loads(bterm.getNet()) if bterm else []
+    check(len(targets) == 1 and targets[0].getInst() in partitions.values()
+          and targets[0].getMTerm().getName().startswith("scan_in"),
+          f"scan_in[{number}] reaches only a partition pin: {[iterm.getInst().getName() for iterm in targets]}")
+
+lengths = []
+for inst in partitions.values():
+    for pin in ("scan_out[2]", "scan_out[3]"):
+        net = inst.findITerm(pin).getNet()
+        length, lockups, seen, ends_in = 0, 0, set(), None
+        while net is not None:
+            ports = scan_ports(net)
+            if ports:
+                ends_in = ports[0]
+                break
+            sinks = scan_sinks(net)
+            if len(sinks) != 1 or sinks[0].getInst().getName() in seen or sinks[0].getInst().getMaster().isBlock():
+                break
+            cell = sinks[0].getInst()
+            seen.add(cell.getName())
+            if cell.getMaster().getName() == cfg.LOCKUP_CELL:
+                lockups += 1
+                check(length == 0, f"lockup {cell.getName()} stands before the top's flops")
+                # the functional mode's false path through the partition pin
+                # holds only while the pin reaches the latch alone, and the
+                # latch one scan-data pin
+                ahead = partition_loads(net)
+                behind = partition_loads(cell.findITerm("Q").getNet())
+                check(len(ahead) == 1 and len(behind) == 1 and behind[0].getMTerm().getName() == "SCD",
+                      f"{inst.getName()}/{pin} reaches only {cell.getName()}, which reaches one SCD pin")
+            else:
+                length += 1
+            net = cell.findITerm("Q").getNet()
+        check(ends_in is not None and ends_in.startswith("scan_out") and lockups == 1 and length > 0,
+              f"{inst.getName()}/{pin}: 1 lockup latch expected, {lockups} found, {length} top flops, to {ends_in}")
+        lengths.append(length)
 if lengths and min(lengths) > 0:
     check(max(lengths) - min(lengths) <= max(2, 0.05 * max(lengths)),
           f"top segments of similar length: {min(lengths)} to {max(lengths)}")
 
-first = [inst for inst in block.getInsts()
-         if inst.getName().startswith(cfg.SYNC_FIRST_STAGE) and inst.getMaster().isSequential()]
-if len(first) == 1:
-    loads = [iterm.getInst().getName() for iterm in first[0].findITerm("Q").getNet().getITerms()
-             if iterm.isInputSignal()]
-    check(len(set(loads)) == 1 and "stage_2" in loads[0],
-          f"synchronizer first stage feeds only its second stage: {sorted(set(loads))}")
-else:
-    check(False, "synchronizer first stage found")
+scan_reset = [inst.getName() for inst in block.getInsts()
+              if inst.getName().startswith("u_reset_") and inst.getMaster().findMTerm("SCE") is not None]
+check(not scan_reset, f"reset path registers out of the chains: {scan_reset} are scan flops")
 
 print(f"check_floorplan_top: {'FAIL' if failures else 'PASS'} ({len(failures)} failures)")
 sys.exit(1 if failures else 0)

@@ -10,6 +10,7 @@ define_corners slow fast
 foreach lib $::env(TOP_SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(TOP_FAST_LIBS) { read_liberty -corner fast $lib }
 source $platform/setRC.tcl
+source flow/dwe_top/wire_rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 
 # The clock counts as built from here on, so that the SDC's port budgets

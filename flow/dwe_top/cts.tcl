@@ -100,33 +100,30 @@ estimate placement
 # ----------------------------------------------------------------------------
 # Top branch delay
 # ----------------------------------------------------------------------------
-# The partitions launch their chain outputs one tap arrival plus their own
-# clock-to-output after the tap. The top's registers are matched to that
-# instant: its branch takes delay cells ahead of the tree root until the mean
-# register arrival at the slow corner reaches the partitions' launch, less
-# the top's own clock-to-output.
+# A partition's registers are clocked one tap arrival plus its own tree after
+# the root, and its slow view gives that tree's earliest and latest arrival
+# (min_clock_tree_path, max_clock_tree_path). The top's branch takes delay
+# cells ahead of its tree root until the mean arrival of the top's registers
+# at the slow corner reaches the middle of that range, so that every register
+# and SRAM clock pin of both levels is clocked at about the same time.
+proc clock_tree_path {lib kind} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+  if {![regexp $pattern $text -> value]} { error "cts: no $kind clock tree path in $lib" }
+  return $value
+}
+
 set taps {}
 foreach part {u_part_w1 u_part_w0 u_part_e0 u_part_e1} { lappend taps [pin_arrival $part/clk slow] }
 set tap_mean [mean $taps]
 set tap_spread [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]
-
-set part_launch {}
-foreach part {u_part_w0 u_part_e0} {
-  foreach pin [get_pins $part/inner_res_*] {
-    lappend part_launch [expr {[pin_arrival [get_full_name $pin] slow] - [pin_arrival $part/clk slow]}]
-  }
-}
-set top_cq {}
-foreach pin [get_pins u_part_e0/inner_fill*] {
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  set name [get_full_name [get_cells -of_objects $driver]]
-  if {[llength [get_pins -quiet $name/CLK]] == 0} continue
-  lappend top_cq [expr {[pin_arrival $name/Q slow] - [pin_arrival $name/CLK slow]}]
-}
-if {![llength $top_cq]} { error "cts: no register drives u_part_e0/inner_fill" }
-set target [expr {$tap_mean + [mean $part_launch] - [mean $top_cq]}]
-puts [format "cts: taps %s ns, spread %.3f ns; partition launch %.3f ns after its tap, top clock-to-output %.3f ns" \
-        [join [lmap tap $taps { format %.3f $tap }] " "] $tap_spread [mean $part_launch] [mean $top_cq]]
+set tree_min [clock_tree_path $::env(PART_LIB) min]
+set tree_max [clock_tree_path $::env(PART_LIB) max]
+set target [expr {$tap_mean + ($tree_min + $tree_max) / 2.0}]
+puts [format "cts: taps %s ns, spread %.3f ns; partition registers %.3f to %.3f ns after the tap" \
+        [join [lmap tap $taps { format %.3f $tap }] " "] $tap_spread $tree_min $tree_max]
 
 set delay_cells {1.3 sg13g2_dlygate4sd3_1 0.5 sg13g2_dlygate4sd1_1 0.0 sg13g2_buf_4}
 lassign [[$block findInst htree_top] getLocation] branch_x branch_y
@@ -144,7 +141,7 @@ for {set round 0} {$round < 24} {incr round} {
   estimate placement
 }
 if {$late_by < -0.1} {
-  puts [format "cts: WARNING top registers %.3f ns after the partitions' launch; the tap branches carry no delay cells" \
+  puts [format "cts: WARNING top registers %.3f ns after the partitions' registers; the tap branches carry no delay cells" \
           [expr {-$late_by}]]
 }
 

@@ -205,9 +205,52 @@ place_edge(south, 0.0)
 # ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------
+# Registers on the reset path stay out of the chains, because a 0 left in one
+# would clear the logic behind it when scan_en falls for capture. They are the
+# flops in the fan-in of an asynchronous clear (through D, the clear pin and
+# combinational cells), and they keep the master that synthesis gave them.
+def reset_registers():
+    clears = [iterm.getNet() for inst in block.getInsts() for iterm in inst.getITerms()
+              if iterm.getNet() is not None and iterm.getMTerm().getName() in cfg.CLEAR_PINS]
+    found, seen = {}, set()
+    while clears:
+        net = clears.pop()
+        if net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        for driver in net.getITerms():
+            if not driver.isOutputSignal():
+                continue
+            inst = driver.getInst()
+            if inst.getMaster().isBlock():
+                continue
+            if inst.getMaster().isSequential():
+                found[inst.getName()] = inst.getMaster()
+                pins = ["D"] + cfg.CLEAR_PINS
+            else:
+                pins = [iterm.getMTerm().getName() for iterm in inst.getITerms() if iterm.isInputSignal()]
+            clears += [inst.findITerm(pin).getNet() for pin in pins
+                       if inst.findITerm(pin) is not None and inst.findITerm(pin).getNet() is not None]
+    return found
+
+
+kept = reset_registers()
+print(f"floorplan: {len(kept)} reset path registers kept out of the chains: {', '.join(sorted(kept))}")
+
 # The replacement crashes on this kit once the grid exists, so it runs here.
 # The chains are stitched by location after global placement.
 design.evalTclString("scan_replace")
+
+for name, master in kept.items():
+    inst = block.findInst(name)
+    if inst.getMaster().getName() == master.getName():
+        continue
+    pins = {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms()
+            if iterm.getNet() is not None and master.findMTerm(iterm.getMTerm().getName()) is not None}
+    odb.dbInst_destroy(inst)
+    inst = odb.dbInst_create(block, master, name)
+    for pin, net in pins.items():
+        inst.findITerm(pin).connect(net)
 
 # ----------------------------------------------------------------------------
 # Chain registers

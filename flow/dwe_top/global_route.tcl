@@ -38,14 +38,19 @@ check_antennas -report_file $reports/grt_antenna.rpt
 # Repair on global routes
 # ----------------------------------------------------------------------------
 # Legalization after each round moves cells and reroutes their nets, so a
-# second round takes up what the first left.
+# second round takes up what the first left. Scan enable is freed for the
+# electrical repair, as at placement, because the partitions' diodes load it.
+# Hold at the staging SRAM's data pins came out 0.1 ns below its global-route
+# figure once routed, so hold is repaired to 0.15 ns here.
 estimate global_routing
 report_figures "global route, before repair"
 for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 0.10 -skip_pin_swap
-  repair_timing -hold -hold_margin 0.10 -max_buffer_percent 10
+  repair_timing -hold -hold_margin 0.15 -max_buffer_percent 10
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
   estimate global_routing

@@ -186,7 +186,26 @@ top_buffer, top_points = site_buffer("htree_top", top_target, "A", {"A": None})
 if top_buffer.getBBox().xMin() < root_box.xMax() and top_buffer.getBBox().xMax() > root_box.xMin():
     sys.exit("htree: the top's branch buffer overlaps the root buffer")
 
-for inst in [root, top_buffer] + [inst for inst, _ in channels.values()]:
+# The clock port's drop reaches only the root's input gate until the chip
+# joins the port, so a diode beside the root, on its input side, takes the
+# drop's antenna charge. It joins the drop on TopMetal1, because a lower
+# wire over the root blocks the root's own pin layers for legalization.
+diode_master = master_of[cfg.ANTENNA_CELL]
+diode = block.findInst("htree_diode") or odb.dbInst_create(block, diode_master, "htree_diode")
+if root_points["A"][0] < root_points["X"][0]:
+    diode_x = root_box.xMin() - 2 * site_width - diode_master.getWidth()
+else:
+    diode_x = root_box.xMax() + 2 * site_width
+diode.setOrient(root.getOrient())
+diode.setLocation(diode_x, root_box.yMin())
+diode.setPlacementStatus("FIRM")
+diode.findITerm("A").connect(clock_bterm.getNet())
+diode_point = pin_via_point(diode_master, "A", root.getOrient(), (diode_x, root_box.yMin()))
+diode_point = tuple(value // 10 * 10 for value in diode_point)   # the pin's centre is off the 5 nm grid
+if not topmetal1_free(diode_point[0], root_box.yMin(), root_box.yMax()):
+    sys.exit(f"htree: the clock diode at x {um(diode_point[0]):.2f} um meets a TopMetal1 strap")
+
+for inst in [root, top_buffer, diode] + [inst for inst, _ in channels.values()]:
     box = inst.getBBox()
     for other in block.getInsts():
         if other is inst or other.getMaster().isBlock() or not other.isPlaced():
@@ -207,7 +226,8 @@ for inst in [root, top_buffer] + [inst for inst, _ in channels.values()]:
 # ----------------------------------------------------------------------------
 clock_net = clock_bterm.getNet()
 partition_insts = set(inst.getName() for inst in partitions.values())
-top_sinks = [iterm for iterm in clock_net.getITerms() if iterm.getInst().getName() not in partition_insts]
+top_sinks = [iterm for iterm in clock_net.getITerms()
+             if iterm.getInst().getName() not in partition_insts and iterm.getInst() != diode]
 
 
 def new_net(name):
@@ -277,6 +297,11 @@ odb.dbBox_create(bpin, layer("TopMetal1"), drop_x - trunk_width // 2, drop_top -
                  drop_x + trunk_width // 2, drop_top)
 bpin.setPlacementStatus("FIRM")
 stack(clock_net, root_points["A"], "TopMetal1")
+stack(clock_net, diode_point, "TopMetal1")
+corner = (drop_x, diode_point[1])
+segment(clock_net, "TopMetal1", trunk_width, diode_point, corner)
+if corner[1] != root_points["A"][1]:
+    segment(clock_net, "TopMetal1", trunk_width, corner, root_points["A"])
 segment(clock_net, "TopMetal1", trunk_width, root_points["A"], (drop_x, drop_top - trunk_width // 2))
 
 # root buffer to both channel buffers, on TopMetal1 through the slot
@@ -323,7 +348,7 @@ def draw(net):
 
 for name in shapes:
     draw(block.findNet(name))
-for inst in [root, top_buffer] + [inst for inst, _ in channels.values()]:
+for inst in [root, top_buffer, diode] + [inst for inst, _ in channels.values()]:
     inst.setDoNotTouch(True)
 
 # ----------------------------------------------------------------------------

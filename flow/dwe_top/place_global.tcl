@@ -13,6 +13,9 @@ remove_buffers
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
+# Every switching port gets a buffer of its own, placed at its pin.
+buffer_ports -inputs -outputs
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------

@@ -44,75 +44,78 @@ print(f"scan_stitch: {len(flops)} top scan flops on scan_en")
 # ----------------------------------------------------------------------------
 # Top chains
 # ----------------------------------------------------------------------------
-# Each top chain enters one partition chain at the scan_in port. The top's
-# own flops are put in front of it, and a lockup latch on the top's clock
-# holds the last top bit for half a cycle, because the partition shifts on a
-# different clock tap.
+# Each top chain runs through two partition chains as the RTL connects them
+# and ends on scan_out, which the partition's last chain drives. The top's own
+# flops are put after that chain, so that every partition scan_in pin keeps
+# its RTL source. A lockup latch on the top's clock, transparent while that
+# clock is high, takes the partition's bit. It opens only at the edge on which
+# the top's first flop captures, so an early partition tap cannot race that
+# flop, and the bit has until the falling edge to arrive.
+# The port buffer's input is the net that the partition pin drives.
 chains = []
 for bterm in block.getBTerms():
-    match = re.fullmatch(r"scan_in\[(\d+)\]", bterm.getName())
+    match = re.fullmatch(r"scan_out\[(\d+)\]", bterm.getName())
     if not match:
         continue
-    net = bterm.getNet()
-    targets = [iterm for iterm in net.getITerms() if iterm.getInst().getMaster().isBlock()]
-    if len(targets) != 1:
-        sys.exit(f"scan_stitch: {bterm.getName()} reaches {len(targets)} partition pins, expected 1")
-    chains.append((int(match.group(1)), bterm, net, targets[0]))
+    drivers = [iterm for iterm in bterm.getNet().getITerms() if iterm.isOutputSignal()]
+    port_input = drivers[0].getInst().findITerm("A") if len(drivers) == 1 else None
+    net = port_input.getNet() if port_input is not None else None
+    sources = [iterm for iterm in net.getITerms()
+               if iterm.getInst().getMaster().isBlock() and iterm.isOutputSignal()] if net else []
+    if len(sources) != 1 or len(net.getITerms()) != 2:
+        sys.exit(f"scan_stitch: {bterm.getName()} is not buffered from exactly one partition pin alone")
+    chains.append((int(match.group(1)), bterm, port_input, net, sources[0]))
 if len(chains) != cfg.TOP_CHAINS:
-    sys.exit(f"scan_stitch: {len(chains)} scan_in ports, expected {cfg.TOP_CHAINS}")
-
-# The synchronizer's two stages shift as one unit, so that its first stage
-# feeds only the second and no chain ends on it.
-first_stage = [inst for inst in flops if inst.getName().startswith(cfg.SYNC_FIRST_STAGE)]
-second_name = cfg.SYNC_FIRST_STAGE.replace("stage_1", "stage_2")
-second_stage = [inst for inst in flops if inst.getName().startswith(second_name)]
-if len(first_stage) != 1 or len(second_stage) != 1:
-    sys.exit("scan_stitch: reset synchronizer stages not found")
-units = [[inst] for inst in flops if inst not in first_stage + second_stage]
-units.append([first_stage[0], second_stage[0]])
+    sys.exit(f"scan_stitch: {len(chains)} scan_out ports, expected {cfg.TOP_CHAINS}")
 
 # Flops are dealt to the chains west to east, in the order of the chains'
 # partition pins, so that each chain stays on its own side.
-chains.sort(key=lambda chain: (center(chain[3].getInst())[0], chain[0]))
-units.sort(key=lambda unit: center(unit[0]))
-share = len(units) / len(chains)
+chains.sort(key=lambda chain: (center(chain[4].getInst())[0], chain[0]))
+flops.sort(key=center)
+share = len(flops) / len(chains)
 lengths = []
-for index, (number, bterm, net, target) in enumerate(chains):
-    group = units[round(index * share):round((index + 1) * share)]
-    start_box = list(bterm.getBPins())[0].getBBox()
-    here = ((start_box.xMin() + start_box.xMax()) / 2, (start_box.yMin() + start_box.yMax()) / 2)
+for index, (number, bterm, port_input, net, source) in enumerate(chains):
+    group = flops[round(index * share):round((index + 1) * share)]
+    pin_box = source.getBBox()
+    here = ((pin_box.xMin() + pin_box.xMax()) / 2, (pin_box.yMin() + pin_box.yMax()) / 2)
     order = []
     while group:
-        nearest = min(group, key=lambda unit: math.dist(here, center(unit[0])))
+        nearest = min(group, key=lambda inst: math.dist(here, center(inst)))
         group.remove(nearest)
-        order += nearest
-        here = center(nearest[-1])
+        order.append(nearest)
+        here = center(nearest)
 
-    # scan_in port to the first flop, then Q to SCD along the order
-    target.disconnect()
-    connect(order[0].findITerm("SCD"), net)
+    # partition pin to the lockup latch beside the first top flop
+    first = order[0]
+    latch = odb.dbInst_create(block, master_of[cfg.LOCKUP_CELL], f"scan_lockup_{number}")
+    in_net = odb.dbNet_create(block, f"scan_lockup_{number}_d")
+    out_net = odb.dbNet_create(block, f"scan_lockup_{number}_q")
+    connect(source, in_net)
+    latch.findITerm("D").connect(in_net)
+    latch.findITerm("GATE").connect(first.findITerm("CLK").getNet())
+    latch.findITerm("Q").connect(out_net)
+    latch.setLocation(*first.getLocation())
+    latch.setPlacementStatus("PLACED")
+
+    # latch to the first flop, Q to SCD along the order, last Q to the port
+    connect(first.findITerm("SCD"), out_net)
     for previous, inst in zip(order, order[1:]):
         connect(inst.findITerm("SCD"), previous.findITerm("Q").getNet())
+    connect(port_input, order[-1].findITerm("Q").getNet())
+    odb.dbNet_destroy(net)
 
-    # lockup latch, transparent while clk is low, beside the last top flop
-    last = order[-1]
-    latch = odb.dbInst_create(block, master_of[cfg.LOCKUP_CELL], f"scan_lockup_{number}")
-    tie = odb.dbInst_create(block, master_of["sg13g2_tiehi"], f"scan_lockup_{number}_tie")
-    tie_net = odb.dbNet_create(block, f"scan_lockup_{number}_reset_n")
-    out_net = odb.dbNet_create(block, f"scan_lockup_{number}_q")
-    tie.findITerm("L_HI").connect(tie_net)
-    latch.findITerm("RESET_B").connect(tie_net)
-    latch.findITerm("D").connect(last.findITerm("Q").getNet())
-    latch.findITerm("GATE_N").connect(last.findITerm("CLK").getNet())
-    latch.findITerm("Q").connect(out_net)
-    target.connect(out_net)
-    x, y = last.getLocation()
-    for inst in (latch, tie):
-        inst.setLocation(x, y)
-        inst.setPlacementStatus("PLACED")
-    lengths.append((number, len(order), target.getInst().getName(), target.getMTerm().getName()))
+    # The port buffer was placed beside the partition pin, so it goes back to
+    # the port, whose wire would otherwise cross a partition.
+    buffer = port_input.getInst()
+    pin_box = list(bterm.getBPins())[0].getBBox()
+    die = block.getDieArea()
+    x = (pin_box.xMin() + pin_box.xMax()) // 2
+    y = min(max(pin_box.yMin(), die.yMin()), die.yMax() - buffer.getMaster().getHeight())
+    buffer.setLocation(x, y)
+    buffer.setPlacementStatus("PLACED")
+    lengths.append((number, source.getInst().getName(), source.getMTerm().getName(), len(order)))
 
-for number, length, part, pin in sorted(lengths):
-    print(f"scan_stitch: chain {number}: {length:5d} top flops, lockup, then {part}/{pin}")
+for number, part, pin, length in sorted(lengths):
+    print(f"scan_stitch: chain {number}: {part}/{pin}, lockup, {length:5d} top flops, scan_out[{number}]")
 
 design.writeDb(os.path.join(cfg.BUILD, "3_2_stitched.odb"))

@@ -65,9 +65,9 @@ BAR_DEPTH         = 24.0       # from the die edge, room for two TopVia2 arrays 
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-TOP_CHAINS       = 8
-LOCKUP_CELL      = "sg13g2_dllrq_1"
-SYNC_FIRST_STAGE = "u_reset_sync.stage_1"
+TOP_CHAINS  = 8
+LOCKUP_CELL = "sg13g2_dlhq_1"         # transparent while the top's clock is high
+CLEAR_PINS  = ["RESET_B", "rst_n"]    # cells' and partitions' asynchronous clears
 
 # ----------------------------------------------------------------------------
 # Clock H-tree

@@ -97,8 +97,8 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.key
 
 # ---- clock tree --------------------------------------------------------------
 $(TOP_BUILD)/4_cts.key: $(TOP_BUILD)/3_place.odb FORCE
-	@$(STAMP) $@ $(TOOLS) $< $(TOP_SDC) $(TOP_FAST_LIBS) $(TOP_FLOW)/settings.py $(TOP_FLOW)/htree.py \
-	  $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/cts.tcl
+	@$(STAMP) $@ $(TOOLS) $< $(TOP_SDC) $(TOP_FAST_LIBS) $(PART_LIB) $(TOP_FLOW)/settings.py $(TOP_FLOW)/htree.py \
+	  $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/wire_rc.tcl $(TOP_FLOW)/cts.tcl
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.key
 	$(call top_stage,4_cts,$(TOP_PYTHON) $(TOP_FLOW)/htree.py && $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl)
@@ -108,7 +108,7 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.key
 # slack in logs/5_1_grt.log).
 $(TOP_BUILD)/5_1_grt.key: $(TOP_BUILD)/4_cts.odb FORCE
 	@$(STAMP) $@ $(TOOLS) $< $(TOP_SDC) $(TOP_FLOW)/settings.py $(TOP_FLOW)/corners.tcl \
-	  $(TOP_FLOW)/diodes.py $(TOP_FLOW)/global_route.tcl
+	  $(TOP_FLOW)/wire_rc.tcl $(TOP_FLOW)/diodes.py $(TOP_FLOW)/global_route.tcl
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/5_1_grt.key
 	$(call top_stage,5_1_grt,$(TOP_PYTHON) $(TOP_FLOW)/diodes.py && $(TOP_OPENROAD) $(TOP_FLOW)/global_route.tcl)
@@ -122,7 +122,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.key
 
 # ---- finishing ---------------------------------------------------------------
 $(TOP_BUILD)/6_final.key: $(TOP_BUILD)/5_route.odb FORCE
-	@$(STAMP) $@ $(TOOLS) $< $(TOP_SDC) $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/final.tcl
+	@$(STAMP) $@ $(TOOLS) $< $(TOP_SDC) $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/wire_rc.tcl $(TOP_FLOW)/final.tcl
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.key
 	$(call top_stage,6_final,$(TOP_OPENROAD) $(TOP_FLOW)/final.tcl)

@@ -11,7 +11,7 @@ import sys
 BUFFERS = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_\d+)$|=assign$")
 ASSIGN = "=assign"
 INVERTERS = re.compile(r"sg13g2_inv_\d+$")
-LOCKUPS = re.compile(r"sg13g2_dllrq_\d+$")
+LOCKUPS = re.compile(r"sg13g2_(dllrq|dlhq)_\d+$")
 TIES = re.compile(r"sg13g2_tie(hi|lo)$")
 REGISTERS = re.compile(r"sg13g2_(s?df\w+|dl[hl]\w+)$")
 
@@ -410,7 +410,7 @@ def check_level(tracer, module_name, misses):
             if instance not in used_latches:
                 misses.append(f"{module_name}: latch {instance} is on no chain")
             tie = level.root(level.net_of.get((instance, "RESET_B"), "1'b1"))
-            if tie[1] != "sg13g2_tiehi":
+            if (instance, "RESET_B") in level.net_of and tie[1] != "sg13g2_tiehi":
                 misses.append(f"{module_name}: lockup latch {instance} has RESET_B from {tie}")
         elif REGISTERS.match(master) and instance not in reset_registers:
             misses.append(f"{module_name}: register {instance} ({master}) is not a scan flop")
