@@ -9,7 +9,7 @@ PYTHON   ?= python3
 THREADS  ?= 8
 STAMP    := $(PYTHON) flow/common/stamp.py
 
-.PHONY: all synth floorplan place cts route final check_floorplan image clean_part FORCE
+.PHONY: all synth floorplan place cts route eco final check_floorplan image clean_part FORCE
 all: place
 
 # ---- dwe_part --------------------------------------------------------------
@@ -18,7 +18,7 @@ PART_BUILD := build/$(PART)
 PART_RTL   ?= $(sort $(wildcard rtl/dwe_part*.sv)) rtl/dwe_sram_2p512x32.sv rtl/dwe_clock_gate.sv
 PART_FLOW  := flow/$(PART)
 PART_SDC   := constraints/$(PART).func.sdc
-PART_ENV   := DESIGN=$(PART) BUILD_DIR=$(PART_BUILD) SDC_FILE=$(PART_SDC)
+PART_ENV   := DESIGN=$(PART) BUILD_DIR=$(PART_BUILD) SDC_FILE=$(PART_SDC) THREADS=$(THREADS)
 STAGE_LIB  := flow/common/load.tcl flow/common/stage.tcl flow/common/flow.py
 TOOLS      := "$(shell $(YOSYS) -V)" "$(shell $(OPENROAD) -version 2>/dev/null | head -1)"
 
@@ -76,11 +76,21 @@ $(PART_BUILD)/5_route.odb: $(PART_BUILD)/5_route.key
 	@mkdir -p $(PART_BUILD)/reports
 	$(call run_stage,5_route,$(PART_ENV) $(OPENROAD) -threads $(THREADS) -exit $(PART_FLOW)/route.tcl)
 
+eco:       $(PART_BUILD)/5_3_eco.odb
+
+$(PART_BUILD)/5_3_eco.key: $(PART_BUILD)/5_route.odb FORCE
+	@$(STAMP) $@ $(TOOLS) $< $(PART_SDC) $(PART_FLOW)/config.tcl@kit,placement,routing,eco \
+	  $(PART_FLOW)/corridor.tcl $(PART_FLOW)/eco.tcl
+
+$(PART_BUILD)/5_3_eco.odb: $(PART_BUILD)/5_3_eco.key
+	$(call run_stage,5_3_eco,for step in extract repair; do \
+	  ECO_STEP=$$step $(PART_ENV) $(OPENROAD) -threads $(THREADS) -exit $(PART_FLOW)/eco.tcl || exit 1; done)
+
 final:     $(PART_BUILD)/6_final.odb
 gds:       $(PART_BUILD)/6_final.gds
 views:     $(PART_BUILD)/views/dwe_part_fast.lib
 
-$(PART_BUILD)/6_final.key: $(PART_BUILD)/5_route.odb FORCE
+$(PART_BUILD)/6_final.key: $(PART_BUILD)/5_3_eco.odb FORCE
 	@$(STAMP) $@ $(TOOLS) $< $(STAGE_LIB) $(PART_FLOW)/config.tcl@kit,routing $(PART_FLOW)/final.tcl \
 	  flow/common/abstract_slot.py
 
@@ -120,6 +130,7 @@ clean_part:
 # ---- simulations and measurements ------------------------------------------
 -include tests/sim.mk
 -include measure/measure.mk
+-include flow/release.mk
 
 # ---- checks run in CI ------------------------------------------------------
 SIGNOFF ?= signoff

@@ -3,7 +3,7 @@
 # ============================================================================
 
 set design                dwe_part
-set threads               8
+set threads               [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # ---- kit -------------------------------------------------------------------
 set platform_dir          $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -100,6 +100,19 @@ set route_adjustments     {Metal2 0.5 Metal3 0.15 Metal4 0.15}
 set antenna_margin        30
 set fill_cells            {sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration   64
+
+# ---- eco -------------------------------------------------------------------
+# The corners take the minimum and maximum RC, with capacitance 12% below
+# and above the nominal extraction rules. Single-drive outputs have the
+# kit's default limit of 0.3 pF.
+set fast_cap_factor       0.88
+set slow_cap_factor       1.12
+set eco_cap_limit         0.300
+set eco_cap_margin        10
+set eco_hold_margin       0.05
+set eco_hold_cell         sg13g2_dlygate4sd1_1
+set eco_hold_rounds       4
+set eco_antenna_rounds    4
 
 # ---- checks ----------------------------------------------------------------
 set check_max_utilization 0.70

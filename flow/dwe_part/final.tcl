@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/common/stage.tcl
-read_db $build/5_route.odb
+read_db $build/5_3_eco.odb
 source $platform_dir/setRC.tcl
 set views $build/views
 file mkdir $views
