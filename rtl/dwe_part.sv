@@ -106,9 +106,16 @@ module dwe_part #(
 
   logic filter_clk;
 
+  // The gate is held open while rst_n is low, so that the registers behind
+  // it see clock edges in reset. Gate simulation from a random start, with
+  // rst_n low from time zero, has no reset edge and clears them only there.
+  logic filter_clock_enable;
+
+  assign filter_clock_enable = filter_enable | ~rst_n;
+
   dwe_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (filter_enable),
+    .enable    (filter_clock_enable),
     .scan_en   (scan_en),
     .gated_clk (filter_clk)
   );
