@@ -415,8 +415,12 @@ and outer copy of each side, which is the midpoint between their taps. Metal5
 branches run from there to the clock pin of each copy, where its local tree
 starts. TopMetal1 prefers vertical wires, so the script draws the horizontal
 trunks itself. Buffers stand only in the top region and in channels. The top's
-own tree hangs from a fifth branch of the root buffer, whose delay the script
-matches to the partition branches.
+own tree hangs from a fifth branch of the root buffer. The script delays that
+branch so that the top's registers are clocked at the tap arrival plus the
+middle of the partition's own register arrival range, which it reads from the
+partition's slow Liberty view (``min_clock_tree_path`` and
+``max_clock_tree_path``). The top's registers then arrive within the
+partitions' range, not at a launch time.
 
 The segments and the estimated insertion delay at the slow corner are in the
 following table.
@@ -447,7 +451,9 @@ chain port registers to the mean arrival of the level  0.15 ns      used in sect
 
 The taps are equal by symmetry because the MY placement of the west pair leaves
 each clock pin at the center of its copy. Each partition has one scan-enabled
-clock gate on its filter datapath, with its test pin on ``scan_en``.
+clock gate on its filter datapath, with its test pin on ``scan_en``. The gate
+is held open while the partition's ``rst_n`` is low, so that the registers
+behind it are clocked during reset.
 
 7 Timing budgets
 ================
@@ -608,20 +614,29 @@ technology LEF.
 9 Scan and test
 ===============
 
-Every register is replaced by a scan flop after synthesis. Each partition has
+Every register except the reset path is replaced by a scan flop after
+synthesis. Each partition has
 four chains (``scan_in[3:0]``, ``scan_out[3:0]``), declared in the RTL and
 stitched by location. The top joins its own registers and the sixteen partition
 chains into eight chains (``scan_in[7:0]``, ``scan_out[7:0]``) of similar
-length. Top chain 2p + k passes through chains k and k + 2 of partition p, with
-p counted from 0 at ``u_part_w1``. A lockup latch is placed wherever a chain
-passes between taps. No chain ends on the first stage of the reset
-synchronizer. The SRAM BIST pins are tied off and the ``*_DLY`` pins are tied
-to 1.
+length. Top chain 2p + k enters chain k of partition p at the top's
+``scan_in[2p + k]`` and passes through its chain k + 2, with p counted from 0
+at ``u_part_w1``. The top's own registers follow the partition chains, behind
+a lockup latch (``sg13g2_dlhq_1``) that is transparent while the top's clock is
+high, and end at ``scan_out[2p + k]``. The partitions' ``scan_in`` pins are
+therefore driven as the RTL drives them. The SRAM BIST pins are tied off and
+the ``*_DLY`` pins are tied to 1.
 
-The reset wrapper holds the distributed reset inactive while ``scan_en`` is
-high, and the shift constraints hold ``rst_n`` at 1, so that shifting never
-clears a register. A scan shift simulation shifts patterns of 0s and 1s through
-every chain at both levels.
+The reset synchronizer's two stages and the five reset distribution registers
+are left out of the chains. The flow finds them by query, as the registers on
+the path to an asynchronous clear pin, and keeps their non-scan cells. A 0
+shifted into one of them would otherwise clear a whole partition when
+``scan_en`` falls for the capture cycle. In test, ``rst_n`` is held high, the
+reset wrapper holds the distributed reset inactive while ``scan_en`` is high,
+and the shift constraints hold ``rst_n`` at 1. The scan simulation shifts
+patterns of 0s and 1s through every chain at both levels, then shifts 0s, drops
+``scan_en`` for one capture edge with ``rst_n`` high, and checks that no reset
+net falls.
 
 10 Modes
 ========

@@ -55,11 +55,15 @@ for inst in source.each_inst():
         target = layers["MACROS"] if name.startswith("RM_IHPSG13") else layers["CELLS"]
         top.shapes(target).insert(sizes[name].transformed(inst.trans))
 
+# Pins are drawn 3 um larger all round, because at about 1.2 um a pixel a
+# single pin would not show.
+PIN_GROW = int(3.0 / placed.dbu)
 for info in placed.layer_infos():
     if info.name in layers and info.name not in ("CELLS", "MACROS"):
+        grow = PIN_GROW if info.name.endswith(".PIN") else 0
         shapes = source.begin_shapes_rec(placed.layer(info))
         while not shapes.at_end():
-            top.shapes(layers[info.name]).insert(shapes.shape().bbox().transformed(shapes.trans()))
+            top.shapes(layers[info.name]).insert(shapes.shape().bbox().transformed(shapes.trans()).enlarged(grow, grow))
             shapes.next()
 
 # ---- view ------------------------------------------------------------------

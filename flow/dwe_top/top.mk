@@ -140,9 +140,11 @@ top_image: $(TOP_BUILD)/3_place.odb
 	$(TOP_OPENROAD) $(TOP_FLOW)/write_def.tcl
 	$(TOP_ENV) $(PYTHON_EXE) $(TOP_FLOW)/layout_image.py $(TOP_BUILD)/3_place.def doc/images/$(TOP)_placed.png
 
-top_image_final: $(TOP_BUILD)/6_final.odb
+# Reads both routed databases as they stand and starts no flow stage
+top_image_final:
+	$(call require,$(TOP_BUILD)/6_final.odb $(PART_BUILD)/6_final.odb)
 	mkdir -p doc/images
-	$(TOP_ENV) $(PYTHON_EXE) $(TOP_FLOW)/layout_image.py $(TOP_BUILD)/6_final.def doc/images/$(TOP)_final.png
+	$(TOP_PYTHON) $(TOP_FLOW)/final_image.py $(TOP_BUILD)/6_final.odb $(PART_BUILD)/6_final.odb doc/images/$(TOP)_final.png
 
 clean_top:
 	rm -rf $(TOP_BUILD)
