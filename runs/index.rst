@@ -12,7 +12,7 @@ run and level, newest last. Slack is at the slow corner (1.08 V, 125 C) with
 5% OCV and 0.25 ns setup uncertainty, on estimated placement parasitics and
 ideal clocks. Up to run r09, hold is not repaired before the clock tree, so it is given with
 ideal clocks for information only, and overflow is from a global-route probe.
-Run r10 gives sign-off's own slack on extracted parasitics (hold at the fast
+Runs r10 and later give sign-off's own slack on extracted parasitics (hold at the fast
 corner) and the detailed router's violation count.
 
 =======================  ========  ===========  ============  ========  ===========  ========  ===========  ==========================
@@ -30,6 +30,8 @@ Run                      Level     Stage        WNS (ns)      TNS (ns)  Hold (ns
 ``r09-part-route``       dwe_part  4_cts        +0.11         0.00      n/a          0         not routed   partition 1063.20 um wide
 ``r10-first-pass``       dwe_part  GDS          +0.229        0.00      -0.094       0         0            291,844 um2 of cells
 ``r10-first-pass``       dwe_top   GDS          -0.869        -7.17     met          0         0            290,903 um2 of cells
+``r11-closure``          dwe_part  GDS          +0.243        0.00      +0.009       0         0            292,327 um2 of cells
+``r11-closure``          dwe_top   GDS          +0.762        0.00      +0.068       0         0            316,321 um2 of cells
 =======================  ========  ===========  ============  ========  ===========  ========  ===========  ==========================
 
 Each run has a record beside this file under the run's name.
