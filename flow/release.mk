@@ -16,7 +16,7 @@ SPEF_fast        := parasitics/fast_1p32V_m40C.spef
 SIM_RESULTS     := scan_shift_part scan_shift_top reset_four_state
 MEASURE_RESULTS := flat_timing hop_hold clock utilization hold_buffers current_density ir_total
 
-.PHONY: signoff handoff top_views budgets htree_image
+.PHONY: signoff signoff_results handoff top_views budgets htree_image
 
 # Under make -n the sub-makes only list their steps, and nothing is logged.
 dry_run  = $(findstring n,$(firstword -$(MAKEFLAGS)))
@@ -37,11 +37,15 @@ signoff:
 	-$(SIGNOFF) run signoff/dwe_top.toml --record 2>&1 | tee $(SIGNOFF_LOG)/dwe_top.log
 	-$(MAKE) -k sim_checks $(call step_log,sim_checks)
 	-$(MAKE) -k measure $(call step_log,measure)
+	$(MAKE) signoff_results
+
+# The verdict lines and script results of the logs in SIGNOFF_LOG
+signoff_results:
 	@status=0; echo; echo "signoff: results (logs in $(SIGNOFF_LOG))"; \
 	for level in dwe_part dwe_top; do \
 	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOG)/$$level.log 2>/dev/null | tail -1); \
 	  printf '  %-18s %s\n' $$level "$${verdict:-no verdict}"; \
-	  test "$$verdict" = "SIGNOFF PASS" || status=1; \
+	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1;; esac; \
 	done; \
 	for script in $(SIM_RESULTS) $(MEASURE_RESULTS); do \
 	  name=$$script; case " $(MEASURE_RESULTS) " in *" $$script "*) name=$${script//_/ };; esac; \
