@@ -16,14 +16,15 @@ status on a 32-bit AXI4-Stream output, and reads and writes memory through a
 64-bit AXI4 master at the NoC port to the south. The ports and their behavior
 are given in the Alfreton-DWE interface specification, and the structure and
 budgets in the Alfreton-DWE specification. These notes give what the SoC must
-provide around the block. Every figure names the run that produced it.
+provide around the block. Every figure names the run that produced it, which is
+release run ``r12-release`` throughout.
 
 1 Outline and pins
 ==================
 
 The block is placed in R0 with the ISP to the north and the NoC to the south.
-Its pins are in the following table, as the abstract of run
-``r10-first-pass`` places them. Positions are counted from the block's lower
+Its pins are in the following table, as the final database of run
+``r12-release`` places them. Positions are counted from the block's lower
 left corner.
 
 ===========================================  ======  ======  ===========================  ====================
@@ -32,8 +33,10 @@ Pins                                         Edge    Count   x (um)             
 ``cmd_*``, ``sts_*``, ``rst_n``, ``scan_*``  north   88      2,704.20 to 2,788.92         Metal2 and Metal4
 ``clk``                                      north   1       2,737.87 to 2,739.51         TopMetal1
 ``axi_*``                                    south   224     2,639.40 to 2,853.72         Metal2 and Metal4
-``VDD``, ``VSS``                             north   194     2.90 to 5,480.10             TopMetal2
-``VDD``, ``VSS``                             south   194     2.90 to 5,480.10             TopMetal2
+``VDD``                                      north   96      17.90 to 5,480.10            TopMetal2
+``VDD``                                      south   96      17.90 to 5,480.10            TopMetal2
+``VSS``                                      north   98      2.90 to 5,465.10             TopMetal2
+``VSS``                                      south   98      2.90 to 5,465.10             TopMetal2
 ===========================================  ======  ======  ===========================  ====================
 
 The signal pins on Metal2 and Metal4 alternate on a pitch of 0.96 um, each
@@ -67,33 +70,43 @@ File                     Content
 Each timing model is written in a session of its own, with no driving cell or
 load on the ports, so that the SoC's own drivers and loads apply. The SDC
 files take the mean clock arrival at the registers from the sign-off
-command's SDC procedures (``at_mean_arrival``), which the SoC's timer must provide
-or replace with the figures of section 3.
+command's SDC procedures (``at_mean_arrival``), which the SoC's timer must
+provide or replace with the figures of section 3. The views of run
+``r12-release`` were collected by ``make handoff`` from its databases and
+sign-off runs after its whole sign-off.
 
 3 Clock
 =======
 
 ``clk`` enters at the north pin and drives the H-tree root buffer through a
-575.84 um TopMetal1 drop. Its input capacitance in the slow timing model is
-0.099 pF. The port budgets count from the mean clock arrival at the top's
-registers, so the SoC balances its own registers on the block's ports against
-that arrival. The figures of run ``r10-first-pass`` are in the following
-table.
+575.84 um TopMetal1 drop, which also carries an antenna diode beside the root.
+Its input capacitance in the slow timing model is 0.101 pF. The port budgets count from the mean clock arrival at the top's registers, so
+the SoC balances its own registers on the block's ports against that arrival.
+The figures of run ``r12-release`` are in the following table.
 
 ===============================================  ===========  ===========
 Figure                                           Slow         Fast
 ===============================================  ===========  ===========
-mean arrival at the top's registers              2.999 ns     1.274 ns
-top's registers, earliest to latest (late)       3.002 to     1.276 to
-                                                 3.194 ns     1.359 ns
-maximum clock tree path in the timing model      2.830 ns     1.212 ns
-insertion delay over both levels                 3.194 ns     1.359 ns
+mean arrival at the top's registers              2.236 ns     0.962 ns
+top's clock pins, earliest to latest (late)      2.315 to     0.996 to
+                                                 2.383 ns     1.024 ns
+insertion delay over both levels                 2.449 ns     1.140 ns
+skew over both levels                            0.213 ns     0.145 ns
 ===============================================  ===========  ===========
 
-The first two rows come from the final stage's report, the third from the
-slow and fast timing models, and the last from the flat timing of both levels
-with extracted parasitics. The tree is described in the hand-off note Clock
-H-tree. Scan shift uses the same pin at 40 ns (25 MHz).
+The first two rows come from the final stage's report, over the top's 2,794
+clock pins of registers, lockup latches and SRAMs. The last two come from
+``measure/clock.py`` on the flat netlists of both levels with extracted
+parasitics. The top's own tree is delayed so that its registers are clocked in
+the middle of the partitions' register arrival range, which keeps the port
+registers of both levels at about one arrival. The tree is described in the
+hand-off note Clock H-tree. Scan shift uses the same pin at 40 ns (25 MHz).
+
+The SoC must balance against the arrivals in this table, not against the
+clock-tree path of the top's Liberty views. Those views give 0.22 to 0.85 ns
+at fast and 0.45 to 2.05 ns at slow, with a maximum below the minimum on some
+edges. Their cause was not found, and they are a known fault of the hand-off
+views.
 
 4 Port timing
 =============
@@ -114,10 +127,12 @@ Ports                                  In and out    Reason
 =====================================  ============  ==========================================
 
 The minimum delay of every input and output is 0. In scan shift, every
-functional input and output has 16 ns of the 40 ns period. The fixed AXI4
-fields that are not brought out as ports (IDs, size, burst type, strobes) are
-tied at the NoC port as section 1.1 of the Alfreton-DWE interface
-specification states.
+functional input and output has 16 ns of the 40 ns period. Every AXI read beat
+is captured in a register at the pins and ``axi_rready`` is driven from a
+register, so no output of the read channel depends combinationally on an
+input. The fixed AXI4 fields that are not brought out as ports (IDs, size,
+burst type, strobes) are tied at the NoC port as section 1.1 of the
+Alfreton-DWE interface specification states.
 
 5 Reset
 =======
@@ -143,11 +158,13 @@ first cycle after release       ``cmd_tready`` is 1 and a command word can be ac
 partners                        ``rst_n`` must also reset the NoC's AXI slave port and the
                                 ISP's stream logic (ARESETn), so that no partner is left in
                                 the middle of a transfer
-scan shift                      ``rst_n`` must be held at 1
+scan shift and capture          ``rst_n`` must be held at 1
 ==============================  ===========================================================
 
-There is one reset domain. The partitions take their reset from distribution
-registers in the top, so the SoC sees only the one pin.
+There is one reset domain. The synchronizer feeds five distribution registers
+in the top, one for the top's own logic and one for each partition, so the SoC
+sees only the one pin. Each partition's filter clock gate is held open while
+its reset is low, so every register behind it is clocked during reset.
 
 6 Power
 =======
@@ -155,40 +172,57 @@ registers in the top, so the SoC sees only the one pin.
 The block is fed on TopMetal2 only. Its grid ends in TopMetal2 straps that run
 north to south over the whole strip, on top of the TopMetal1 straps of both
 levels, and that end in feed pins 10 um long at the north and south edges. The
-SoC's supply straps must meet every feed pin at both edges. The straps of run
-``r10-first-pass`` are in the following table.
-
-============  ======  ==========  ===================================
-Net           Straps  Width (um)  Spacing to the next strap (um)
-============  ======  ==========  ===================================
-``VDD``       96      2.2         30.0 to 83.6
-``VSS``       98      2.2         24.0 to 91.2
-============  ======  ==========  ===================================
-
-The static IR drop limit of 3% per rail is split between the levels, whose
-drops add. The shares and the figures of run ``r10-first-pass`` are in the
+partitions span the whole height of the strip, so nothing below TopMetal2
+joins the grid of one partition or channel to the next. Two east-west
+TopMetal2 bars, 4 um wide and 24 um inside the die edge, join every strap of
+their net: VDD at the north edge and VSS at the south edge. A strap of the
+other net stops short of a bar and passes under it on its own TopMetal1 strap,
+so every strap still reaches both edges. The SoC's supply straps must meet
+every feed pin at both edges. The straps of run ``r12-release`` are in the
 following table.
 
-=============================================  ======  ===========================
-Level                                          Share   Measured
-=============================================  ======  ===========================
-``dwe_part``, TopMetal1 pins to its cells      1.5%    0.136%
-``dwe_top``, feed pins to the partition pins   1.5%    not computed
-and the top's cells
-=============================================  ======  ===========================
+============  ======  ==========  =============================  ==============================
+Net           Straps  Width (um)  Pitch (um)                     Joining bar, y (um)
+============  ======  ==========  =============================  ==============================
+``VDD``       96      2.2         30.0 to 83.6                   1,140.02 to 1,144.02 (north)
+``VSS``       98      2.2         24.0 to 91.2                   24.00 to 28.00 (south)
+============  ======  ==========  =============================  ==============================
 
-The top's drop was not computed in run ``r10-first-pass``, because its VDD and
-VSS were cut off from the grid at ``u_part_w1`` and the west end channel. The
-partition's sign-off power check gave 42.9 mW for ``u_part_e0`` on the
-top-level testbench at 117.5 MHz (run ``r10-first-pass``). No power figure of
-the top was recorded in that run.
+The static IR drop limit of 3% per rail is split between the levels, whose
+drops add. The shares and the figures of run ``r12-release`` are in the
+following table. Each level's drop is that of its own sign-off run, and
+``measure/ir_total.py`` adds them.
+
+=======  ===================  ==================  =================  =====
+Rail     ``dwe_part`` (1.5%)  ``dwe_top`` (1.5%)  Total              Limit
+=======  ===================  ==================  =================  =====
+``VDD``  0.108%               0.153%              0.261% (3.14 mV)   3%
+``VSS``  0.134%               0.180%              0.314% (3.77 mV)   3%
+=======  ===================  ==================  =================  =====
+
+Each drop is static, with ideal supplies at the level's own pins, which are
+the partition's 28 TopMetal1 pin shapes of each net and the top's TopMetal2
+feed pins (192 for VDD, 196 for VSS). The worst current density that
+``measure/current_density.py`` found against the technology LEF's DC limits
+was 0.189 of the limit in the partition and 0.128 in the top, both on Metal1
+rails.
+
+The sign-off power check gave 197.7 mW for the whole block on the top-level
+testbench's sustained workload (180 us of functional mode at 117.5 MHz, typical
+corner, 1.20 V and 25 C). The four partitions count 42.91 mW each in that
+figure, from the partition's own sign-off run of the same workload, because
+their Liberty views carry no power data, so the top's own logic and its two
+SRAMs take about 26.0 mW. The activity comes from a simulation without cell
+delays, so glitch power is left out.
 
 7 Scan and test
 ===============
 
-Every register is a scan flop. The block has eight scan chains with the ports
-``scan_in[7:0]``, ``scan_out[7:0]`` and ``scan_en``, shifted at 25 MHz. The test
-modes are in the following table.
+Every register is a scan flop except the reset synchronizer's two stages and
+the five reset distribution registers, which stay out of the chains so that
+the capture cycle after a shift cannot clear a partition. The block has eight
+scan chains with the ports ``scan_in[7:0]``, ``scan_out[7:0]`` and
+``scan_en``, shifted at 25 MHz. The test modes are in the following table.
 
 =========  ========  ===========  =========  =======================================
 Mode       ``clk``   ``scan_en``  ``rst_n``  Ports
@@ -197,29 +231,33 @@ Mode       ``clk``   ``scan_en``  ``rst_n``  Ports
 ``shift``  40 ns     1            1          16 ns in and out of every port
 =========  ========  ===========  =========  =======================================
 
-Top chain 2p + k passes through the top's own registers and through chains k
-and k + 2 of partition p, counted from 0 at ``u_part_w1``. Each chain has one
-lockup latch (``sg13g2_dllrq_1``) where it passes from one clock tap to
-another. Clock gates are scan-enabled gates whose test pin is on ``scan_en``.
-While ``scan_en`` is 1 the distributed reset is held inactive, so that
-shifting never clears a register. The chains of run ``r10-first-pass``, as the
-scan shift simulation traced them in the routed netlists, are in the following
-table.
+Top chain 2p + k enters chain k of partition p at ``scan_in[2p + k]``, passes
+through chain k + 2 of the same partition, and then through the top's own
+registers to ``scan_out[2p + k]``, with p counted from 0 at ``u_part_w1``. Each
+chain has one lockup latch (``sg13g2_dlhq_1``) where it passes from the
+partition to the top's registers. The latch is transparent while the top's
+clock is high, so it opens on the edge at which the top's first register
+captures and an early partition tap cannot race that register. Clock gates
+are scan-enabled gates whose test pin is on ``scan_en``. While ``scan_en`` is
+1 the distributed reset is held inactive, so that shifting never clears a
+register. The chains of run ``r12-release``, as the scan shift simulation
+traced them in the routed netlists, are in the following table.
 
 ===================================  ==========  ===============
 Chains                               Flops each  Lockup latches
 ===================================  ==========  ===============
-0, 2, 4                              1,145       1 each
-1, 3, 7                              1,147       1 each
-5, 6                                 1,146       1 each
-Total                                9,168       8
+0, 2, 6                              1,168       1 each
+1, 3, 5, 7                           1,169       1 each
+4                                    1,167       1
+Total                                9,347       8
 ===================================  ==========  ===============
 
-The reset synchronizer and the reset distribution registers are meant to
-stand outside the chains, held by ``rst_n`` in test, so that the capture cycle
-after a shift cannot clear a partition. In run ``r10-first-pass`` the seven
-reset registers were still on chain 7. The scan shift simulation passed on
-every chain of both levels in that run.
+Each partition contains 1,643 scan flops in four chains of 410 and 411
+flops. The trace found the reset synchronizer's two stages and the five
+distribution registers outside every chain. The scan shift simulation passed
+on every chain of both levels in run ``r12-release``, shifting 0s, 1s, a
+walking 0, alternating and random patterns. Its capture cycle with ``rst_n``
+high lowered none of the 11 reset nets that it watched in the top.
 
 The SRAMs' BIST ports are tied off inside the block, and their ``*_DLY`` pins
 are tied to 1, so the block has no memory test port.
@@ -238,20 +276,34 @@ routes on Metal1 to Metal5, and the H-tree uses TopMetal1 and Metal5.
 9 State of the block
 ====================
 
-The block is not signed off. Run ``r10-first-pass`` is the first full pass of
-both levels to GDS. Its open items that concern the SoC are in the following
-table, and every open item stands in the project's pending list with its
-figure.
+Release run ``r12-release`` rebuilt both levels from a clean checkout to GDS,
+with the partition's ECO stage, and ran the sign-off command on each level
+with ``--record``, then the project's simulations and measurements. Both levels
+gave SIGNOFF PASS (29 checks of ``dwe_part`` and 30 of ``dwe_top`` passed), and
+every project script passed. The figures that concern the SoC are in the
+following table, against the specification's limits.
 
-===============================  ===========================================================
-Item                             State in run ``r10-first-pass``
-===============================  ===========================================================
-top setup, slow                  -0.869 ns on 26 endpoints, from ``axi_rvalid`` to the west
-                                 fill registers
-clock skew, slow                 0.961 ns against 0.7 ns, between the top's and the
-                                 partitions' registers
-top grid                         VDD and VSS cut off at ``u_part_w1`` and the west end
-                                 channel, so the top's IR drop is not computed
-top DRC                          no result, because the run had not finished the kit's deck
-antennas                         28 nets in the partition and 10 in the top break the rule
-===============================  ===========================================================
+======================================  ===================================  ==============
+Figure                                  Run ``r12-release``                  Limit
+======================================  ===================================  ==============
+sign-off setup, ``dwe_top``             +0.761 ns (func, slow), 0.000 ns     0 ns
+                                        (shift, into the lockup latches,
+                                        which borrow time)
+sign-off hold, ``dwe_top``              +0.063 ns (fast)                     0 ns
+sign-off setup and hold, ``dwe_part``   +0.069 ns (slow), +0.048 ns (fast)   0 ns
+flat setup, both levels                 +0.452 ns (func, slow)               0 ns
+flat hold, both levels                  +0.147 ns (slow), +0.071 ns (fast)   0 ns
+insertion delay, slow                   2.449 ns                             5.1 ns
+skew, slow                              0.213 ns                             0.7 ns
+tap spread, slow                        0.000 ns                             0.1 ns
+hold buffers, share of cell area        2.96% (partition), 1.09% (top)       below 10%
+static IR drop, both levels added       0.314% (VSS)                         3%
+DRC and LVS                             clean at both levels                 no waiver
+======================================  ===================================  ==============
+
+The last step of ``make signoff`` in that run printed ``signoff: FAIL`` and
+exited with status 2, although both verdicts and every script result that it
+printed are passes. That step compares each level's whole verdict line with
+the bare words ``SIGNOFF PASS``, so it fails on any verdict line that goes on
+to list the checks. The runs were made with ``--record``, not with
+``--release``.

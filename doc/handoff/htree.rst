@@ -10,23 +10,27 @@ Clock H-tree
 The core clock of ``dwe_top`` enters at the north edge and reaches the four
 partitions through an H-tree that ``flow/dwe_top/htree.py`` draws on the placed
 database. A TopMetal1 trunk drops from the clock pin to a root buffer at the
-height of the partitions' clock pins, which stand in their corridor. From the root, TopMetal1
-trunks run east and west to one buffer in each channel between an inner and an
-outer copy. Metal5 branches run from each channel buffer to the clock pins of
-its two copies, where the partitions' own trees start. A fifth branch from the
-root feeds the top's own tree. The script finds every object by query, so it
-rebuilds the tree on a changed floorplan without edits.
+height of the partitions' clock pins, which stand in their corridor. From the
+root, TopMetal1 trunks run east and west to one buffer in each channel between
+an inner and an outer copy. Metal5 branches run from each channel buffer to the
+clock pins of its two copies, where the partitions' own trees start. A fifth
+branch from the root feeds the top's own tree. That branch is delayed so that
+the top's registers are clocked at the tap arrival plus the middle of the
+partition's own register arrival range, which places them among the
+partitions' registers. The script finds every object by query, so it rebuilds
+the tree on a changed floorplan without edits.
 
 1 Structure
 ===========
 
 The segments of the tree are in the following table. Lengths are those that
-the script reported for run ``r10-first-pass``.
+the script reported for release run ``r12-release``.
 
 ==================  =========  ==========  =============================================  ===========
 Net                 Layer      Width (um)  From, to                                       Length (um)
 ==================  =========  ==========  =============================================  ===========
-``clk``             TopMetal1  1.64        clock pin at the north edge to ``htree_root``  575.84
+``clk``             TopMetal1  1.64        clock pin at the north edge to ``htree_root``  579.49
+                                           and the clock diode
 ``clk_htree_root``  TopMetal1  1.64        ``htree_root`` to both channel buffers         3,263.03
 ``clk_htree_root``  Metal5     0.80        ``htree_root`` to ``htree_top``                4.54
 ``clk_htree_west``  Metal5     0.80        ``htree_west`` to ``u_part_w1`` and ``w0``     1,110.56
@@ -41,11 +45,17 @@ Via4 on the partition's Metal4 clock pin.
 
 Each channel buffer stands at the midpoint between the clock pins of its two
 copies, so the four branches differ in length only by the few sites between a
-buffer's ideal and its legal position (547 to 556 um in run
-``r10-first-pass``). The root stands at the clock pin, 16 um west of the die
-center in that run, so the west trunk was 1,598 um and the east one 1,643 um.
-The wide TopMetal1 trunks are short in RC terms, and the taps arrived within
-1 ps of one another (section 6).
+buffer's ideal and its legal position (547.39 to 555.81 um in run
+``r12-release``). The root's output column stands 16.1 um west of the die
+center in that run, so the west trunk is 1,597.66 um and the east one
+1,643.30 um. The wide TopMetal1 trunks are short in RC terms, and the four taps
+arrive within 1 ps of one another (section 6).
+
+Until the SoC's clock net is joined to the clock pin, the 576 um drop reaches
+only the root's input gate, and its antenna ratio breaks the kit's rule. An
+antenna diode (``htree_diode``, ``sg13g2_antennanp``) therefore stands beside
+the root on its input side and joins the drop on TopMetal1. The 3.65 um of
+that spur are counted in the length of ``clk`` above.
 
 2 Finding the floorplan
 =======================
@@ -75,35 +85,56 @@ pin lands nearest the target and whose via columns are free of the TopMetal1
 straps. The root's input column must be free up to the north edge, because the
 drop runs there. A channel buffer's output column must be free too, because
 the via stacks from the straps to the rails would meet the Metal5 branch. The
-clock pin is then moved onto TopMetal1 at the root's input column, so the drop
-needs no via stack at the die edge. Cells that the placer left under a buffer
+clock diode stands two sites beyond the root's input side, and its pin column
+must clear the TopMetal1 straps as well. The clock pin is then moved onto
+TopMetal1 at the root's input column, so the drop needs no via stack at the
+die edge. Cells that the placer left under a buffer or the diode
 are moved off it and legalized again by the clock tree stage.
 
-3 Buffers
-=========
+3 Buffers and the top's branch
+==============================
 
 Every H-tree buffer is an ``sg13g2_buf_16`` in the first row above the slot.
-The rows under the slot hold no cells. The buffers of run ``r10-first-pass`` are
-in the following table, with the position of their lower left corner.
+The rows under the slot hold no cells. The cells of run ``r12-release`` are in
+the following table, with the position of their lower left corner.
 
 ================  ====================  ==================================================
-Buffer            Position (um)         Drives
+Cell              Position (um)         Drives
 ================  ====================  ==================================================
 ``htree_root``    2,727.84, 589.68      both trunks and the top's branch
 ``htree_top``     2,714.88, 589.68      the top's own tree, through its delay cells
 ``htree_west``    1,121.76, 589.68      branches to ``u_part_w1`` and ``u_part_w0``
 ``htree_east``    4,362.72, 589.68      branches to ``u_part_e0`` and ``u_part_e1``
+``htree_diode``   2,740.80, 589.68      nothing (antenna diode on ``clk``)
 ================  ====================  ==================================================
 
 The top's branch buffer stands beside the root on its output side and is fed
 on Metal5 from the root's output stack, which keeps that wire clear of the
 root's input stack. The clock tree stage (``flow/dwe_top/cts.tcl``) builds the
-top's register tree under ``htree_top`` and then puts delay cells
-(``htree_delay_*``) ahead of that tree until the mean arrival at the top's
-registers reaches the partitions' launch instant at the slow corner. Run
-``r10-first-pass`` took seven delay cells. Every H-tree buffer, delay cell and
-net is dont-touch in the later stages, so no repair resizes, buffers or
-reroutes it.
+top's register tree under ``htree_top`` and then sets its delay. A partition's
+registers are clocked one tap arrival plus its own tree after the root, and
+the partition's slow Liberty view gives the earliest and latest arrival of
+that tree (``min_clock_tree_path`` and ``max_clock_tree_path``). The target of
+the top's registers is the mean tap arrival plus the middle of that range.
+Delay cells (``htree_delay_*``) are put ahead of the top's tree, one at a time,
+until the mean arrival at the top's registers at the slow corner is less than
+50 ps short of the target. The steps of run ``r12-release`` are in the following
+table, as the clock tree stage estimated them before routing.
+
+=====================================================  =================
+Figure (slow corner, placement estimate)               Value
+=====================================================  =================
+mean tap arrival                                       0.660 ns
+partition registers after the tap (slow Liberty view)  1.374 to 1.580 ns
+target of the top's registers                          2.137 ns
+mean arrival of the top's registers, no delay cells    1.646 ns
+delay cells inserted (``sg13g2_buf_4``)                4
+mean arrival of the top's registers, with them         2.171 ns
+=====================================================  =================
+
+Every H-tree buffer, the diode, the delay cells and the nets ``clk`` and
+``clk_htree_*`` are dont-touch in the later stages, so no repair resizes,
+buffers or reroutes them.
 
 4 Flow stages
 =============
@@ -113,8 +144,8 @@ The tree passes through the stages of the top in the following table.
 ==============  ==================================  ================================================
 Stage           Script                              What it does to the tree
 ==============  ==================================  ================================================
-``top_cts``     ``flow/dwe_top/htree.py``           places the buffers, creates the nets, draws the
-                                                    wires as special wiring, writes
+``top_cts``     ``flow/dwe_top/htree.py``           places the buffers and the diode, creates the
+                                                    nets, draws the wires as special wiring, writes
                                                     ``4_1_htree.odb``, ``htree.json``,
                                                     ``htree_parasitics.tcl`` and ``reports/htree.rpt``
 ``top_cts``     ``flow/dwe_top/cts.tcl``            builds the top's tree and its delay cells
@@ -162,6 +193,9 @@ other outline or strip length     the root follows the clock pin and the trunks 
 other partition height            the tap height comes from the partition's LEF. All four
                                   copies must keep their clock pins at one height, so a moved
                                   copy keeps its y or all four move together.
+changed partition tree            the clock tree stage reads the new range from the
+                                  partition's slow Liberty view and sets the top's delay
+                                  cells to match it.
 ================================  ============================================================
 
 A floorplan that breaks one of these rules stops the script with a message
@@ -175,33 +209,34 @@ single horizontal H with one channel buffer a side.
 
 The clock figures are measured by ``measure/clock.py`` (``make clock_report``)
 on the flat netlists of both levels with extracted parasitics. The figures of
-run ``r10-first-pass`` are in the following table, against the specification's
-limits. They are refreshed from the final run.
+run ``r12-release`` are in the following table, against the specification's
+limits.
 
 ==========================================  ==========  ==========  ========
 Figure                                      Slow        Fast        Limit
 ==========================================  ==========  ==========  ========
-insertion delay (latest register arrival)   3.194 ns    1.359 ns    5.1 ns
-skew over every flop and SRAM clock pin     0.961 ns    0.329 ns    0.7 ns
-tap spread over the four partitions         0.001 ns    0.001 ns    0.1 ns
-tap arrival (late)                          0.698 ns    0.323 ns
-partition registers, earliest to latest     2.021 to    0.932 to
-                                            2.490 ns    1.176 ns
-top registers, earliest to latest           2.716 to    1.155 to
-                                            3.194 ns    1.359 ns
+insertion delay (latest clock pin arrival)  2.449 ns    1.140 ns    5.1 ns
+skew over every flop and SRAM clock pin     0.213 ns    0.145 ns    0.7 ns
+tap spread over the four partitions         0.000 ns    0.001 ns    0.1 ns
+tap arrival (late)                          0.701 ns    0.324 to
+                                                        0.325 ns
+partition registers, earliest to latest     2.023 to    0.929 to
+                                            2.436 ns    1.140 ns
+top registers, earliest to latest           2.095 to    0.901 to
+                                            2.383 ns    1.024 ns
 ==========================================  ==========  ==========  ========
 
-The skew at the slow corner misses its limit in run ``r10-first-pass``. The
-tree itself is matched (the four taps arrive within 1 ps), and the miss comes
-from the top's branch, whose delay cells matched the top's registers to the
-partitions' launch instant as the partitions' Liberty views give it. That
-instant counts the partitions' clock-to-output as well as their register
-arrival, so the top's registers arrive about 0.7 ns after the partitions'.
+The earliest figures are early arrivals and the latest are late arrivals,
+each with 5% OCV. The skew meets its limit at both corners. The top's
+registers arrive inside the partitions' range (2.095 to 2.383 ns against
+2.023 to 2.436 ns at slow), because the top's branch is matched to the middle
+of the partitions' register arrival range (section 3). The four taps arrive
+within 1 ps of one another at both corners.
 
 7 Picture
 =========
 
-The routed tree of run ``r10-first-pass`` is shown below, drawn from the final
+The routed tree of run ``r12-release`` is shown below, drawn from the final
 database by ``flow/dwe_top/htree_image.py`` (``make htree_image``). Partitions
 are light grey and the top's SRAMs dark grey. The TopMetal1 trunks are red and
 the Metal5 branches blue, drawn over the trunk where both run from an inner tap
