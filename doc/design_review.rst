@@ -15,7 +15,7 @@ LEF and Liberty data. Only faults that could be shown with a failing case were
 kept. Findings R1 to R8 come from that review, R9 and R12 to R15 from a second
 reading of the plan and the requirements, R10 from deriving the read-port
 figures of the specification and R11 from a global-route probe. Every fix is in
-the plan and in the specifications.
+the plan and in the Alfreton-DWE specification and interface specification.
 
 1 Findings
 ==========
@@ -42,8 +42,8 @@ R2     serious   The reset distribution registers are scan       The reset wrapp
 R3     serious   Ten of 50 tile rows with 48 x 48 boxes and the  The camera rate is stated for boxes averaging  ``+test=workload`` (figure
                  rest at 19.6 x 19.6 average 768 samples a box.  768 samples or fewer over any 16 consecutive   ``bench_samples_per_kcycle``, goal 1569,
                  The band needs 330 read beats a tile, and one   tiles. The banded case and its rate are        read latency 64) and ``+test=banded``
-                 spare half per partition cannot carry read      derived in the specification and stated in     (figure ``bench_banded_samples_per_kcycle``)
-                 time over from the small rows, so the frame     the README.
+                 spare half per partition cannot carry read      derived in the specification, section 4.4,     (figure ``bench_banded_samples_per_kcycle``)
+                 time over from the small rows, so the frame     and stated in the README, section 1.1.
                  runs at 1.52 samples a cycle against 1.569.
 R4     moderate  Destination base 0 and stride 1288 put row 3    ``DST_BASE`` and ``DST_STRIDE`` must be        ``+test=commands`` (frame start refused,
                  of tile column 14 at byte 4088, so its 16-byte  multiples of 16 bytes. A frame start that      no write issued), and the AXI rule checks
@@ -78,12 +78,13 @@ R10    serious   A tall, narrow box is read as one short burst   The read queue 
                  cycles take at least 192 and 256 cycles for     the specification had added is withdrawn, so
                  these tiles, against the 163 that the camera    the camera rate depends on box size alone.
                  rate allows.
-R11    serious   Found by a global-route probe, not a review:    Banks 0 and 2, and 1 and 3, share a pin        global-route probes of run r09-part-route,
-                 logic spread over the pin channels and the      channel; channels and corridor hold no logic;  routed in r10-first-pass
-                 corridor joins cells on both sides of a bank,   read-data registers stand beside DOUT; the
-                 where Metal2 to Metal4 have no resource, and    logic region is 360 um, so the partition is
-                 the write data of banks 0 and 2 runs in two     1063.20 um wide.
-                 channels. Overflow 13,743 at 52% utilization.
+R11    serious   Found by a global-route probe, not by the       Banks 0 and 2, and 1 and 3, share a pin        global-route probes of run r09-part-route,
+                 review. Logic spread over the pin channels and  channel. Channels and corridor hold no logic,  routed in r10-first-pass
+                 the corridor joins cells on both sides of a     and read-data registers stand beside DOUT.
+                 bank, where Metal2 to Metal4 have no resource,  The logic region is 360 um, so the partition
+                 and the write data of banks 0 and 2 runs in     is 1063.20 um wide.
+                 two channels. Overflow 13,743 at 52%
+                 utilization.
 R12    serious   Four mesh rows sent before their frame start    Mesh rows follow their frame start. A row      ``+test=commands`` (a mesh row before any
                  fill the mesh SRAM, and the frame start then    that arrives with no frame running, or beyond  frame start and one beyond the last row of
                  waits behind them on the command stream, so     the frame's last row, is consumed and dropped  frame 0, each answered by error 4)
@@ -102,7 +103,7 @@ R15    moderate  The plan gave no sign for the 12.4 mesh         Points are unsi
                  0xFFD0 is read as 4093 if the coordinates are   interface specification states. Samples of a   the reference model)
                  unsigned.                                       tile whose corner lies outside the plane are
                                                                  placed between the clamped corners, which the
-                                                                 README lists as a limitation.
+                                                                 README lists as a limitation (section 1.1).
 =====  ========  ==============================================  =============================================  ==========================================
 
 2 Checked and found to hold

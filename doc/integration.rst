@@ -15,9 +15,8 @@ commands from the ISP to the north on a 32-bit AXI4-Stream input, returns
 status on a 32-bit AXI4-Stream output, and reads and writes memory through a
 64-bit AXI4 master at the NoC port to the south. The ports and their behavior
 are given in the Alfreton-DWE interface specification, and the structure and
-budgets in the Alfreton-DWE specification. These notes give what the SoC must
-provide around the block. Every figure names the run that produced it, which is
-release run ``r12-release`` throughout.
+budgets in the Alfreton-DWE specification. Every figure below names the run
+that produced it, which is release run ``r12-release`` throughout.
 
 1 Outline and pins
 ==================
@@ -80,9 +79,10 @@ sign-off runs after its whole sign-off.
 
 ``clk`` enters at the north pin and drives the H-tree root buffer through a
 575.84 um TopMetal1 drop, which also carries an antenna diode beside the root.
-Its input capacitance in the slow timing model is 0.101 pF. The port budgets count from the mean clock arrival at the top's registers, so
-the SoC balances its own registers on the block's ports against that arrival.
-The figures of run ``r12-release`` are in the following table.
+Its input capacitance in the slow timing model is 0.101 pF. The port budgets
+count from the mean clock arrival at the top's registers, so the SoC balances
+its own registers on the block's ports against that arrival. The figures of run
+``r12-release`` are in the following table.
 
 ===============================================  ===========  ===========
 Figure                                           Slow         Fast
@@ -100,7 +100,8 @@ clock pins of registers, lockup latches and SRAMs. The last two come from
 parasitics. The top's own tree is delayed so that its registers are clocked in
 the middle of the partitions' register arrival range, which keeps the port
 registers of both levels at about one arrival. The tree is described in the
-hand-off note Clock H-tree. Scan shift uses the same pin at 40 ns (25 MHz).
+hand-off note Clock H-tree, section 1. Scan shift uses the same pin at 40 ns
+(25 MHz).
 
 The SoC must balance against the arrivals in this table, not against the
 clock-tree path of the top's Liberty views. Those views give 0.22 to 0.85 ns
@@ -151,7 +152,7 @@ what assertion clears           every control register of the top and the four p
                                 are written again.
 release                         every register leaves reset on the third rising edge of
                                 ``clk`` after ``rst_n`` rises
-ports in reset                  no transfer is accepted or offered: ``cmd_tready``,
+ports in reset                  no transfer is accepted or offered, so ``cmd_tready``,
                                 ``sts_tvalid``, ``axi_arvalid``, ``axi_rready``,
                                 ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are 0
 first cycle after release       ``cmd_tready`` is 1 and a command word can be accepted
@@ -175,7 +176,7 @@ levels, and that end in feed pins 10 um long at the north and south edges. The
 partitions span the whole height of the strip, so nothing below TopMetal2
 joins the grid of one partition or channel to the next. Two east-west
 TopMetal2 bars, 4 um wide and 24 um inside the die edge, join every strap of
-their net: VDD at the north edge and VSS at the south edge. A strap of the
+their net (VDD at the north edge, VSS at the south edge). A strap of the
 other net stops short of a bar and passes under it on its own TopMetal1 strap,
 so every strap still reaches both edges. The SoC's supply straps must meet
 every feed pin at both edges. The straps of run ``r12-release`` are in the

@@ -13,10 +13,8 @@ filter, and writes the output plane over an AXI4 write port in tiles of 16 x 16
 samples. It is programmed and started through packets on a 32-bit AXI4-Stream
 command input and reports through packets on a 32-bit AXI4-Stream status
 output. All ports are synchronous to ``clk`` (117.5 MHz) except ``rst_n``.
-
-This document gives everything that is seen at the ports of ``dwe_top`` and of
-its partition ``dwe_part``, with the arithmetic that defines each output sample.
-A testbench and a reference model can be written from it alone.
+The top level ``dwe_top`` contains four copies of the hardened partition
+``dwe_part``.
 
 1 Top-level ports
 =================
@@ -149,15 +147,15 @@ The registers are listed in the following table.
 =====  ===============  =======  ==========  =========================================================
 Index  Name             Bits     Reset       Function and rule checked at frame start
 =====  ===============  =======  ==========  =========================================================
-0      ``SRC_BASE``     31:0     0           byte address of source sample (0, 0); multiple of 8
-1      ``SRC_STRIDE``   15:0     0           bytes from one source row to the next; multiple of 8, not 0
-2      ``SRC_SIZE``     31:0     0           [15:0] width, [31:16] height in samples; each 1 to 4096
-3      ``DST_BASE``     31:0     0           byte address of output sample (0, 0); multiple of 16
-4      ``DST_STRIDE``   15:0     0           bytes from one output row to the next; multiple of 16, not 0
-5      ``OUT_SIZE``     31:0     0           [15:0] width, [31:16] height; multiples of 16, width 16 to
+0      ``SRC_BASE``     31:0     0           byte address of source sample (0, 0), multiple of 8
+1      ``SRC_STRIDE``   15:0     0           bytes from one source row to the next, multiple of 8, not 0
+2      ``SRC_SIZE``     31:0     0           [15:0] width, [31:16] height in samples, each 1 to 4096
+3      ``DST_BASE``     31:0     0           byte address of output sample (0, 0), multiple of 16
+4      ``DST_STRIDE``   15:0     0           bytes from one output row to the next, multiple of 16, not 0
+5      ``OUT_SIZE``     31:0     0           [15:0] width, [31:16] height, multiples of 16, width 16 to
                                              1280, height 16 to 4096
 6      ``PART_ENABLE``  3:0      ``4'hF``    bit p enables partition p (0 ``u_part_w1``, 1 ``u_part_w0``,
-                                             2 ``u_part_e0``, 3 ``u_part_e1``); not 0
+                                             2 ``u_part_e0``, 3 ``u_part_e1``), not 0
 =====  ===============  =======  ==========  =========================================================
 
 Bits above the stated width are ignored on a write. A frame start that breaks a
@@ -176,7 +174,7 @@ following table does not name are ignored.
 ========  ===================  ======================================  ==========================
 Type      Packet               Header [23:0]                           Words after the header
 ========  ===================  ======================================  ==========================
-``0x01``  register write       [7:0] register index                    exactly 1: the value
+``0x01``  register write       [7:0] register index                    exactly 1, the value
 ``0x02``  mesh row             unused                                  exactly ``OUT_SIZE`` width
                                                                        / 16 + 1 mesh points
 ``0x03``  frame start          unused                                  none
@@ -194,15 +192,15 @@ register index above 6 is reported as error 3 and writes nothing.
 A frame of ``OUT_SIZE`` width *W* and height *H* needs *H* / 16 + 1 mesh rows of
 *W* / 16 + 1 points, sent after its frame start in order from row 0 (top). Mesh
 point (*m*, *n*) is the source position of output sample (16 *m*, 16 *n*). A
-point word holds the source position in unsigned 12.4 fixed point: x in bits
-[15:0] and y in bits [31:16]. There is no sign bit, so each coordinate runs
+point word holds the source position in unsigned 12.4 fixed point, with x in
+bits [15:0] and y in bits [31:16]. There is no sign bit, so each coordinate runs
 from 0 to 4095.9375. A negative position written in two's complement is read
 as a large positive one (0xFFD0, meant as x = -3, is read as 4093). Every
 point is clamped to the source plane before it is used (section 8.2).
 
-The decoder stores three mesh rows at a time. It holds ``cmd_tready`` low on the
-header of mesh row *n* until tile row *n* - 3 has been read by the walker, so the
-command stream can be sent without any other pacing.
+The decoder stores three mesh rows at a time. It holds ``cmd_tready`` low on
+the header of mesh row *n* until tile row *n* - 3 has been read by the walker,
+so the command stream can be sent without any other pacing.
 
 4.4 Frame start
 ---------------
@@ -235,12 +233,12 @@ Code  Case                       Outcome                                        
 5     frame start while rows     frame start dropped, running frame goes on        number of rows received in the frame
       are missing
 6     frame start breaks a rule  frame start dropped                               bit k set where register k breaks its rule
-7     mesh row of wrong length   the row is counted as received; missing points    number of points received
-                                 keep earlier contents, extra points are dropped;
-                                 the frame goes on
+7     mesh row of wrong length   the row is counted as received, missing points    number of points received
+                                 keep earlier contents and extra points are
+                                 dropped. The frame goes on.
 ====  =========================  ================================================  ===========================================
 
-A read response other than OKAY does not stop a frame: the beat is used as
+A read response other than OKAY does not stop a frame. The beat is used as
 data and counted. A write response other than OKAY is counted. Both counts are
 reported in the frame-done packet.
 
@@ -259,28 +257,28 @@ frame done  0      [31:24] ``0x81``, [23:16] 0, [15:0] frame number (0 for the f
                    frame after reset)
             1      [15:0] tiles written, [31:16] tiles whose source box was cut (section 8.2)
             2      [7:0] write responses other than OKAY, [15:8] read beats other than
-                   OKAY, both saturating at 255, [31:16] 0; ``sts_tlast`` set
-error       0      [31:24] ``0x82``, [23:16] code, [15:0] detail; ``sts_tlast`` set
+                   OKAY, both saturating at 255, [31:16] 0, ``sts_tlast`` set
+error       0      [31:24] ``0x82``, [23:16] code, [15:0] detail, ``sts_tlast`` set
 ==========  =====  =====================================================================
 
 5 Fill chain
 ============
 
 The fill chain carries fill, descriptor and configuration flits outward on each
-side. A flit is 80 bits: a 16-bit header in bits [79:64] and a 64-bit payload in
-bits [63:0]. An idle cycle carries all zeros. The header fields are listed in
-the following table.
+side. A flit is 80 bits, with a 16-bit header in bits [79:64] and a 64-bit
+payload in bits [63:0]. An idle cycle carries all zeros. The header fields are
+listed in the following table.
 
 =======  ==============  =========================================================
 Bits     Field           Meaning
 =======  ==============  =========================================================
 79       valid           1 for a flit
 78:77    type            0 fill, 1 descriptor, 2 configuration, 3 ignored
-76       copy            destination copy: 0 inner, 1 outer (compared with ``position``)
+76       copy            destination copy, 0 inner, 1 outer (compared with ``position``)
 75       half            tile-buffer half (fill and descriptor)
-74:69    row             fill: row of the source box, 0 to 63
-68:66    pair            fill: column pair (8 samples) of the source box, 0 to 7
-74       part            descriptor: 0 first flit, 1 second flit
+74:69    row             row of the source box, 0 to 63 (fill)
+68:66    pair            column pair (8 samples) of the source box, 0 to 7 (fill)
+74       part            0 first flit, 1 second flit (descriptor)
 =======  ==============  =========================================================
 
 Every copy registers each flit at its inner edge and passes it unchanged to
@@ -289,10 +287,10 @@ its outer edge one cycle later, whatever its destination.
 5.1 Fill flit
 -------------
 
-The payload is one AXI read beat: byte k (bits [8k+7:8k]) is the source sample
-in column 8 x ``pair`` + k of the box row. The flit is written into bank
-``{row[0], 0}`` (bits [31:0]) and bank ``{row[0], 1}`` (bits [63:32]) of the
-given half at word address ``{half, row[5:1], pair}``.
+The payload is one AXI read beat, in which byte k (bits [8k+7:8k]) is the
+source sample in column 8 x ``pair`` + k of the box row. The flit is written
+into bank ``{row[0], 0}`` (bits [31:0]) and bank ``{row[0], 1}`` (bits [63:32])
+of the given half at word address ``{half, row[5:1], pair}``.
 
 5.2 Descriptor flits
 --------------------
@@ -301,8 +299,8 @@ A tile's descriptor takes two flits, part 0 then part 1, and follows the last
 fill flit of its box on the same chain. Each corner is given relative to the
 box origin as unsigned 6.4 fixed point (10 bits). Corner c00 is mesh point
 (*m*, *n*) of tile (*m*, *n*), c10 is (*m* + 1, *n*), c01 is (*m*, *n* + 1) and
-c11 is (*m* + 1, *n* + 1). The payload fields are listed in the following table;
-other payload bits are 0.
+c11 is (*m* + 1, *n* + 1). The payload fields are listed in the following table.
+Other payload bits are 0.
 
 =====  ========  ====================  ======================
 Part   Bits      Part 0                Part 1
@@ -347,7 +345,7 @@ without a credit, so a buffer never overflows.
 ``rst_n`` is asserted asynchronously and released synchronously. It is also
 the reset of the AXI slave and of the ISP's stream logic (ARESETn), so that no
 partner is left in mid-transfer. It must stay low for at least 4 cycles of
-``clk``, with ``clk`` running; this covers the two-stage synchronizer and the
+``clk``, with ``clk`` running, to cover the two-stage synchronizer and the
 distribution register. Assertion clears every control register at once. Every
 register of the top and of the four partitions leaves reset on the third rising
 edge of ``clk`` after ``rst_n`` rises, because the synchronizer's output is
@@ -355,7 +353,7 @@ registered once more for the top and for each partition. Memory contents are
 kept but never read before they are written again.
 
 While the logic behind a port is in reset the port accepts no transfer and
-offers none: ``cmd_tready``, ``sts_tvalid``, ``axi_arvalid``, ``axi_rready``,
+offers none, so ``cmd_tready``, ``sts_tvalid``, ``axi_arvalid``, ``axi_rready``,
 ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are 0. In the first cycle
 after release ``cmd_tready`` is 1 and a command word may be accepted. While
 ``scan_en`` is 1 the distributed reset is held inactive, so that shifting never
@@ -377,7 +375,7 @@ the previous tile. Tiles may finish and be written in any order.
 8.2 Source box
 --------------
 
-Each mesh point is first clamped to the source plane: x to [0, 16 (*SW* - 1)]
+Each mesh point is first clamped to the source plane, x to [0, 16 (*SW* - 1)]
 and y to [0, 16 (*SH* - 1)], where *SW* and *SH* are the ``SRC_SIZE`` width and
 height. The clamped points are the corners from which the box and every sample
 position of the tile are formed (section 8.4). Samples of a tile whose corner
@@ -410,8 +408,8 @@ x0``. The read is one INCR burst, or two where it would cross a 4 KB boundary,
 split at the boundary. Up to 32 bursts are outstanding, which covers a read
 latency of up to 64 cycles from the address handshake to the first data beat at
 the pins, at one beat a cycle, for every box shape that section 8.2 allows. The
-engine's rate then depends on box size alone, as the Alfreton-DWE
-specification states.
+engine's rate then depends on box size alone (Alfreton-DWE specification,
+section 4.5).
 
 8.4 Sample positions
 --------------------
@@ -432,8 +430,8 @@ the nearest edge sample.
 8.5 Catmull-Rom weights
 -----------------------
 
-With C = ``COEF_BITS`` (12 by default; 8 to 12 accepted), S = 2^(C - 2) and a fraction
-t from 0 to 255, the weights are signed C-bit integers::
+With C = ``COEF_BITS`` (12 by default, 8 to 12 accepted), S = 2^(C - 2) and a
+fraction t from 0 to 255, the weights are signed C-bit integers::
 
     n0 = -t^3 + 512 t^2 - 65536 t
     n2 = -3 t^3 + 1024 t^2 + 65536 t
@@ -459,7 +457,7 @@ Shifts are arithmetic, so they round toward minus infinity.
 
 A finished tile is written as 16 bursts of two beats, one for each tile row r,
 in row order, to byte address ``DST_BASE + (16 n + r) x DST_STRIDE + 16 m``.
-Beat 0 carries words 4 r (bits [31:0]) and 4 r + 1 (bits [63:32]); beat 1
+Beat 0 carries words 4 r (bits [31:0]) and 4 r + 1 (bits [63:32]), and beat 1
 carries words 4 r + 2 and 4 r + 3. Write data may be offered before its
 address is accepted.
 
@@ -487,18 +485,18 @@ tile-buffer bank, ports A and B  Port A writes fills, port B reads windows. A ha
 buffer half                      Each copy uses its halves alternately, starting with half 0 after
                                  reset. At most two tiles are in a copy at once.
 staging slot                     Slot = 2 p + half of the tile, 64 words. Result words are written only
-                                 into a slot that is not being read; a slot is read only once all 64
+                                 into a slot that is not being read. A slot is read only once all 64
                                  words are in, and is freed by its 16th write response.
 staging SRAM, ports A and B      Port A writes result words, port B reads write data, never at one
                                  address in one cycle.
 result chains into the top       The east and west receive buffers share one write port. When both hold
-                                 a word, the side that did not write last goes first; order between
+                                 a word, the side that did not write last goes first. Order between
                                  sides is free.
-result chain in an inner copy    Own and forwarded words alternate when both wait; order between the
-                                 two copies is free, order within a copy is kept.
-credits                          A credit returns one cycle after its word leaves the receiver's buffer;
-                                 a sender with no credit waits.
+result chain in an inner copy    Own and forwarded words alternate when both wait. Order between the
+                                 two copies is free, and order within a copy is kept.
+credits                          A credit returns one cycle after its word leaves the receiver's buffer,
+                                 and a sender with no credit waits.
 mesh SRAM, ports A and B         Row n is written into slot n mod 3 only after tile row n - 3 has been
-                                 read; the walker reads tile row t only once rows t and t + 1 are in.
+                                 read. The walker reads tile row t only once rows t and t + 1 are in.
 AXI write channels               Write data may lead or follow its address. Responses return in order.
 ===============================  ========================================================================

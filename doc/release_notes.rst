@@ -61,19 +61,19 @@ IR drop summed                  pass, 0.314% on VSS
 
 The run's last step printed ``signoff: FAIL`` with every line above passing,
 because it compared the whole verdict line with ``SIGNOFF PASS``. Commit
-``3478ed7`` fixes that step, and run ``r13-release`` is recorded in
-``runs/r12-release.rst``.
+``3478ed7`` fixes that step, and run ``r13-release`` is recorded with run
+``r12-release``.
 
 4 Release bars
 ==============
 
 ``signoff run signoff/NAME.toml --release`` was run at each level on the
-databases of run ``r12-release``. The partition's fails on mutants alone: at a
-release the partition's own bench does not count, and the top's bench catches
-25 of 30 mutants drawn in the partition against 85%. The mutants it misses
-change the credit stalls of the return queue or the order in which the words
-of two copies are merged, which the top's output stage does not show at its
-ports. The top's result is in ``runs/r12-release.rst``.
+databases of run ``r12-release``. The partition's run fails on mutants alone,
+because at a release the partition's own bench does not count, and the top's
+bench catches 25 of 30 mutants drawn in the partition against 85%. The mutants
+it misses change the credit stalls of the return queue or the order in which
+the words of two copies are merged, which the top's output stage does not show
+at its ports. The top's result is given in the record of run ``r12-release``.
 
 5 Known limitations
 ===================
@@ -81,4 +81,4 @@ ports. The top's result is in ``runs/r12-release.rst``.
 The limitations of the design and of its checks are listed in the README,
 section 1.1. The camera rate holds where source boxes average 768 samples or
 fewer over any 16 consecutive tiles, and a band of large boxes runs at 1501
-samples per kcycle.
+samples per kcycle (run ``r12-release``).

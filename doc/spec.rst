@@ -16,11 +16,10 @@ two SRAMs at the center and four copies of one hardened partition, two on each
 side. The engine produces 2 output samples a cycle (235 Msamples/s).
 
 The ports, the registers, the packet and chain formats and the filter
-arithmetic are given in the Alfreton-DWE interface specification.
-This document gives the structure, the rates, the floorplan, the clocking and
-the budgets. Figures marked "first estimate" come from hand calculation and are
-replaced by measured figures, with the name of the run, as runs land. Kit
-figures are taken from the SG13G2 LEF and Liberty files.
+arithmetic are given in the Alfreton-DWE interface specification. Figures
+marked "first estimate" come from hand calculation, and a measured figure that
+replaces one names the run that produced it. Kit figures are taken from the
+SG13G2 LEF and Liberty files.
 
 1 Levels and names
 ==================
@@ -532,11 +531,11 @@ Ports                                                    Dir    Max (ns)    Min 
 4.25 ns is half of 8.51 ns, rounded down. ``rst_n`` has 3.00 ns outside,
 because its buffer tree to about 1,650 registers inside, padded for removal at
 the minimum delay, takes more than half the period (run r09-part-route). The
-top's distribution registers drive it with no logic. With the minimum input delay of -0.45
-ns, every copy pads its own inputs for the worst hop. The minimum output delay
-of 0 leaves all of the padding to the receiving side, so it is done once. The
-top pads the inputs of its own result registers in the same way. In shift mode
-the scan ports have 16 ns in and out.
+top's distribution registers drive it with no logic. With the minimum input
+delay of -0.45 ns, every copy pads its own inputs for the worst hop. The
+minimum output delay of 0 leaves all of the padding to the receiving side, so
+it is done once. The top pads the inputs of its own result registers in the
+same way. In shift mode the scan ports have 16 ns in and out.
 
 The budgets hold in all four placements for the following reasons. They are
 relative to each copy's own mean clock arrival, and the four taps arrive within
@@ -578,7 +577,7 @@ that each is true.
 ==============================================  ======  =========================================================
 Exception                                       Mode    Reason
 ==============================================  ======  =========================================================
-``rst_n``: maximum delay 4.0 ns, no hold check  func    Asynchronous assertion; the pin reaches only the two
+``rst_n`` maximum delay 4.0 ns, no hold check   func    Asynchronous assertion. The pin reaches only the two
                                                         synchronizer stages, which release on ``clk``.
 False path to ``u_part_*/scan_in[*]``           func    ``scan_en`` is 0 by case analysis. Every partition
                                                         chain's first flop is a scan flop whose select pin is
@@ -615,17 +614,17 @@ technology LEF.
 ===============
 
 Every register except the reset path is replaced by a scan flop after
-synthesis. Each partition has
-four chains (``scan_in[3:0]``, ``scan_out[3:0]``), declared in the RTL and
-stitched by location. The top joins its own registers and the sixteen partition
-chains into eight chains (``scan_in[7:0]``, ``scan_out[7:0]``) of similar
-length. Top chain 2p + k enters chain k of partition p at the top's
-``scan_in[2p + k]`` and passes through its chain k + 2, with p counted from 0
-at ``u_part_w1``. The top's own registers follow the partition chains, behind
-a lockup latch (``sg13g2_dlhq_1``) that is transparent while the top's clock is
-high, and end at ``scan_out[2p + k]``. The partitions' ``scan_in`` pins are
-therefore driven as the RTL drives them. The SRAM BIST pins are tied off and
-the ``*_DLY`` pins are tied to 1.
+synthesis. Each partition has four chains (``scan_in[3:0]``,
+``scan_out[3:0]``), declared in the RTL and stitched by location. The top joins
+its own registers and the sixteen partition chains into eight chains
+(``scan_in[7:0]``, ``scan_out[7:0]``) of similar length. Top chain 2p + k
+enters chain k of partition p at the top's ``scan_in[2p + k]`` and passes
+through its chain k + 2, with p counted from 0 at ``u_part_w1``. The top's own
+registers follow the partition chains, behind a lockup latch
+(``sg13g2_dlhq_1``) that is transparent while the top's clock is high, and end
+at ``scan_out[2p + k]``. The partitions' ``scan_in`` pins are therefore driven
+as the RTL drives them. The SRAM BIST pins are tied off and the ``*_DLY`` pins
+are tied to 1.
 
 The reset synchronizer's two stages and the five reset distribution registers
 are left out of the chains. The flow finds them by query, as the registers on
@@ -657,11 +656,11 @@ Mode       ``clk``           ``scan_en``  ``rst_n``  Port budgets
 
 ``COEF_BITS`` sets the width of the Catmull-Rom weights and so of the filter
 multipliers, which take 8-bit samples by ``COEF_BITS``-bit weights in the
-horizontal stage. 8 to 12 are accepted. It moves the partition's size more
-than any other parameter, but not the throughput, because the filter is
-pipelined to at most one multiply or one 4-input sum a stage and still accepts one window every two cycles. The
-arithmetic is given in sections 8.5 and 8.6 of the Alfreton-DWE interface
-specification.
+horizontal stage. 8 to 12 are accepted. It moves the partition's size more than
+any other parameter, but not the throughput, because the filter is pipelined to
+at most one multiply or one 4-input sum a stage and still accepts one window
+every two cycles. The arithmetic is given in sections 8.5 and 8.6 of the
+Alfreton-DWE interface specification.
 
 The RTL default is 12, chosen at the first synthesis to come nearest the
 partition's planned 17,000 cells. The following table gives the partition's

@@ -8,12 +8,12 @@ Runs
 ====
 
 The runs that decided something are listed in the following table, one row a
-run and level, newest last. Slack is at the slow corner (1.08 V, 125 C) with
-5% OCV and 0.25 ns setup uncertainty, on estimated placement parasitics and
-ideal clocks. Up to run r09, hold is not repaired before the clock tree, so it is given with
-ideal clocks for information only, and overflow is from a global-route probe.
-Runs r10 and later give sign-off's own slack on extracted parasitics (hold at the fast
-corner) and the detailed router's violation count.
+run and level, newest last. Slack is at the slow corner (1.08 V, 125 C) with 5%
+OCV and 0.25 ns setup uncertainty, on estimated placement parasitics and ideal
+clocks. Up to run r09, hold is not repaired before the clock tree, so it is
+given with ideal clocks for information only, and overflow is from a
+global-route probe. Runs r10 and later give sign-off's own slack on extracted
+parasitics (hold at the fast corner) and the detailed router's violation count.
 
 =======================  ========  ===========  ============  ========  ===========  ========  ===========  ==========================
 Run                      Level     Stage        WNS (ns)      TNS (ns)  Hold (ns)    Overflow  DRC          Area

@@ -24,5 +24,5 @@ dwe_top   (none)     12,334  n/a
 ``COEF_BITS`` is 12 from this run on. The unique logic is about 28,400 cells
 against the 31,000 estimate. The top's count includes the east and west fill
 registers (160 flops) and the five reset registers, which Yosys had first
-merged into one (``u_reset_e0.released``); the synthesis script now keeps
+merged into one (``u_reset_e0.released``). The synthesis script now keeps
 them apart, because each partition needs its own distribution register.

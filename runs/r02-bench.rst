@@ -14,9 +14,9 @@ runs, and printed::
              bench_banded_samples_per_kcycle=1501
 
 The peak figure (identity mesh) meets the goal of 1900 and the workload figure
-(fisheye mesh, read latency 64) meets 1569. The banded frame of design-review
-case R3 runs at 1501, below the camera rate, as the specification states for
-boxes that bunch.
+(fisheye mesh, read latency 64) meets 1569. The banded frame of the design
+review's finding R3 runs at 1501, below the camera rate, as section 4.4 of the
+specification states for banded frames.
 
 Coverage passed at both levels. Mutants passed at the top, with four control
 survivors (the scheduler's descriptor count, two valid flags in the output

@@ -29,6 +29,6 @@ after           -0.017    -0.03     ``east_fill[43]``
 
 The remaining misses end at the east DMA output register, whose select from
 the scheduler's read queue fans out to about 160 fill registers at the
-region's edge; both are inside the 5% of the period allowed at placement. The
+region's edge. Both are inside the 5% of the period allowed at placement. The
 signoff early run on this database passes lock, sdc, constrained and
 exceptions.

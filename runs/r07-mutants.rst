@@ -22,17 +22,18 @@ dwe_part   25 of 30           18 of 20           fail (26 needed)
 dwe_part   28 of 30           19 of 20           pass, with the partition bench
 =========  =================  =================  ==================
 
-No test at the top's ports reaches the partition's five survivors:
+No test at the top's ports reaches the partition's five survivors, which are
+the following.
 
-- the return queue's credit check: at the specified rates the fewest credits
-  left while a word waited was 3, in every run;
-- the filter enable in the descriptor path: it matters only if a disabled copy
-  is given a tile, which the scheduler never does;
-- an inverted bit of the sample packing register: the mutant also flips it on
+- The return queue's credit check. At the specified rates the fewest credits
+  left while a word waited was 3, in every run.
+- The filter enable in the descriptor path. It matters only if a disabled copy
+  is given a tile, which the scheduler never does.
+- An inverted bit of the sample packing register. The mutant also flips it on
   every idle cycle, and samples of a word always come exactly two cycles apart,
-  so the two flips cancel;
-- the own and forwarded word order (two mutants): the order changes by a cycle,
-  and the top's ports may see the two copies' words in any order.
+  so the two flips cancel.
+- The own and forwarded word order (two mutants). The order changes by a
+  cycle, and the top's ports may see the two copies' words in any order.
 
 A bench at the partition's own ports was then added as an extra bench of the
 partition (``tb/dwe_part_tb.sv``, three runs, cases from

@@ -7,12 +7,12 @@
 r08-working-set: register writes during a frame
 =====================================================
 
-Design-review case R9 asks that register writes for the next plane leave the
-running frame alone. The decoder copies the registers into a working set only
-when a frame start is accepted. To see that the bench would catch the fault, a
-scratch copy of the RTL (not committed) loaded ``SRC_BASE`` into the working
-set on every cycle, and ``signoff run signoff/dwe_top.toml --only design,bench``
-was run on it::
+Finding R9 of the design review asks that register writes for the next plane
+leave the running frame alone. The decoder copies the registers into a working
+set only when a frame start is accepted. To see that the bench would catch the
+fault, a scratch copy of the RTL (not committed) loaded ``SRC_BASE`` into the
+working set on every cycle, and ``signoff run signoff/dwe_top.toml --only
+design,bench`` was run on it::
 
     FAIL  bench        9 of 13 items passed, 15 s
       fail run/test=commands: BENCH FAIL: cycle 474: status: word 20:

@@ -27,8 +27,8 @@ global-route probe of the placement or of the clock tree.
 Change                                                                 Overflow
 =====================================================================  ==============
 r03 floorplan, logic region 228 um                                     13,743
-banks 0 and 2, and 1 and 3, face one pin channel each; logic region
-360 um; soft blockages over the channels beyond 60 um and the
+banks 0 and 2, and 1 and 3, face one pin channel each, logic region
+360 um, soft blockages over the channels beyond 60 um and the
 corridor                                                               103
 read-data registers moved beside their DOUT pins                       116
 corridor kept free of cells that serve a pin channel (4_cts)           0

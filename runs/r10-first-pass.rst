@@ -29,18 +29,19 @@ cells, final                   20,133              see ``signoff/pending``
 =============================  ==================  ==================
 
 The partition's whole run with ``--record`` passes 26 checks and is open only
-on the antenna rule and on four hold paths from the static ``position`` input;
-its figures are in ``runs/signoff.csv``. Its grid and IR check first failed because cells added after the grid
-had no supply pins tied, and ``global_connect`` was added to the final stage;
-the IR drop is then 0.136%. The top's run misses setup on the path from
-``axi_rvalid`` into the west fill registers, which fans out to about 160
-registers, slew and capacitance on a few pins, 10 antenna nets, supply pins of
-the H-tree buffers that are on no net, and the supply of ``u_part_w1``.
+on the antenna rule and on four hold paths from the static ``position`` input.
+Its figures are recorded in ``runs/signoff.csv``. Its grid and IR check first
+failed because cells added after the grid had no supply pins tied, and
+``global_connect`` was added to the final stage. The IR drop is then 0.136%.
+The top's run misses setup on the path from ``axi_rvalid`` into the west fill
+registers, which fans out to about 160 registers, slew and capacitance on a few
+pins, 10 antenna nets, supply pins of the H-tree buffers that are on no net,
+and the supply of ``u_part_w1``.
 
-The top's whole run had not finished the kit's DRC deck when the session had to
-land, about 40 minutes after it started, so the top's DRC has no result from
-this run. Its LVS compared every pin of the partitions and SRAMs and found the
-supply opens of the grid check.
+The top's whole run was stopped about 40 minutes after it started, before the
+kit's DRC deck had finished, so the top's DRC has no result from this run. Its
+LVS compared every pin of the partitions and SRAMs and found the supply opens
+of the grid check.
 
 The project's own measurements on the routed netlists and extracted SPEF
 (``make flat_timing hop_hold clock_report hold_buffers utilization``) are in
@@ -63,11 +64,11 @@ partition utilization  40.3% netlist, 50.4% final                 70%
 The skew at slow comes from the top's own branch, whose registers arrive at
 2.72 to 3.19 ns against 2.02 to 2.49 ns inside the partitions. The top's tree
 was matched to the partitions' launch time as read from the Liberty views,
-which counts more than the registers' clock arrival. The per-hop report is in
-``doc/handoff/hop_hold.rst``. Current density and the IR total over both levels
-were not measured at the top. Its IR run first could not count the H-tree
-buffers' current, because ``global_connect`` passes over dont-touch cells.
-With that fixed in the final stage (partial run ``--only grid,ir,power,macros``
-after it), the top's VDD and VSS are still cut off at ``u_part_w1`` and the west
-end channel, so the drop is not computed. The partition's worst current is
-0.21 of the technology LEF's DC limit, on Metal1.
+which counts more than the registers' clock arrival. The per-hop figures go to
+the per-hop hold report of the hand-off notes. Current density and the IR total
+over both levels were not measured at the top. Its IR run first could not count
+the H-tree buffers' current, because ``global_connect`` passes over dont-touch
+cells. With that fixed in the final stage (partial run
+``--only grid,ir,power,macros`` after it), the top's VDD and VSS are still cut
+off at ``u_part_w1`` and the west end channel, so the drop is not computed. The
+partition's worst current is 0.21 of the technology LEF's DC limit, on Metal1.

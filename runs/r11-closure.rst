@@ -20,17 +20,17 @@ is that of release run ``r12-release``.
 
 Four RTL changes were made after freeze, each for the reason named.
 
-- The read queue holds 32 bursts (design review R10). ``+test=narrow``, a frame
-  of 12 x 64 and 16 x 48 boxes at a 64-cycle read latency, measured 1124
-  samples per kcycle with 16 bursts and 1930 with 32, against the goal of
-  1569.
+- The read queue holds 32 bursts (design review, finding R10).
+  ``+test=narrow``, a frame of 12 x 64 and 16 x 48 boxes at a 64-cycle read
+  latency, measured 1124 samples per kcycle with 16 bursts and 1930 with 32,
+  against the goal of 1569.
 - The AXI read channel is registered at the port with a skid register, so
   that ``axi_rready`` comes from a register. This removed the top's setup miss
   from ``axi_rvalid`` into the west fill registers (-0.869 ns on 26
   endpoints), whose worst path now has +0.660 ns.
 - The reset synchronizer and the five reset distribution registers are kept
-  out of the scan chains (design review R14). This is a flow change with no
-  RTL edit.
+  out of the scan chains (design review, finding R14). This is a flow change
+  with no RTL edit.
 - The partition's filter clock gate is held open while ``rst_n`` is low. The
   top's gate simulation failed 0 of 22 runs after the read-port change, for
   example::
@@ -71,7 +71,7 @@ and cost 0.473 ns of recovery at slow, so endpoint pads replaced it.
 3 Top
 =====
 
-The grid was in nine pieces per supply, not only at ``u_part_w1``: the
+The grid was in nine pieces per supply, not only at ``u_part_w1``. The
 partitions span the die's height and nothing below TopMetal2 crosses them, so
 the north-south TopMetal2 straps alone left each partition, each channel and
 the top region apart. Two east-west TopMetal2 bars (VDD at the north edge, VSS
