@@ -23,7 +23,7 @@ name = "shift"
 sdc  = ["constraints/dwe_part.shift.sdc"]
 
 # ---------------------------------------------------------------------------
-# Port budgets (the partition's own, from the specification, section 9)
+# Port budgets (the partition's own, from the specification, section 7.3)
 # ---------------------------------------------------------------------------
 # The reset's tree to every register takes more than half the period
 [[timing.port]]

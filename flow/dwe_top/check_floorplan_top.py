@@ -8,7 +8,6 @@ import re
 import sys
 from collections import defaultdict
 
-import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
