@@ -32,8 +32,8 @@ MEASURE_PLACED_PART    ?= build/dwe_part/3_place.odb
 MEASURE_PLACED_TOP     ?= build/dwe_top/3_place.odb
 MEASURE_PLACED_LIB     ?= build/dwe_top/abstract/dwe_part_slow.lib
 
-# Inputs are checked, never made: every target here runs on the files as they
-# stand and fails when one is missing, so no flow stage is started from here.
+# Inputs are checked and never made, so no flow stage is started from here.
+# A target fails when one of its files is missing.
 require = @for file in $(1); do test -f $$file || { echo "missing input file: $$file"; exit 1; }; done
 
 .PHONY: measure measure_placed flat_timing hop_hold clock_report utilization hold_buffers \
@@ -104,7 +104,8 @@ ir_total:
 # ---- placed databases ------------------------------------------------------
 # The same measurements on the placed databases, with netlists written from
 # them and wire parasitics estimated from placement. Their figures only show
-# that the scripts run: no clock tree is built and no extracted SPEF is read.
+# that the scripts run, because no clock tree is built and no extracted SPEF
+# is read.
 PLACED := $(MEASURE_BUILD)/placed
 
 $(PLACED)/dwe_part.v $(PLACED)/dwe_part.spef &: FORCE

@@ -66,7 +66,7 @@ def build_run(position, tile_names, outer_words, seed):
     noise = Noise(seed + 100)
     other = 1 - position
 
-    # configuration: own copy on, the other copy off, an ignored type with bit 0 clear
+    # enable this copy, disable the other, then send an ignored type with bit 0 clear
     flits = [model.configuration_flit(position, 1), model.configuration_flit(other, 0)]
     flits.append(((1 << 15 | 3 << 13 | position << 12) << 64) | 0)
     expected = []

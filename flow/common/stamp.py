@@ -3,12 +3,7 @@
 # stamp.py: content key of a stage's inputs
 # ============================================================================
 
-"""Write a hash of the named files and words to KEY, only when it changed.
-
-make then reruns a stage when its inputs differ in content, whatever their
-dates. Words that are no file (tool versions, settings) count as text, and
-FILE@A,B counts only the sections of FILE whose ruled titles are A and B.
-"""
+"""KEY is rewritten only when its hash changes, because make compares its date."""
 
 import hashlib
 import os

@@ -2,11 +2,6 @@
 # stream_gds.py: final DEF to GDS with cell and macro layouts
 # ============================================================================
 
-"""Stream a routed DEF to GDS and put in the layouts of its cells.
-
-Usage: python stream_gds.py DEF TOP OUT.gds --lef A.lef ... --gds B.gds ...
-"""
-
 import argparse
 import os
 import re

@@ -1,5 +1,5 @@
 # ============================================================================
-# corridor.tcl: corridor kept free of cells but the outer port buffers
+# corridor.tcl: corridor clear of all but the outer port buffers
 # ============================================================================
 
 # A cell in the corridor that joins a pin channel must cross a bank, which

@@ -50,8 +50,8 @@ puts $file "set_driving_cell $synth_driver"
 puts $file "set_load $synth_load_ff"
 close $file
 
-# Area-recovery script: it maps for delay and was faster on this kit than
-# the speed script with its repeated restructuring.
+# The area-recovery script also maps for delay, and on this kit it was
+# faster than the speed script with its repeated restructuring.
 abc -script "+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c" \
   -liberty $cell_lib {*}$dont_use -constr $constraints -D $synth_period_ps
 splitnets

@@ -2,11 +2,8 @@
 # abstract.tcl: partition abstract for the top before its views exist
 # ============================================================================
 
-# The partition's signed views replace this abstract once they are written.
-# Until then the top is planned from the partition's latest database,
-# with a timing model of each corner from that placement. Each corner runs in
-# a session of its own, because with several corners loaded the fast model
-# takes the slow clock-to-output.
+# Each corner runs in a session of its own, because with several corners
+# loaded the fast model takes the slow clock-to-output.
 set corner   $::env(CORNER)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

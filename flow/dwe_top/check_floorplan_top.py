@@ -241,8 +241,8 @@ if slot:
 else:
     check(False, "trunk slot blockage found")
 
-# No placed cell on an unpowered row: both of its rails must reach a via
-# stack of their own net.
+# No placed cell on an unpowered row. A row is powered when both of its
+# rails reach a via stack of their own net.
 powered = []
 for name in ("VDD", "VSS"):
     stack_points = sorted((y, x) for via, x, y in vias[name] if via.startswith("via1_"))

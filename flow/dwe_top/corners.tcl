@@ -1,5 +1,5 @@
 # ============================================================================
-# corners.tcl: database, slow and fast views and parasitics of a top stage
+# corners.tcl: top stage loaded with both corners and parasitics
 # ============================================================================
 
 set build    $::env(TOP_BUILD)

@@ -82,7 +82,7 @@ foreach iterm $sram_pins {
   set sram [$iterm getInst]
   set name "clkbuf_sram_[string map {. _} [$sram getName]]_[[$iterm getMTerm] getName]"
   set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
-  # at the pin; legalization moves it just outside the SRAM's halo
+  # placed at the pin, then moved just outside the SRAM's halo by legalization
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block "clknet_$name"]

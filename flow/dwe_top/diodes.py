@@ -24,7 +24,8 @@ partitions = [inst for inst in block.getInsts() if inst.getMaster().getName() ==
 # The partition's abstract carries no antenna figures, so every net that
 # enters a partition, and every gate that a partition drives, gets a diode
 # of its own outside the partition before global routing. The clock taps are
-# left out: their Metal5 branch joins the channel buffer's output diffusion.
+# left out, because their Metal5 branch joins the channel buffer's output
+# diffusion.
 def place_near(name, net, x, y):
     inst = odb.dbInst_create(block, diode, name)
     inst.findITerm(diode_pin).connect(net)

@@ -9,8 +9,8 @@ set reports $build/reports
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-# Plain fill only: the kit's decap cells break Metal1 spacing beside routed
-# wires.
+# Only plain fill is placed, because the kit's decap cells break Metal1
+# spacing beside routed wires.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # global_connect passes over dont-touch cells, which left the H-tree buffers'

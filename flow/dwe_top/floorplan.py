@@ -98,9 +98,9 @@ for key, inst in partitions.items():
 # ----------------------------------------------------------------------------
 # SRAMs
 # ----------------------------------------------------------------------------
-# Both face their pins toward the logic between them: the mesh SRAM stands
-# under the command pins with its pins south, the staging SRAM above the AXI
-# pins with its pins north.
+# Both SRAMs face their pins toward the logic between them. The mesh SRAM
+# stands under the command pins with its pins south, and the staging SRAM
+# above the AXI pins with its pins north.
 region_center = (region_west + region_east) / 2
 srams = {}
 for inst in block.getInsts():

@@ -91,8 +91,8 @@ def topmetal1_free(x, y_low, y_high):
 # ----------------------------------------------------------------------------
 # Buffer sites
 # ----------------------------------------------------------------------------
-# Every H-tree buffer stands in the first row above the slot; the rows under
-# the slot hold no cells.
+# Every H-tree buffer stands in the first row above the slot, because the
+# rows under the slot hold no cells.
 buffer_master = master_of[cfg.HTREE_BUFFER]
 site_width = block.getRows()[0].getSite().getWidth()
 
@@ -216,7 +216,7 @@ for inst in [root, top_buffer, diode] + [inst for inst, _ in channels.values()]:
                 other.getBBox().yMax() > box.yMin() and other.getBBox().yMin() < box.yMax():
             if other.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"):
                 sys.exit(f"htree: {inst.getName()} overlaps the fixed cell {other.getName()}")
-            # Moved off the buffer; detailed placement legalizes it again.
+            # Moved off the buffer and legalized again by detailed placement.
             other.setPlacementStatus("PLACED")
             other.setLocation(other.getBBox().xMin(), box.yMax() if box.yMax() + other.getMaster().getHeight()
                               <= die.yMax() else box.yMin() - other.getMaster().getHeight())
@@ -330,8 +330,8 @@ for side, (inst, points) in channels.items():
 # Special wiring
 # ----------------------------------------------------------------------------
 # The trunk nets are special while the router runs, so that it routes around
-# them and never reroutes them; htree_wires.py turns them into routed wiring
-# for extraction once detailed routing is done.
+# them and never reroutes them. After detailed routing, htree_wires.py turns
+# them into routed wiring for extraction.
 def draw(net):
     net.setSpecial()
     net.setDoNotTouch(True)

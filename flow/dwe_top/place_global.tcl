@@ -8,7 +8,8 @@ source flow/dwe_top/load.tcl
 # ----------------------------------------------------------------------------
 # Netlist clean-up
 # ----------------------------------------------------------------------------
-# The mapper's buffers are sized for no wire; repair_design places its own.
+# The mapper's buffers are removed because they were sized for no wire.
+# repair_design places its own.
 remove_buffers
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI

@@ -52,8 +52,8 @@ def stripe_wire(net):
 # ----------------------------------------------------------------------------
 # The H-tree trunk crosses on TopMetal1, so every TopMetal1 strap of the top
 # opens over the slot. Rails, vias and the stacks' Metal5 pads inside the
-# slot would be left floating and are removed with it; the rows there are
-# blocked.
+# slot would be left floating and are removed with it, and the rows there
+# are blocked.
 opened = 0
 for net in supplies.values():
     for wire in net.getSWires():
@@ -133,10 +133,10 @@ def topmetal1_straps():
 # ----------------------------------------------------------------------------
 # Metal5 straps of the top region
 # ----------------------------------------------------------------------------
-# The partition's Metal5 straps: 1.2 um wide, VDD and VSS six rows apart,
-# each midway between two rails, because a via stack from a rail to TopMetal1
-# cannot pass a strap above it. The trunk's row lies midway between two
-# straps, so the branch tracks stay free. Straps stop at the SRAM grids.
+# As in the partition, each strap lies midway between two rails, because a
+# via stack from a rail to TopMetal1 cannot pass a strap above it. The trunk's
+# row lies midway between two straps, so the branch tracks stay free. Straps
+# stop at the SRAM grids.
 metal5_width = to_dbu(1.2)
 row_pitch = block.getRows()[0].getSite().getHeight()
 metal5_step = 6 * row_pitch

@@ -15,8 +15,8 @@ sram_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g
 srams = ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"]
 part_gds = os.environ.get("PART_GDS", "build/dwe_part/views/dwe_part.gds")
 
-# The partition's own GDS is required; without it the top would stream with
-# an empty partition cell, which no check may accept.
+# The partition's GDS is required, because without it the top would stream
+# with an empty partition cell.
 if not os.path.isfile(part_gds):
     sys.exit(f"stream: no partition GDS at {part_gds}; the partition has not written its views yet")
 

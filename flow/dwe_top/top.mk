@@ -127,8 +127,8 @@ $(TOP_BUILD)/6_final.key: $(TOP_BUILD)/5_route.odb FORCE
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.key
 	$(call top_stage,6_final,$(TOP_OPENROAD) $(TOP_FLOW)/final.tcl)
 
-# The GDS stage fails while the partition has no GDS of its own; the
-# database of 6_final stands without it.
+# The GDS stage fails until the partition has written its GDS. The 6_final
+# database does not need it.
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(wildcard $(PART_GDS))
 	$(call top_stage,6_gds,$(TOP_ENV) $(PYTHON_EXE) $(TOP_FLOW)/stream.py $(TOP_BUILD)/6_final.def $@)
 

@@ -2,13 +2,11 @@
 # wire_rc.tcl: signal wire capacitance fitted to the top's extraction
 # ============================================================================
 
-# The platform's figures come from small blocks. On the top's long wires they
-# gave 60 to 80% of the extracted capacitance, and 40% on Metal5, so repair
-# left slew and load misses that only extraction showed. These values are
-# fitted to the routed and extracted top of run r10-first-pass, per micron of
-# routed length on nets over 50 um. Resistance stays at the platform's. The
-# values apply from the clock tree stage on, so the placed database keeps the
-# platform's, from which htree.py models the drawn trunks.
+# Capacitance per micron of routed length is fitted to nets over 50 um in the
+# extracted top of run r10-first-pass, because the platform's values gave 60
+# to 80% of it and 40% on Metal5. Resistance stays at the platform's. These
+# values apply from the clock tree stage on, and htree.py models the drawn
+# trunks with the platform's.
 set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 2.5E-04
 set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 3.0E-04
 set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 2.5E-04
