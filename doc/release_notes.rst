@@ -61,8 +61,10 @@ IR drop summed                  pass, 0.314% on VSS
 
 The run's last step printed ``signoff: FAIL`` with every line above passing,
 because it compared the whole verdict line with ``SIGNOFF PASS``. Commit
-``3478ed7`` fixes that step, and run ``r13-release`` is recorded with run
-``r12-release``.
+``3478ed7`` fixes that step. Run ``r13-release``, from a clean clone of that
+commit, ended with ``signoff: every level and script passes`` after 4,197 s,
+and every figure of its sign-off reports and measurements equals that of run
+``r12-release``. It is recorded with run ``r12-release``.
 
 4 Release bars
 ==============

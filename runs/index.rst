@@ -32,6 +32,10 @@ Run                      Level     Stage        WNS (ns)      TNS (ns)  Hold (ns
 ``r10-first-pass``       dwe_top   GDS          -0.869        -7.17     met          0         0            290,903 um2 of cells
 ``r11-closure``          dwe_part  GDS          +0.243        0.00      +0.009       0         0            292,327 um2 of cells
 ``r11-closure``          dwe_top   GDS          +0.762        0.00      +0.068       0         0            316,321 um2 of cells
+``r12-release``          dwe_part  GDS          +0.069        0.00      +0.048       0         0            291,986 um2 of cells
+``r12-release``          dwe_top   GDS          +0.761        0.00      +0.063       0         0            316,513 um2 of cells
+``r13-release``          both      GDS          as r12        as r12    as r12       0         0            as r12
 =======================  ========  ===========  ============  ========  ===========  ========  ===========  ==========================
 
-Each run has a record beside this file under the run's name.
+Each run has a record beside this file under the run's name, and run
+``r13-release`` is recorded with ``r12-release``.
