@@ -321,6 +321,19 @@ copies before the frame's first fill flit. Payload bit 0 is the copy's bit of
 ``PART_ENABLE``. A disabled copy stops the clock of its filter datapath and is
 given no tiles. The bit is 0 after reset.
 
+A copy holds a tile from the first fill or descriptor flit of that tile
+addressed to it until the tile's last result word (``last`` set, ``source``
+equal to its ``position``) has left its inner edge. The sender must give a
+copy a configuration flit only while the copy holds no tile, because the flit
+can stop the filter clock while the window reads of a tile in progress go on,
+and the tile's results are then wrong or never sent. The outcome of a
+configuration flit at a copy that holds a tile is not defined, and the
+partition's RTL reports it as a failed assertion at ``inner_fill`` in
+simulation. The top keeps the rule, because it sends configuration flits only
+at a frame start, a frame start is accepted only while no frame is running
+(section 4.4), and a frame ends only after the last write response of its last
+tile (section 8.8), which follows the last result word of every tile.
+
 6 Result chain and credits
 ==========================
 
@@ -496,6 +509,8 @@ result chain in an inner copy    Own and forwarded words alternate when both wai
                                  two copies is free, and order within a copy is kept.
 credits                          A credit returns one cycle after its word leaves the receiver's buffer,
                                  and a sender with no credit waits.
+filter clock of a copy           A configuration flit reaches a copy only while the copy holds no tile
+                                 (section 5.3).
 mesh SRAM, ports A and B         Row n is written into slot n mod 3 only after tile row n - 3 has been
                                  read. The walker reads tile row t only once rows t and t + 1 are in.
 AXI write channels               Write data may lead or follow its address. Responses return in order.

@@ -294,4 +294,47 @@ module dwe_part #(
     .outer_res_credit (outer_res_credit)
   );
 
+  // ==========================================================================
+  // Configuration check
+  // ==========================================================================
+
+  // The check is left out of synthesis, because its logic, although removed
+  // as unloaded, still changed the mapping of the signed-off netlist.
+`ifndef SYNTHESIS
+
+  // A half is held from its first own fill or descriptor flit at the input
+  // until the last own word of its tile leaves the inner edge. Tiles leave in
+  // the order their halves were given, starting with half 0.
+  logic       own_flit;
+  logic       tile_flit;
+  logic       configuration_flit;
+  logic       tile_leaving;
+  logic [1:0] half_held;
+  logic       leaving_half;
+
+  assign own_flit           = inner_fill[79] && (inner_fill[76] == position);
+  assign tile_flit          = own_flit && !inner_fill[78];
+  assign configuration_flit = own_flit && (inner_fill[78:77] == 2'd2);
+  assign tile_leaving       = inner_res_valid && inner_res_last && (inner_res_source == position);
+
+  // The filter clock stops on a configuration flit while the window pipeline
+  // runs on, so a copy may be configured only while it holds no tile.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_held    <= 2'b00;
+      leaving_half <= 1'b0;
+    end else begin
+      if (tile_leaving) begin
+        half_held[leaving_half] <= 1'b0;
+        leaving_half            <= !leaving_half;
+      end
+      if (tile_flit)
+        half_held[inner_fill[75]] <= 1'b1;
+      assert (!(configuration_flit && (half_held != 2'b00)))
+        else $error("configuration flit while the copy holds a tile");
+    end
+  end
+
+`endif
+
 endmodule
