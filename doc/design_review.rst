@@ -14,8 +14,9 @@ worked through it step by step and its budgets were recomputed from the kit's
 LEF and Liberty data. Only faults that could be shown with a failing case were
 kept. Findings R1 to R8 come from that review, R9 and R12 to R15 from a second
 reading of the plan and the requirements, R10 from deriving the read-port
-figures of the specification and R11 from a global-route probe. Every fix is in
-the plan and in the Alfreton-DWE specification and interface specification.
+figures of the specification, R11 from a global-route probe and R16 from the
+mutant survivors of run r11-closure. Every fix is in the plan and in the
+Alfreton-DWE specification and interface specification.
 
 1 Findings
 ==========
@@ -104,6 +105,12 @@ R15    moderate  The plan gave no sign for the 12.4 mesh         Points are unsi
                  unsigned.                                       tile whose corner lies outside the plane are
                                                                  placed between the clamped corners, which the
                                                                  README lists as a limitation (section 1.1).
+R16    minor     A configuration flit at a copy that holds a     The interface specification (section 5.3)      RTL assertion at the partition's
+                 tile stops its filter clock while the window    allows a configuration flit only while the     ``inner_fill`` in every bench run, seen to
+                 reads go on. With a disable flit sent after     copy holds no tile. The top sends one only at  fail in run r14-config-rule, and
+                 the descriptor of the copy's first tile, the    a frame start, which waits for the last        ``+test=commands`` (frame 1 disables w0
+                 copy returned 2 of its 320 words and the bench  result word of every tile of the running       and e0 right after frame 0)
+                 ran into its watchdog.                          frame.
 =====  ========  ==============================================  =============================================  ==========================================
 
 2 Checked and found to hold
