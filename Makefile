@@ -108,10 +108,25 @@ $(PART_BUILD)/6_final.gds: $(PART_BUILD)/6_final.odb flow/common/stream_gds.py
 	$(call run_stage,6_gds,( $(PYTHON_EXE) flow/common/stream_gds.py $(PART_BUILD)/6_final.def $(PART) $@ \
 	  --lef $(KIT_LEF) --gds $(KIT_GDS) --allow-empty '$(SRAM_EMPTY_CELLS)' && cp $@ $(PART_BUILD)/views/$(PART).gds ))
 
-# Each corner's view is written in a session of its own.
-$(PART_BUILD)/views/dwe_part_fast.lib: $(PART_BUILD)/6_final.odb $(PART_FLOW)/views.tcl
-	$(call run_stage,6_views,for corner in slow typ fast; do \
-	  CORNER=$$corner $(PART_ENV) $(OPENROAD) -threads $(THREADS) -exit $(PART_FLOW)/views.tcl || exit 1; done)
+# Each corner's view is written in a session of its own, on the sign-off
+# command's extraction of that corner, so the partition's sign-off run comes
+# first and a view is never older than its SPEF.
+PART_SIGNOFF_SPEF    := build/signoff/dwe_part/parasitics
+PART_VIEW_SPEF_slow  := $(PART_SIGNOFF_SPEF)/slow_1p08V_125C.spef
+PART_VIEW_SPEF_typ   := $(PART_SIGNOFF_SPEF)/typ_1p20V_25C.spef
+PART_VIEW_SPEF_fast  := $(PART_SIGNOFF_SPEF)/fast_1p32V_m40C.spef
+PART_VIEW_SPEFS      := $(PART_VIEW_SPEF_slow) $(PART_VIEW_SPEF_typ) $(PART_VIEW_SPEF_fast)
+
+$(PART_SIGNOFF_SPEF)/%.spef:
+	@echo "$(PART): $@ is missing. It is written by the partition's sign-off run" \
+	  "(signoff run signoff/dwe_part.toml), which make signoff runs before the views."; exit 1
+
+$(foreach corner,slow typ fast,$(PART_BUILD)/views/dwe_part_$(corner).lib) &: $(PART_BUILD)/6_final.odb \
+  $(PART_FLOW)/views.tcl $(PART_VIEW_SPEFS)
+	@for spef in $(PART_VIEW_SPEFS); do test $$spef -nt $(PART_BUILD)/6_final.odb || \
+	  { echo "$(PART): $$spef is older than $(PART_BUILD)/6_final.odb; run the partition's sign-off again"; exit 1; }; done
+	$(call run_stage,6_views,( $(foreach corner,slow typ fast,CORNER=$(corner) VIEW_SPEF=$(PART_VIEW_SPEF_$(corner)) \
+	  $(PART_ENV) $(OPENROAD) -threads $(THREADS) -exit $(PART_FLOW)/views.tcl &&) true ))
 
 # ---- dwe_part checks and views ---------------------------------------------
 check_floorplan: $(PART_BUILD)/3_place.odb

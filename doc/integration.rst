@@ -67,19 +67,127 @@ File                     Content
 =======================  ==============================================================
 
 Each timing model is written in a session of its own, with no driving cell or
-load on the ports, so that the SoC's own drivers and loads apply. The SDC
+load on the ports, so that the SoC's own drivers and loads apply. The model
+writer sets the 5% OCV derates and the clock uncertainty aside, so every arc
+is a nominal delay at its corner and the SoC adds its own margins. The SDC
 files take the mean clock arrival at the registers from the sign-off
 command's SDC procedures (``at_mean_arrival``), which the SoC's timer must
 provide or replace with the figures of section 3. The views of run
 ``r12-release`` were collected by ``make handoff`` from its databases and
 sign-off runs after its whole sign-off.
 
+2.1 Parasitics and netlists of the views
+----------------------------------------
+
+Every timing model is built on the netlists and parasitics that are handed
+off beside it, as listed in the following table. The slow and fast SPEF files
+are those of the sign-off command's own extraction. The typical models read
+that run's typical extraction, which has nominal RC and is not handed off.
+
+============================  ==========================================================
+Model                         Built from
+============================  ==========================================================
+``dwe_part_CORNER.lib``       final database of the partition, with the partition's
+                              sign-off extraction of that corner
+``dwe_top_CORNER.lib``        netlists of the top and of the partition (``dwe_top.v``,
+                              ``dwe_part.v``), with the top's sign-off extraction and
+                              the partition's on each of the four copies, of that corner
+============================  ==========================================================
+
+The partition's views are therefore written after its sign-off run, and the
+top is built on them (``make signoff`` keeps that order). The views of
+release 1.0, collected in run ``r12-release``, were written before these
+changes from the flow's own nominal extraction, and fail the check of
+section 2.2. Views written by ``make views`` and ``make top_views`` from the
+databases and sign-off runs of run ``r13-release`` pass it, and take the
+place of the release 1.0 views at the next ``make handoff``.
+
+The top's models are written from the netlists of both levels, not from the
+top's database with the partitions' models. The model writer
+(``write_timing_model``, OpenROAD 26Q2) takes the clock-tree path of a model
+from the clock network alone. Where the earliest or latest register is the
+clock pin of a hardened block, it writes the arrival at that pin and leaves
+out the block's own tree, although it chose that pin by the arrival with the
+tree. For that reason the views of run ``r12-release`` gave 0.22 to 0.85 ns
+at fast, with a maximum below the minimum on the falling edge. Read from both
+netlists, every register is a cell of its own and the clock-tree path is that
+of the registers.
+
+``rst_n`` has no arc in the top's models. Its constraint is a maximum delay of
+4.0 ns to the synchronizer with no hold check (section 4), which a Liberty
+arc can't hold. The model writer turned it into a setup arc against ``clk``
+less the clock latency (-1.60 ns at slow in run ``r12-release``), which would
+have let the SoC take more than 10 ns.
+
+2.2 Views check
+---------------
+
+``make views_check`` holds each model, placed alone in a harness with the
+block's ports, to static timing of the final netlists with the same sign-off
+extraction at the same corner. Both sides are timed with no OCV and no
+uncertainty, a load of 10 fF on every output and no input delay. The check
+compares the earliest and latest clock arrival at the registers, the setup
+and hold of inputs, and the earliest and latest clock-to-output delay of
+outputs on the ports in the following table, at slow, typical and fast.
+
+=============  ==================================================================================
+Level          Ports
+=============  ==================================================================================
+``dwe_part``   ``inner_fill[0]``, ``inner_fill[79]``, ``inner_res_credit``, ``outer_res_data[0]``,
+               ``outer_res_data[31]``, ``outer_res_valid``, ``outer_res_last``, ``rst_n``,
+               ``position``, ``scan_en``, ``scan_in[0]``, ``scan_in[3]``, ``outer_fill[0]``,
+               ``outer_fill[79]``, ``outer_res_credit``, ``inner_res_data[0]``,
+               ``inner_res_data[31]``, ``inner_res_valid``, ``inner_res_last``, ``scan_out[0]``,
+               ``scan_out[3]``
+``dwe_top``    ``axi_arready``, ``axi_rvalid``, ``axi_rdata[0]``, ``axi_rdata[63]``,
+               ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``cmd_tdata[0]``,
+               ``cmd_tdata[31]``, ``cmd_tvalid``, ``cmd_tlast``, ``sts_tready``, ``scan_en``,
+               ``scan_in[0]``, ``rst_n`` (no arc allowed), ``axi_arvalid``, ``axi_araddr[31]``,
+               ``axi_rready``, ``axi_awvalid``, ``axi_awaddr[31]``, ``axi_wdata[0]``,
+               ``axi_wdata[63]``, ``axi_wvalid``, ``axi_bready``, ``cmd_tready``, ``sts_tvalid``,
+               ``sts_tdata[0]``, ``sts_tlast``, ``scan_out[0]``, ``scan_out[7]``
+=============  ==================================================================================
+
+Every item must agree within 20 ps. A correct model differs from the layout
+only where the writer rebuilds an output's delay table from the port driver's
+own table, by up to 9 ps in the table below, and 20 ps is less than half of
+the 50 ps hold uncertainty. An earliest output change that comes before the
+model's single delay by more than 20 ps is listed as beyond the model, and
+every such output of the layout must be given in section 4.1. The check ends
+with ``views check: PASS`` or ``views check: FAIL``, and ``make signoff`` runs
+it after the top's views. Its results on the databases and sign-off runs of
+run ``r13-release`` are in the following table.
+
+=============  ====================================  ==============================
+Level, corner  Release 1.0 views (r12-release)       Current scripts (r13-release)
+=============  ====================================  ==============================
+dwe_part slow  38 of 44 fail, ``rst_n`` setup        44 pass, worst 0.5 ps
+               199 ps low
+dwe_part typ   44 pass, worst 0.5 ps                 44 pass, worst 0.5 ps
+dwe_part fast  26 of 44 fail, ``outer_res_valid``    44 pass, worst 0.4 ps
+               setup 63 ps high
+dwe_top slow   53 of 62 fail, earliest clock         61 pass, worst 7.6 ps, 1 beyond
+               arrival 1,500 ps low
+dwe_top typ    3 of 62 fail, latest clock            61 pass, worst 8.5 ps, 1 beyond
+               arrival 1,090 ps low
+dwe_top fast   34 of 62 fail, latest clock           61 pass, worst 8.6 ps, 1 beyond
+               arrival 751 ps low
+=============  ====================================  ==============================
+
+Both columns are timed against the same layout and extraction of run
+``r13-release``, which has the same RTL, scripts and figures as run
+``r12-release``. The typical views of the partition agree in both columns,
+because its typical extraction is the same nominal extraction that the
+release 1.0 views read at every corner. The item beyond the model is the
+earliest change of ``cmd_tready``, which section 4.1 gives.
+
 3 Clock
 =======
 
 ``clk`` enters at the north pin and drives the H-tree root buffer through a
 575.84 um TopMetal1 drop, which also carries an antenna diode beside the root.
-Its input capacitance in the slow timing model is 0.101 pF. The port budgets
+Its input capacitance in the slow timing model is 0.111 pF with the sign-off
+extraction (0.101 pF in the release 1.0 model). The port budgets
 count from the mean clock arrival at the top's registers, so the SoC balances
 its own registers on the block's ports against that arrival. The figures of run
 ``r12-release`` are in the following table.
@@ -103,11 +211,24 @@ registers of both levels at about one arrival. The tree is described in the
 hand-off note Clock H-tree, section 1. Scan shift uses the same pin at 40 ns
 (25 MHz).
 
-The SoC must balance against the arrivals in this table, not against the
-clock-tree path of the top's Liberty views. Those views give 0.22 to 0.85 ns
-at fast and 0.45 to 2.05 ns at slow, with a maximum below the minimum on some
-edges. Their cause was not found, and they are a known fault of the hand-off
-views.
+The clock-tree path of the top's timing models gives the earliest and latest
+arrival at the registers of both levels and the SRAM clock pins, without OCV.
+The values of the models written from the databases and sign-off runs of run
+``r13-release`` (section 2.1) are in the following table, for a rising edge at
+``clk``. Those of the release 1.0 models (run ``r12-release``) were wrong,
+at 0.22 to 0.85 ns at fast and 0.45 to 2.05 ns at slow, and the SoC must not
+balance against them.
+
+=======================================  ==========  ==========  ==========
+Clock-tree path of ``dwe_top``           Slow        Typical     Fast
+=======================================  ==========  ==========  ==========
+``min_clock_tree_path`` (rise)           1.954 ns    1.253 ns    0.847 ns
+``max_clock_tree_path`` (rise)           2.165 ns    1.397 ns    0.977 ns
+=======================================  ==========  ==========  ==========
+
+The insertion delay in the first table is larger. It counts the 5% late
+derate and the ``sg13g2_buf_4`` that the constraints put on ``clk``, both of
+which the models leave to the SoC, and it reads the flow's nominal extraction.
 
 4 Port timing
 =============
@@ -134,6 +255,29 @@ register, so no output of the read channel depends combinationally on an
 input. The fixed AXI4 fields that are not brought out as ports (IDs, size,
 burst type, strobes) are tied at the NoC port as section 1.1 of the
 Alfreton-DWE interface specification states.
+
+The timing models carry no arc on ``rst_n`` (section 2.1), so the SoC must
+constrain its reset path to the budget in the table above by its own SDC.
+
+4.1 Earliest output changes
+---------------------------
+
+A Liberty arc holds one clock-to-output delay for each edge, and the model
+writer takes it from the latest path, so an output whose paths differ in
+depth changes earlier than the timing models say. The views check lists every
+such output whose earliest change comes more than 20 ps before its latest
+(section 2.2). Only ``cmd_tready`` does, because it is decoded from several
+of the command decoder's registers through logic of different depth. Its arrivals after the rising edge at
+``clk`` are in the following table, from the layout of run ``r13-release``
+with a load of 10 fF and no OCV. The SoC must check hold on ``cmd_tready``
+against the earliest arrival, not against the timing model.
+
+==================  ==========  ==========  ==========
+``cmd_tready``      Slow        Typical     Fast
+==================  ==========  ==========  ==========
+earliest change     3.070 ns    1.904 ns    1.270 ns
+latest change       5.103 ns    3.135 ns    2.043 ns
+==================  ==========  ==========  ==========
 
 5 Reset
 =======

@@ -7,14 +7,15 @@ HANDOFF       := build/handoff
 TOP_VIEWS     ?= $(TOP_BUILD)/views
 RELEASE_RUN   ?= r10-first-pass
 
-# Sign-off's own extraction, maximum RC at slow and minimum RC at fast
+# Sign-off's own extraction, maximum RC at slow, typical RC at typ and minimum RC at fast
 PART_SIGNOFF_OUT ?= build/signoff/dwe_part
 TOP_SIGNOFF_OUT  ?= build/signoff/dwe_top
 SPEF_slow        := parasitics/slow_1p08V_125C.spef
+SPEF_typ         := parasitics/typ_1p20V_25C.spef
 SPEF_fast        := parasitics/fast_1p32V_m40C.spef
 
 SIM_RESULTS     := scan_shift_part scan_shift_top reset_four_state
-MEASURE_RESULTS := flat_timing hop_hold clock utilization hold_buffers current_density ir_total
+MEASURE_RESULTS := flat_timing hop_hold clock utilization hold_buffers current_density ir_total views_check
 
 .PHONY: signoff signoff_results handoff top_views budgets htree_image
 
@@ -24,19 +25,24 @@ step_log = $(if $(dry_run),,2>&1 | tee $(SIGNOFF_LOG)/$(1).log)
 
 # ---- whole rebuild and sign-off --------------------------------------------
 # Each level is built by a make of its own, because the top reads the
-# partition's views only when they exist as its makefile is read. A failed
-# build stops here. After it, both sign-off runs and every script run whatever
-# the others gave, and the last step prints each result and fails unless both
-# levels say SIGNOFF PASS and every script passes. OPEN exits 0 from signoff,
-# so the verdict line itself is tested.
+# partition's views only when they exist as its makefile is read. The
+# partition's views are written from its sign-off run's extraction, so that
+# run comes between the partition's build and the top's. A failed build stops
+# here. After it, the top's sign-off run, its views and every script run
+# whatever the others gave, and the last step prints each result and fails
+# unless both levels say SIGNOFF PASS and every script passes. OPEN exits 0
+# from signoff, so the verdict line itself is tested.
 signoff:
-	$(MAKE) synth floorplan place cts route final gds views
-	$(MAKE) top_synth top_floorplan top_place top_cts top_route top_final top_gds
+	$(MAKE) synth floorplan place cts route final gds
 	@rm -rf $(SIGNOFF_LOG) && mkdir -p $(SIGNOFF_LOG)
 	-$(SIGNOFF) run signoff/dwe_part.toml --record 2>&1 | tee $(SIGNOFF_LOG)/dwe_part.log
+	$(MAKE) views
+	$(MAKE) top_synth top_floorplan top_place top_cts top_route top_final top_gds
 	-$(SIGNOFF) run signoff/dwe_top.toml --record 2>&1 | tee $(SIGNOFF_LOG)/dwe_top.log
+	-$(MAKE) top_views $(call step_log,top_views)
 	-$(MAKE) -k sim_checks $(call step_log,sim_checks)
 	-$(MAKE) -k measure $(call step_log,measure)
+	-$(MAKE) views_check $(call step_log,views_check)
 	$(MAKE) signoff_results
 
 # The verdict lines and script results of the logs in SIGNOFF_LOG
@@ -49,23 +55,39 @@ signoff_results:
 	done; \
 	for script in $(SIM_RESULTS) $(MEASURE_RESULTS); do \
 	  name=$$script; case " $(MEASURE_RESULTS) " in *" $$script "*) name=$${script//_/ };; esac; \
-	  result=$$(grep -h "^$$name: " $(SIGNOFF_LOG)/sim_checks.log $(SIGNOFF_LOG)/measure.log 2>/dev/null | tail -1); \
+	  result=$$(grep -h "^$$name: " $(SIGNOFF_LOG)/sim_checks.log $(SIGNOFF_LOG)/measure.log \
+	    $(SIGNOFF_LOG)/views_check.log 2>/dev/null | tail -1); \
 	  outcome=$${result#*: }; printf '  %-18s %s\n' $$script "$${outcome:-no result}"; \
 	  case "$$outcome" in PASS*|pass*) ;; *) status=1;; esac; \
 	done; \
 	test $$status -eq 0 && echo "signoff: every level and script passes" || { echo "signoff: FAIL"; exit 1; }
 
 # ---- top views -------------------------------------------------------------
-# The assembled top as one block for the SoC: an abstract and a timing model
-# of each corner, each corner in a session of its own.
+# The assembled top as one block for the SoC. The abstract is written from the
+# database. Each corner's timing model is written by sta in a session of its
+# own, from the netlists of both levels and the sign-off extraction of both at
+# that corner, which are the netlists and SPEF files handed off.
+TOP_VIEW_SPEFS := $(foreach level,$(PART_SIGNOFF_OUT) $(TOP_SIGNOFF_OUT),\
+  $(foreach corner,slow typ fast,$(level)/$(SPEF_$(corner))))
+
+$(TOP_SIGNOFF_OUT)/parasitics/%.spef:
+	@echo "$(TOP): $@ is missing. It is written by the top's sign-off run" \
+	  "(signoff run signoff/dwe_top.toml), which make signoff runs before the views."; exit 1
+
 top_views: $(TOP_VIEWS)/dwe_top_fast.lib
 
-$(TOP_VIEWS)/dwe_top.lef $(TOP_VIEWS)/dwe_top_fast.lib &: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/views.tcl
+$(TOP_VIEWS)/dwe_top.lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/dwe_top_$(corner).lib) &: \
+  $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.v $(PART_BUILD)/views/dwe_part.v $(TOP_FLOW)/views.tcl $(TOP_VIEW_SPEFS)
+	@for spef in $(filter $(TOP_SIGNOFF_OUT)/%,$(TOP_VIEW_SPEFS)); do test $$spef -nt $(TOP_BUILD)/6_final.odb || \
+	  { echo "$(TOP): $$spef is older than $(TOP_BUILD)/6_final.odb; run the top's sign-off again"; exit 1; }; done
 	@mkdir -p $(TOP_VIEWS); echo "$(TOP): views in $(TOP_VIEWS)"
-	@for corner in slow typ fast; do \
-	  CORNER=$$corner TOP_VIEWS=$(TOP_VIEWS) PART_VIEWS=$(PART_VIEWS) THREADS=$(TOP_THREADS) \
-	  $(TOP_OPENROAD) $(TOP_FLOW)/views.tcl > $(TOP_VIEWS)/$$corner.log 2>&1 \
-	  || { tail -30 $(TOP_VIEWS)/$$corner.log; exit 1; }; done
+	@VIEW=abstract TOP_VIEWS=$(TOP_VIEWS) $(TOP_OPENROAD) $(TOP_FLOW)/views.tcl > $(TOP_VIEWS)/abstract.log 2>&1 \
+	  || { tail -30 $(TOP_VIEWS)/abstract.log; exit 1; }
+	@$(foreach corner,slow typ fast,VIEW=$(corner) TOP_VIEWS=$(TOP_VIEWS) TOP_NETLIST=$(TOP_BUILD)/6_final.v \
+	  PART_NETLIST=$(PART_BUILD)/views/dwe_part.v TOP_SPEF=$(TOP_SIGNOFF_OUT)/$(SPEF_$(corner)) \
+	  PART_SPEF=$(PART_SIGNOFF_OUT)/$(SPEF_$(corner)) \
+	  $(STA) -no_init -no_splash -threads $(TOP_THREADS) -exit $(TOP_FLOW)/views.tcl > $(TOP_VIEWS)/$(corner).log 2>&1 \
+	  || { tail -30 $(TOP_VIEWS)/$(corner).log; exit 1; };)
 
 # ---- hand-off --------------------------------------------------------------
 # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, as SOURCE:NAME. The

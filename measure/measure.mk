@@ -37,7 +37,7 @@ MEASURE_PLACED_LIB     ?= build/dwe_top/abstract/dwe_part_slow.lib
 require = @for file in $(1); do test -f $$file || { echo "missing input file: $$file"; exit 1; }; done
 
 .PHONY: measure measure_placed flat_timing hop_hold clock_report utilization hold_buffers \
-        current_density ir_total placed_timing
+        current_density ir_total placed_timing views_check
 
 measure: flat_timing hop_hold clock_report utilization hold_buffers current_density ir_total
 
@@ -138,3 +138,61 @@ measure_placed: placed_timing
 	$(MEASURE_ODB_PY) measure/hold_buffers.py --level dwe_part=$(MEASURE_PLACED_PART) \
 	  --level dwe_top=$(MEASURE_PLACED_TOP) --out $(PLACED)/hold_buffers.txt || status=1; \
 	exit $$status
+
+# ---- timing views against the layout ---------------------------------------
+# Each level's Liberty view of each corner is timed in a harness and held to
+# its final netlist with the sign-off extraction of that corner. Point
+# VIEWS_CHECK_PART and VIEWS_CHECK_TOP at another set of views to judge them.
+VIEWS_CHECK_PART ?= build/dwe_part/views
+VIEWS_CHECK_TOP  ?= build/dwe_top/views
+VIEWS_CHECK_WORK ?= $(MEASURE_BUILD)/views
+VIEWS_SPEF_slow  := slow_1p08V_125C.spef
+VIEWS_SPEF_typ   := typ_1p20V_25C.spef
+VIEWS_SPEF_fast  := fast_1p32V_m40C.spef
+
+VIEWS_PART_INPUTS  := clk inner_fill[0] inner_fill[79] inner_res_credit outer_res_data[0] outer_res_data[31] \
+                      outer_res_valid outer_res_last rst_n position scan_en scan_in[0] scan_in[3]
+VIEWS_PART_OUTPUTS := outer_fill[0] outer_fill[79] outer_res_credit inner_res_data[0] inner_res_data[31] \
+                      inner_res_valid inner_res_last scan_out[0] scan_out[3]
+VIEWS_TOP_INPUTS   := clk axi_arready axi_rvalid axi_rdata[0] axi_rdata[63] axi_awready axi_wready axi_bvalid \
+                      cmd_tdata[0] cmd_tdata[31] cmd_tvalid cmd_tlast sts_tready scan_en scan_in[0]
+VIEWS_TOP_OUTPUTS  := axi_arvalid axi_araddr[31] axi_rready axi_awvalid axi_awaddr[31] axi_wdata[0] \
+                      axi_wdata[63] axi_wvalid axi_bready cmd_tready sts_tvalid sts_tdata[0] sts_tlast \
+                      scan_out[0] scan_out[7]
+
+# The top's rst_n is asynchronous, bounded by a maximum delay that no Liberty
+# arc can carry, so its view must have no arc on it.
+VIEWS_PART_UNTIMED :=
+VIEWS_TOP_UNTIMED  := rst_n
+
+# $(1) level, $(2) corner, $(3) side, then the session's own variables
+views_session = CHECK_LEVEL=$(1) CHECK_CORNER=$(2) CHECK_SIDE=$(3) CHECK_OUT=$(VIEWS_CHECK_WORK)/$(1)_$(2)_$(3).txt \
+  CHECK_INPUTS="$(VIEWS_$(if $(filter dwe_top,$(1)),TOP,PART)_INPUTS)" \
+  CHECK_OUTPUTS="$(VIEWS_$(if $(filter dwe_top,$(1)),TOP,PART)_OUTPUTS)" \
+  CHECK_UNTIMED="$(VIEWS_$(if $(filter dwe_top,$(1)),TOP,PART)_UNTIMED)" $(4) \
+  $(STA) -no_init -no_splash -threads $(MEASURE_THREADS) -exit measure/views_check.tcl \
+  > $(VIEWS_CHECK_WORK)/$(1)_$(2)_$(3).log 2>&1 || echo "views check: session $(1) $(2) $(3) failed"
+
+views_layout = PART_NETLIST=$(MEASURE_PART_NETLIST) TOP_NETLIST=$(MEASURE_TOP_NETLIST) \
+  PART_SPEF=$(MEASURE_PART_SIGNOFF)/parasitics/$(VIEWS_SPEF_$(1)) TOP_SPEF=$(MEASURE_TOP_SIGNOFF)/parasitics/$(VIEWS_SPEF_$(1))
+
+# Every session runs. A missing or failed session leaves no result, which the
+# comparison counts as a failure.
+VIEWS_CHECK_OUT  ?= $(MEASURE_BUILD)/views_check.txt
+
+views_check:
+	@rm -rf $(VIEWS_CHECK_WORK) && mkdir -p $(VIEWS_CHECK_WORK)
+	@$(MEASURE_PYTHON) measure/views_check.py harness --netlist $(MEASURE_PART_NETLIST) --module dwe_part \
+	  --out $(VIEWS_CHECK_WORK)/dwe_part_harness.v || echo "views check: no harness for dwe_part"
+	@$(MEASURE_PYTHON) measure/views_check.py harness --netlist $(MEASURE_TOP_NETLIST) --module dwe_top \
+	  --out $(VIEWS_CHECK_WORK)/dwe_top_harness.v || echo "views check: no harness for dwe_top"
+	@$(foreach corner,slow typ fast,\
+	  $(call views_session,dwe_part,$(corner),layout,$(call views_layout,$(corner))); \
+	  $(call views_session,dwe_part,$(corner),view,VIEW_LIB=$(VIEWS_CHECK_PART)/dwe_part_$(corner).lib \
+	    HARNESS=$(VIEWS_CHECK_WORK)/dwe_part_harness.v); \
+	  $(call views_session,dwe_top,$(corner),layout,$(call views_layout,$(corner))); \
+	  $(call views_session,dwe_top,$(corner),view,VIEW_LIB=$(VIEWS_CHECK_TOP)/dwe_top_$(corner).lib \
+	    HARNESS=$(VIEWS_CHECK_WORK)/dwe_top_harness.v);)
+	$(MEASURE_PYTHON) measure/views_check.py compare --notes doc/integration.rst --out $(VIEWS_CHECK_OUT) \
+	  $(foreach level,dwe_part dwe_top,$(foreach corner,slow typ fast,\
+	  --pair $(level)/$(corner)=$(VIEWS_CHECK_WORK)/$(level)_$(corner)_layout.txt,$(VIEWS_CHECK_WORK)/$(level)_$(corner)_view.txt))

@@ -132,6 +132,12 @@ delay cells inserted (``sg13g2_buf_4``)                4
 mean arrival of the top's registers, with them         2.171 ns
 =====================================================  =================
 
+The partition's views are now written on its sign-off extraction, with
+maximum RC at slow, where run ``r12-release`` read the flow's nominal one. On
+the databases of run ``r13-release`` the slow view gives 1.385 to 1.599 ns for
+the same tree, so the target of the top's registers moves 15 ps later at the
+next rebuild.
+
 Every H-tree buffer, the diode, the delay cells and the nets ``clk`` and
 ``clk_htree_*`` are dont-touch in the later stages, so no repair resizes,
 buffers or reroutes them.

@@ -18,7 +18,10 @@ set sram_lib(fast) $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib
 read_db $build/6_final.odb
 read_liberty $cell_lib($corner)
 read_liberty $sram_lib($corner)
-read_spef $build/views/dwe_part.spef
+
+# The sign-off extraction of this corner, as handed off (maximum RC at slow,
+# minimum RC at fast and typical RC at typ)
+read_spef $::env(VIEW_SPEF)
 
 set ::clock_tree_built 1
 set ::timing_view 1
