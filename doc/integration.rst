@@ -360,6 +360,26 @@ their Liberty views carry no power data, so the top's own logic and its two
 SRAMs take about 26.0 mW. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
+The timing models of both levels carry no power data, because the model
+writer writes none. In their place, the partition's power at each corner is
+given in the following table. It was reported by ``make part_power`` on the
+final database of run ``r13-release``, with the activity of that run's
+partition sign-off (the same workload) and its sign-off extraction of each
+corner. The typical total is 0.4% below the sign-off power check's 42.91 mW
+for the same database. The whole block's power is given at the typical corner
+only.
+
+==========  ===============  ==========  ===========  ==========  ==========
+Corner      PVT              Internal    Switching    Leakage     Total
+==========  ===============  ==========  ===========  ==========  ==========
+slow        1.08 V, 125 C    27.68 mW    7.05 mW      25.0 uW     34.75 mW
+typical     1.20 V, 25 C     34.20 mW    8.52 mW      5.2 uW      42.73 mW
+fast        1.32 V, -40 C    42.84 mW    10.17 mW     12.5 uW     53.02 mW
+==========  ===============  ==========  ===========  ==========  ==========
+
+The SRAMs are taken at their kit corners, which for the fast corner is
+1.32 V and -55 C.
+
 7 Scan and test
 ===============
 

@@ -37,7 +37,7 @@ MEASURE_PLACED_LIB     ?= build/dwe_top/abstract/dwe_part_slow.lib
 require = @for file in $(1); do test -f $$file || { echo "missing input file: $$file"; exit 1; }; done
 
 .PHONY: measure measure_placed flat_timing hop_hold clock_report utilization hold_buffers \
-        current_density ir_total placed_timing views_check
+        current_density ir_total placed_timing views_check part_power
 
 measure: flat_timing hop_hold clock_report utilization hold_buffers current_density ir_total
 
@@ -196,3 +196,18 @@ views_check:
 	$(MEASURE_PYTHON) measure/views_check.py compare --notes doc/integration.rst --out $(VIEWS_CHECK_OUT) \
 	  $(foreach level,dwe_part dwe_top,$(foreach corner,slow typ fast,\
 	  --pair $(level)/$(corner)=$(VIEWS_CHECK_WORK)/$(level)_$(corner)_layout.txt,$(VIEWS_CHECK_WORK)/$(level)_$(corner)_view.txt))
+
+# ---- partition power by corner ---------------------------------------------
+# The partition's views carry no power, so its power at each corner is
+# reported here for the integration notes, with the activity of its sign-off
+# run's sustained workload and that run's extraction.
+part_power:
+	$(call require,$(MEASURE_PART_ODB) $(MEASURE_PART_SIGNOFF)/activity/activity.tcl \
+	  $(foreach corner,slow typ fast,$(MEASURE_PART_SIGNOFF)/parasitics/$(VIEWS_SPEF_$(corner))))
+	@mkdir -p $(MEASURE_BUILD)/power
+	@$(foreach corner,slow typ fast,POWER_CORNER=$(corner) POWER_OUT=$(MEASURE_BUILD)/power/$(corner).txt \
+	  PART_ODB=$(MEASURE_PART_ODB) PART_SPEF=$(MEASURE_PART_SIGNOFF)/parasitics/$(VIEWS_SPEF_$(corner)) \
+	  PART_ACTIVITY=$(MEASURE_PART_SIGNOFF)/activity/activity.tcl \
+	  $(OPENROAD) -no_init -threads $(MEASURE_THREADS) -exit measure/part_power.tcl \
+	  > $(MEASURE_BUILD)/power/$(corner).log 2>&1 || { tail -20 $(MEASURE_BUILD)/power/$(corner).log; exit 1; };)
+	cat $(foreach corner,slow typ fast,$(MEASURE_BUILD)/power/$(corner).txt) | tee $(MEASURE_BUILD)/part_power.txt
