@@ -121,8 +121,7 @@ $(PART_SIGNOFF_SPEF)/%.spef:
 	@echo "$(PART): $@ is missing. It is written by the partition's sign-off run" \
 	  "(signoff run signoff/dwe_part.toml), which make signoff runs before the views."; exit 1
 
-$(foreach corner,slow typ fast,$(PART_BUILD)/views/dwe_part_$(corner).lib) &: $(PART_BUILD)/6_final.odb \
-  $(PART_FLOW)/views.tcl $(PART_VIEW_SPEFS)
+$(PART_BUILD)/views/dwe_part_fast.lib: $(PART_BUILD)/6_final.odb $(PART_FLOW)/views.tcl $(PART_VIEW_SPEFS)
 	@for spef in $(PART_VIEW_SPEFS); do test $$spef -nt $(PART_BUILD)/6_final.odb || \
 	  { echo "$(PART): $$spef is older than $(PART_BUILD)/6_final.odb; run the partition's sign-off again"; exit 1; }; done
 	$(call run_stage,6_views,( $(foreach corner,slow typ fast,CORNER=$(corner) VIEW_SPEF=$(PART_VIEW_SPEF_$(corner)) \
