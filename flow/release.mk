@@ -25,20 +25,26 @@ step_log = $(if $(dry_run),,2>&1 | tee $(SIGNOFF_LOG)/$(1).log)
 
 # ---- whole rebuild and sign-off --------------------------------------------
 # Each level is built by a make of its own, because the top reads the
-# partition's views only when they exist as its makefile is read. The
-# partition's views are written from its sign-off run's extraction, so that
-# run comes between the partition's build and the top's. A failed build stops
-# here. After it, the top's sign-off run, its views and every script run
-# whatever the others gave, and the last step prints each result and fails
-# unless both levels say SIGNOFF PASS and every script passes. OPEN exits 0
-# from signoff, so the verdict line itself is tested.
+# partition's views only when they exist as its makefile is read. A release
+# run compares its figures with runs/signoff.csv and cannot write it, so a run
+# of the recorded checks alone writes the record first. The release run then
+# fills build/signoff/NAME, which the views, the top's levels check and the
+# hand-off read. After the partition's build every step runs whatever the
+# others gave, and signoff_results fails unless each verdict and script is as
+# expected. OPEN exits 0 from signoff, so the verdict line itself is tested.
+RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions
+
 signoff:
 	$(MAKE) synth floorplan place cts route final gds
 	@rm -rf $(SIGNOFF_LOG) && mkdir -p $(SIGNOFF_LOG)
-	-$(SIGNOFF) run signoff/dwe_part.toml --record 2>&1 | tee $(SIGNOFF_LOG)/dwe_part.log
+	-$(SIGNOFF) run signoff/dwe_part.toml --record --only $(RECORD_CHECKS) --out build/signoff/dwe_part.record \
+	  2>&1 | tee $(SIGNOFF_LOG)/dwe_part.record.log
+	-$(SIGNOFF) run signoff/dwe_part.toml --release 2>&1 | tee $(SIGNOFF_LOG)/dwe_part.log
 	$(MAKE) views
 	$(MAKE) top_synth top_floorplan top_place top_cts top_route top_final top_gds
-	-$(SIGNOFF) run signoff/dwe_top.toml --record 2>&1 | tee $(SIGNOFF_LOG)/dwe_top.log
+	-$(SIGNOFF) run signoff/dwe_top.toml --record --only $(RECORD_CHECKS) --out build/signoff/dwe_top.record \
+	  2>&1 | tee $(SIGNOFF_LOG)/dwe_top.record.log
+	-$(SIGNOFF) run signoff/dwe_top.toml --release 2>&1 | tee $(SIGNOFF_LOG)/dwe_top.log
 	-$(MAKE) top_views $(call step_log,top_views)
 	-$(MAKE) -k sim_checks $(call step_log,sim_checks)
 	-$(MAKE) -k measure $(call step_log,measure)
@@ -48,10 +54,11 @@ signoff:
 # The verdict lines and script results of the logs in SIGNOFF_LOG
 signoff_results:
 	@status=0; echo; echo "signoff: results (logs in $(SIGNOFF_LOG))"; \
-	for level in dwe_part dwe_top; do \
-	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOG)/$$level.log 2>/dev/null | tail -1); \
-	  printf '  %-18s %s\n' $$level "$${verdict:-no verdict}"; \
-	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1;; esac; \
+	for run in dwe_part.record:PARTIAL dwe_part:PASS dwe_top.record:PARTIAL dwe_top:PASS; do \
+	  log=$${run%%:*}; want=$${run#*:}; \
+	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOG)/$$log.log 2>/dev/null | tail -1); \
+	  printf '  %-18s %s\n' $$log "$${verdict:-no verdict}"; \
+	  case "$$verdict" in "SIGNOFF $$want "*) ;; *) status=1;; esac; \
 	done; \
 	for script in $(SIM_RESULTS) $(MEASURE_RESULTS); do \
 	  name=$$script; case " $(MEASURE_RESULTS) " in *" $$script "*) name=$${script//_/ };; esac; \
