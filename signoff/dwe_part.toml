@@ -55,7 +55,7 @@ load_ff   = 10
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# the mesh SRAM of the top, needed by the top-level bench that tests the partition
+# the mesh SRAM of the top, needed by the extra bench at the top level
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -69,9 +69,16 @@ stage  = "layout"
 reason = "scan flops and chains are added after synthesis"
 
 # ---------------------------------------------------------------------------
-# Partition bench at its own ports
+# Top-level bench, with the partition where it stands in the top
 # ---------------------------------------------------------------------------
 [[extra_bench]]
-top      = "dwe_part_tb"
-files    = ["tb/dwe_part_tb.sv"]
-plusargs = ["+test=part_inner", "+test=part_inner +seed=2 +drain=15", "+test=part_outer +seed=3 +drain=25"]
+top      = "dwe_tb"
+files    = ["rtl/dwe_sram_2p256x32.sv", "rtl/dwe_reset_sync.sv", "rtl/dwe_reset_register.sv",
+            "rtl/dwe_top_decoder.sv", "rtl/dwe_top_output.sv", "rtl/dwe_top_scheduler.sv",
+            "rtl/dwe_top_status.sv", "rtl/dwe_top_walker.sv", "rtl/dwe_top.sv",
+            "tb/dwe_tb_pkg.sv", "tb/dwe_tb_memory.sv", "tb/dwe_tb_command.sv",
+            "tb/dwe_tb_status.sv", "tb/dwe_tb.sv"]
+plusargs = ["+test=identity", "+test=workload", "+test=banded", "+test=edges", "+test=axi",
+            "+test=axi +case=edges +seed=2 +read_errors=20", "+test=commands",
+            "+test=commands +seed=3 +latency=1 +sts_gaps=90", "+test=reset",
+            "+test=reset +seed=2 +cmd_gaps=30 +ar_gaps=30 +r_gaps=30 +aw_gaps=30 +w_gaps=30 +b_gaps=30 +sts_gaps=30"]
