@@ -41,7 +41,9 @@
     "plusargs": [
       "+test=part_inner",
       "+test=part_inner +seed=2 +drain=15",
-      "+test=part_outer +seed=3 +drain=25"
+      "+test=part_outer +seed=3 +drain=25",
+      "+test=part_inner +seed=4 +enable_delay=400",
+      "+test=part_outer +seed=5 +enable_delay=150"
     ]
   },
   "spec": "doc/spec.rst",

@@ -101,16 +101,52 @@ module dwe_part_tb;
     return flit[79] && flit[78:77] == 2'd1 && flit[76] == position && flit[74];
   endfunction
 
+  function automatic bit own_configuration(input logic [79:0] flit);
+    return flit[79] && flit[78:77] == 2'd2 && flit[76] == position;
+  endfunction
+
+  // Late enable: the copy's enabling flit is held back until its first tile
+  // has been described and enable_delay more cycles have passed.
+  int          enable_delay = 0;
+  int          delay_left   = 0;
+  bit          enable_held  = 1'b0;
+  bit          enabled      = 1'b0;
+  bit          ever_enabled = 1'b0;
+  logic [79:0] held_flit;
+
+  task automatic send(input logic [79:0] flit);
+    inner_fill <= flit;
+    if (own_tile_end(flit)) begin
+      own_started++;
+      if (enable_held && own_started == 1) delay_left = enable_delay;
+    end
+    if (own_configuration(flit)) begin
+      enabled = flit[0];
+      if (flit[0]) ever_enabled = 1'b1;
+    end
+  endtask
+
   // A half is given a new tile only once its previous tile has left the copy
   always @(posedge clk) begin
-    if (driving && flit_index < flit_count
-        && !(own_fill(flits[flit_index]) && own_started >= own_finished + 2)
-        && $urandom_range(99) < 80) begin
-      inner_fill <= flits[flit_index];
-      if (own_tile_end(flits[flit_index])) own_started++;
+    inner_fill <= '0;
+    if (driving && enable_held && own_started >= 1) begin
+      if (delay_left > 0) begin
+        delay_left--;
+      end else begin
+        send(held_flit);
+        enable_held = 1'b0;
+      end
+    end else if (driving && flit_index < flit_count
+                 && !(own_fill(flits[flit_index]) && own_started >= own_finished + 2)
+                 && $urandom_range(99) < 80) begin
+      if (enable_delay > 0 && !ever_enabled && !enable_held
+          && own_configuration(flits[flit_index]) && flits[flit_index][0]) begin
+        held_flit   = flits[flit_index];
+        enable_held = 1'b1;
+      end else begin
+        send(flits[flit_index]);
+      end
       flit_index++;
-    end else begin
-      inner_fill <= '0;
     end
   end
 
@@ -157,30 +193,81 @@ module dwe_part_tb;
   // Receiver: 4-word buffer, credits with gaps and long holds
   // ==========================================================================
 
-  int        buffered       = 0;
-  int        own_received   = 0;
-  int        outer_received = 0;
-  int        hold_left      = 0;
-  int        next_hold      = HOLD_INTERVAL;
-  int        alternate_left = 0;
-  logic      previous_source;
-  int        alternations   = 0;
+  int   buffered       = 0;
+  int   own_received   = 0;
+  int   outer_received = 0;
+  int   hold_left      = 0;
+  int   next_hold      = HOLD_INTERVAL;
+  int   held_tiles     = 0;
+  int   pair_left      = 0;
+  bit   pair_own       = 1'b0;
+  bit   pair_forward   = 1'b0;
+  int   pairs_checked  = 0;
+
+  // Port history in cycles at the pins. Entry k holds the count up to k
+  // cycles before the one being judged.
+  int   credits_raised [4] = '{default: 0};
+  int   forwards_offered [4] = '{default: 0};
+  int   words_sent     = 0;
+  int   forwards_sent  = 0;
+  bit   last_sent_own  = 1'b0;
+  int   stalls_checked = 0;
 
   always @(posedge clk) begin
+    automatic int  credits_held;
+    automatic int  forwards_waiting;
+    automatic bit  own_word;
+
     inner_res_credit <= 1'b0;
+
+    // A credit or a forwarded word can carry a word three cycles after it
+    // reaches the pins.
+    for (int k = 3; k > 0; k--) begin
+      credits_raised[k]   = credits_raised[k - 1];
+      forwards_offered[k] = forwards_offered[k - 1];
+    end
+    credits_raised[0]   += int'(rst_n && inner_res_credit);
+    forwards_offered[0] += int'(rst_n && outer_res_valid && !position);
+    credits_held     = 4 - words_sent + credits_raised[3];
+    forwards_waiting = forwards_offered[3] - forwards_sent;
+
+    // Credit rules of the sender
+    if (rst_n && inner_res_valid && credits_held <= 0)
+      fail("result word sent without a credit");
+    if (rst_n && !inner_res_valid && credits_held > 0 && forwards_waiting > 0)
+      fail("no word sent with a credit held and a forwarded word waiting");
+    if (rst_n && credits_held > 0 && forwards_waiting > 0)
+      stalls_checked++;
+    if (rst_n && outer_res_credit !== (inner_res_valid && !position && inner_res_source))
+      fail("outer_res_credit not raised with exactly the forwarded words");
 
     // arrivals
     if (rst_n && inner_res_valid) begin
-      if (buffered == 4) fail("result word sent without a credit");
+      own_word = (inner_res_source == position);
+      if (buffered == 4) fail("receiver buffer overflow");
       buffered++;
-      if (alternate_left > 0) begin
-        if (alternate_left < 4 && inner_res_source == previous_source)
-          fail("own and forwarded words did not alternate while both waited");
-        previous_source = inner_res_source;
-        alternate_left--;
-        if (alternate_left == 0) alternations++;
+      words_sent++;
+
+      // An own word is followed by a forwarded word whenever one waits
+      if (own_word && last_sent_own && forwards_waiting > 0)
+        fail("two own words sent while a forwarded word waited");
+      last_sent_own = own_word;
+
+      // Both kinds wait after a hold, so its first two words hold one of each
+      if (pair_left > 0) begin
+        if (own_word) pair_own = 1'b1;
+        else pair_forward = 1'b1;
+        pair_left--;
+        if (pair_left == 0) begin
+          if (!(pair_own && pair_forward))
+            fail("first two words after a hold are not one own and one forwarded");
+          pairs_checked++;
+        end
       end
-      if (inner_res_source == position) begin
+
+      if (own_word) begin
+        if (!ever_enabled)
+          fail("own word from a copy that was never enabled");
         if (own_received >= own_count)
           fail("extra own word");
         else if ({inner_res_last, inner_res_data} !== expected[own_received])
@@ -192,6 +279,7 @@ module dwe_part_tb;
       end else if (position) begin
         fail("word with source 0 from an outer copy");
       end else begin
+        forwards_sent++;
         if (outer_received >= outer_sent)
           fail("forwarded word that was never sent");
         else if ({inner_res_last, inner_res_data} !== outer_words[outer_received])
@@ -201,17 +289,21 @@ module dwe_part_tb;
       end
     end
 
-    // Both queues of the copy fill up during a hold, so the words that follow it must alternate
+    // A copy that was enabled through a whole hold with work in hand has own
+    // words waiting when the hold ends.
     if (driving && cycle == next_hold) begin
-      hold_left = HOLD_CYCLES;
-      next_hold = cycle + HOLD_CYCLES + HOLD_INTERVAL;
+      hold_left  = HOLD_CYCLES;
+      next_hold  = cycle + HOLD_CYCLES + HOLD_INTERVAL;
+      held_tiles = enabled ? own_started : 0;
     end
     if (hold_left > 0) begin
       hold_left--;
-      if (hold_left == 0 && !position && own_count - own_received >= 12
-          && own_started * 64 - own_received >= 12 && outer_count - outer_received >= 8
-          && outer_sent - outer_received == 4)
-        alternate_left = 4;
+      if (hold_left == 0 && !position && enabled && held_tiles * 64 - own_received >= 4
+          && forwards_waiting >= 2) begin
+        pair_left    = 2;
+        pair_own     = 1'b0;
+        pair_forward = 1'b0;
+      end
     end else if (buffered > 0 && $urandom_range(99) < drain_percent) begin
       buffered--;
       inner_res_credit <= 1'b1;
@@ -237,6 +329,7 @@ module dwe_part_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("drain=%d", drain_percent));
+    void'($value$plusargs("enable_delay=%d", enable_delay));
     void'($urandom(seed));
     folder = {"tests/cases/", test, "/"};
     $readmemh({folder, "params.hex"}, params);
@@ -261,9 +354,11 @@ module dwe_part_tb;
     wait (flit_index == flit_count && own_received == own_count && outer_received == outer_count);
     repeat (200) @(posedge clk);
     if (buffered != 0) fail("receiver buffer not drained");
-    if (!position && alternations == 0) fail("no hold checked the alternation");
+    if (!position && pairs_checked == 0) fail("no hold checked the merge order");
+    if (!position && stalls_checked == 0) fail("no cycle checked the credit stall rule");
     $display("cycles %0d", cycle);
-    $display("holds with alternation checked: %0d", alternations);
+    $display("holds with merge order checked: %0d", pairs_checked);
+    $display("cycles with the stall rule checked: %0d", stalls_checked);
     if (errors == 0) $display("BENCH PASS");
     $finish;
   end
