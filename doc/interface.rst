@@ -321,6 +321,12 @@ copies before the frame's first fill flit. Payload bit 0 is the copy's bit of
 ``PART_ENABLE``. A disabled copy stops the clock of its filter datapath and is
 given no tiles. The bit is 0 after reset.
 
+Fill and descriptor flits are written into the tile buffer whatever the bit.
+A disabled copy starts no tile. A tile whose descriptor reaches a disabled copy
+is started once a configuration flit enables the copy, and only one tile may
+wait in this way. Disabling a copy while it works on a tile has no specified
+outcome.
+
 6 Result chain and credits
 ==========================
 
@@ -329,15 +335,35 @@ samples a word. Word k holds output row k / 4 (integer division), columns
 4 x (k mod 4) to 4 x (k mod 4) + 3, with the leftmost sample in bits [7:0].
 ``last`` marks word 63. ``source`` is the ``position`` of the copy that made the
 word. An inner copy forwards the words of its outer copy unchanged and merges
-them with its own. The words of each copy stay in order, and the two copies'
-words may interleave in any order.
+them with its own. The words of each copy stay in order. While own and
+forwarded words both wait, the inner copy sends them alternately, so neither
+waits behind more than one word of the other. Each copy therefore gets at
+least every second word of the chain while it has words waiting, however busy
+the other copy is.
 
 Every receiver (an inner copy for its outer copy, and the top for each inner
 copy) has a buffer of 4 words. A sender starts with 4 credits after reset,
 spends one for each word it sends, and regains one for each cycle in which
 ``credit`` was high at its input register. The receiver raises ``credit`` for
 one cycle for each word it removes from its buffer. A sender never sends
-without a credit, so a buffer never overflows.
+without a credit, so a buffer never overflows. It stalls only for want of a
+credit, so in every cycle in which it holds a credit and a word waits, it sends
+a word.
+
+The following table gives the timing of a partition's credits and forwarded
+words in cycles of ``clk`` at its pins. The times are exact, so the credits
+that a copy holds and the forwarded words that wait in it can be followed from
+the pins.
+
+=======================================  =======================================================
+Event at the pins in cycle *n*           Effect
+=======================================  =======================================================
+``inner_res_credit`` high                the credit can carry a word at ``inner_res_*`` in cycle
+                                         *n* + 3
+``outer_res_valid`` high                 the word waits from cycle *n* + 3 and can leave at
+                                         ``inner_res_*`` in that cycle
+forwarded word at ``inner_res_*``        ``outer_res_credit`` is high in the same cycle *n*
+=======================================  =======================================================
 
 7 Reset
 =======
@@ -492,10 +518,10 @@ staging SRAM, ports A and B      Port A writes result words, port B reads write 
 result chains into the top       The east and west receive buffers share one write port. When both hold
                                  a word, the side that did not write last goes first. Order between
                                  sides is free.
-result chain in an inner copy    Own and forwarded words alternate when both wait. Order between the
-                                 two copies is free, and order within a copy is kept.
-credits                          A credit returns one cycle after its word leaves the receiver's buffer,
-                                 and a sender with no credit waits.
+result chain in an inner copy    Own and forwarded words alternate while both wait, and each copy's
+                                 words keep their order (section 6).
+credits                          A sender with no credit waits, and one that holds a credit sends any
+                                 word that waits. Credit timing at the pins is given in section 6.
 mesh SRAM, ports A and B         Row n is written into slot n mod 3 only after tile row n - 3 has been
                                  read. The walker reads tile row t only once rows t and t + 1 are in.
 AXI write channels               Write data may lead or follow its address. Responses return in order.

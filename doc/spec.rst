@@ -699,3 +699,39 @@ and 3, so the column from north to south is bank 0 (R0), bank 2 (MX), corridor,
 bank 1 (R0), bank 3 (MX), and each pair shares one pin channel. The read-data
 registers stand beside their ``DOUT`` pins, which took the SRAM read path from
 +0.21 to +0.69 ns at placement.
+
+13 Verification
+===============
+
+The partition is hardened once and placed four times, so it is judged at its
+own ports, as any hardened block is. The bench that counts for it, at a
+release as at every other run, is the testbench ``dwe_part_tb``, named in the
+partition's design description. It drives one copy through the partition ports
+of the Alfreton-DWE interface specification (section 2), stands in for the
+outer copy and for the receiver toward the center, and compares every result
+word with the reference model. Its checks come from that specification alone
+and never look inside the design. They cover the fill chain (section 5), the
+result words, the merge order and the credit timing (section 6), and the
+configuration flit (section 5.3).
+
+The top's testbench ``dwe_tb`` also runs on the partition, as an extra bench of
+the partition's sign-off configuration, with the copies where they stand in
+the top. It adds reset and AXI cases, but it does not count at a release,
+because the top's output stage hides the order in which an inner copy merges
+the two copies' words and the cycles in which a copy waits for credits.
+
+The runs of ``dwe_part_tb`` are in the following table. Each withholds credits
+for 200 cycles in every 700, and the receiver drains its buffer at the given
+rate otherwise.
+
+==============================================  ======  =====  =========================================
+Run                                             Copy    Drain  Case
+==============================================  ======  =====  =========================================
+``+test=part_inner``                            inner   50%    five tiles with edge, cut and rotated
+                                                               boxes, 576 forwarded words
+``+test=part_inner +seed=2 +drain=15``          inner   15%    as above
+``+test=part_outer +seed=3 +drain=25``          outer   25%    five tiles, no forwarded words
+``+test=part_inner +seed=4 +enable_delay=400``  inner   50%    as the first, with the copy enabled 400
+                                                               cycles after its first tile is described
+``+test=part_outer +seed=5 +enable_delay=150``  outer   50%    as the third, enabled after 150 cycles
+==============================================  ======  =====  =========================================
