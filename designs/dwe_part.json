@@ -43,7 +43,8 @@
       "+test=part_inner +seed=2 +drain=15",
       "+test=part_outer +seed=3 +drain=25",
       "+test=part_inner +seed=4 +enable_delay=400",
-      "+test=part_outer +seed=5 +enable_delay=150"
+      "+test=part_outer +seed=5 +enable_delay=150",
+      "+test=part_workload +drain=100 +holds=0"
     ]
   },
   "spec": "doc/spec.rst",

@@ -720,9 +720,9 @@ the top. It adds reset and AXI cases, but it does not count at a release,
 because the top's output stage hides the order in which an inner copy merges
 the two copies' words and the cycles in which a copy waits for credits.
 
-The runs of ``dwe_part_tb`` are in the following table. Each withholds credits
-for 200 cycles in every 700, and the receiver drains its buffer at the given
-rate otherwise.
+The runs of ``dwe_part_tb`` are in the following table. Unless told otherwise,
+the receiver withholds credits for 200 cycles in every 700 and otherwise drains
+its buffer at the given rate in each cycle.
 
 ==============================================  ======  =====  =========================================
 Run                                             Copy    Drain  Case
@@ -734,4 +734,9 @@ Run                                             Copy    Drain  Case
 ``+test=part_inner +seed=4 +enable_delay=400``  inner   50%    as the first, with the copy enabled 400
                                                                cycles after its first tile is described
 ``+test=part_outer +seed=5 +enable_delay=150``  outer   50%    as the third, enabled after 150 cycles
+``+test=part_workload +drain=100 +holds=0``     inner   100%   eight tiles back to back, 512 forwarded
+                                                               words, no holds
 ==============================================  ======  =====  =========================================
+
+The last run keeps the copy busy for almost all of its 4,420 cycles, and gives
+the partition's power in sign-off.

@@ -108,6 +108,8 @@ def write_run(name, position, tile_names, outer_words, seed):
 def main():
     write_run("part_inner", 0, ["identity", "top_left", "cut", "far_edge", "rotated"], 576, 11)
     write_run("part_outer", 1, ["far_edge", "rotated", "identity", "shrunk", "top_left"], 0, 12)
+    write_run("part_workload", 0, ["identity", "rotated", "shrunk", "far_edge", "top_left", "identity",
+                                   "rotated", "shrunk"], 512, 13)
     return 0
 
 

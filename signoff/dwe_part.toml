@@ -60,6 +60,12 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # ---------------------------------------------------------------------------
+# Power, from the partition bench's sustained run
+# ---------------------------------------------------------------------------
+[power]
+workload = "test=part_workload,drain=100,holds=0"
+
+# ---------------------------------------------------------------------------
 # Inserted test logic
 # ---------------------------------------------------------------------------
 [[inserted]]

@@ -69,6 +69,7 @@ module dwe_part_tb;
   string       test = "part_inner";
   int unsigned seed = 1;
   int unsigned drain_percent = 50;
+  int unsigned holds = 1;
   logic [79:0] flits [MAX_FLITS];
   logic [32:0] expected [MAX_WORDS];
   logic [32:0] outer_words [MAX_WORDS];
@@ -291,7 +292,7 @@ module dwe_part_tb;
 
     // A copy that was enabled through a whole hold with work in hand has own
     // words waiting when the hold ends.
-    if (driving && cycle == next_hold) begin
+    if (holds != 0 && driving && cycle == next_hold) begin
       hold_left  = HOLD_CYCLES;
       next_hold  = cycle + HOLD_CYCLES + HOLD_INTERVAL;
       held_tiles = enabled ? own_started : 0;
@@ -330,6 +331,7 @@ module dwe_part_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("drain=%d", drain_percent));
     void'($value$plusargs("enable_delay=%d", enable_delay));
+    void'($value$plusargs("holds=%d", holds));
     void'($urandom(seed));
     folder = {"tests/cases/", test, "/"};
     $readmemh({folder, "params.hex"}, params);
@@ -354,7 +356,7 @@ module dwe_part_tb;
     wait (flit_index == flit_count && own_received == own_count && outer_received == outer_count);
     repeat (200) @(posedge clk);
     if (buffered != 0) fail("receiver buffer not drained");
-    if (!position && pairs_checked == 0) fail("no hold checked the merge order");
+    if (!position && holds != 0 && pairs_checked == 0) fail("no hold checked the merge order");
     if (!position && stalls_checked == 0) fail("no cycle checked the credit stall rule");
     $display("cycles %0d", cycle);
     $display("holds with merge order checked: %0d", pairs_checked);
