@@ -61,7 +61,7 @@ def tile_traffic(memory, copy, half, corners):
 # Runs
 # -----------------------------------------------------------------------------
 
-def build_run(position, tile_names, outer_words, seed):
+def build_run(position, tile_names, outer_words, seed, foreign_step):
     memory = source_plane(seed)
     noise = Noise(seed + 100)
     other = 1 - position
@@ -79,7 +79,7 @@ def build_run(position, tile_names, outer_words, seed):
         merged = []
         for step, flit in enumerate(own):
             merged.append(flit)
-            if step % 5 == 0 and foreign:
+            if step % foreign_step == 0 and foreign:
                 merged.append(foreign.pop(0))
         flits.extend(merged)
         expected.extend((int(word_index == 63), word) for word_index, word in enumerate(words))
@@ -93,9 +93,9 @@ def write_lines(folder, name, lines):
         handle.write("\n".join([HEADER_LINE] + lines) + "\n")
 
 
-def write_run(name, position, tile_names, outer_words, seed):
+def write_run(name, position, tile_names, outer_words, seed, foreign_step=5):
     print(name)
-    flits, expected, outer = build_run(position, tile_names, outer_words, seed)
+    flits, expected, outer = build_run(position, tile_names, outer_words, seed, foreign_step)
     folder = os.path.join(CASES_FOLDER, name)
     os.makedirs(folder, exist_ok=True)
     write_lines(folder, "flits.hex", [f"{flit:020X}" for flit in flits])
@@ -109,7 +109,7 @@ def main():
     write_run("part_inner", 0, ["identity", "top_left", "cut", "far_edge", "rotated"], 576, 11)
     write_run("part_outer", 1, ["far_edge", "rotated", "identity", "shrunk", "top_left"], 0, 12)
     write_run("part_workload", 0, ["identity", "rotated", "shrunk", "far_edge", "top_left", "identity",
-                                   "rotated", "shrunk"], 512, 13)
+                                   "rotated", "shrunk"], 512, 13, foreign_step=1)
     return 0
 
 
