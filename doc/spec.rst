@@ -720,9 +720,10 @@ the top. It adds reset and AXI cases, but it does not count at a release,
 because the top's output stage hides the order in which an inner copy merges
 the two copies' words and the cycles in which a copy waits for credits.
 
-The runs of ``dwe_part_tb`` are in the following table. Unless told otherwise,
-the receiver withholds credits for 200 cycles in every 700 and otherwise drains
-its buffer at the given rate in each cycle.
+The runs of ``dwe_part_tb`` are in the following table. Except in the last
+run, the receiver withholds credits for 200 cycles in every 700. At other
+times it removes a word from its buffer in each cycle with the given
+probability (drain).
 
 ==============================================  ======  =====  =========================================
 Run                                             Copy    Drain  Case
@@ -738,5 +739,5 @@ Run                                             Copy    Drain  Case
                                                                words, no holds
 ==============================================  ======  =====  =========================================
 
-The last run keeps the copy busy for almost all of its 4,420 cycles, and gives
-the partition's power in sign-off.
+The last run keeps the copy busy for almost all of its 4,427 cycles (run
+``r14-part-bench``), and gives the partition's power in sign-off.

@@ -35,6 +35,7 @@ Run                      Level     Stage        WNS (ns)      TNS (ns)  Hold (ns
 ``r12-release``          dwe_part  GDS          +0.069        0.00      +0.048       0         0            291,986 um2 of cells
 ``r12-release``          dwe_top   GDS          +0.761        0.00      +0.063       0         0            316,513 um2 of cells
 ``r13-release``          both      GDS          as r12        as r12    as r12       0         0            as r12
+``r14-part-bench``       dwe_part  RTL bench    n/a           n/a       n/a          n/a       n/a          n/a
 =======================  ========  ===========  ============  ========  ===========  ========  ===========  ==========================
 
 Each run has a record beside this file under the run's name, and run
