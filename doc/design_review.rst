@@ -106,11 +106,11 @@ R15    moderate  The plan gave no sign for the 12.4 mesh         Points are unsi
                                                                  placed between the clamped corners, which the
                                                                  README lists as a limitation (section 1.1).
 R16    minor     A configuration flit at a copy that holds a     The interface specification (section 5.3)      RTL assertion at the partition's
-                 tile stops its filter clock while the window    allows a configuration flit only while the     ``inner_fill`` in every bench run, seen to
-                 reads go on. With a disable flit sent after     copy holds no tile. The top sends one only at  fail in run r14-config-rule, and
-                 the descriptor of the copy's first tile, the    a frame start, which waits for the last        ``+test=commands`` (frame 1 disables w0
-                 copy returned 2 of its 320 words and the bench  result word of every tile of the running       and e0 right after frame 0)
-                 ran into its watchdog.                          frame.
+                 tile stops its filter clock while the window    allows a configuration flit at an enabled      ``inner_fill`` in every bench run, seen to
+                 reads go on. With a disable flit sent after     copy only while it holds no tile. The top      fail in run r14-config-rule, and
+                 the descriptor of the copy's first tile, the    sends one only at a frame start, which waits   ``+test=commands`` (frame 1 disables w0
+                 copy returned 2 of its 320 words and the bench  for the last result word of every tile of the  and e0 right after frame 0)
+                 ran into its watchdog.                          running frame.
 =====  ========  ==============================================  =============================================  ==========================================
 
 2 Checked and found to hold

@@ -304,7 +304,8 @@ module dwe_part #(
 
   // A half is held from its first own fill or descriptor flit at the input
   // until the last own word of its tile leaves the inner edge. Tiles leave in
-  // the order their halves were given, starting with half 0.
+  // the order their halves were given, starting with half 0. A disabled copy
+  // starts no tile, so the flit that enables it may find a tile waiting.
   logic       own_flit;
   logic       tile_flit;
   logic       configuration_flit;
@@ -330,7 +331,7 @@ module dwe_part #(
       end
       if (tile_flit)
         half_held[inner_fill[75]] <= 1'b1;
-      assert (!(configuration_flit && (half_held != 2'b00)))
+      assert (!(configuration_flit && filter_enable && (half_held != 2'b00)))
         else $error("configuration flit while the copy holds a tile");
     end
   end

@@ -109,3 +109,13 @@ passed with no mutant on.
 ``make signoff`` was not run again, so the sign-off checks on netlists and
 layout (gate simulation, equivalence, levels and the rest) were not repeated
 on this RTL. They read the same partition netlist as release 1.0.
+
+After the partition's own bench gained its late-enable runs (run
+``r14-part-bench``), the first form of the assertion failed in both of them
+(``+test=part_inner +seed=4 +enable_delay=400`` and
+``+test=part_outer +seed=5 +enable_delay=150``), because the flit that enables
+a disabled copy finds its described tile waiting. A disabled copy starts no
+tile, so that flit cannot stop a tile in progress. The rule and the assertion
+now apply to an enabled copy only, and both benches pass
+(``build/signoff/m_part1``: lines 100%, branches 98.4%, mutants 29 of 30 and 19
+of 20 by the partition's bench alone; ``build/signoff/m_top1``: 14 bench items).
