@@ -223,6 +223,11 @@ for name in ("VDD", "VSS"):
           f"{name}: {len(partition_pins) - len(bare)} of {len(partition_pins)} partition TopMetal1 pin shapes "
           f"carry a TopVia2 {sorted(set(bare))[:4]}")
 
+# No row on the north or south edge, where its rails would leave the die
+edge_rows = [row.getName() for row in block.getRows()
+             if row.getBBox().yMin() <= die.yMin() or row.getBBox().yMax() >= die.yMax()]
+check(not edge_rows, f"rows on the north or south edge: {len(edge_rows)} {edge_rows[:3]}")
+
 # TopMetal2 of the two nets apart by at least the layer's spacing
 spacing2 = block.getTech().findLayer("TopMetal2").getSpacing()
 close = [(um(power.xMin()), um(power.yMin()))

@@ -127,6 +127,33 @@ for name, orient, y in [(cfg.MESH_SRAM, "R0", None), (cfg.STAGING_SRAM, "MX", cf
 # metal and broke the kit's Metal1 spacing rule M1.b (run r10-first-pass).
 design.evalTclString("cut_rows -halo_width_x 0 -halo_width_y 1.0")
 
+# The rows along the north and south edges are removed. Their outer rails lay
+# on the die edge, so the rails, the via stacks on them and the cells' own
+# rails and wells reached up to 0.63 um beyond the die (run r12-release).
+die_box = block.getDieArea()
+edge_rows = [row for row in block.getRows()
+             if row.getBBox().yMin() <= die_box.yMin() or row.getBBox().yMax() >= die_box.yMax()]
+for row in edge_rows:
+    odb.dbRow_destroy(row)
+print(f"floorplan: {len(edge_rows)} row pieces on the north and south edges removed")
+
+# Rows in the end channels stop one site short of the east and west edges,
+# because a cell's well and implant reach up to 0.24 um past its outline.
+ends = 0
+for row in list(block.getRows()):
+    box, site = row.getBBox(), row.getSite()
+    west = box.xMin() <= die_box.xMin()
+    east = box.xMax() + site.getWidth() > die_box.xMax()
+    if not (west or east):
+        continue
+    name, orient, direction, spacing = row.getName(), row.getOrient(), row.getDirection(), row.getSpacing()
+    count = row.getSiteCount() - west - east
+    x = box.xMin() + (site.getWidth() if west else 0)
+    odb.dbRow_destroy(row)
+    odb.dbRow_create(block, name, site, x, box.yMin(), orient, direction, count, spacing)
+    ends += 1
+print(f"floorplan: {ends} row pieces at the east and west edges cut by one site")
+
 for inst in list(srams.values()) + list(partitions.values()):
     halo = to_dbu(cfg.SRAM_HALO if inst in srams.values() else cfg.PARTITION_HALO)
     box = inst.getBBox()

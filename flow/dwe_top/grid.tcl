@@ -26,6 +26,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # of every channel are powered. The Metal5 straps of the top region are drawn
 # by power_straps.py, because pdngen cannot repair the short Metal5 pieces it
 # would leave in the channels (PDN-0179).
+#
+# The TopMetal1 straps run to the die edge. Without it pdngen ends them at
+# their last rail via, a row short of the edge since floorplan.py removed the
+# edge rows, and the Metal5 straps nearest the edges were left unconnected.
 set rail_width      0.44
 set topmetal1_width 2.2
 set topmetal1_pitch 30.0
@@ -33,7 +37,7 @@ set topmetal1_pitch 30.0
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch \
-    -offset 4.0 -spacing [expr {$topmetal1_pitch / 2.0 - $topmetal1_width}]
+    -offset 4.0 -spacing [expr {$topmetal1_pitch / 2.0 - $topmetal1_width}] -extend_to_boundary
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 
 # ----------------------------------------------------------------------------

@@ -40,7 +40,7 @@ TOP_OPENROAD := $(TOP_ENV) $(OPENROAD) -threads $(TOP_THREADS) -exit
 TOP_PYTHON   := $(TOP_ENV) $(OPENROAD) -threads $(TOP_THREADS) -python -exit
 
 .PHONY: top_synth top_abstract top_floorplan top_place top_cts top_route top_final top_gds \
-        top_check_floorplan top_image top_image_final clean_top
+        top_check_floorplan top_check_outline top_image top_image_final clean_top
 
 define top_stage
 	@start=$$(date +%s); echo "$(TOP): $(1)"; mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports; \
@@ -135,6 +135,21 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(wildcard $(PART_GDS))
 # ---- checks and picture ------------------------------------------------------
 top_check_floorplan: $(TOP_BUILD)/3_place.odb
 	$(TOP_PYTHON) $(TOP_FLOW)/check_floorplan_top.py $<
+
+# Every shape of the final database, the streamed GDS and the abstract inside
+# the die. Each file is judged even when another fails. OUTLINE_DIR may name
+# another build's top folder, whose files are read as they stand.
+OUTLINE_DIR ?= $(TOP_BUILD)
+
+top_check_outline:
+	$(call require,$(OUTLINE_DIR)/6_final.odb $(OUTLINE_DIR)/6_final.def $(OUTLINE_DIR)/6_final.gds \
+	  $(OUTLINE_DIR)/views/dwe_top.lef)
+	@status=0; \
+	$(TOP_PYTHON) $(TOP_FLOW)/check_outline.py $(OUTLINE_DIR)/6_final.odb || status=1; \
+	$(PYTHON_EXE) $(TOP_FLOW)/check_outline.py --def $(OUTLINE_DIR)/6_final.def \
+	  $(OUTLINE_DIR)/6_final.gds || status=1; \
+	$(PYTHON_EXE) $(TOP_FLOW)/check_outline.py $(OUTLINE_DIR)/views/dwe_top.lef || status=1; \
+	test $$status -eq 0 && echo "top_check_outline: PASS" || { echo "top_check_outline: FAIL"; exit 1; }
 
 top_image: $(TOP_BUILD)/3_place.odb
 	$(TOP_OPENROAD) $(TOP_FLOW)/write_def.tcl
