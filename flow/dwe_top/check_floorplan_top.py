@@ -294,6 +294,57 @@ for key, side in (("w0", "west"), ("e0", "east")):
     check(count > 0 and not far, f"{side} chain registers: {count}, {len(far)} away from their pins {far[:3]}")
 
 # ----------------------------------------------------------------------------
+# Nets across the inner copies
+# ----------------------------------------------------------------------------
+# Every reset and scan net of an outer copy, in either direction, runs from a
+# buffer in the channel beside the outer copy to a buffer in the channel
+# beside the inner copy's inner edge, across the inner copy alone.
+def far_cells(net, this):
+    return [iterm for iterm in net.getITerms()
+            if iterm.getInst() != this and iterm.getInst().getMaster().getName() != cfg.ANTENNA_CELL]
+
+
+def in_channel(inst, low, high):
+    box = inst.getBBox()
+    return inst.getMaster().getName().startswith("sg13g2_buf_") and low <= box.xMin() and box.xMax() <= high
+
+
+for key in ("w", "e"):
+    inner, outer = partitions[key + "0"], partitions[key + "1"]
+    if key == "w":
+        copies = (outer.getBBox().xMax(), inner.getBBox().xMin())
+        center = (inner.getBBox().xMax(), inner.getBBox().xMax() + int(cfg.CHANNEL_WIDTH * dbu))
+    else:
+        copies = (inner.getBBox().xMax(), outer.getBBox().xMin())
+        center = (inner.getBBox().xMin() - int(cfg.CHANNEL_WIDTH * dbu), inner.getBBox().xMin())
+    crossing, bare = 0, []
+    for iterm in outer.getITerms():
+        name = iterm.getMTerm().getName()
+        if iterm.getNet() is None or iterm.getMTerm().getSigType() != "SIGNAL" or name == cfg.CLOCK_PORT:
+            continue
+        near = far_cells(iterm.getNet(), outer)
+        ports = list(iterm.getNet().getBTerms())
+        if ports:
+            crossing += 1
+            bare.append(f"{outer.getName()}/{name} (port {ports[0].getName()})")
+            continue
+        if not near or any(other.getInst().getMaster().isBlock() or other.getInst().getMaster().getName()
+                           .startswith(("sg13g2_tiehi", "sg13g2_tielo")) for other in near):
+            continue
+        crossing += 1
+        first = near[0].getInst() if len(near) == 1 else None
+        ok = first is not None and in_channel(first, *copies)
+        if ok:
+            side = first.findITerm("X" if near[0].getMTerm().getName() == "A" else "A").getNet()
+            far = far_cells(side, first) if side is not None else []
+            ok = len(far) == 1 and in_channel(far[0].getInst(), *center)
+        if not ok:
+            bare.append(f"{outer.getName()}/{name}")
+    check(crossing > 0 and not bare,
+          f"{outer.getName()}: {crossing} reset and scan nets cross {inner.getName()} between channel buffers, "
+          f"{len(bare)} do not {bare[:4]}")
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 def scan_sinks(net):

@@ -4,7 +4,6 @@
 
 import json
 import os
-import re
 import sys
 
 import odb
@@ -43,13 +42,7 @@ def center(box):
 # ----------------------------------------------------------------------------
 # Floorplan by query
 # ----------------------------------------------------------------------------
-partitions = {}
-for inst in block.getInsts():
-    match = re.fullmatch(r"u_part_([we][01])", inst.getName())
-    if match and inst.getMaster().isBlock():
-        partitions[match.group(1)] = inst
-if sorted(partitions) != ["e0", "e1", "w0", "w1"]:
-    sys.exit(f"htree: expected four partitions, found {sorted(partitions)}")
+partitions = cfg.partitions(block)
 
 taps = {key: center(inst.findITerm(cfg.CLOCK_PORT).getBBox()) for key, inst in partitions.items()}
 trunk_y = sum(y for _, y in taps.values()) // len(taps)

@@ -2,7 +2,7 @@
 # place_detail.tcl: repair, legalization and timing of the placed top
 # ============================================================================
 
-set stage_input 3_2_stitched.odb
+set stage_input 3_3_repeaters.odb
 source flow/dwe_top/load.tcl
 
 # ----------------------------------------------------------------------------

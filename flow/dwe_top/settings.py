@@ -3,6 +3,8 @@
 # ============================================================================
 
 import os
+import re
+import sys
 
 # ----------------------------------------------------------------------------
 # Views
@@ -20,6 +22,18 @@ def lefs():
              os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef")]
             + [os.path.join(SRAM_DIR, "lef", name + ".lef") for name in SRAMS]
             + [PART_LEF])
+
+
+def partitions(block):
+    """The four partition instances by copy (w1, w0, e0, e1)."""
+    found = {}
+    for inst in block.getInsts():
+        match = re.fullmatch(r"u_part_([we][01])", inst.getName())
+        if match and inst.getMaster().isBlock():
+            found[match.group(1)] = inst
+    if sorted(found) != ["e0", "e1", "w0", "w1"]:
+        sys.exit(f"expected four partitions, found {sorted(found)}")
+    return found
 
 
 def slow_libs():
@@ -42,6 +56,12 @@ SRAM_HALO            = 10.0
 PARTITION_HALO       = 1.0
 SLOT_HEIGHT          = 6.0        # TopMetal1 opening for the H-tree trunk
 CHAIN_REGISTER_DEPTH = 90.0       # from the inner copy's edge
+
+# ----------------------------------------------------------------------------
+# Nets across an inner copy
+# ----------------------------------------------------------------------------
+CROSSING_DRIVER   = "sg13g2_buf_8"   # 1,063 um of Metal5 across the inner copy
+CROSSING_REPEATER = "sg13g2_buf_4"   # channel between the copies to the outer pin
 
 # ----------------------------------------------------------------------------
 # Pins
