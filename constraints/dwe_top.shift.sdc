@@ -15,9 +15,10 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# Every scan flop shifts. The reset is held inactive, so the synchronizer and
-# the reset distribution registers, which are in no chain, stay released.
-set_case_analysis 1 [get_ports scan_en]
+# The reset is held inactive, so the synchronizer and the reset distribution
+# registers, which are in no chain, stay released. scan_en is left free, so
+# that its paths to every scan-enable and clock-gate test pin, and its slew
+# and load, are timed at the shift period.
 set_case_analysis 1 [get_ports rst_n]
 
 # ----------------------------------------------------------------------------

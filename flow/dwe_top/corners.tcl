@@ -14,9 +14,11 @@ source flow/dwe_top/wire_rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 
 # The clock counts as built from here on, so that the SDC's port budgets
-# follow the tree and every clock is propagated.
+# follow the tree and every clock is propagated. A stage reads the functional
+# constraints unless it names another mode.
 set ::clock_tree_built 1
-read_sdc constraints/dwe_top.func.sdc
+if {![info exists mode]} { set mode func }
+read_sdc constraints/dwe_top.$mode.sdc
 
 # ----------------------------------------------------------------------------
 # H-tree cells and nets

@@ -153,7 +153,9 @@ detailed_placement
 estimate placement
 report_figures "cts, before repair"
 
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.10 -skip_pin_swap
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10
 detailed_placement
@@ -186,4 +188,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_figures "cts"
 report_design_area
 
-write_db $build/4_cts.odb
+write_db $build/4_2_cts_func.odb

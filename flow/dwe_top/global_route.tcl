@@ -39,7 +39,9 @@ check_antennas -report_file $reports/grt_antenna.rpt
 # ----------------------------------------------------------------------------
 # Legalization after each round moves cells and reroutes their nets, so a
 # second round takes up what the first left. Scan enable is freed for the
-# electrical repair, as at placement, because the partitions' diodes load it.
+# electrical and the hold repair, as in the shift mode, where it switches.
+# Hold does not depend on the period, so its paths to the scan-enable pins
+# and along the chains are padded here as they would be at 40 ns.
 # Hold at the staging SRAM's data pins came out 0.1 ns below its global-route
 # figure once routed, so hold is repaired to 0.15 ns here.
 estimate global_routing
@@ -50,7 +52,9 @@ for {set round 1} {$round <= 2} {incr round} {
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 0.10 -skip_pin_swap
+  unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 0.15 -max_buffer_percent 10
+  set_case_analysis 0 [get_ports scan_en]
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
   estimate global_routing

@@ -99,10 +99,11 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.key
 # ---- clock tree --------------------------------------------------------------
 $(TOP_BUILD)/4_cts.key: $(TOP_BUILD)/3_place.odb FORCE
 	@$(STAMP) $@ $(TOOLS) $< $(TOP_SDC) $(TOP_FAST_LIBS) $(PART_LIB) $(TOP_FLOW)/settings.py $(TOP_FLOW)/htree.py \
-	  $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/wire_rc.tcl $(TOP_FLOW)/cts.tcl
+	  $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/wire_rc.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/shift_repair.tcl
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.key
-	$(call top_stage,4_cts,$(TOP_PYTHON) $(TOP_FLOW)/htree.py && $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl)
+	$(call top_stage,4_cts,$(TOP_PYTHON) $(TOP_FLOW)/htree.py && $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl && \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/shift_repair.tcl)
 
 # ---- routing -----------------------------------------------------------------
 # Global routing is judged before the detailed router starts (overflow and
