@@ -40,7 +40,7 @@ TOP_OPENROAD := $(TOP_ENV) $(OPENROAD) -threads $(TOP_THREADS) -exit
 TOP_PYTHON   := $(TOP_ENV) $(OPENROAD) -threads $(TOP_THREADS) -python -exit
 
 .PHONY: top_synth top_abstract top_floorplan top_place top_cts top_route top_final top_gds \
-        top_check_floorplan top_image top_image_final clean_top
+        top_check_floorplan top_check_outline top_image top_image_final clean_top
 
 define top_stage
 	@start=$$(date +%s); echo "$(TOP): $(1)"; mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports; \
@@ -88,20 +88,22 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.key
 
 # ---- placement ---------------------------------------------------------------
 $(TOP_BUILD)/3_place.key: $(TOP_BUILD)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $(TOOLS) $< $(TOP_SDC) $(TOP_FLOW)/settings.py $(TOP_FLOW)/place_global.tcl \
+	@$(STAMP) $@ $(TOOLS) $< $(TOP_SDC) $(TOP_FLOW)/settings.py $(TOP_FLOW)/repeaters.py $(TOP_FLOW)/place_global.tcl \
 	  $(TOP_FLOW)/scan_stitch.py $(TOP_FLOW)/place_detail.tcl $(TOP_FLOW)/load.tcl
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.key
-	$(call top_stage,3_place,$(TOP_OPENROAD) $(TOP_FLOW)/place_global.tcl && \
-	  $(TOP_PYTHON) $(TOP_FLOW)/scan_stitch.py && $(TOP_OPENROAD) $(TOP_FLOW)/place_detail.tcl)
+	$(call top_stage,3_place,$(TOP_PYTHON) $(TOP_FLOW)/repeaters.py inputs && \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/place_global.tcl && $(TOP_PYTHON) $(TOP_FLOW)/scan_stitch.py && \
+	  $(TOP_PYTHON) $(TOP_FLOW)/repeaters.py outputs && $(TOP_OPENROAD) $(TOP_FLOW)/place_detail.tcl)
 
 # ---- clock tree --------------------------------------------------------------
 $(TOP_BUILD)/4_cts.key: $(TOP_BUILD)/3_place.odb FORCE
 	@$(STAMP) $@ $(TOOLS) $< $(TOP_SDC) $(TOP_FAST_LIBS) $(PART_LIB) $(TOP_FLOW)/settings.py $(TOP_FLOW)/htree.py \
-	  $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/wire_rc.tcl $(TOP_FLOW)/cts.tcl
+	  $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/wire_rc.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/shift_repair.tcl
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.key
-	$(call top_stage,4_cts,$(TOP_PYTHON) $(TOP_FLOW)/htree.py && $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl)
+	$(call top_stage,4_cts,$(TOP_PYTHON) $(TOP_FLOW)/htree.py && $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl && \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/shift_repair.tcl)
 
 # ---- routing -----------------------------------------------------------------
 # Global routing is judged before the detailed router starts (overflow and
@@ -135,6 +137,21 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(wildcard $(PART_GDS))
 # ---- checks and picture ------------------------------------------------------
 top_check_floorplan: $(TOP_BUILD)/3_place.odb
 	$(TOP_PYTHON) $(TOP_FLOW)/check_floorplan_top.py $<
+
+# Every shape of the final database, the streamed GDS and the abstract inside
+# the die. Each file is judged even when another fails. OUTLINE_DIR may name
+# another build's top folder, whose files are read as they stand.
+OUTLINE_DIR ?= $(TOP_BUILD)
+
+top_check_outline:
+	$(call require,$(OUTLINE_DIR)/6_final.odb $(OUTLINE_DIR)/6_final.def $(OUTLINE_DIR)/6_final.gds \
+	  $(OUTLINE_DIR)/views/dwe_top.lef)
+	@status=0; \
+	$(TOP_PYTHON) $(TOP_FLOW)/check_outline.py $(OUTLINE_DIR)/6_final.odb || status=1; \
+	$(PYTHON_EXE) $(TOP_FLOW)/check_outline.py --def $(OUTLINE_DIR)/6_final.def \
+	  $(OUTLINE_DIR)/6_final.gds || status=1; \
+	$(PYTHON_EXE) $(TOP_FLOW)/check_outline.py $(OUTLINE_DIR)/views/dwe_top.lef || status=1; \
+	test $$status -eq 0 && echo "top_check_outline: PASS" || { echo "top_check_outline: FAIL"; exit 1; }
 
 top_image: $(TOP_BUILD)/3_place.odb
 	$(TOP_OPENROAD) $(TOP_FLOW)/write_def.tcl
