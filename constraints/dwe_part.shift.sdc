@@ -12,8 +12,9 @@ set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
 # ---- mode ------------------------------------------------------------------
-# Shift mode: every scan flop takes its scan input and the clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, although it is high while shifting, so that its tree
+# to every scan-enable pin and clock-gate test pin is timed at the shift
+# period and its slews and loads are checked.
 
 # The top holds the distributed reset inactive while scan_en is high, so a
 # shifted 0 in its distribution register never reaches these clears.
