@@ -9,7 +9,7 @@ PYTHON   ?= python3
 THREADS  ?= 8
 STAMP    := $(PYTHON) flow/common/stamp.py
 
-.PHONY: all synth floorplan place cts route eco final check_floorplan image clean_part FORCE
+.PHONY: all synth floorplan place cts route eco final check_floorplan check_outline image clean_part FORCE
 all: place
 
 # ---- dwe_part --------------------------------------------------------------

@@ -45,8 +45,8 @@ set_output_delay {*}$outside -min  0.00 $hop_outputs
 # ---- reset and position ----------------------------------------------------
 # rst_n comes from the top's distribution register, so it is timed as a hop
 # although the partition's registers use it as an asynchronous clear. It gets
-# 3.0 ns outside, because its buffer tree to 1,650 registers, padded for
-# removal, takes more than half the period inside.
+# 3.0 ns outside, which leaves the rest of the period to its buffer tree and
+# to the delay cells that removal at the fast corner needs at its root.
 set_input_delay  {*}$outside -max  4.25 [get_ports position]
 set_input_delay  {*}$outside -max  3.00 [get_ports rst_n]
 set_input_delay  {*}$outside -min -0.45 $control_inputs

@@ -81,6 +81,9 @@ set scan_out_pattern      {scan_out[%d]}
 set scan_data_pin         SCD
 set scan_enable_pin       SCE
 set scan_output_pin       Q
+set reset_port            rst_n
+set reset_tree_fanout     8
+set reset_tree_cells      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 
 # ---- clock tree ------------------------------------------------------------
 set clock_wire_layer      Metal4
@@ -90,6 +93,8 @@ set clock_cluster_size    8
 set clock_cluster_diameter 60
 set clock_buffer_distance 100
 set repair_hold_margin    0.10
+set reset_pad_cell        sg13g2_dlygate4sd1_1
+set reset_pad_limit       6
 
 # ---- routing ---------------------------------------------------------------
 set min_signal_layer      Metal2

@@ -18,6 +18,9 @@ source flow/dwe_part/corridor.tcl
 evict_corridor
 source flow/common/scan_stitch.tcl
 
+# ---- reset tree ------------------------------------------------------------
+source flow/dwe_part/reset_tree.tcl
+
 # ---- electrical repair -----------------------------------------------------
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
