@@ -52,7 +52,8 @@ $(PART_BUILD)/2_floorplan.odb: $(PART_BUILD)/2_floorplan.key
 
 $(PART_BUILD)/3_place.key: $(PART_BUILD)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(TOOLS) $< $(PART_SDC) $(STAGE_LIB) $(PART_FLOW)/config.tcl@kit,placement,routing \
-	  flow/common/scan_stitch.tcl $(PART_FLOW)/capture.tcl $(PART_FLOW)/corridor.tcl $(PART_FLOW)/place.tcl
+	  flow/common/scan_stitch.tcl $(PART_FLOW)/capture.tcl $(PART_FLOW)/corridor.tcl $(PART_FLOW)/reset_tree.tcl \
+	  $(PART_FLOW)/place.tcl
 
 $(PART_BUILD)/3_place.odb: $(PART_BUILD)/3_place.key
 	$(call run_stage,3_place,$(PART_ENV) $(OPENROAD) -threads $(THREADS) -exit $(PART_FLOW)/place.tcl)
@@ -83,8 +84,9 @@ $(PART_BUILD)/5_3_eco.key: $(PART_BUILD)/5_route.odb FORCE
 	  $(PART_FLOW)/corridor.tcl $(PART_FLOW)/eco.tcl
 
 $(PART_BUILD)/5_3_eco.odb: $(PART_BUILD)/5_3_eco.key
-	$(call run_stage,5_3_eco,for step in extract repair; do \
-	  ECO_STEP=$$step $(PART_ENV) $(OPENROAD) -threads $(THREADS) -exit $(PART_FLOW)/eco.tcl || exit 1; done)
+	$(call run_stage,5_3_eco,for pass in 1 2; do for step in extract repair; do \
+	  ECO_PASS=$$pass ECO_STEP=$$step $(PART_ENV) $(OPENROAD) -threads $(THREADS) -exit $(PART_FLOW)/eco.tcl \
+	  || exit 1; done; done)
 
 final:     $(PART_BUILD)/6_final.odb
 gds:       $(PART_BUILD)/6_final.gds
@@ -116,6 +118,11 @@ $(PART_BUILD)/views/dwe_part_fast.lib: $(PART_BUILD)/6_final.odb $(PART_FLOW)/vi
 # ---- dwe_part checks and views ---------------------------------------------
 check_floorplan: $(PART_BUILD)/3_place.odb
 	$(PART_ENV) $(OPENROAD) -threads $(THREADS) -python -exit tests/check_floorplan.py $<
+
+# Final database, abstract and streamed layout, every shape inside the die.
+check_outline: $(PART_BUILD)/6_final.gds
+	$(OPENROAD) -python -exit tests/check_outline.py $(PART_BUILD)/6_final.odb \
+	  --lef $(PART_BUILD)/views/$(PART).lef --gds $<
 
 image: $(PART_BUILD)/3_place.odb
 	mkdir -p doc/images
