@@ -114,7 +114,9 @@ set fast_cap_factor       0.88
 set slow_cap_factor       1.12
 set eco_cap_limit         0.300
 set eco_cap_margin        10
-set eco_hold_margin       0.05
+# Rerouting the long port nets from the outer edge moved their hold slack by
+# up to 54 ps, so the hold margin covers that.
+set eco_hold_margin       0.10
 set eco_hold_cell         sg13g2_dlygate4sd1_1
 set eco_hold_rounds       4
 set eco_antenna_rounds    4

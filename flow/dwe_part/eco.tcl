@@ -16,7 +16,13 @@ read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
 foreach lib $fast_libs { read_liberty $lib }
-read_db $build/5_route.odb
+# The second pass starts from the first pass's database and checks hold
+# again on the wires that the first pass routed anew. A rerouted port net
+# lost 36 fF there and missed hold by 12 ps.
+set pass   $::env(ECO_PASS)
+set source [expr {$pass == 1 ? "5_route" : "5_3_eco"}]
+set suffix [expr {$pass == 1 ? "" : "_$pass"}]
+read_db $build/$source.odb
 source $platform_dir/setRC.tcl
 set_dont_use $place_dont_use
 set block [ord::get_db_block]
@@ -46,15 +52,15 @@ proc report_hold {name} {
 # router then refuses (DRT-1010), so the routed database is extracted in a
 # session of its own.
 if {$::env(ECO_STEP) eq "extract"} {
-  extract_fast route_fast
+  extract_fast ${source}_fast
   exit
 }
-read_spef $spef_dir/route_fast.spef
+read_spef $spef_dir/${source}_fast.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $spef_dir/route_fast.spef
-report_hold eco_before
+read_spef $spef_dir/${source}_fast.spef
+report_hold eco${suffix}_before
 
 # ---- placement held --------------------------------------------------------
 # Every placed cell is locked, so that legalization moves only the diodes and
@@ -168,5 +174,5 @@ check_placement -verbose
 write_db $build/5_3_eco.odb
 
 # ---- hold after the ECO ----------------------------------------------------
-extract_fast eco_fast
-report_hold eco_after
+extract_fast eco${suffix}_fast
+report_hold eco${suffix}_after
