@@ -528,14 +528,42 @@ Ports                                                    Dir    Max (ns)    Min 
 ``scan_en``                                              in     held at 0
 =======================================================  =====  ==========  ==========
 
-4.25 ns is half of 8.51 ns, rounded down. ``rst_n`` has 3.00 ns outside,
-because its buffer tree to about 1,650 registers inside, padded for removal at
-the minimum delay, takes more than half the period (run r09-part-route). The
-top's distribution registers drive it with no logic. With the minimum input
+4.25 ns is half of 8.51 ns, rounded down. The top's distribution registers
+drive ``rst_n`` with no logic. With the minimum input
 delay of -0.45 ns, every copy pads its own inputs for the worst hop. The
 minimum output delay of 0 leaves all of the padding to the receiving side, so
 it is done once. The top pads the inputs of its own result registers in the
 same way. In shift mode the scan ports have 16 ns in and out.
+
+``rst_n`` reaches 286 asynchronous clears and the enable of the filter clock
+gate. The flow builds its tree after global placement, like the leaf levels of
+a clock tree: the 287 sinks are clustered by location, eight at most, under 36
+``sg13g2_buf_4``, then 5 ``sg13g2_buf_8`` and one ``sg13g2_buf_8`` root. The
+removal check at the fast corner then sets the delay at the root. The reset may
+leave the top 0.45 ns before the mean clock arrival, and it must reach each
+clear no earlier than that register's clock plus the hold uncertainty and the
+removal time. The following table gives the terms at the fast corner for the
+worst clear, a register behind the filter clock gate (sign-off run
+``hp_full``).
+
+=====================================================  ==========
+Term (fast corner)                                     ns
+=====================================================  ==========
+latest reset register clock after the mean arrival     0.094
+minimum input delay                                    0.450
+hold uncertainty                                       0.050
+removal time of ``sg13g2_sdfrbpq_1``                   -0.072
+needed from the port to the clear                      0.521
+port wire and buffer tree                              0.260
+delay at the root, 5 ``sg13g2_dlygate4sd1_1``          0.410
+removal slack                                          +0.150
+=====================================================  ==========
+
+The flow adds one delay cell at a time until the estimated removal slack
+reaches its hold margin of 0.10 ns, so four cells would leave about 0.07 ns at
+sign-off. At the slow corner the five cells take 1.13 ns and the whole path
+from the port 2.0 ns. The 3.00 ns outside therefore leave a recovery slack of
+2.7 ns.
 
 The budgets hold in all four placements for the following reasons. They are
 relative to each copy's own mean clock arrival, and the four taps arrive within
@@ -603,6 +631,12 @@ straps from north to south over the whole strip, on top of the TopMetal1 straps
 of both levels, fed by the SoC straps at the north and south edges. The grid
 script draws these straps and their TopVia2 arrays through OpenDB because
 pdngen lays TopMetal2 east to west.
+
+The partition's core sits 3.78 um (one row) inside its die on the north and
+south edges. The via stacks on the outermost rails carry the TopMetal1 straps
+0.63 um past the core edge, so they end 3.15 um inside the die. Every shape of
+the partition's final database, abstract and GDS must lie inside the die, which
+``make check_outline`` checks.
 
 Static IR drop is at most 3% per rail. The drops of the two levels add, so the
 limit is split as 1.5% for the partition, from its TopMetal1 pins to its cells,
