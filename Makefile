@@ -6,7 +6,7 @@ SHELL    := /bin/bash
 OPENROAD ?= openroad
 YOSYS    ?= yosys
 PYTHON   ?= python3
-THREADS  ?= 8
+THREADS  ?= 4
 STAMP    := $(PYTHON) flow/common/stamp.py
 
 .PHONY: all synth floorplan place cts route eco final check_floorplan check_outline image clean_part FORCE
@@ -135,8 +135,9 @@ check_floorplan: $(PART_BUILD)/3_place.odb
 
 # Final database, abstract and streamed layout, every shape inside the die.
 check_outline: $(PART_BUILD)/6_final.gds
-	$(OPENROAD) -python -exit tests/check_outline.py $(PART_BUILD)/6_final.odb \
-	  --lef $(PART_BUILD)/views/$(PART).lef --gds $<
+	@$(OPENROAD) -python -exit tests/check_outline.py $(PART_BUILD)/6_final.odb \
+	  --lef $(PART_BUILD)/views/$(PART).lef --gds $< \
+	  && echo "check_outline: PASS" || { echo "check_outline: FAIL"; exit 1; }
 
 image: $(PART_BUILD)/3_place.odb
 	mkdir -p doc/images

@@ -682,8 +682,12 @@ uncertainty of 0.25 ns for setup and 0.05 ns for hold.
 Mode       ``clk``           ``scan_en``  ``rst_n``  Port budgets
 =========  ================  ===========  =========  =========================
 ``func``   8.51 ns           0            driven     sections 7.3 and 7.4
-``shift``  40 ns (25 MHz)    1            1          16 ns in and out
+``shift``  40 ns (25 MHz)    timed        1          16 ns in and out
 =========  ================  ===========  =========  =========================
+
+In shift mode ``scan_en`` is not held by case analysis. It has the 16 ns input
+budget, so its path to every scan-enable pin and clock-gate test pin is timed
+at the shift period and its slew and load are checked at both levels.
 
 11 Sizing parameter
 ===================

@@ -15,6 +15,7 @@ SPEF_typ         := parasitics/typ_1p20V_25C.spef
 SPEF_fast        := parasitics/fast_1p32V_m40C.spef
 
 SIM_RESULTS     := scan_shift_part scan_shift_top reset_four_state
+OUTLINE_RESULTS := check_outline top_check_outline
 MEASURE_RESULTS := flat_timing hop_hold clock utilization hold_buffers current_density ir_total views_check
 
 .PHONY: signoff signoff_results handoff top_views budgets htree_image
@@ -46,6 +47,7 @@ signoff:
 	  2>&1 | tee $(SIGNOFF_LOG)/dwe_top.record.log
 	-$(SIGNOFF) run signoff/dwe_top.toml --release 2>&1 | tee $(SIGNOFF_LOG)/dwe_top.log
 	-$(MAKE) top_views $(call step_log,top_views)
+	-$(MAKE) -k check_outline top_check_outline $(call step_log,outline)
 	-$(MAKE) -k sim_checks $(call step_log,sim_checks)
 	-$(MAKE) -k measure $(call step_log,measure)
 	-$(MAKE) views_check $(call step_log,views_check)
@@ -60,10 +62,10 @@ signoff_results:
 	  printf '  %-18s %s\n' $$log "$${verdict:-no verdict}"; \
 	  case "$$verdict" in "SIGNOFF $$want "*) ;; *) status=1;; esac; \
 	done; \
-	for script in $(SIM_RESULTS) $(MEASURE_RESULTS); do \
+	for script in $(SIM_RESULTS) $(OUTLINE_RESULTS) $(MEASURE_RESULTS); do \
 	  name=$$script; case " $(MEASURE_RESULTS) " in *" $$script "*) name=$${script//_/ };; esac; \
 	  result=$$(grep -h "^$$name: " $(SIGNOFF_LOG)/sim_checks.log $(SIGNOFF_LOG)/measure.log \
-	    $(SIGNOFF_LOG)/views_check.log 2>/dev/null | tail -1); \
+	    $(SIGNOFF_LOG)/views_check.log $(SIGNOFF_LOG)/outline.log 2>/dev/null | tail -1); \
 	  outcome=$${result#*: }; printf '  %-18s %s\n' $$script "$${outcome:-no result}"; \
 	  case "$$outcome" in PASS*|pass*) ;; *) status=1;; esac; \
 	done; \
