@@ -1,8 +1,4 @@
 name,figure,value
-dwe_part,bench_banded_samples_per_kcycle,1501
-dwe_part,bench_cycles,21177
-dwe_part,bench_peak_samples_per_kcycle,1937
-dwe_part,bench_samples_per_kcycle,1946
 dwe_part,cell_area_um2,291986
 dwe_part,core_area_um2,1.22266e+06
 dwe_part,die_area_um2,1.24184e+06
