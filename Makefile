@@ -137,7 +137,7 @@ check_floorplan: $(PART_BUILD)/3_place.odb
 check_outline: $(PART_BUILD)/6_final.gds
 	@$(OPENROAD) -python -exit tests/check_outline.py $(PART_BUILD)/6_final.odb \
 	  --lef $(PART_BUILD)/views/$(PART).lef --gds $< \
-	  && echo "check_outline: PASS" || { echo "check_outline: FAIL"; exit 1; }
+	  && echo "part_outline: PASS" || { echo "part_outline: FAIL"; exit 1; }
 
 image: $(PART_BUILD)/3_place.odb
 	mkdir -p doc/images

@@ -15,7 +15,7 @@ SPEF_typ         := parasitics/typ_1p20V_25C.spef
 SPEF_fast        := parasitics/fast_1p32V_m40C.spef
 
 SIM_RESULTS     := scan_shift_part scan_shift_top reset_four_state
-OUTLINE_RESULTS := check_outline top_check_outline
+OUTLINE_RESULTS := part_outline top_check_outline
 MEASURE_RESULTS := flat_timing hop_hold clock utilization hold_buffers current_density ir_total views_check
 
 .PHONY: signoff signoff_results handoff top_views budgets htree_image
