@@ -16,14 +16,15 @@ status on a 32-bit AXI4-Stream output, and reads and writes memory through a
 64-bit AXI4 master at the NoC port to the south. The ports and their behavior
 are given in the Alfreton-DWE interface specification, and the structure and
 budgets in the Alfreton-DWE specification. Every figure below names the run
-that produced it, which is release run ``r12-release`` throughout.
+that produced it. Unless a figure is marked as one of release 1.0, it comes
+from release run ``r15-release``.
 
 1 Outline and pins
 ==================
 
 The block is placed in R0 with the ISP to the north and the NoC to the south.
 Its pins are in the following table, as the final database of run
-``r12-release`` places them. Positions are counted from the block's lower
+``r15-release`` places them. Positions are counted from the block's lower
 left corner.
 
 ===========================================  ======  ======  ===========================  ====================
@@ -72,9 +73,10 @@ writer sets the 5% OCV derates and the clock uncertainty aside, so every arc
 is a nominal delay at its corner and the SoC adds its own margins. The SDC
 files take the mean clock arrival at the registers from the sign-off
 command's SDC procedures (``at_mean_arrival``), which the SoC's timer must
-provide or replace with the figures of section 3. The views of run
-``r12-release`` were collected by ``make handoff`` from its databases and
-sign-off runs after its whole sign-off.
+provide or replace with the figures of section 3. Run ``r15-release`` wrote
+the views of both levels within ``make signoff`` but did not run
+``make handoff``, so the hand-off folder and its SHA-256 list must still be
+collected from that run's databases and sign-off runs.
 
 2.1 Parasitics and netlists of the views
 ----------------------------------------
@@ -96,11 +98,9 @@ Model                         Built from
 
 The partition's views are therefore written after its sign-off run, and the
 top is built on them (``make signoff`` keeps that order). The views of
-release 1.0, collected in run ``r12-release``, were written before these
-changes from the flow's own nominal extraction, and fail the check of
-section 2.2. Views written by ``make views`` and ``make top_views`` from the
-databases and sign-off runs of run ``r13-release`` pass it, and take the
-place of the release 1.0 views at the next ``make handoff``.
+release 1.0 (run ``r12-release``) were written from the flow's own nominal
+extraction and fail the check of section 2.2. The views of run
+``r15-release`` are written on the sign-off extraction and pass it.
 
 The top's models are written from the netlists of both levels, not from the
 top's database with the partitions' models. The model writer
@@ -108,7 +108,7 @@ top's database with the partitions' models. The model writer
 from the clock network alone. Where the earliest or latest register is the
 clock pin of a hardened block, it writes the arrival at that pin and leaves
 out the block's own tree, although it chose that pin by the arrival with the
-tree. For that reason the views of run ``r12-release`` gave 0.22 to 0.85 ns
+tree. For that reason the release 1.0 views of run ``r12-release`` gave 0.22 to 0.85 ns
 at fast, with a maximum below the minimum on the falling edge. Read from both
 netlists, every register is a cell of its own and the clock-tree path is that
 of the registers.
@@ -155,57 +155,56 @@ the 50 ps hold uncertainty. An earliest output change that comes before the
 model's single delay by more than 20 ps is listed as beyond the model, and
 every such output of the layout must be given in section 4.1. The check ends
 with ``views check: PASS`` or ``views check: FAIL``, and ``make signoff`` runs
-it after the top's views. Its results on the databases and sign-off runs of
-run ``r13-release`` are in the following table.
+it after the top's views. Run ``r15-release`` ended it with
+``views check: PASS (318 items, 3 earliest output changes beyond the view)``.
+Its results are in the following table, beside those of the release 1.0
+views of run ``r12-release``. An item with no path on either side (``scan_en``
+and, at the top, ``scan_in[0]`` and ``rst_n``) counts as a pass.
 
-=============  ====================================  ==============================
-Level, corner  Release 1.0 views (r12-release)       Current scripts (r13-release)
-=============  ====================================  ==============================
-dwe_part slow  38 of 44 fail, ``rst_n`` setup        44 pass, worst 0.5 ps
-               199 ps low
-dwe_part typ   44 pass, worst 0.5 ps                 44 pass, worst 0.5 ps
-dwe_part fast  26 of 44 fail, ``outer_res_valid``    44 pass, worst 0.4 ps
-               setup 63 ps high
-dwe_top slow   53 of 62 fail, earliest clock         61 pass, worst 7.6 ps, 1 beyond
-               arrival 1,500 ps low
-dwe_top typ    3 of 62 fail, latest clock            61 pass, worst 8.5 ps, 1 beyond
-               arrival 1,090 ps low
-dwe_top fast   34 of 62 fail, latest clock           61 pass, worst 8.6 ps, 1 beyond
-               arrival 751 ps low
-=============  ====================================  ==============================
+=============  ====================================  ==================================
+Level, corner  Release 1.0 views (r12-release)       Release 1.1 views (r15-release)
+=============  ====================================  ==================================
+dwe_part slow  38 of 44 fail                         44 pass, worst 0.5 ps
+dwe_part typ   44 pass                               44 pass, worst 0.6 ps
+dwe_part fast  26 of 44 fail                         44 pass, worst 0.5 ps
+dwe_top slow   53 of 62 fail                         61 pass, worst 6.0 ps, 1 beyond
+dwe_top typ    3 of 62 fail                          61 pass, worst 6.2 ps, 1 beyond
+dwe_top fast   34 of 62 fail                         61 pass, worst 6.9 ps, 1 beyond
+=============  ====================================  ==================================
 
-Both columns are timed against the same layout and extraction of run
-``r13-release``, which has the same RTL, scripts and figures as run
-``r12-release``. The typical views of the partition agree in both columns,
-because its typical extraction is the same nominal extraction that the
-release 1.0 views read at every corner. The item beyond the model is the
-earliest change of ``cmd_tready``, which section 4.1 gives.
+The release 1.0 views were checked against the layout of run ``r13-release``,
+which repeats run ``r12-release``. Their worst items were clock arrivals at the
+top, up to 1,500 ps low at slow. The item beyond the model is the earliest
+change of ``cmd_tready``, which section 4.1 gives. The per-item lists are in
+``build/release/views_check.log`` and ``build/measure/views_check.txt`` of
+run ``r15-release``.
 
 3 Clock
 =======
 
 ``clk`` enters at the north pin and drives the H-tree root buffer through a
 575.84 um TopMetal1 drop, which also carries an antenna diode beside the root.
-Its input capacitance in the slow timing model is 0.111 pF with the sign-off
-extraction (0.101 pF in the release 1.0 model). The port budgets
+Its input capacitance in the slow timing model of run ``r15-release`` is
+0.111 pF (0.101 pF in the release 1.0 model of run ``r12-release``). The port budgets
 count from the mean clock arrival at the top's registers, so the SoC balances
 its own registers on the block's ports against that arrival. The figures of run
-``r12-release`` are in the following table.
+``r15-release`` are in the following table.
 
 ===============================================  ===========  ===========
 Figure                                           Slow         Fast
 ===============================================  ===========  ===========
-mean arrival at the top's registers              2.236 ns     0.962 ns
-top's clock pins, earliest to latest (late)      2.315 to     0.996 to
-                                                 2.383 ns     1.024 ns
-insertion delay over both levels                 2.449 ns     1.140 ns
-skew over both levels                            0.213 ns     0.145 ns
+mean arrival at the top's registers              2.234 ns     0.958 ns
+top's clock pins, earliest to latest (late)      2.310 to     0.990 to
+                                                 2.386 ns     1.025 ns
+insertion delay over both levels                 2.496 ns     1.173 ns
+skew over both levels                            0.242 ns     0.184 ns
 ===============================================  ===========  ===========
 
-The first two rows come from the final stage's report, over the top's 2,794
+The first two rows come from the final stage's report
+(``build/dwe_top/reports/final_clock.rpt``), over the top's 2,794
 clock pins of registers, lockup latches and SRAMs. The last two come from
 ``measure/clock.py`` on the flat netlists of both levels with extracted
-parasitics. The top's own tree is delayed so that its registers are clocked in
+parasitics (``build/measure/clock.txt``). The top's own tree is delayed so that its registers are clocked in
 the middle of the partitions' register arrival range, which keeps the port
 registers of both levels at about one arrival. The tree is described in the
 hand-off note Clock H-tree, section 1. Scan shift uses the same pin at 40 ns
@@ -213,17 +212,16 @@ hand-off note Clock H-tree, section 1. Scan shift uses the same pin at 40 ns
 
 The clock-tree path of the top's timing models gives the earliest and latest
 arrival at the registers of both levels and the SRAM clock pins, without OCV.
-The values of the models written from the databases and sign-off runs of run
-``r13-release`` (section 2.1) are in the following table, for a rising edge at
-``clk``. Those of the release 1.0 models (run ``r12-release``) were wrong,
+The values of the models of run ``r15-release`` (section 2.1) are in the
+following table, for a rising edge at ``clk``. Those of the release 1.0 models (run ``r12-release``) were wrong,
 at 0.22 to 0.85 ns at fast and 0.45 to 2.05 ns at slow, and the SoC must not
 balance against them.
 
 =======================================  ==========  ==========  ==========
 Clock-tree path of ``dwe_top``           Slow        Typical     Fast
 =======================================  ==========  ==========  ==========
-``min_clock_tree_path`` (rise)           1.954 ns    1.253 ns    0.847 ns
-``max_clock_tree_path`` (rise)           2.165 ns    1.397 ns    0.977 ns
+``min_clock_tree_path`` (rise)           1.973 ns    1.263 ns    0.837 ns
+``max_clock_tree_path`` (rise)           2.229 ns    1.443 ns    0.997 ns
 =======================================  ==========  ==========  ==========
 
 The insertion delay in the first table is larger. It counts the 5% late
@@ -268,15 +266,15 @@ depth changes earlier than the timing models say. The views check lists every
 such output whose earliest change comes more than 20 ps before its latest
 (section 2.2). Only ``cmd_tready`` does, because it is decoded from several
 of the command decoder's registers through logic of different depth. Its arrivals after the rising edge at
-``clk`` are in the following table, from the layout of run ``r13-release``
-with a load of 10 fF and no OCV. The SoC must check hold on ``cmd_tready``
+``clk`` are in the following table, from the views check of run
+``r15-release`` on its layout with a load of 10 fF and no OCV. The SoC must check hold on ``cmd_tready``
 against the earliest arrival, not against the timing model.
 
 ==================  ==========  ==========  ==========
 ``cmd_tready``      Slow        Typical     Fast
 ==================  ==========  ==========  ==========
-earliest change     3.070 ns    1.904 ns    1.270 ns
-latest change       5.103 ns    3.135 ns    2.043 ns
+earliest change     3.056 ns    1.895 ns    1.253 ns
+latest change       5.128 ns    3.157 ns    2.055 ns
 ==================  ==========  ==========  ==========
 
 5 Reset
@@ -323,8 +321,10 @@ TopMetal2 bars, 4 um wide and 24 um inside the die edge, join every strap of
 their net (VDD at the north edge, VSS at the south edge). A strap of the
 other net stops short of a bar and passes under it on its own TopMetal1 strap,
 so every strap still reaches both edges. The SoC's supply straps must meet
-every feed pin at both edges. The straps of run ``r12-release`` are in the
-following table.
+every feed pin at both edges. The TopMetal1 straps of the top run from edge
+to edge, and in run ``r15-release`` every strap, bar and feed pin of both
+supply nets lies inside the die (0 to 5,492.80 um by 0 to 1,168.02 um). The
+TopMetal2 straps of that run are in the following table.
 
 ============  ======  ==========  =============================  ==============================
 Net           Straps  Width (um)  Pitch (um)                     Joining bar, y (um)
@@ -334,51 +334,40 @@ Net           Straps  Width (um)  Pitch (um)                     Joining bar, y 
 ============  ======  ==========  =============================  ==============================
 
 The static IR drop limit of 3% per rail is split between the levels, whose
-drops add. The shares and the figures of run ``r12-release`` are in the
+drops add. The shares and the figures of run ``r15-release`` are in the
 following table. Each level's drop is that of its own sign-off run, and
 ``measure/ir_total.py`` adds them.
 
 =======  ===================  ==================  =================  =====
 Rail     ``dwe_part`` (1.5%)  ``dwe_top`` (1.5%)  Total              Limit
 =======  ===================  ==================  =================  =====
-``VDD``  0.108%               0.153%              0.261% (3.14 mV)   3%
-``VSS``  0.134%               0.180%              0.314% (3.77 mV)   3%
+``VDD``  0.118%               0.141%              0.259% (3.11 mV)   3%
+``VSS``  0.133%               0.166%              0.299% (3.59 mV)   3%
 =======  ===================  ==================  =================  =====
 
 Each drop is static, with ideal supplies at the level's own pins, which are
 the partition's 28 TopMetal1 pin shapes of each net and the top's TopMetal2
 feed pins (192 for VDD, 196 for VSS). The worst current density that
 ``measure/current_density.py`` found against the technology LEF's DC limits
-was 0.189 of the limit in the partition and 0.128 in the top, both on Metal1
-rails.
+in run ``r15-release`` was 0.193 of the limit in the partition and 0.134 in
+the top, both on Metal1 VSS rails.
 
-The sign-off power check gave 197.7 mW for the whole block on the top-level
-testbench's sustained workload (180 us of functional mode at 117.5 MHz, typical
-corner, 1.20 V and 25 C). The four partitions count 42.91 mW each in that
-figure, from the partition's own sign-off run of the same workload, because
+In run ``r15-release`` the sign-off power check gave 184.5 mW for the whole
+block on the top-level testbench's sustained workload (test ``workload``,
+functional mode at 117.5 MHz, typical corner, 1.20 V and 25 C). The four
+partitions count 39.63 mW each in that figure, from the partition's own
+sign-off run on its own bench's workload (test ``part_workload``), because
 their Liberty views carry no power data, so the top's own logic and its two
 SRAMs take about 26.0 mW. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
 The timing models of both levels carry no power data, because the model
-writer writes none. In their place, the partition's power at each corner is
-given in the following table. It was reported by ``make part_power`` on the
-final database of run ``r13-release``, with the activity of that run's
-partition sign-off (the same workload) and its sign-off extraction of each
-corner. The typical total is 0.4% below the sign-off power check's 42.91 mW
-for the same database. The whole block's power is given at the typical corner
-only.
-
-==========  ===============  ==========  ===========  ==========  ==========
-Corner      PVT              Internal    Switching    Leakage     Total
-==========  ===============  ==========  ===========  ==========  ==========
-slow        1.08 V, 125 C    27.68 mW    7.05 mW      25.0 uW     34.75 mW
-typical     1.20 V, 25 C     34.20 mW    8.52 mW      5.2 uW      42.73 mW
-fast        1.32 V, -40 C    42.84 mW    10.17 mW     12.5 uW     53.02 mW
-==========  ===============  ==========  ===========  ==========  ==========
-
-The SRAMs are taken at their kit corners, which for the fast corner is
-1.32 V and -55 C.
+writer writes none. ``make part_power`` reports the partition's power at
+each corner from its final database, the activity of its sign-off and its
+sign-off extraction of that corner. It was not run in run ``r15-release``
+(there is no ``build/measure/part_power.txt``), so the partition's power at
+the slow and fast corners of this release is not available yet. The whole
+block's power is given at the typical corner only.
 
 7 Scan and test
 ===============
@@ -405,7 +394,7 @@ clock is high, so it opens on the edge at which the top's first register
 captures and an early partition tap cannot race that register. Clock gates
 are scan-enabled gates whose test pin is on ``scan_en``. While ``scan_en`` is
 1 the distributed reset is held inactive, so that shifting never clears a
-register. The chains of run ``r12-release``, as the scan shift simulation
+register. The chains of run ``r15-release``, as the scan shift simulation
 traced them in the routed netlists, are in the following table.
 
 ===================================  ==========  ===============
@@ -420,9 +409,10 @@ Total                                9,347       8
 Each partition contains 1,643 scan flops in four chains of 410 and 411
 flops. The trace found the reset synchronizer's two stages and the five
 distribution registers outside every chain. The scan shift simulation passed
-on every chain of both levels in run ``r12-release``, shifting 0s, 1s, a
-walking 0, alternating and random patterns. Its capture cycle with ``rst_n``
-high lowered none of the 11 reset nets that it watched in the top.
+on every chain of both levels in run ``r15-release``, with 46,773 bits
+compared at the top and 8,225 in the partition and no miss. Its capture cycle
+with ``rst_n`` high lowered none of the 11 reset nets that it watched in the
+top.
 
 The SRAMs' BIST ports are tied off inside the block, and their ``*_DLY`` pins
 are tied to 1, so the block has no memory test port.
@@ -441,34 +431,35 @@ routes on Metal1 to Metal5, and the H-tree uses TopMetal1 and Metal5.
 9 State of the block
 ====================
 
-Release run ``r12-release`` rebuilt both levels from a clean checkout to GDS,
-with the partition's ECO stage, and ran the sign-off command on each level
-with ``--record``, then the project's simulations and measurements. Both levels
-gave SIGNOFF PASS (29 checks of ``dwe_part`` and 30 of ``dwe_top`` passed), and
-every project script passed. The figures that concern the SoC are in the
-following table, against the specification's limits.
+Release run ``r15-release`` is a ``make signoff`` from a clean clone of commit
+``43c56f1``. It rebuilt both levels to GDS, with the partition's two-pass ECO
+stage, ran the sign-off command on each level with ``--record`` and then with
+``--release``, and then ran the project's simulations, measurements and the
+views check. Every project script passed. The figures that concern the SoC
+are in the following table, against the specification's limits.
 
 ======================================  ===================================  ==============
-Figure                                  Run ``r12-release``                  Limit
+Figure                                  Run ``r15-release``                  Limit
 ======================================  ===================================  ==============
-sign-off setup, ``dwe_top``             +0.761 ns (func, slow), 0.000 ns     0 ns
+sign-off setup, ``dwe_top``             +0.741 ns (func, slow), 0.000 ns     0 ns
                                         (shift, into the lockup latches,
                                         which borrow time)
-sign-off hold, ``dwe_top``              +0.063 ns (fast)                     0 ns
-sign-off setup and hold, ``dwe_part``   +0.069 ns (slow), +0.048 ns (fast)   0 ns
-flat setup, both levels                 +0.452 ns (func, slow)               0 ns
-flat hold, both levels                  +0.147 ns (slow), +0.071 ns (fast)   0 ns
-insertion delay, slow                   2.449 ns                             5.1 ns
-skew, slow                              0.213 ns                             0.7 ns
-tap spread, slow                        0.000 ns                             0.1 ns
-hold buffers, share of cell area        2.96% (partition), 1.09% (top)       below 10%
-static IR drop, both levels added       0.314% (VSS)                         3%
+sign-off hold, ``dwe_top``              +0.079 ns (fast)                     0 ns
+sign-off setup and hold, ``dwe_part``   +0.189 ns (slow), +0.034 ns (fast)   0 ns
+flat setup, both levels                 +0.474 ns (func, slow)               0 ns
+flat hold, both levels                  +0.260 ns (slow), +0.086 ns (fast)   0 ns
+insertion delay, slow                   2.496 ns                             5.1 ns
+skew, slow                              0.242 ns                             0.7 ns
+tap spread, slow                        0.001 ns                             0.1 ns
+hold buffers, share of cell area        3.06% (partition), 1.12% (top)       below 10%
+static IR drop, both levels added       0.299% (VSS)                         3%
 DRC and LVS                             clean at both levels                 no waiver
 ======================================  ===================================  ==============
 
-The last step of ``make signoff`` in that run printed ``signoff: FAIL`` and
-exited with status 2, although both verdicts and every script result that it
-printed are passes. That step compares each level's whole verdict line with
-the bare words ``SIGNOFF PASS``, so it fails on any verdict line that goes on
-to list the checks. The runs were made with ``--record``, not with
-``--release``.
+Neither level is signed off by that run. The partition's release run passed
+29 checks and failed the record check, because four bench figures stood in
+``runs/signoff.csv`` that the partition's own bench does not measure. The
+top's release run passed 30 checks and failed the levels check, because the
+partition's report says FAIL. The run ended with ``signoff: FAIL`` and status
+2. The four rows were removed from ``runs/signoff.csv`` after that run, and
+the verdicts must be confirmed by the next release run.

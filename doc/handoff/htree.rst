@@ -24,7 +24,8 @@ the tree on a changed floorplan without edits.
 ===========
 
 The segments of the tree are in the following table. Lengths are those that
-the script reported for release run ``r12-release``.
+the script reported for release run ``r15-release``
+(``build/dwe_top/reports/htree.rpt``).
 
 ==================  =========  ==========  =============================================  ===========
 Net                 Layer      Width (um)  From, to                                       Length (um)
@@ -46,7 +47,7 @@ Via4 on the partition's Metal4 clock pin.
 Each channel buffer stands at the midpoint between the clock pins of its two
 copies, so the four branches differ in length only by the few sites between a
 buffer's ideal and its legal position (547.39 to 555.81 um in run
-``r12-release``). The root's output column stands 16.1 um west of the die
+``r15-release``). The root's output column stands 16.1 um west of the die
 center in that run, so the west trunk is 1,597.66 um and the east one
 1,643.30 um. The wide TopMetal1 trunks are short in RC terms, and the four taps
 arrive within 1 ps of one another (section 6).
@@ -95,7 +96,7 @@ are moved off it and legalized again by the clock tree stage.
 ==============================
 
 Every H-tree buffer is an ``sg13g2_buf_16`` in the first row above the slot.
-The rows under the slot hold no cells. The cells of run ``r12-release`` are in
+The rows under the slot hold no cells. The cells of run ``r15-release`` are in
 the following table, with the position of their lower left corner.
 
 ================  ====================  ==================================================
@@ -118,25 +119,26 @@ that tree (``min_clock_tree_path`` and ``max_clock_tree_path``). The target of
 the top's registers is the mean tap arrival plus the middle of that range.
 Delay cells (``htree_delay_*``) are put ahead of the top's tree, one at a time,
 until the mean arrival at the top's registers at the slow corner is less than
-50 ps short of the target. The steps of run ``r12-release`` are in the following
+50 ps short of the target. The steps of run ``r15-release`` are in the following
 table, as the clock tree stage estimated them before routing.
 
 =====================================================  =================
 Figure (slow corner, placement estimate)               Value
 =====================================================  =================
 mean tap arrival                                       0.660 ns
-partition registers after the tap (slow Liberty view)  1.374 to 1.580 ns
-target of the top's registers                          2.137 ns
-mean arrival of the top's registers, no delay cells    1.646 ns
-delay cells inserted (``sg13g2_buf_4``)                4
-mean arrival of the top's registers, with them         2.171 ns
+partition registers after the tap (slow Liberty view)  1.390 to 1.649 ns
+target of the top's registers                          2.179 ns
+mean arrival of the top's registers, no delay cells    1.645 ns
+delay cells inserted                                   2
+mean arrival of the top's registers, with them         2.147 ns
 =====================================================  =================
 
-The partition's views are now written on its sign-off extraction, with
-maximum RC at slow, where run ``r12-release`` read the flow's nominal one. On
-the databases of run ``r13-release`` the slow view gives 1.385 to 1.599 ns for
-the same tree, so the target of the top's registers moves 15 ps later at the
-next rebuild.
+The delay cells of that run are ``sg13g2_dlygate4sd1_1`` and
+``sg13g2_buf_4``, and the mean arrival moved from 2.030 ns after the first to
+2.147 ns after the second. The partition's slow view that the stage read is
+written on the partition's sign-off extraction, with maximum RC. Release 1.0
+(run ``r12-release``) read the flow's nominal extraction, which gave 1.374 to
+1.580 ns for the partition's tree and a target of 2.137 ns.
 
 Every H-tree buffer, the diode, the delay cells and the nets ``clk`` and
 ``clk_htree_*`` are dont-touch in the later stages, so no repair resizes,
@@ -215,35 +217,39 @@ single horizontal H with one channel buffer a side.
 
 The clock figures are measured by ``measure/clock.py`` (``make clock_report``)
 on the flat netlists of both levels with extracted parasitics. The figures of
-run ``r12-release`` are in the following table, against the specification's
-limits.
+run ``r15-release`` (``build/measure/clock.txt``) are in the following table,
+against the specification's limits.
 
 ==========================================  ==========  ==========  ========
 Figure                                      Slow        Fast        Limit
 ==========================================  ==========  ==========  ========
-insertion delay (latest clock pin arrival)  2.449 ns    1.140 ns    5.1 ns
-skew over every flop and SRAM clock pin     0.213 ns    0.145 ns    0.7 ns
-tap spread over the four partitions         0.000 ns    0.001 ns    0.1 ns
-tap arrival (late)                          0.701 ns    0.324 to
-                                                        0.325 ns
-partition registers, earliest to latest     2.023 to    0.929 to
-                                            2.436 ns    1.140 ns
-top registers, earliest to latest           2.095 to    0.901 to
-                                            2.383 ns    1.024 ns
+insertion delay (latest clock pin arrival)  2.496 ns    1.173 ns    5.1 ns
+skew over every flop and SRAM clock pin     0.242 ns    0.184 ns    0.7 ns
+tap spread over the four partitions         0.001 ns    0.001 ns    0.1 ns
+tap arrival (late)                          0.709 to    0.329 to
+                                            0.710 ns    0.330 ns
+partition registers, earliest to latest     2.039 to    0.939 to
+                                            2.496 ns    1.173 ns
+top registers, earliest to latest           2.090 to    0.895 to
+                                            2.386 ns    1.025 ns
 ==========================================  ==========  ==========  ========
 
 The earliest figures are early arrivals and the latest are late arrivals,
-each with 5% OCV. The skew meets its limit at both corners. The top's
-registers arrive inside the partitions' range (2.095 to 2.383 ns against
-2.023 to 2.436 ns at slow), because the top's branch is matched to the middle
-of the partitions' register arrival range (section 3). The four taps arrive
-within 1 ps of one another at both corners.
+each with 5% OCV. The skew meets its limit at both corners. At slow the top's
+registers arrive inside the partitions' range (2.090 to 2.386 ns against
+2.039 to 2.496 ns), because the top's branch is matched to the middle of the
+partitions' register arrival range at that corner (section 3). At fast the
+earliest top register comes 44 ps before the earliest partition register. The
+four taps arrive within 1 ps of one another at both corners.
 
 7 Picture
 =========
 
 The routed tree of run ``r12-release`` is shown below, drawn from the final
-database by ``flow/dwe_top/htree_image.py`` (``make htree_image``). Partitions
+database by ``flow/dwe_top/htree_image.py`` (``make htree_image``). The
+picture was not redrawn from run ``r15-release``, which did not run
+``make htree_image``. The script reported the same buffer positions and wire
+lengths in both runs. Partitions
 are light grey and the top's SRAMs dark grey. The TopMetal1 trunks are red and
 the Metal5 branches blue, drawn over the trunk where both run from an inner tap
 to its channel buffer. The four H-tree buffers are black, the partitions' clock
