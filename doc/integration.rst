@@ -456,10 +456,12 @@ static IR drop, both levels added       0.299% (VSS)                         3%
 DRC and LVS                             clean at both levels                 no waiver
 ======================================  ===================================  ==============
 
-Neither level is signed off by that run. The partition's release run passed
-29 checks and failed the record check, because four bench figures stood in
-``runs/signoff.csv`` that the partition's own bench does not measure. The
-top's release run passed 30 checks and failed the levels check, because the
-partition's report says FAIL. The run ended with ``signoff: FAIL`` and status
-2. The four rows were removed from ``runs/signoff.csv`` after that run, and
-the verdicts must be confirmed by the next release run.
+Run ``r15-release`` signed neither level off. The partition's release run
+failed the record check alone, because four bench figures stood in
+``runs/signoff.csv`` that the partition's own bench does not measure, and the
+top's release run failed the levels check alone, which follows from it. The
+rows were removed in commit ``6e2a564``. Release run ``r16-release``, a
+``make signoff`` from a clean clone of that commit, ended with SIGNOFF PASS
+under ``--release`` at both levels (30 and 31 checks) and every script
+passing, and its sign-off figures and measurement files equal those of run
+``r15-release``.

@@ -1,11 +1,11 @@
 ..
    ===========================================================================
-   release_notes.rst: release 1.0 of Alfreton-DWE
+   release_notes.rst: releases 1.0 and 1.1 of Alfreton-DWE
    ===========================================================================
 
-==========================
-Release notes, version 1.0
-==========================
+=====================================
+Release notes, versions 1.0 and 1.1
+=====================================
 
 1 Release
 =========
@@ -84,3 +84,57 @@ The limitations of the design and of its checks are listed in the README,
 section 1.1. The camera rate holds where source boxes average 768 samples or
 fewer over any 16 consecutive tiles, and a band of large boxes runs at 1501
 samples per kcycle (run ``r12-release``).
+
+6 Release 1.1
+=============
+
+Release 1.1 is commit ``6e2a564``. Release run ``r16-release``, a
+``make signoff`` from a clean clone of it with an empty ``build/``, ended
+with SIGNOFF PASS under ``signoff run --release`` at both levels and every
+script passing, in 4,074 s. It repeats release run ``r15-release`` from commit
+``43c56f1``, whose figures it equals and whose partition release run failed
+only the record check, on four bench rows that the partition's own bench does
+not measure.
+
+The changes since release 1.0 and their reasons are listed below.
+
+- The partition is judged by its own bench ``dwe_part_tb`` at its own ports,
+  with the top's bench as its extra bench, so the partition's release bars
+  are met by a bench that checks the interface specification. The interface
+  specification now states the merge order of an inner copy, when a credit
+  stall happens and the credit timing at the pins, and the bench checks them.
+- The interface specification states that an enabled copy is given a
+  configuration flit only while it holds no tile. An assertion at the
+  partition's input checks it in every bench run, and the top keeps it.
+- The reset of the partition has a planned tree of 42 buffers, with five delay
+  cells at its root sized by the removal check at fast.
+- The top's grid, rows and straps lie inside the die, and both levels' outline
+  checks judge the final database, the GDS and the abstract.
+- Repeaters in the channels drive the outer copies' reset and scan nets, and
+  ``scan_en`` is timed at the shift period at both levels.
+- Every Liberty view is written from the sign-off extraction of its corner.
+  The top's views are written by sta from both netlists, since OpenROAD's
+  model writer dropped the partitions' own trees from the clock path. The
+  views check holds every view to static timing of the final databases.
+
+The figures that moved are in the following table.
+
+==========================================  =====================  =====================
+Figure                                      1.0 (``r12-release``)  1.1 (``r15-release``)
+==========================================  =====================  =====================
+Partition setup / hold (sign-off)           +0.069 / +0.048 ns     +0.189 / +0.034 ns
+Partition recovery, slow                    +0.069 ns              +2.715 ns
+Top setup / hold (sign-off)                 +0.761 / +0.063 ns     +0.741 / +0.079 ns
+Flat hold (slow / fast)                     +0.147 / +0.071 ns     +0.260 / +0.086 ns
+Insertion delay (slow / fast)               2.449 / 1.140 ns       2.496 / 1.173 ns
+Hold buffers, partition / top               2.96% / 1.09%          3.06% / 1.12%
+Partition mutants at a release              25 of 30               29 of 30, 19 of 20
+Shapes outside the die (top GDS)            11,559                 0
+Views check items failing                   154 of 318             0 of 318
+Power, top with four partitions             197.7 mW               184.5 mW
+==========================================  =====================  =====================
+
+The recovery figures of 1.0 come from the reference timing run of the
+partition before the change, read on the ``r12-release`` database. The power
+fell because each copy now counts at the power of the partition's own
+sustained workload (39.63 mW) instead of the top's workload (42.91 mW).

@@ -543,8 +543,8 @@ removal check at the fast corner then sets the delay at the root. The reset may
 leave the top 0.45 ns before the mean clock arrival, and it must reach each
 clear no earlier than that register's clock plus the hold uncertainty and the
 removal time. The following table gives the terms at the fast corner for the
-worst clear, a register behind the filter clock gate (sign-off run
-``hp_full``).
+worst clear, a register behind the filter clock gate (release run
+``r15-release``).
 
 =====================================================  ==========
 Term (fast corner)                                     ns
