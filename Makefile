@@ -153,6 +153,7 @@ clean_part:
 -include tests/sim.mk
 -include measure/measure.mk
 -include flow/release.mk
+-include eco/eco.mk
 
 # ---- checks run in CI ------------------------------------------------------
 SIGNOFF ?= signoff
