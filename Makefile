@@ -140,8 +140,7 @@ check_outline: $(PART_BUILD)/6_final.gds
 	  && echo "part_outline: PASS" || { echo "part_outline: FAIL"; exit 1; }
 
 image: $(PART_BUILD)/3_place.odb
-	mkdir -p doc/images
-	$(PYTHON_EXE) flow/common/layout_image.py $(PART_BUILD)/3_place.def doc/images/$(PART)_placed.png
+	$(PYTHON_EXE) flow/common/layout_image.py $(PART_BUILD)/3_place.def $(PART_BUILD)/$(PART)_placed.png
 
 clean_part:
 	rm -rf $(PART_BUILD)

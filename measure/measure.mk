@@ -211,3 +211,4 @@ part_power:
 	  $(OPENROAD) -no_init -threads $(MEASURE_THREADS) -exit measure/part_power.tcl \
 	  > $(MEASURE_BUILD)/power/$(corner).log 2>&1 || { tail -20 $(MEASURE_BUILD)/power/$(corner).log; exit 1; };)
 	cat $(foreach corner,slow typ fast,$(MEASURE_BUILD)/power/$(corner).txt) | tee $(MEASURE_BUILD)/part_power.txt
+	@echo "part_power: PASS"

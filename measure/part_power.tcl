@@ -18,7 +18,7 @@ read_sdc [require_file constraints/dwe_part.func.sdc]
 set_propagated_clock [all_clocks]
 
 # ---- activity --------------------------------------------------------------
-# The sign-off run's activity of the top-level bench's sustained workload.
+# The sign-off run's activity of the partition's own workload (part_workload).
 # The file fills an array in the namespace ::so, which must exist first.
 namespace eval ::so {}
 source [require_file $::env(PART_ACTIVITY)]

@@ -155,7 +155,7 @@ top_check_outline:
 
 top_image: $(TOP_BUILD)/3_place.odb
 	$(TOP_OPENROAD) $(TOP_FLOW)/write_def.tcl
-	$(TOP_ENV) $(PYTHON_EXE) $(TOP_FLOW)/layout_image.py $(TOP_BUILD)/3_place.def doc/images/$(TOP)_placed.png
+	$(TOP_ENV) $(PYTHON_EXE) $(TOP_FLOW)/layout_image.py $(TOP_BUILD)/3_place.def $(TOP_BUILD)/$(TOP)_placed.png
 
 # Reads both routed databases as they stand and starts no flow stage
 top_image_final:
