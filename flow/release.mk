@@ -200,12 +200,13 @@ htree_doc:
 htree_image:
 	$(call require,$(MEASURE_TOP_ODB))
 	$(TOP_PYTHON) $(TOP_FLOW)/htree_image.py $(MEASURE_TOP_ODB) doc/images/dwe_top_htree.png
-	$(if $(RELEASE_RUN),$(PYTHON) flow/common/png_note.py doc/images/dwe_top_htree.png "$(release_note)")
+	$(if $(RELEASE_RUN),$(PYTHON) flow/common/png_note.py doc/images/dwe_top_htree.png \
+	  "$(release_note), drawn by $(TOP_FLOW)/htree_image.py")
 
 # The README's pictures of both routed levels and the H-tree
 layout_images: htree_image top_image_final
 	$(call require_run,layout_images)
 	$(call require,$(PART_BUILD)/6_final.def)
 	$(PYTHON_EXE) flow/common/layout_image.py $(PART_BUILD)/6_final.def doc/images/dwe_part_final.png
-	$(PYTHON) flow/common/png_note.py doc/images/dwe_part_final.png "$(release_note)"
-	$(PYTHON) flow/common/png_note.py doc/images/dwe_top_final.png "$(release_note)"
+	$(PYTHON) flow/common/png_note.py doc/images/dwe_part_final.png "$(release_note), drawn by flow/common/layout_image.py"
+	$(PYTHON) flow/common/png_note.py doc/images/dwe_top_final.png "$(release_note), drawn by $(TOP_FLOW)/final_image.py"
