@@ -14,8 +14,9 @@ worked through it step by step and its budgets were recomputed from the kit's
 LEF and Liberty data. Only faults that could be shown with a failing case were
 kept. Findings R1 to R8 come from that review, R9 and R12 to R15 from a second
 reading of the plan and the requirements, R10 from deriving the read-port
-figures of the specification, R11 from a global-route probe and R16 from the
-mutant survivors of run r11-closure. Every fix is in the plan and in the
+figures of the specification, R11 from a global-route probe, R16 from the
+mutant survivors of run r11-closure and R17 from a reading of the signed mesh
+format of release 1.2 before its RTL patch. Every fix is in the plan and in the
 Alfreton-DWE specification and interface specification.
 
 1 Findings
@@ -111,6 +112,22 @@ R16    minor     A configuration flit at a copy that holds a     The interface s
                  the descriptor of the copy's first tile, the    sends one only at a frame start, which waits   ``+test=commands`` (frame 1 disables w0
                  copy returned 2 of its 320 words and the bench  for the last result word of every tile of the  and e0 right after frame 0)
                  ran into its watchdog.                          running frame.
+R17    moderate  Four cases were worked through the signed mesh  The register joins the working set at a frame  ``+test=signed``, whose cases
+                 format of release 1.2 before its RTL was        start (``mesh_signed``), so a write during a   ``fisheye_signed`` and
+                 written. A ``MESH_FORMAT`` write during a       frame acts from the next one. In signed mode   ``fisheye_unsigned`` send the same words
+                 frame would switch the frame's remaining tiles  the walker's clamp stage sets a coordinate     in both modes (corners beyond the left and
+                 to the other reading if the walker used the     with bit 15 set to 0 ahead of the far-edge     top edges, one at 0xFFFF), write
+                 register itself. A corner at -1/16 (0xFFFF)     compare. The interface specification           ``MESH_FORMAT`` during frame 0 and run
+                 lies above every far-edge limit, so the         (sections 4.3 and 8.2) states the signed       frame 1 on a plane 4,096 samples wide in
+                 existing compare sends it to the right edge in  range, the clamp order and that points beyond  the other mode, every output word compared
+                 either mode. On a plane of 4,096 samples a      2047.9375 need unsigned mode. The register     with the model. The run also resets inside
+                 point at x = 3000 (0xBB80) reads as -1096 in    and its working-set bit reset to 0 with the    a signed frame and then plays
+                 signed mode and lands on column 0, and the      decoder. The error-3 case moves to index 8.    ``fisheye_unsigned`` on the reset value.
+                 change gave no range rule. A reset in mid-                                                     ``+test=commands`` (error 3 at index 8)
+                 frame that left signed mode set would change
+                 the result of a stream that never writes
+                 ``MESH_FORMAT``. The bench's error-3 case at
+                 index 7 no longer fails.
 =====  ========  ==============================================  =============================================  ==========================================
 
 2 Checked and found to hold

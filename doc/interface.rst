@@ -156,10 +156,12 @@ Index  Name             Bits     Reset       Function and rule checked at frame 
                                              1280, height 16 to 4096
 6      ``PART_ENABLE``  3:0      ``4'hF``    bit p enables partition p (0 ``u_part_w1``, 1 ``u_part_w0``,
                                              2 ``u_part_e0``, 3 ``u_part_e1``), not 0
+7      ``MESH_FORMAT``  0        0           bit 0 set: mesh points are signed (section 4.3), no rule
 =====  ===============  =======  ==========  =========================================================
 
 Bits above the stated width are ignored on a write. A frame start that breaks a
-rule is refused (section 4.5).
+rule is refused (section 4.5). ``MESH_FORMAT`` exists from release 1.2 on, and
+earlier releases answer a write to index 7 with error 3.
 
 4 Command and status packets
 ============================
@@ -184,7 +186,7 @@ Type      Packet               Header [23:0]                           Words aft
 ------------------
 
 The value is written into the register in the cycle after it is accepted. A
-register index above 6 is reported as error 3 and writes nothing.
+register index above 7 is reported as error 3 and writes nothing.
 
 4.3 Mesh rows and mesh points
 -----------------------------
@@ -192,11 +194,24 @@ register index above 6 is reported as error 3 and writes nothing.
 A frame of ``OUT_SIZE`` width *W* and height *H* needs *H* / 16 + 1 mesh rows of
 *W* / 16 + 1 points, sent after its frame start in order from row 0 (top). Mesh
 point (*m*, *n*) is the source position of output sample (16 *m*, 16 *n*). A
-point word holds the source position in unsigned 12.4 fixed point, with x in
-bits [15:0] and y in bits [31:16]. There is no sign bit, so each coordinate runs
-from 0 to 4095.9375. A negative position written in two's complement is read
-as a large positive one (0xFFD0, meant as x = -3, is read as 4093). Every
-point is clamped to the source plane before it is used (section 8.2).
+point word holds the source position in 12.4 fixed point, with x in bits [15:0]
+and y in bits [31:16]. Bit 0 of ``MESH_FORMAT`` in the working set selects how
+each coordinate is read, as the following table shows.
+
+=====  ==========================  ====================  ======================
+Bit 0  Reading                     Range                 Coordinate 0xFFD0
+=====  ==========================  ====================  ======================
+0      unsigned 12.4               0 to 4095.9375        4093
+1      signed 12.4, two's          -2048 to 2047.9375    -3
+       complement
+=====  ==========================  ====================  ======================
+
+Every point is clamped to the source plane before it is used (section 8.2).
+Bit 15 of a coordinate is its sign in signed mode, so no point can lie at 2048
+or beyond. On a plane wider or taller than 2,048 samples, a word meant as such a
+position (0x8000 to 0xFFFF) is read as negative and clamps to 0 on its axis,
+which is the near edge rather than the far one. A mesh that must place points
+beyond 2047.9375 is written in unsigned mode.
 
 The decoder stores three mesh rows at a time. It holds ``cmd_tready`` low on
 the header of mesh row *n* until tile row *n* - 3 has been read by the walker,
@@ -226,7 +241,7 @@ Code  Case                       Outcome                                        
 1     unknown packet type        packet consumed up to ``cmd_tlast``, dropped      header bits [31:16]
 2     wrong packet length        register write or frame start consumed up to      header bits [31:16]
                                  ``cmd_tlast`` and dropped
-3     register index above 6     nothing written                                   register index
+3     register index above 7     nothing written                                   register index
 4     mesh row with no frame     packet consumed and dropped                       number of rows received in the frame
       running, or beyond the
       frame's last row
@@ -414,14 +429,24 @@ the previous tile. Tiles may finish and be written in any order.
 8.2 Source box
 --------------
 
-Each mesh point is first clamped to the source plane, x to [0, 16 (*SW* - 1)]
-and y to [0, 16 (*SH* - 1)], where *SW* and *SH* are the ``SRC_SIZE`` width and
-height. The clamped points are the corners from which the box and every sample
-position of the tile are formed (section 8.4). Samples of a tile whose corner
-lies outside the plane are therefore placed between the clamped corners, not
-at their true source positions. A corner written as a negative number in two's
-complement is clamped to the right or bottom edge. A mesh that must keep its
-true geometry up to the edge of the plane holds every point inside the plane.
+Each mesh point is first clamped to the source plane, where *SW* and *SH* are
+the ``SRC_SIZE`` width and height. The clamp takes two steps on each axis, in
+this order:
+
+1. In signed mode a negative coordinate is set to 0.
+2. The coordinate is limited to 16 (*SW* - 1) for x and 16 (*SH* - 1) for y,
+   read as an unsigned number.
+
+Because the sign is handled first, a negative coordinate in signed mode never
+reaches the far edge, and -1/16 (0xFFFF) clamps to 0. In unsigned mode step 1
+does nothing, so a corner written as a negative number in two's complement is
+read as a large position and, on a plane that does not reach it, clamped to the
+right or bottom edge. The clamped points are the corners from
+which the box and every sample position of the tile are formed (section 8.4).
+Samples of a tile whose corner lies outside the plane are therefore placed
+between the clamped corners, not at their true source positions. A mesh that
+must keep its true geometry up to the edge of the plane holds every point
+inside the plane.
 
 Let xmin and xmax be the integer parts (x >> 4) of the smallest and largest x
 of the tile's four clamped corners, and ymin and ymax likewise. The box is::
