@@ -22,3 +22,10 @@ eco_src:
 	@cd $(ECO_SRC) && $(PYTHON) model/gen_cases.py > $(abspath $(ECO_BUILD))/gen_cases.log 2>&1 \
 	  || { tail -20 $(abspath $(ECO_BUILD))/gen_cases.log; exit 1; }
 	@echo "eco: patched copy in $(ECO_SRC) ($(words $(ECO_PATCHES)) patches)"
+
+# ---- checks of the patched copy run in CI -----------------------------------
+.PHONY: check_eco
+
+check_eco: eco_src
+	$(PYTHON) $(ECO_SRC)/model/test_model.py
+	$(SIGNOFF) run signoff/dwe_top_eco.toml --only lock,design,bench,mutants --out build/signoff/ci_dwe_top_eco
