@@ -12,6 +12,14 @@ STAMP    := $(PYTHON) flow/common/stamp.py
 .PHONY: all synth floorplan place cts route eco final check_floorplan check_outline image clean_part FORCE
 all: place
 
+# ---- shipped top -------------------------------------------------------------
+# With patches in eco/, the top that is signed off, measured and handed off is
+# the ECO's, built on the frozen top's final database. Without them it is the
+# top's own build.
+SHIP_TOP         := $(if $(wildcard eco/*.patch),build/eco,build/dwe_top)
+SHIP_TOP_CONFIG  := $(if $(wildcard eco/*.patch),dwe_top_eco,dwe_top)
+SHIP_TOP_SIGNOFF := build/signoff/$(SHIP_TOP_CONFIG)
+
 # ---- dwe_part --------------------------------------------------------------
 PART       := dwe_part
 PART_BUILD := build/$(PART)

@@ -13,18 +13,18 @@ MEASURE_ODB_PY  = $(OPENROAD) -no_init -threads $(MEASURE_THREADS) -python -exit
 # so both corners read it. Each can be pointed elsewhere on make's command
 # line, for example at a sign-off run's layout/final.v and parasitics/CORNER.spef,
 # which are extracted with maximum RC at slow and minimum RC at fast.
-MEASURE_TOP_NETLIST    ?= build/dwe_top/6_final.v
-MEASURE_TOP_SPEF_slow  ?= build/dwe_top/6_final_slow.spef
-MEASURE_TOP_SPEF_fast  ?= build/dwe_top/6_final_fast.spef
+MEASURE_TOP_NETLIST    ?= $(SHIP_TOP)/6_final.v
+MEASURE_TOP_SPEF_slow  ?= $(SHIP_TOP)/6_final_slow.spef
+MEASURE_TOP_SPEF_fast  ?= $(SHIP_TOP)/6_final_fast.spef
 MEASURE_PART_NETLIST   ?= build/dwe_part/views/dwe_part.v
 MEASURE_PART_SPEF_slow ?= build/dwe_part/views/dwe_part.spef
 MEASURE_PART_SPEF_fast ?= build/dwe_part/views/dwe_part.spef
 MEASURE_PART_FLOORPLAN ?= build/dwe_part/2_floorplan.odb
 MEASURE_PART_ODB       ?= build/dwe_part/6_final.odb
-MEASURE_TOP_ODB        ?= build/dwe_top/6_final.odb
+MEASURE_TOP_ODB        ?= $(SHIP_TOP)/6_final.odb
 MEASURE_PART_CONFIG    ?= flow/dwe_part/config.tcl
 MEASURE_PART_SIGNOFF   ?= build/signoff/dwe_part
-MEASURE_TOP_SIGNOFF    ?= build/signoff/dwe_top
+MEASURE_TOP_SIGNOFF    ?= $(SHIP_TOP_SIGNOFF)
 MEASURE_TECH_LEF       ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 # Placed databases, for runs before routing
@@ -144,7 +144,7 @@ measure_placed: placed_timing
 # its final netlist with the sign-off extraction of that corner. Point
 # VIEWS_CHECK_PART and VIEWS_CHECK_TOP at another set of views to judge them.
 VIEWS_CHECK_PART ?= build/dwe_part/views
-VIEWS_CHECK_TOP  ?= build/dwe_top/views
+VIEWS_CHECK_TOP  ?= $(SHIP_TOP)/views
 VIEWS_CHECK_WORK ?= $(MEASURE_BUILD)/views
 VIEWS_SPEF_slow  := slow_1p08V_125C.spef
 VIEWS_SPEF_typ   := typ_1p20V_25C.spef

@@ -141,7 +141,7 @@ top_check_floorplan: $(TOP_BUILD)/3_place.odb
 # Every shape of the final database, the streamed GDS and the abstract inside
 # the die. Each file is judged even when another fails. OUTLINE_DIR may name
 # another build's top folder, whose files are read as they stand.
-OUTLINE_DIR ?= $(TOP_BUILD)
+OUTLINE_DIR ?= $(SHIP_TOP)
 
 top_check_outline:
 	$(call require,$(OUTLINE_DIR)/6_final.odb $(OUTLINE_DIR)/6_final.def $(OUTLINE_DIR)/6_final.gds \
@@ -157,11 +157,13 @@ top_image: $(TOP_BUILD)/3_place.odb
 	$(TOP_OPENROAD) $(TOP_FLOW)/write_def.tcl
 	$(TOP_ENV) $(PYTHON_EXE) $(TOP_FLOW)/layout_image.py $(TOP_BUILD)/3_place.def $(TOP_BUILD)/$(TOP)_placed.png
 
-# Reads both routed databases as they stand and starts no flow stage
+# Reads both routed databases as they stand and starts no flow stage. The
+# ECO's cells are marked against the frozen top.
 top_image_final:
-	$(call require,$(TOP_BUILD)/6_final.odb $(PART_BUILD)/6_final.odb)
+	$(call require,$(SHIP_TOP)/6_final.odb $(PART_BUILD)/6_final.odb)
 	mkdir -p doc/images
-	$(TOP_PYTHON) $(TOP_FLOW)/final_image.py $(TOP_BUILD)/6_final.odb $(PART_BUILD)/6_final.odb doc/images/$(TOP)_final.png
+	$(TOP_PYTHON) $(TOP_FLOW)/final_image.py $(SHIP_TOP)/6_final.odb $(PART_BUILD)/6_final.odb \
+	  doc/images/$(TOP)_final.png $(if $(filter-out $(TOP_BUILD),$(SHIP_TOP)),--frozen $(TOP_BUILD)/6_final.odb)
 
 clean_top:
 	rm -rf $(TOP_BUILD)
