@@ -198,10 +198,10 @@ htree_doc:
 	  --clock $(MEASURE_BUILD)/clock.txt --template $(TOP_FLOW)/htree_doc.rst.in --out doc/handoff/htree.rst
 
 htree_image:
+	$(call require_run,htree_image)
 	$(call require,$(MEASURE_TOP_ODB))
 	$(TOP_PYTHON) $(TOP_FLOW)/htree_image.py $(MEASURE_TOP_ODB) doc/images/dwe_top_htree.png
-	$(if $(RELEASE_RUN),$(PYTHON) flow/common/png_note.py doc/images/dwe_top_htree.png \
-	  "$(release_note), drawn by $(TOP_FLOW)/htree_image.py")
+	$(PYTHON) flow/common/png_note.py doc/images/dwe_top_htree.png "$(release_note), drawn by $(TOP_FLOW)/htree_image.py"
 
 # The README's pictures of both routed levels and the H-tree
 layout_images: htree_image top_image_final
