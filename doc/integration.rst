@@ -17,14 +17,14 @@ status on a 32-bit AXI4-Stream output, and reads and writes memory through a
 are given in the Alfreton-DWE interface specification, and the structure and
 budgets in the Alfreton-DWE specification. Every figure below names the run
 that produced it. Unless a figure is marked as one of release 1.0, it comes
-from release run ``r15-release``.
+from release run ``r18-release``.
 
 1 Outline and pins
 ==================
 
 The block is placed in R0 with the ISP to the north and the NoC to the south.
 Its pins are in the following table, as the final database of run
-``r15-release`` places them. Positions are counted from the block's lower
+``r18-release`` places them. Positions are counted from the block's lower
 left corner.
 
 ===========================================  ======  ======  ===========================  ====================
@@ -62,6 +62,7 @@ File                     Content
 ``dwe_top_fast.lib``     timing model at 1.32 V, -40 C
 ``dwe_top.v``            netlist of the top, with the partitions as instances
 ``dwe_top_slow.spef``    parasitics with maximum RC, from the sign-off extraction
+``dwe_top_typ.spef``     parasitics with nominal RC, from the sign-off extraction
 ``dwe_top_fast.spef``    parasitics with minimum RC, from the sign-off extraction
 ``dwe_top.func.sdc``     constraints in functional mode
 ``dwe_top.shift.sdc``    constraints in scan shift
@@ -73,18 +74,19 @@ writer sets the 5% OCV derates and the clock uncertainty aside, so every arc
 is a nominal delay at its corner and the SoC adds its own margins. The SDC
 files take the mean clock arrival at the registers from the sign-off
 command's SDC procedures (``at_mean_arrival``), which the SoC's timer must
-provide or replace with the figures of section 3. Run ``r15-release`` wrote
-the views of both levels within ``make signoff`` but did not run
-``make handoff``, so the hand-off folder and its SHA-256 list must still be
-collected from that run's databases and sign-off runs.
+provide or replace with the figures of section 3. From release 1.1.1 on,
+``make signoff`` collects the hand-off folder itself, after the views, the
+checks and the generated hand-off notes of the same run. ``RELEASE.txt`` in
+the folder names the run and the commit, and ``SHA256SUMS`` lists every file.
 
 2.1 Parasitics and netlists of the views
 ----------------------------------------
 
 Every timing model is built on the netlists and parasitics that are handed
 off beside it, as listed in the following table. The slow and fast SPEF files
-are those of the sign-off command's own extraction. The typical models read
-that run's typical extraction, which has nominal RC and is not handed off.
+and the typical SPEF files are those of the sign-off command's own extraction,
+with maximum, nominal and minimum RC, and each corner's model is written from
+the files of that corner.
 
 ============================  ==========================================================
 Model                         Built from
@@ -100,7 +102,7 @@ The partition's views are therefore written after its sign-off run, and the
 top is built on them (``make signoff`` keeps that order). The views of
 release 1.0 (run ``r12-release``) were written from the flow's own nominal
 extraction and fail the check of section 2.2. The views of run
-``r15-release`` are written on the sign-off extraction and pass it.
+``r18-release`` are written on the sign-off extraction and pass it.
 
 The top's models are written from the netlists of both levels, not from the
 top's database with the partitions' models. The model writer
@@ -155,14 +157,14 @@ the 50 ps hold uncertainty. An earliest output change that comes before the
 model's single delay by more than 20 ps is listed as beyond the model, and
 every such output of the layout must be given in section 4.1. The check ends
 with ``views check: PASS`` or ``views check: FAIL``, and ``make signoff`` runs
-it after the top's views. Run ``r15-release`` ended it with
+it after the top's views. Run ``r18-release`` ended it with
 ``views check: PASS (318 items, 3 earliest output changes beyond the view)``.
 Its results are in the following table, beside those of the release 1.0
 views of run ``r12-release``. An item with no path on either side (``scan_en``
 and, at the top, ``scan_in[0]`` and ``rst_n``) counts as a pass.
 
 =============  ====================================  ==================================
-Level, corner  Release 1.0 views (r12-release)       Release 1.1 views (r15-release)
+Level, corner  Release 1.0 views (r12-release)       Release 1.1.1 views (r18-release)
 =============  ====================================  ==================================
 dwe_part slow  38 of 44 fail                         44 pass, worst 0.5 ps
 dwe_part typ   44 pass                               44 pass, worst 0.6 ps
@@ -177,18 +179,18 @@ which repeats run ``r12-release``. Their worst items were clock arrivals at the
 top, up to 1,500 ps low at slow. The item beyond the model is the earliest
 change of ``cmd_tready``, which section 4.1 gives. The per-item lists are in
 ``build/release/views_check.log`` and ``build/measure/views_check.txt`` of
-run ``r15-release``.
+run ``r18-release``.
 
 3 Clock
 =======
 
 ``clk`` enters at the north pin and drives the H-tree root buffer through a
 575.84 um TopMetal1 drop, which also carries an antenna diode beside the root.
-Its input capacitance in the slow timing model of run ``r15-release`` is
+Its input capacitance in the slow timing model of run ``r18-release`` is
 0.111 pF (0.101 pF in the release 1.0 model of run ``r12-release``). The port budgets
 count from the mean clock arrival at the top's registers, so the SoC balances
 its own registers on the block's ports against that arrival. The figures of run
-``r15-release`` are in the following table.
+``r18-release`` are in the following table.
 
 ===============================================  ===========  ===========
 Figure                                           Slow         Fast
@@ -212,7 +214,7 @@ hand-off note Clock H-tree, section 1. Scan shift uses the same pin at 40 ns
 
 The clock-tree path of the top's timing models gives the earliest and latest
 arrival at the registers of both levels and the SRAM clock pins, without OCV.
-The values of the models of run ``r15-release`` (section 2.1) are in the
+The values of the models of run ``r18-release`` (section 2.1) are in the
 following table, for a rising edge at ``clk``. Those of the release 1.0 models (run ``r12-release``) were wrong,
 at 0.22 to 0.85 ns at fast and 0.45 to 2.05 ns at slow, and the SoC must not
 balance against them.
@@ -267,7 +269,7 @@ such output whose earliest change comes more than 20 ps before its latest
 (section 2.2). Only ``cmd_tready`` does, because it is decoded from several
 of the command decoder's registers through logic of different depth. Its arrivals after the rising edge at
 ``clk`` are in the following table, from the views check of run
-``r15-release`` on its layout with a load of 10 fF and no OCV. The SoC must check hold on ``cmd_tready``
+``r18-release`` on its layout with a load of 10 fF and no OCV. The SoC must check hold on ``cmd_tready``
 against the earliest arrival, not against the timing model.
 
 ==================  ==========  ==========  ==========
@@ -322,7 +324,7 @@ their net (VDD at the north edge, VSS at the south edge). A strap of the
 other net stops short of a bar and passes under it on its own TopMetal1 strap,
 so every strap still reaches both edges. The SoC's supply straps must meet
 every feed pin at both edges. The TopMetal1 straps of the top run from edge
-to edge, and in run ``r15-release`` every strap, bar and feed pin of both
+to edge, and in run ``r18-release`` every strap, bar and feed pin of both
 supply nets lies inside the die (0 to 5,492.80 um by 0 to 1,168.02 um). The
 TopMetal2 straps of that run are in the following table.
 
@@ -334,7 +336,7 @@ Net           Straps  Width (um)  Pitch (um)                     Joining bar, y 
 ============  ======  ==========  =============================  ==============================
 
 The static IR drop limit of 3% per rail is split between the levels, whose
-drops add. The shares and the figures of run ``r15-release`` are in the
+drops add. The shares and the figures of run ``r18-release`` are in the
 following table. Each level's drop is that of its own sign-off run, and
 ``measure/ir_total.py`` adds them.
 
@@ -349,10 +351,10 @@ Each drop is static, with ideal supplies at the level's own pins, which are
 the partition's 28 TopMetal1 pin shapes of each net and the top's TopMetal2
 feed pins (192 for VDD, 196 for VSS). The worst current density that
 ``measure/current_density.py`` found against the technology LEF's DC limits
-in run ``r15-release`` was 0.193 of the limit in the partition and 0.134 in
+in run ``r18-release`` was 0.193 of the limit in the partition and 0.134 in
 the top, both on Metal1 VSS rails.
 
-In run ``r15-release`` the sign-off power check gave 184.5 mW for the whole
+In run ``r18-release`` the sign-off power check gave 184.5 mW for the whole
 block on the top-level testbench's sustained workload (test ``workload``,
 functional mode at 117.5 MHz, typical corner, 1.20 V and 25 C). The four
 partitions count 39.63 mW each in that figure, from the partition's own
@@ -363,11 +365,23 @@ delays, so glitch power is left out.
 
 The timing models of both levels carry no power data, because the model
 writer writes none. ``make part_power`` reports the partition's power at
-each corner from its final database, the activity of its sign-off and its
-sign-off extraction of that corner. It was not run in run ``r15-release``
-(there is no ``build/measure/part_power.txt``), so the partition's power at
-the slow and fast corners of this release is not available yet. The whole
-block's power is given at the typical corner only.
+each corner from its final database, the activity of its sign-off run's
+workload and its sign-off extraction of that corner, and the hand-off note
+Partition power by corner gives the figures. Those of run ``r18-release`` are
+in the following table, in mW for one copy.
+
+========  =====================  ========  =========  =======  ======
+Corner    Library                Internal  Switching  Leakage  Total
+========  =====================  ========  =========  =======  ======
+slow      1.08 V, 125 C, max RC  25.870    6.186      0.0248   32.081
+typical   1.20 V, 25 C, nom RC   32.022    7.469      0.0052   39.496
+fast      1.32 V, -40 C, min RC  40.078    8.888      0.0126   48.979
+========  =====================  ========  =========  =======  ======
+
+The typical figure differs from the 39.63 mW of the partition's sign-off
+power check by 0.14 mW (39.496 against 39.632 mW). Both read the same activity, but the two tools
+were not compared further. The whole block's power is given at the typical
+corner only.
 
 7 Scan and test
 ===============
@@ -394,7 +408,7 @@ clock is high, so it opens on the edge at which the top's first register
 captures and an early partition tap cannot race that register. Clock gates
 are scan-enabled gates whose test pin is on ``scan_en``. While ``scan_en`` is
 1 the distributed reset is held inactive, so that shifting never clears a
-register. The chains of run ``r15-release``, as the scan shift simulation
+register. The chains of run ``r18-release``, as the scan shift simulation
 traced them in the routed netlists, are in the following table.
 
 ===================================  ==========  ===============
@@ -409,7 +423,7 @@ Total                                9,347       8
 Each partition contains 1,643 scan flops in four chains of 410 and 411
 flops. The trace found the reset synchronizer's two stages and the five
 distribution registers outside every chain. The scan shift simulation passed
-on every chain of both levels in run ``r15-release``, with 46,773 bits
+on every chain of both levels in run ``r18-release``, with 46,773 bits
 compared at the top and 8,225 in the partition and no miss. Its capture cycle
 with ``rst_n`` high lowered none of the 11 reset nets that it watched in the
 top.
@@ -431,15 +445,17 @@ routes on Metal1 to Metal5, and the H-tree uses TopMetal1 and Metal5.
 9 State of the block
 ====================
 
-Release run ``r15-release`` is a ``make signoff`` from a clean clone of commit
-``43c56f1``. It rebuilt both levels to GDS, with the partition's two-pass ECO
-stage, ran the sign-off command on each level with ``--record`` and then with
-``--release``, and then ran the project's simulations, measurements and the
-views check. Every project script passed. The figures that concern the SoC
-are in the following table, against the specification's limits.
+Release run ``r18-release`` is a ``make signoff`` from a clean clone of commit
+``2359337`` (release 1.1.1) with an empty ``build/``. It rebuilt both levels
+to GDS, with the partition's two-pass ECO stage, ran the sign-off command on
+each level with ``--record`` and then with ``--release``, ran the project's
+simulations, measurements, views check and partition power, wrote the
+generated hand-off notes and pictures and collected the hand-off folder.
+It ended with SIGNOFF PASS at both levels, and every script passed. The figures that concern the SoC are in the following table,
+against the specification's limits.
 
 ======================================  ===================================  ==============
-Figure                                  Run ``r15-release``                  Limit
+Figure                                  Run ``r18-release``                  Limit
 ======================================  ===================================  ==============
 sign-off setup, ``dwe_top``             +0.741 ns (func, slow), 0.000 ns     0 ns
                                         (shift, into the lockup latches,
@@ -456,12 +472,9 @@ static IR drop, both levels added       0.299% (VSS)                         3%
 DRC and LVS                             clean at both levels                 no waiver
 ======================================  ===================================  ==============
 
-Run ``r15-release`` signed neither level off. The partition's release run
-failed the record check alone, because four bench figures stood in
-``runs/signoff.csv`` that the partition's own bench does not measure, and the
-top's release run failed the levels check alone, which follows from it. The
-rows were removed in commit ``6e2a564``. Release run ``r16-release``, a
-``make signoff`` from a clean clone of that commit, ended with SIGNOFF PASS
-under ``--release`` at both levels (30 and 31 checks) and every script
-passing, and its sign-off figures and measurement files equal those of run
-``r15-release``.
+These figures equal those of release 1.1 (runs ``r15-release`` and
+``r16-release``), because no input of the databases changed. The first run of
+release 1.1.1, ``r17-release`` from commit ``cfdd392``, ended with SIGNOFF
+PASS at both levels and every script passing, but its H-tree picture step
+failed on a quoting fault in the make rule, so the README's pictures of that
+run were not all drawn. Commit ``2359337`` fixes the rule.

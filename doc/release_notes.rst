@@ -1,11 +1,11 @@
 ..
    ===========================================================================
-   release_notes.rst: releases 1.0 and 1.1 of Alfreton-DWE
+   release_notes.rst: releases of Alfreton-DWE
    ===========================================================================
 
-=====================================
-Release notes, versions 1.0 and 1.1
-=====================================
+============================================
+Release notes, versions 1.0, 1.1 and 1.1.1
+============================================
 
 1 Release
 =========
@@ -33,6 +33,7 @@ Flow, ECO and H-tree scripts           ``flow/``
 GDS, LEF, Liberty, netlist, SPEF, SDC  ``build/handoff/dwe_part/``, ``build/handoff/dwe_top/``
 Partition budgets                      ``doc/handoff/budgets.rst``
 Per-hop hold report                    ``doc/handoff/hop_hold.rst``
+Partition power by corner (1.1.1)      ``doc/handoff/part_power.rst``
 H-tree description                     ``doc/handoff/htree.rst``
 Integration notes                      ``doc/integration.rst``
 Specifications                         ``doc/spec.rst``, ``doc/interface.rst``
@@ -138,3 +139,44 @@ The recovery figures of 1.0 come from the reference timing run of the
 partition before the change, read on the ``r12-release`` database. The power
 fell because each copy now counts at the power of the partition's own
 sustained workload (39.63 mW) instead of the top's workload (42.91 mW).
+
+7 Release 1.1.1
+===============
+
+Release 1.1.1 is commit ``2359337``. It changes no RTL, constraint or flow
+input of the databases of release 1.1, only the steps that follow the
+sign-off runs, so that one release run builds and signs the whole hand-off.
+Release run ``r18-release``, a ``make signoff RELEASE_RUN=r18-release`` from a
+clean clone of that commit with an empty ``build/``, ended with SIGNOFF PASS
+under ``signoff run --release`` at both levels (30 and 31 checks), every
+script and hand-off step passing, and ``signoff: every level, script and
+hand-off item passes`` after 4,683 s. The first run, ``r17-release`` from
+commit ``cfdd392``, signed off both levels as well but failed its H-tree
+picture step on a quoting fault in the make rule, which commit ``2359337``
+fixes.
+
+The changes since release 1.1 and their reasons are listed below.
+
+- ``make signoff`` now also runs ``make part_power``, writes the partition
+  port budgets, the per-hop hold report, the partition's power per corner and
+  the H-tree note with its figures, draws the README's pictures of both
+  levels and the H-tree picture, and collects ``make handoff``. In release
+  1.1 these came from release 1.0 (run ``r12-release``), because no release
+  step made them. The results step fails when any of them fails, is missing
+  or is older than the start of the run.
+- Every generated document names its run, its commit and its generator in
+  its banner, and every picture holds the same in a PNG text chunk. The H-tree
+  note is written by ``flow/dwe_top/htree_doc.py`` from a template, so its
+  tables and figures are read from the run's H-tree report, clock tree log,
+  final DEF and clock measurement.
+- The typical SPEF files of both levels are handed off beside the typical
+  Liberty views that were written from them.
+- The placement pictures, which no document showed and no release step
+  redrew, were removed from ``doc/images/``.
+
+No design figure moved. The sign-off record, the flat timing, clock,
+hold-buffer, IR, utilization, current-density and views-check outputs of run
+``r18-release`` equal those of run ``r16-release`` byte for byte, and the
+partition's power per corner (32.08, 39.50 and 48.98 mW at slow, typical and
+fast) is reported for the first time.
+

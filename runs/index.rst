@@ -40,8 +40,10 @@ Run                      Level     Stage        WNS (ns)      TNS (ns)  Hold (ns
 ``r15-release``          dwe_part  GDS          +0.189        0.00      +0.034       0         0            292,636 um2 of cells
 ``r15-release``          dwe_top   GDS          +0.741        0.00      +0.079       0         0            316,856 um2 of cells
 ``r16-release``          both      GDS          as r15        as r15    as r15       0         0            as r15
+``r17-release``          both      GDS          as r15        as r15    as r15       0         0            as r15
+``r18-release``          both      GDS          as r15        as r15    as r15       0         0            as r15
 =======================  ========  ===========  ============  ========  ===========  ========  ===========  ==========================
 
 Each run has a record beside this file under the run's name, and run
-``r13-release`` is recorded with ``r12-release`` and run ``r16-release`` with
-``r15-release``.
+``r13-release`` is recorded with ``r12-release``, run ``r16-release`` with
+``r15-release`` and run ``r17-release`` with ``r18-release``.
