@@ -22,3 +22,78 @@ eco_src:
 	@cd $(ECO_SRC) && $(PYTHON) model/gen_cases.py > $(abspath $(ECO_BUILD))/gen_cases.log 2>&1 \
 	  || { tail -20 $(abspath $(ECO_BUILD))/gen_cases.log; exit 1; }
 	@echo "eco: patched copy in $(ECO_SRC) ($(words $(ECO_PATCHES)) patches)"
+
+# ---- stages ------------------------------------------------------------------
+# The ECO works on the frozen top's final database and its synthesis, which
+# make builds as usual, and writes its own files under build/eco.
+ECO_FLOW    := $(TOP_FLOW)/eco
+ECO_RTL      = $$(ls $(ECO_SRC)/rtl/*.sv | sort)
+ECO_ENV     := $(TOP_ENV) TOP_BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD) FROZEN_BUILD=$(TOP_BUILD)
+ECO_OPENROAD := $(ECO_ENV) $(OPENROAD) -threads $(TOP_THREADS) -exit
+ECO_PYTHON   := $(ECO_ENV) $(OPENROAD) -threads $(TOP_THREADS) -python -exit
+
+.PHONY: eco_synth eco_diff eco_patch eco_route eco_final eco_gds eco
+
+define eco_stage
+	@start=$$(date +%s); echo "eco: $(1)"; mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports; \
+	( $(2) ) > $(ECO_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(ECO_BUILD)/logs/$(1).log; exit 1; }; \
+	echo "eco: $(1) done in $$(( $$(date +%s) - start )) s" | tee -a $(ECO_BUILD)/times.txt
+endef
+
+eco_synth: $(ECO_BUILD)/1_synth.v
+
+# The patched copy is laid again on every call, so the key follows the content
+# of its RTL and not its dates.
+$(ECO_BUILD)/1_synth.key: eco_src FORCE
+	@$(STAMP) $@ $(TOOLS) $(ECO_RTL) $(TOP_FLOW)/synth.tcl
+
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.key
+	$(call eco_stage,1_synth,TOP_BUILD=$(ECO_BUILD) TOP_RTL="$(ECO_RTL)" $(YOSYS) -c $(TOP_FLOW)/synth.tcl)
+
+# ---- changed registers -------------------------------------------------------
+eco_diff: $(ECO_BUILD)/diff.json
+
+$(ECO_BUILD)/diff.key: $(ECO_BUILD)/1_synth.v $(TOP_BUILD)/1_synth.v FORCE
+	@$(STAMP) $@ $(TOOLS) $(ECO_BUILD)/1_synth.v $(TOP_BUILD)/1_synth.v $(TOP_SLOW_LIBS) \
+	  $(ECO_FLOW)/netlist.py $(ECO_FLOW)/diff.py
+
+$(ECO_BUILD)/diff.json: $(ECO_BUILD)/diff.key
+	$(call eco_stage,diff,$(ECO_ENV) $(PYTHON) $(ECO_FLOW)/diff.py)
+
+# ---- patch, placement, repair and global routing -----------------------------
+eco_patch: $(ECO_BUILD)/5_1_grt.odb
+
+$(ECO_BUILD)/5_1_grt.key: $(ECO_BUILD)/diff.json $(TOP_BUILD)/6_final.odb FORCE
+	@$(STAMP) $@ $(TOOLS) $^ $(TOP_SDC) $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS) $(TOP_FLOW)/corners.tcl \
+	  $(TOP_FLOW)/wire_rc.tcl $(ECO_FLOW)/netlist.py $(ECO_FLOW)/patch.py $(TOP_FLOW)/global_route.tcl $(ECO_FLOW)/repair.tcl
+
+$(ECO_BUILD)/5_1_grt.odb: $(ECO_BUILD)/5_1_grt.key
+	$(call eco_stage,5_1_grt,$(ECO_PYTHON) $(ECO_FLOW)/patch.py)
+
+# ---- detailed routing ----------------------------------------------------------
+# The top's own routing scripts, on the ECO's folder. Routed nets keep their
+# wires, the router completes the nets whose wires the patch removed, and the
+# H-tree trunks, special while it runs, become routed wiring again.
+eco_route: $(ECO_BUILD)/5_route.odb
+
+$(ECO_BUILD)/5_route.key: $(ECO_BUILD)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(TOOLS) $< $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/htree_wires.py
+
+$(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/5_route.key
+	$(call eco_stage,5_route,$(ECO_OPENROAD) $(TOP_FLOW)/detail_route.tcl && \
+	  $(ECO_PYTHON) $(TOP_FLOW)/htree_wires.py)
+
+# ---- fill, final database, extraction and GDS --------------------------------
+eco_final: $(ECO_BUILD)/6_final.odb
+eco_gds:   $(ECO_BUILD)/6_final.gds
+
+$(ECO_BUILD)/6_final.key: $(ECO_BUILD)/5_route.odb FORCE
+	@$(STAMP) $@ $(TOOLS) $< $(TOP_SDC) $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/wire_rc.tcl $(TOP_FLOW)/final.tcl
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.key
+	$(call eco_stage,6_final,$(ECO_OPENROAD) $(TOP_FLOW)/final.tcl)
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb $(wildcard $(PART_GDS))
+	$(call eco_stage,6_gds,$(ECO_ENV) $(PYTHON_EXE) $(TOP_FLOW)/stream.py $(ECO_BUILD)/6_final.def $@)
+
+eco: $(ECO_BUILD)/6_final.gds

@@ -16,6 +16,15 @@ odb   = "build/eco/6_final.odb"
 gds   = "build/eco/6_final.gds"
 
 # ---------------------------------------------------------------------------
+# Frozen top
+# ---------------------------------------------------------------------------
+# The ECO starts from the frozen top's final database. Pins, their order, the
+# outline, every old cell's place and the clock tree stay as they are.
+[frozen]
+start = "build/dwe_top/6_final.odb"
+keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 [[mode]]
