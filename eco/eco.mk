@@ -32,7 +32,7 @@ ECO_ENV     := $(TOP_ENV) TOP_BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD) FROZEN_B
 ECO_OPENROAD := $(ECO_ENV) $(OPENROAD) -threads $(TOP_THREADS) -exit
 ECO_PYTHON   := $(ECO_ENV) $(OPENROAD) -threads $(TOP_THREADS) -python -exit
 
-.PHONY: eco_synth eco_diff eco_patch eco_route eco_final eco_gds eco
+.PHONY: eco_synth eco_diff eco_patch eco_route eco_final eco_gds eco eco_except
 
 define eco_stage
 	@start=$$(date +%s); echo "eco: $(1)"; mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports; \
@@ -97,3 +97,9 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb $(wildcard $(PART_GDS))
 	$(call eco_stage,6_gds,$(ECO_ENV) $(PYTHON_EXE) $(TOP_FLOW)/stream.py $(ECO_BUILD)/6_final.def $@)
 
 eco: $(ECO_BUILD)/6_final.gds
+
+# ---- frozen exceptions ---------------------------------------------------------
+# The removed cells and new registers of the current patch, written into the
+# ECO's sign-off configuration, which is committed with them.
+eco_except: $(ECO_BUILD)/5_1_grt.odb
+	@$(ECO_ENV) $(PYTHON) $(ECO_FLOW)/frozen_except.py signoff/dwe_top_eco.toml

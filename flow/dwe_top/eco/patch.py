@@ -219,7 +219,7 @@ def source_tap(net, anchor):
     name = f"eco_tap_{len(taps) + 1}"
     buffer = new_inst(TAP_BUFFER, name, driver_location(best))
     pinned.add(name)
-    tap = new_net(name)
+    tap = new_net(f"eco_tap_net_{len(taps) + 1}")
     buffer.findITerm("X").connect(tap)
     if len(real_loads(best)) >= MAX_LOADS:
         moved = min((iterm for iterm in real_loads(best) if isinstance(iterm, odb.dbITerm)),
@@ -240,8 +240,9 @@ anchors = {}
 counter = {"tie": 0}
 
 
+# A net and a cell of one name cannot stand in one Verilog module.
 def new_inst(master_name, name, anchor):
-    if block.findInst(name) is not None:
+    if block.findInst(name) is not None or block.findNet(name) is not None:
         raise SystemExit(f"patch: {name} exists already")
     inst = odb.dbInst_create(block, masters[master_name], name)
     anchors[inst.getName()] = anchor
@@ -249,7 +250,7 @@ def new_inst(master_name, name, anchor):
 
 
 def new_net(name):
-    if block.findNet(name) is not None:
+    if block.findNet(name) is not None or block.findInst(name) is not None:
         raise SystemExit(f"patch: net {name} exists already")
     return odb.dbNet_create(block, name)
 
@@ -278,7 +279,7 @@ def connect(inst, pin, bit, anchor):
         value = found[1] if found[1] in ("0", "1") else "0"
         counter["tie"] += 1
         tie = new_inst("sg13g2_tiehi" if value == "1" else "sg13g2_tielo", f"eco_tie_{counter['tie']}", anchor)
-        net = new_net(f"eco_tie_{counter['tie']}")
+        net = new_net(f"eco_tie_net_{counter['tie']}")
         tie.findITerm("L_HI" if value == "1" else "L_LO").connect(net)
         iterm.connect(net)
     elif found[0] == "gate":
