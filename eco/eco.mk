@@ -26,9 +26,9 @@ eco_src:
 # ---- stages ------------------------------------------------------------------
 # The ECO works on the frozen top's final database and its synthesis, which
 # make builds as usual, and writes its own files under build/eco.
-ECO_FLOW    := $(TOP_FLOW)/eco
-ECO_RTL      = $$(ls $(ECO_SRC)/rtl/*.sv | sort)
-ECO_ENV     := $(TOP_ENV) TOP_BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD) FROZEN_BUILD=$(TOP_BUILD)
+ECO_FLOW     := $(TOP_FLOW)/eco
+ECO_RTL       = $$(ls $(ECO_SRC)/rtl/*.sv | sort)
+ECO_ENV      := $(TOP_ENV) TOP_BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD) FROZEN_BUILD=$(TOP_BUILD)
 ECO_OPENROAD := $(ECO_ENV) $(OPENROAD) -threads $(TOP_THREADS) -exit
 ECO_PYTHON   := $(ECO_ENV) $(OPENROAD) -threads $(TOP_THREADS) -python -exit
 

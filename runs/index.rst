@@ -40,8 +40,10 @@ Run                      Level     Stage        WNS (ns)      TNS (ns)  Hold (ns
 ``r15-release``          dwe_part  GDS          +0.189        0.00      +0.034       0         0            292,636 um2 of cells
 ``r15-release``          dwe_top   GDS          +0.741        0.00      +0.079       0         0            316,856 um2 of cells
 ``r16-release``          both      GDS          as r15        as r15    as r15       0         0            as r15
+``r17-eco``              ECO top   GDS          +0.843        0.00      +0.079       0         0            317,827 um2 of cells
 =======================  ========  ===========  ============  ========  ===========  ========  ===========  ==========================
 
 Each run has a record beside this file under the run's name, and run
 ``r13-release`` is recorded with ``r12-release`` and run ``r16-release`` with
-``r15-release``.
+``r15-release``. The row of ``r17-eco`` gives the second of its two sign-off
+runs of the ECO top (``ecoflow_2``).

@@ -25,7 +25,7 @@ start = "build/dwe_top/6_final.odb"
 keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # ---- frozen exceptions (make eco_except) ----
 # Written by flow/dwe_top/eco/frozen_except.py from the patch stage's record.
-# 343 cells of the old cones that the patch left without a load, with the
+# 184 cells of the old cones that the patch left without a load, with the
 # antenna diodes and repair buffers of their nets, leave the placement, and
 # 2 new registers join the clock tree's leaves.
 except = [
@@ -33,54 +33,6 @@ except = [
   "u_decoder.mesh_format_register$_DFFE_PN0P_",
   "_11039_",
   "_11040_",
-  "_11043_",
-  "_11044_",
-  "_11046_",
-  "_11048_",
-  "_11049_",
-  "_11050_",
-  "_11052_",
-  "_11054_",
-  "_11055_",
-  "_11056_",
-  "_11057_",
-  "_11058_",
-  "_11059_",
-  "_11060_",
-  "_11061_",
-  "_11062_",
-  "_11063_",
-  "_11066_",
-  "_11067_",
-  "_11068_",
-  "_11069_",
-  "_11070_",
-  "_11071_",
-  "_11072_",
-  "_11073_",
-  "_11074_",
-  "_11075_",
-  "_11078_",
-  "_11079_",
-  "_11080_",
-  "_11081_",
-  "_11082_",
-  "_11083_",
-  "_11084_",
-  "_11085_",
-  "_11086_",
-  "_11087_",
-  "_11088_",
-  "_11089_",
-  "_11090_",
-  "_11091_",
-  "_11092_",
-  "_11093_",
-  "_11094_",
-  "_11095_",
-  "_11096_",
-  "_11097_",
-  "_11098_",
   "_11102_",
   "_11103_",
   "_11104_",
@@ -103,61 +55,12 @@ except = [
   "_11122_",
   "_11123_",
   "_11124_",
-  "_11125_",
   "_11126_",
   "_11127_",
   "_11128_",
   "_11129_",
   "_11130_",
   "_11131_",
-  "_11135_",
-  "_11136_",
-  "_11137_",
-  "_11138_",
-  "_11139_",
-  "_11140_",
-  "_11141_",
-  "_11145_",
-  "_11146_",
-  "_11147_",
-  "_11148_",
-  "_11149_",
-  "_11150_",
-  "_11151_",
-  "_11152_",
-  "_11154_",
-  "_11156_",
-  "_11157_",
-  "_11158_",
-  "_11159_",
-  "_11161_",
-  "_11162_",
-  "_11163_",
-  "_11166_",
-  "_11167_",
-  "_11168_",
-  "_11169_",
-  "_11170_",
-  "_11171_",
-  "_11172_",
-  "_11173_",
-  "_11174_",
-  "_11175_",
-  "_11176_",
-  "_11177_",
-  "_11178_",
-  "_11179_",
-  "_11180_",
-  "_11181_",
-  "_11182_",
-  "_11183_",
-  "_11184_",
-  "_11185_",
-  "_11186_",
-  "_11187_",
-  "_11188_",
-  "_11189_",
-  "_11190_",
   "_11194_",
   "_11195_",
   "_11196_",
@@ -187,28 +90,7 @@ except = [
   "_11221_",
   "_15223_",
   "_15224_",
-  "_15225_",
-  "_15226_",
-  "_15227_",
-  "_15228_",
-  "_15230_",
-  "_15231_",
-  "_15232_",
-  "_15233_",
-  "_15234_",
-  "_15235_",
-  "_15236_",
-  "_15237_",
-  "_15238_",
-  "_15239_",
-  "_15241_",
-  "_15242_",
   "_15243_",
-  "_15244_",
-  "_15245_",
-  "_15248_",
-  "_15249_",
-  "_15250_",
   "_15251_",
   "_15252_",
   "_15253_",
@@ -219,9 +101,7 @@ except = [
   "_15260_",
   "_15261_",
   "_15262_",
-  "_15263_",
   "_15265_",
-  "_15266_",
   "_15268_",
   "_15270_",
   "_15271_",
@@ -241,13 +121,9 @@ except = [
   "_15286_",
   "_15287_",
   "_15288_",
-  "_15290_",
-  "_15291_",
-  "_15292_",
   "_15293_",
   "_15294_",
   "_15295_",
-  "_15296_",
   "_15297_",
   "_15298_",
   "_15299_",
@@ -262,34 +138,23 @@ except = [
   "_15308_",
   "_15309_",
   "_15310_",
-  "_15311_",
-  "_15312_",
   "_15313_",
   "_15314_",
   "_15315_",
   "_15316_",
-  "_15317_",
-  "_15318_",
   "_15319_",
   "_15320_",
-  "_15321_",
   "_15322_",
   "_15323_",
   "_15324_",
   "_15325_",
   "_15326_",
-  "_15327_",
-  "_15328_",
   "_15329_",
   "_15330_",
   "_15331_",
   "_15332_",
-  "_15333_",
-  "_15334_",
-  "_15335_",
   "_15336_",
   "_15337_",
-  "_15338_",
   "_15339_",
   "_15340_",
   "_15341_",
@@ -307,42 +172,29 @@ except = [
   "_15353_",
   "_15354_",
   "_15355_",
-  "_15356_",
-  "_15357_",
   "_15358_",
   "_15359_",
   "_15360_",
-  "_15361_",
   "_15362_",
   "_15363_",
   "_15364_",
   "_15365_",
   "_15366_",
   "_15367_",
-  "_15368_",
   "_15369_",
   "_15370_",
   "_15371_",
   "_15372_",
-  "_15373_",
-  "_15374_",
-  "_15375_",
-  "_15376_",
-  "_15377_",
-  "_15378_",
   "_15379_",
   "_15380_",
   "_15381_",
   "_15382_",
   "_15383_",
   "_15384_",
-  "_15385_",
-  "_15386_",
   "_15387_",
   "_15388_",
   "_15389_",
   "_15390_",
-  "_15391_",
   "_15392_",
   "_15393_",
   "_15394_",
@@ -352,8 +204,6 @@ except = [
   "_20093_",
   "_20094_",
   "_20095_",
-  "_20096_",
-  "_20097_",
   "_20098_",
   "_20099_",
   "fanout2149",
@@ -361,19 +211,10 @@ except = [
   "fanout2151",
   "fanout2152",
   "fanout2153",
-  "fanout2316",
-  "fanout2317",
   "fanout2318",
   "fanout2331",
   "fanout2332",
   "fanout2333",
-  "fanout2334",
-  "fanout2856",
-  "fanout2946",
-  "fanout3575",
-  "fanout3576",
-  "rebuffer4455",
-  "rebuffer4456",
 ]
 reason = "the patch removes the gates of the changed registers' old cones once nothing reads them, with their nets' antenna diodes and repair buffers, and adds the two MESH_FORMAT registers (programmed and working copy) on leaves of the frozen clock tree"
 # ---- end of frozen exceptions ----

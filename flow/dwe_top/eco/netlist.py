@@ -82,6 +82,7 @@ class Netlist:
                 if key in self.registers:
                     raise SystemExit(f"netlist: two registers named {key} in {path}")
                 self.registers[key] = name
+        self.keys = {name: key for key, name in self.registers.items()}
 
     def is_register(self, cell):
         return REGISTER.match(self.cells[cell][0]) is not None

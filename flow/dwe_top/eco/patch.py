@@ -9,10 +9,10 @@ import re
 import sys
 
 import odb
-from openroad import Design, Tech
+from openroad import Design, Tech, Timing
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist import BUFFER, REGISTER, TIE, Netlist
+from netlist import BUFFER, TIE, Netlist
 
 sys.setrecursionlimit(20000)
 frozen_build = os.environ.get("FROZEN_BUILD", "build/dwe_top")
@@ -44,6 +44,15 @@ frozen_db = os.path.relpath(os.path.join(frozen_build, "6_final.odb"), eco_build
 tcl(f"set stage_input {frozen_db}; source flow/dwe_top/corners.tcl")
 block = design.getBlock()
 tcl('estimate placement; report_figures "eco, frozen"')
+
+# Setup slack at each old driver, read once before any edit
+timing = Timing(design)
+driver_slack = {}
+for inst in block.getInsts():
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal() and iterm.getNet() is not None:
+            driver_slack[iterm.getNet().getName()] = min(timing.getPinSlack(iterm, timing.Rise, timing.Max),
+                                                         timing.getPinSlack(iterm, timing.Fall, timing.Max))
 masters = {master.getName(): master for lib in block.getDataBase().getLibs() for master in lib.getMasters()}
 
 frozen = Netlist(os.path.join(frozen_build, "1_synth.v"), os.path.join(eco_build, "diff"))
@@ -121,19 +130,11 @@ def source(netlist, bit):
         if TIE.match(kind):
             return ("const", "1" if kind.endswith("hi") else "0")
         if netlist.is_register(cell):
-            return ("reg", netlist_key(netlist, cell), pin)
+            return ("reg", netlist.keys[cell], pin)
         if netlist.is_macro(cell):
             return ("macro", cell, pin, index)
         return ("gate", cell)
     return ("const", bit)
-
-
-register_keys = {id(netlist): {name: key for key, name in netlist.registers.items()}
-                 for netlist in (frozen, patched)}
-
-
-def netlist_key(netlist, cell):
-    return register_keys[id(netlist)][cell]
 
 
 def cone_sources(bit, seen=None):
@@ -199,12 +200,16 @@ def driver_location(net):
     return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
 
 
-# New loads never hang on an old net directly, which would slow the frozen
-# paths through it. Each old source gets one tap buffer, on the copy of the
-# source nearest to the first cone that reads it, and repair_design buffers
-# the tap's new net where it fans out further. Where that copy is at the
-# fanout limit already, its old load nearest to the tap moves onto the tap.
+# A new load hangs on an old net directly only where the net's driver has
+# setup slack to spare and the net has room for another load. Elsewhere the
+# old source gets one tap buffer, on the copy of the source nearest to the
+# first cone that reads it, and repair_design buffers the tap's new net where
+# it fans out further, so that the frozen paths through the old net see one
+# buffer input and a short stub. Where that copy is at the fanout limit
+# already, its old load nearest to the tap moves onto the tap.
+DIRECT_SLACK = 1.0e-9
 TAP_BUFFER = "sg13g2_buf_1"
+DIRECT_DISTANCE = 200000
 taps = {}
 pinned = set()
 
@@ -214,6 +219,11 @@ def source_tap(net, anchor):
     for member in members:
         if member.getName() in taps:
             return taps[member.getName()]
+    for member in members:
+        if driver_slack.get(member.getName(), 0) >= DIRECT_SLACK and len(real_loads(member)) < MAX_LOADS \
+                and math.dist(driver_location(member), anchor) < DIRECT_DISTANCE:
+            touch(member)
+            return member
     best = min(members, key=lambda member: (len(real_loads(member)) >= MAX_LOADS,
                                             math.dist(driver_location(member), anchor)))
     name = f"eco_tap_{len(taps) + 1}"
@@ -255,7 +265,23 @@ def new_net(name):
     return odb.dbNet_create(block, name)
 
 
+# A patched gate that an old gate was proven to compute is not copied. Its
+# loads take the old gate's net, through a tap.
+def old_gate_net(cell):
+    kind, pins, directions = patched.cells[cell]
+    for pin in pins:
+        if directions.get(pin) == "output" and f"{cell}|{pin}" in diff["same_gates"]:
+            old_cell, old_pin = diff["same_gates"][f"{cell}|{pin}"]
+            inst = block.findInst(db_name(old_cell))
+            if inst is not None and inst.getName() in original and inst.findITerm(old_pin).getNet() is not None:
+                return inst.findITerm(old_pin).getNet()
+    return None
+
+
 def gate_net(cell, anchor):
+    old = old_gate_net(cell) if cell not in created else None
+    if old is not None:
+        return source_tap(old, anchor)
     if cell not in created:
         kind, pins, directions = patched.cells[cell]
         inst = new_inst(kind, "eco" + cell if cell.startswith("_") else "eco_" + cell, anchor)
