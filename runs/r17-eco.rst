@@ -113,13 +113,22 @@ Run ``ecoflow_2`` ended as follows:
 - record failed, because ``runs/signoff.csv`` holds no row for
   ``dwe_top_eco``. No record run was made while the bench fails.
 
+Run ``ecoflow_3`` repeated the rebuild from an empty ``build/eco`` with
+``make eco`` and ``make eco_except``. The patch record and the exception list
+came out identical, and sign-off gave the figures of ``ecoflow_2`` to the
+last digit. With the pending row for nets_rerouted, goals read OPEN:
+
+::
+
+   SIGNOFF FAIL dwe_top_eco (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim, record; open: goals
+
 5 Scripts
 =========
 
-On the database of run ``ecoflow_2``, ``make scan_shift_top
+On the databases of runs ``ecoflow_2`` and ``ecoflow_3``, ``make scan_shift_top
 TOP_DB=build/eco/6_final.odb`` passed (8 chains of 1,167 to 1,171 flops,
 46,867 bits compared). Chain 5 grew from 1,169 to 1,171 flops. ``make
-reset_four_state`` on the same database and the patched RTL passed, and
+reset_four_state`` on the ``ecoflow_2`` database and the patched RTL passed, and
 ``make top_check_outline OUTLINE_DIR=build/eco`` passed on the database, the
 GDS and an abstract written from the ECO's database. The flat timing, hop
 hold, clock, utilization, hold-buffer, current-density, IR-total and views
