@@ -64,6 +64,11 @@ MUTANTS = [
            "clamped_x <= (mesh_signed ? ($signed(point[15:0]) > $signed(x_limit))"
            " : (point[15:0] > x_limit)) ? x_limit : point[15:0];",
            "signed far-edge compare, wrong on planes wider than 2,048 samples"),
+    Mutant("y_signed_compare", WALKER,
+           "clamped_y <= (point[31:16] > y_limit) ? y_limit : point[31:16];",
+           "clamped_y <= (mesh_signed ? ($signed(point[31:16]) > $signed(y_limit))"
+           " : (point[31:16] > y_limit)) ? y_limit : point[31:16];",
+           "signed far-edge compare, wrong on planes taller than 2,048 samples"),
     Mutant("format_reset_1", DECODER,
            "mesh_format_register <= 1'b0;",
            "mesh_format_register <= 1'b1;",
