@@ -128,7 +128,7 @@
      case.packet([0x01FFFFFF, 0x1234])
  
      # refused frame starts, bits above each register's width ignored
-@@ -269,6 +293,53 @@
+@@ -269,6 +293,73 @@
      return case
  
  
@@ -136,8 +136,8 @@
 +    # Both cases send the same words except those to MESH_FORMAT. The signed
 +    # case sets it before frame 0 and clears it during that frame, and the
 +    # unsigned case keeps the reset value for frame 0 and sets it during the
-+    # frame, so frame 1 runs in the other mode in each case. The bits above
-+    # bit 0 of the clearing write are set, since a write ignores them.
++    # frame, so frames 1 and 2 run in the other mode in each case. The bits
++    # above bit 0 of the clearing write are set, since a write ignores them.
 +    case = Case("fisheye_signed" if signed else "fisheye_unsigned", 0xF15E7)
 +    case.plane(0x00000, 160, 160, 120)
 +    case.registers(0x00000, 160, (160, 120), 0x40000, 128, (128, 96))
@@ -168,6 +168,26 @@
 +        [(0x8000, fixed_point(12)), (fixed_point(22), fixed_point(14)), (fixed_point(2030), 0x7FFF),
 +         (0x7FFF, fixed_point(20))],
 +    ])
++
++    # frame 2 on a plane 4,096 samples tall, held behind frame 1
++    case.plane(0x80000, 24, 24, 4096)
++    case.register(model.SRC_BASE, 0x80000)
++    case.register(model.SRC_STRIDE, 24)
++    case.register(model.SRC_SIZE, 24 | (4096 << 16))
++    case.register(model.DST_BASE, 0x58000)
++    case.register(model.DST_STRIDE, 16)
++    case.register(model.OUT_SIZE, 16 | (48 << 16))
++    case.frame_start()
++
++    # Vertical words of 0x8000 and above are rows 2048 to 4095 in unsigned mode
++    # and clamp to 0 in signed mode. Tile 0 stays whole only in signed mode and
++    # tile 2, across row 2048, only in unsigned mode.
++    case.mesh([
++        [(0xFFFF, 0xFFFF), (fixed_point(12), 0xFFF0)],
++        [(fixed_point(2), fixed_point(6)), (fixed_point(16), fixed_point(9))],
++        [(0xFFF0, 0x7FFF), (fixed_point(14), 0x8000)],
++        [(0x8000, fixed_point(2044)), (fixed_point(20), fixed_point(2052))],
++    ])
 +    return case
 +
 +
@@ -182,7 +202,7 @@
  def small_case():
      case = Case("small", 0x5A11)
      case.plane(0x00100, 48, 48, 32)
-@@ -301,7 +372,8 @@
+@@ -301,7 +392,8 @@
      return case
  
  
@@ -192,7 +212,7 @@
  NARROW_SHAPES = {(16, 48), (12, 64)}
  
  
-@@ -374,7 +446,7 @@
+@@ -374,7 +466,7 @@
      cut = sum(frame.cut_tiles for frame in frames)
      split = sum(frame.split_bursts for frame in frames)
      codes = " ".join(str(code) for code, _ in engine.errors) or "none"
