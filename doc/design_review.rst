@@ -114,9 +114,9 @@ R16    minor     A configuration flit at a copy that holds a     The interface s
                  ran into its watchdog.                          running frame.
 R17    moderate  Four cases were worked through the signed mesh  The register joins the working set at a frame  ``+test=signed``, whose cases
                  format of release 1.2 before its RTL was        start (``mesh_signed``), so a write during a   ``fisheye_signed`` and
-                 written. A ``MESH_FORMAT`` write during a       frame acts from the next one. In signed mode   ``fisheye_unsigned`` send the same words
-                 frame would switch the frame's remaining tiles  the walker's clamp stage sets a coordinate     in both modes (corners beyond the left and
-                 to the other reading if the walker used the     with bit 15 set to 0 ahead of the far-edge     top edges, one at 0xFFFF), write
+                 written. A ``MESH_FORMAT`` write during a       frame acts from the next one. In signed mode   ``fisheye_unsigned`` differ only in their
+                 frame would switch the frame's remaining tiles  the walker's clamp stage sets a coordinate     ``MESH_FORMAT`` writes (corners beyond the
+                 to the other reading if the walker used the     with bit 15 set to 0 ahead of the far-edge     left and top edges, one at 0xFFFF), write
                  register itself. A corner at -1/16 (0xFFFF)     compare. The interface specification           ``MESH_FORMAT`` during frame 0 and run
                  lies above every far-edge limit, so the         (sections 4.3 and 8.2) states the signed       frame 1 on a plane 4,096 samples wide in
                  existing compare sends it to the right edge in  range, the clamp order and that points beyond  the other mode, every output word compared
