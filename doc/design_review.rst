@@ -118,14 +118,14 @@ R17    moderate  Four cases were worked through the signed mesh  The register jo
                  frame would switch the frame's remaining tiles  the walker's clamp stage sets a coordinate     ``MESH_FORMAT`` writes (corners beyond the
                  to the other reading if the walker used the     with bit 15 set to 0 ahead of the far-edge     left and top edges, one at 0xFFFF), write
                  register itself. A corner at -1/16 (0xFFFF)     compare. The interface specification           ``MESH_FORMAT`` during frame 0 and run
-                 lies above every far-edge limit, so the         (sections 4.3 and 8.2) states the signed       frame 1 on a plane 4,096 samples wide in
-                 existing compare sends it to the right edge in  range, the clamp order and that points beyond  the other mode, every output word compared
-                 either mode. On a plane of 4,096 samples a      2047.9375 need unsigned mode. The register     with the model. The run also resets inside
-                 point at x = 3000 (0xBB80) reads as -1096 in    and its working-set bit reset to 0 with the    a signed frame and then plays
-                 signed mode and lands on column 0, and the      decoder. The error-3 case moves to index 8.    ``fisheye_unsigned`` on the reset value.
-                 change gave no range rule. A reset in mid-                                                     ``+test=commands`` (error 3 at index 8)
-                 frame that left signed mode set would change
-                 the result of a stream that never writes
+                 lies above every far-edge limit, so the         (sections 4.3 and 8.2) states the signed       frame 1 on a plane 4,096 samples wide and
+                 existing compare sends it to the right edge in  range, the clamp order and that points beyond  frame 2 on one 4,096 samples tall
+                 either mode. On a plane of 4,096 samples a      2047.9375 need unsigned mode. The register     (vertical words of 0x8000 and above) in
+                 point at x = 3000 (0xBB80) reads as -1096 in    and its working-set bit reset to 0 with the    the other mode, every output word compared
+                 signed mode and lands on column 0, and the      decoder. The error-3 case moves to index 8.    with the model. The run also resets inside
+                 change gave no range rule. A reset in mid-                                                     a signed frame and then plays
+                 frame that left signed mode set would change                                                   ``fisheye_unsigned`` on the reset value.
+                 the result of a stream that never writes                                                       ``+test=commands`` (error 3 at index 8)
                  ``MESH_FORMAT``. The bench's error-3 case at
                  index 7 no longer fails.
 =====  ========  ==============================================  =============================================  ==========================================
