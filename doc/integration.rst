@@ -16,8 +16,13 @@ status on a 32-bit AXI4-Stream output, and reads and writes memory through a
 64-bit AXI4 master at the NoC port to the south. The ports and their behavior
 are given in the Alfreton-DWE interface specification, and the structure and
 budgets in the Alfreton-DWE specification. Every figure below names the run
-that produced it. Unless a figure is marked as one of release 1.0, it comes
-from release run ``r18-release``.
+that produced it. Sections 1 to 8 give the figures of release run
+``r18-release`` (release 1.1.1) unless a figure is marked otherwise. Release
+1.2 (run ``r20-release``) hands off the top of a functional ECO on that
+design, whose views differ from those of release 1.1.1 by at most 98 ps, on
+the latest change of ``cmd_tready`` at slow (5.029 against 5.127 ns), and by
+at most 8 ps on every other item of the views check. Section 9 describes the
+change and section 10 gives the figures of release 1.2.
 
 1 Outline and pins
 ==================
@@ -442,22 +447,44 @@ east and west ends and needs no routing there. Inside the block the partitions
 route on Metal1 to Metal4 with their grid on Metal5 and TopMetal1, the top
 routes on Metal1 to Metal5, and the H-tree uses TopMetal1 and Metal5.
 
-9 State of the block
-====================
+9 Mesh format
+=============
 
-Release run ``r18-release`` is a ``make signoff`` from a clean clone of commit
-``2359337`` (release 1.1.1) with an empty ``build/``. It rebuilt both levels
-to GDS, with the partition's two-pass ECO stage, ran the sign-off command on
-each level with ``--record`` and then with ``--release``, ran the project's
-simulations, measurements, views check and partition power, wrote the
-generated hand-off notes and pictures and collected the hand-off folder.
-It ended with SIGNOFF PASS at both levels, and every script passed. The figures that concern the SoC are in the following table,
-against the specification's limits.
+From release 1.2 on, register 7 (``MESH_FORMAT``, reset value 0) selects how
+mesh points are read. With bit 0 clear, the points are unsigned 12.4 as in
+earlier releases. With bit 0 set, they are signed 12.4 in two's complement
+(-2048 to 2047.9375), and a negative coordinate clamps to 0 on its axis
+before the clamp to the plane's far edge, so meshes whose corners lie beyond
+the left or top edge of the source plane can be written as computed. The
+register joins the working set at the next frame start, like the others, and
+a write to an index above 7 is error 3. On a plane wider or taller than 2,048
+samples, points beyond 2047.9375 need unsigned mode. The full rules are in
+sections 4.2, 4.3 and 8.2 of the interface specification.
+
+Release 1.2 is an ECO of the top alone. The partition's GDS and views and the
+top's pins, outline and clock tree are those of release 1.1.1, every cell of
+release 1.1.1 that the ECO keeps stands where it stood, and the top's
+hand-off views are written from the ECO's database. Drivers written
+for release 1.1.1 that never write index 7 see no change. On release 1.1.1
+and earlier a write to index 7 returns error 3.
+
+10 State of the block
+=====================
+
+Release run ``r20-release`` is a ``make signoff`` from a clean clone of commit
+``b1def25`` (release 1.2) with an empty ``build/``. It rebuilt the frozen
+design of release 1.1.1 and signed both levels off, built the ECO on the
+frozen top's final database and signed it off with its own configuration,
+and then ran the project's simulations, measurements, views check and
+partition power on the ECO's top, wrote the generated hand-off notes and
+pictures and collected the hand-off folder. Every step passed. The figures
+that concern the SoC are in the following table, against the specification's
+limits.
 
 ======================================  ===================================  ==============
-Figure                                  Run ``r18-release``                  Limit
+Figure                                  Run ``r20-release`` (ECO top)        Limit
 ======================================  ===================================  ==============
-sign-off setup, ``dwe_top``             +0.741 ns (func, slow), 0.000 ns     0 ns
+sign-off setup, ``dwe_top``             +0.843 ns (func, slow), 0.000 ns     0 ns
                                         (shift, into the lockup latches,
                                         which borrow time)
 sign-off hold, ``dwe_top``              +0.079 ns (fast)                     0 ns
@@ -467,14 +494,15 @@ flat hold, both levels                  +0.260 ns (slow), +0.086 ns (fast)   0 n
 insertion delay, slow                   2.496 ns                             5.1 ns
 skew, slow                              0.242 ns                             0.7 ns
 tap spread, slow                        0.001 ns                             0.1 ns
-hold buffers, share of cell area        3.06% (partition), 1.12% (top)       below 10%
+hold buffers, share of cell area        3.06% (partition), 1.11% (top)       below 10%
 static IR drop, both levels added       0.299% (VSS)                         3%
+power, typical, four partitions         184.6 mW                             none
 DRC and LVS                             clean at both levels                 no waiver
 ======================================  ===================================  ==============
 
-These figures equal those of release 1.1 (runs ``r15-release`` and
-``r16-release``), because no input of the databases changed. The first run of
-release 1.1.1, ``r17-release`` from commit ``cfdd392``, ended with SIGNOFF
-PASS at both levels and every script passing, but its H-tree picture step
-failed on a quoting fault in the make rule, so the README's pictures of that
-run were not all drawn. Commit ``2359337`` fixes the rule.
+Release 1.1.1 was signed off by run ``r18-release`` from commit ``2359337``,
+with SIGNOFF PASS at both levels and every script passing. Its figures equal
+those of release 1.1 (runs ``r15-release`` and ``r16-release``). Its first
+run, ``r17-release`` from commit ``cfdd392``, signed off both levels as well
+but failed its H-tree picture step on a quoting fault in the make rule, which
+commit ``2359337`` fixes.

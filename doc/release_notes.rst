@@ -3,9 +3,9 @@
    release_notes.rst: releases of Alfreton-DWE
    ===========================================================================
 
-============================================
-Release notes, versions 1.0, 1.1 and 1.1.1
-============================================
+================================================
+Release notes, versions 1.0, 1.1, 1.1.1 and 1.2
+================================================
 
 1 Release
 =========
@@ -179,4 +179,73 @@ hold-buffer, IR, utilization, current-density and views-check outputs of run
 ``r18-release`` equal those of run ``r16-release`` byte for byte, and the
 partition's power per corner (32.08, 39.50 and 48.98 mW at slow, typical and
 fast) is reported for the first time.
+
+8 Release 1.2
+=============
+
+Release 1.2 adds the register ``MESH_FORMAT`` (index 7), whose bit 0 selects
+signed 12.4 mesh points, so that fisheye meshes whose corners lie beyond the
+left and top edges of the source plane are read as meant. It was asked for
+after sign-off and is built as a functional ECO of the top. The partitions,
+their GDS and the frozen design of release 1.1.1 stay as they are, and
+``make`` still rebuilds them. Release 1.2 is commit ``b1def25``. Release run ``r20-release``, a
+``make signoff RELEASE_RUN=r20-release`` from a clean clone of it with an
+empty ``build/``, ended with SIGNOFF PASS under ``signoff run --release`` for
+``dwe_part`` (30 checks), the frozen ``dwe_top`` (31) and ``dwe_top_eco``
+(32), every script passing on the ECO's top, and ``signoff: every level,
+script and hand-off item passes`` after 6,536 s.
+
+The change and the way it is built are listed below.
+
+- The RTL, model, test-case and bench changes are the patches in ``eco/``,
+  which ``make eco_src`` applies to a copy in ``build/eco/src``. Design review
+  row R17 works the change's failing cases through before the RTL patch.
+- The ECO synthesizes the patched copy with the top's own synthesis, finds
+  the changed registers by an equivalence of both syntheses with registers
+  matched by name (53 changed, 2 new), carries their cones into the frozen
+  top's final database with every old cell locked, reuses old gates that the
+  equivalence proves equal, removes the gates left without a load, stitches
+  the two new registers into top chain 5, and routes, fills and streams
+  incrementally (``flow/dwe_top/eco/``, ``make eco``).
+- ``signoff/dwe_top_eco.toml`` signs the ECO top with the top's locked limits,
+  a ``[frozen]`` table on the frozen top's final database (ports, pins, pin
+  order, outline, placement and clock tree, with the removed cells and the
+  two new registers as listed exceptions) and its own goals on the frozen
+  check's figures. Its equivalence compares the ECO netlist with the
+  synthesis of the patched copy.
+- ``make signoff`` builds and signs the frozen levels, then the ECO, and
+  writes the top's views, hand-off and pictures from the ECO's database. CI
+  runs the ECO configuration's lock, design, bench and mutant checks.
+
+The frozen and the ECO top of run ``r20-release`` compare as in the
+following table. The ECO's own goals (at most 750 cells added, 360 removed,
+none moved and 900 nets rerouted) were met. The first goal on rerouted nets,
+300, was missed in run ``r19-eco`` and re-set, as its record gives.
+
+=========================================  =================  =================
+Figure                                     Frozen top         ECO top
+=========================================  =================  =================
+Setup slack, func, slow (worst output)     +0.741 ns          +0.843 ns
+Setup slack, func, slow (registers)        +0.909 ns          +0.909 ns
+Hold slack, fast                           +0.079 ns          +0.079 ns
+Cells synthesized                          13,118             13,201
+Cell area                                  316,856 um2        317,827 um2
+Cells added / removed / moved              n/a                290 / 184 / 0
+Nets rerouted                              n/a                824
+Wire length                                1,190,273 um       1,202,198 um
+Power, four partitions included (typ)      184.55 mW          184.57 mW
+Flat setup / hold, both levels             +0.474 / +0.086    +0.474 / +0.086
+=========================================  =================  =================
+
+The worst output path, ``tile_row_max[3]`` to ``cmd_tready``, gained 0.10 ns
+because the old error-detail gates that loaded its nets were removed. The two
+new registers lengthen top chain 5 from 1,169 to 1,171 flops, and the scan
+shift simulation passes on the ECO's netlist.
+
+After the release run, commit ``39739ad`` added a frame on a plane 4,096
+samples tall to both fisheye cases, because the project's mutant check of the
+new logic (``make eco_mutants``) found that a signed far-edge compare on y
+survived every bench run. With it, all 18 of those mutants are killed and the
+ECO configuration's lock, design, bench and mutant checks pass. The design
+and its databases are unchanged by it, but no release run includes it.
 
