@@ -18,6 +18,11 @@ source flow/dwe_part/corridor.tcl
 evict_corridor
 source flow/common/scan_stitch.tcl
 
+# ---- spare cells -----------------------------------------------------------
+# Placed after stitching, so they stay out of the chains, and ahead of the
+# reset tree, which then drives the spare flops too.
+source flow/common/spares.tcl
+
 # ---- reset tree ------------------------------------------------------------
 source flow/dwe_part/reset_tree.tcl
 

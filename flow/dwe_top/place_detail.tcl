@@ -6,6 +6,14 @@ set stage_input 3_3_repeaters.odb
 source flow/dwe_top/load.tcl
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Placed after stitching, so they stay out of the chains, and ahead of repair,
+# which then buffers the clock and reset nets that the spare flops join.
+set spare_reach 120
+source flow/common/spares.tcl
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Scan enable is freed while the electrical repair buffers its tree, which

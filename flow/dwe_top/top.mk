@@ -89,7 +89,8 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.key
 # ---- placement ---------------------------------------------------------------
 $(TOP_BUILD)/3_place.key: $(TOP_BUILD)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(TOOLS) $< $(TOP_SDC) $(TOP_FLOW)/settings.py $(TOP_FLOW)/repeaters.py $(TOP_FLOW)/place_global.tcl \
-	  $(TOP_FLOW)/scan_stitch.py $(TOP_FLOW)/place_detail.tcl $(TOP_FLOW)/load.tcl
+	  $(TOP_FLOW)/scan_stitch.py $(TOP_FLOW)/place_detail.tcl $(TOP_FLOW)/load.tcl \
+	  flow/common/spares.tcl flow/common/spare_group.txt
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.key
 	$(call top_stage,3_place,$(TOP_PYTHON) $(TOP_FLOW)/repeaters.py inputs && \

@@ -1,0 +1,187 @@
+# ============================================================================
+# spares.tcl: spare cell groups spread over the logic
+# ============================================================================
+
+# Groups go where logic sits, which is found from the placed cells, so the
+# script needs no coordinates of either level. It expects spare_reach (um),
+# the radius that one group serves, a little short of the reach that the
+# spare check allows, because cells added later by the tree and by repair
+# and legalization move things.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set db    [ord::get_db]
+set reach [expr {round($spare_reach * $dbu)}]
+
+# ---- group contents ----------------------------------------------------------
+set spare_roles {}
+set group_file [open flow/common/spare_group.txt]
+foreach line [split [read $group_file] "\n"] {
+  if {[regexp {^\s*(#|$)} $line]} continue
+  lassign $line role master
+  if {[$db findMaster $master] eq "NULL"} { error "spares: no master $master" }
+  lappend spare_roles $role $master
+}
+close $group_file
+set tie_master [dict get $spare_roles tie]
+foreach mterm [[$db findMaster $tie_master] getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} { set tie_pin [$mterm getName] }
+}
+
+# ---- logic cells ---------------------------------------------------------------
+# Every placed standard cell counts, but for fill, decap, antenna and tie
+# cells and the spares themselves.
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { return 0 }
+  if {[string match spare_* [$inst getName]]} { return 0 }
+  return [expr {![regexp {^sg13g2_(fill|decap|antenna|tiehi|tielo)} [$master getName]]}]
+}
+
+set cells {}
+foreach inst [$block getInsts] {
+  if {![is_logic $inst]} continue
+  set box [$inst getBBox]
+  lappend cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {![llength $cells]} { error "spares: no placed logic cells" }
+
+# ---- sites on a diamond lattice -------------------------------------------------
+# A group serves a diamond of Manhattan radius reach. Diamonds tile the plane
+# as squares do after a turn of 45 degrees (u = x + y, v = x - y), so each
+# cell is filed under its turned square. The point that is nearest to all
+# cells of a square is the centre of their turned bounding box, and the group
+# goes to the logic cell nearest that point, so that it stays on free rows.
+# A square whose cells lie around a macro can leave some of them out of
+# reach of that cell, and each of those, left to right, then gets a group.
+proc nearest_site {x y sites} {
+  set best ""
+  foreach site $sites {
+    set distance [expr {abs($x - [lindex $site 0]) + abs($y - [lindex $site 1])}]
+    if {$best eq "" || $distance < $best} { set best $distance }
+  }
+  return $best
+}
+
+proc lattice_sites {cells reach shift_u shift_v} {
+  set tiles [dict create]
+  foreach cell $cells {
+    lassign $cell x y
+    set i [expr {round(($x + $y - $shift_u) / (2.0 * $reach))}]
+    set j [expr {round(($x - $y - $shift_v) / (2.0 * $reach))}]
+    dict lappend tiles [list $i $j] $cell
+  }
+  set sites {}
+  foreach key [lsort [dict keys $tiles]] {
+    set members [dict get $tiles $key]
+    set us [lmap cell $members { expr {[lindex $cell 0] + [lindex $cell 1]} }]
+    set vs [lmap cell $members { expr {[lindex $cell 0] - [lindex $cell 1]} }]
+    set centre_u [expr {([tcl::mathfunc::min {*}$us] + [tcl::mathfunc::max {*}$us]) / 2.0}]
+    set centre_v [expr {([tcl::mathfunc::min {*}$vs] + [tcl::mathfunc::max {*}$vs]) / 2.0}]
+    set point_x [expr {($centre_u + $centre_v) / 2.0}]
+    set point_y [expr {($centre_u - $centre_v) / 2.0}]
+    set best ""
+    foreach cell $members {
+      lassign $cell x y
+      set distance [expr {abs($x - $point_x) + abs($y - $point_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $cell
+        set best_distance $distance
+      }
+    }
+    lappend sites $best
+  }
+  foreach cell [lsort -integer -index 0 $cells] {
+    lassign $cell x y
+    if {[nearest_site $x $y $sites] > $reach} { lappend sites $cell }
+  }
+  return $sites
+}
+
+# The lattice is shifted in quarter steps of its pitch along both turned
+# axes, and the shift that needs the fewest groups is kept.
+set sites {}
+foreach step_u {0 1 2 3} {
+  foreach step_v {0 1 2 3} {
+    set trial [lattice_sites $cells $reach [expr {$step_u * $reach / 2}] [expr {$step_v * $reach / 2}]]
+    if {![llength $sites] || [llength $trial] < [llength $sites]} { set sites $trial }
+  }
+}
+puts "spares: [llength $cells] logic cells, [llength $sites] groups reach every one within $spare_reach um"
+
+# ---- clock and reset ---------------------------------------------------------------
+# Spare flops hang on the clock port's net, so the tree builder balances them
+# with the rest, and on the reset net that clears most registers, so a fix
+# finds them clocked and reset like any register around them. Registers
+# without a reset have their clear tied high, and those tie nets are skipped.
+proc tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+set clock_net [[$block findBTerm clk] getNet]
+set reset_counts [dict create]
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [tied [$iterm getNet]]} continue
+  dict incr reset_counts [[$iterm getNet] getName]
+}
+set reset_net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $reset_counts] 0]]
+puts "spares: flops on clock net [$clock_net getName], reset net [$reset_net getName]"
+
+# ---- groups ------------------------------------------------------------------------
+# The cells of a group stand in two rows at the site. Legalization then
+# moves them the few microns to free sites.
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set group 0
+foreach site $sites {
+  lassign $site site_x site_y
+  set name [format spare_%03d $group]
+  set low  [odb::dbNet_create $block ${name}_low]
+  set tie  [odb::dbInst_create $block [$db findMaster $tie_master] ${name}_tie]
+  [$tie findITerm $tie_pin] connect $low
+  set rows {{} {}}
+  set widths {0 0}
+  foreach {role master} $spare_roles {
+    if {$role eq "tie"} { set inst $tie } else {
+      set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_$role]
+    }
+    set row [expr {[lindex $widths 0] <= [lindex $widths 1] ? 0 : 1}]
+    lset rows $row [concat [lindex $rows $row] $inst]
+    lset widths $row [expr {[lindex $widths $row] + [[$inst getMaster] getWidth]}]
+    if {$inst eq $tie} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      switch [[$iterm getMTerm] getName] {
+        CLK     { $iterm connect $clock_net }
+        RESET_B { $iterm connect $reset_net }
+        default { $iterm connect $low }
+      }
+    }
+  }
+  foreach row {0 1} {
+    set x [expr {$site_x - [lindex $widths $row] / 2}]
+    set y [expr {$site_y + ($row - 1) * $row_height}]
+    foreach inst [lindex $rows $row] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+  }
+  incr group
+}
+set spare_count [expr {$group * ([llength $spare_roles] / 2 - 1)}]
+puts "spares: $group groups, $spare_count spare cells and $group tie cells"
+
+# ---- protection ----------------------------------------------------------------------
+# Gates and ties are held now. The flops stay free until the tree is built,
+# because the tree builder stops on a held sink.
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  if {[string match *_flop [$inst getName]]} continue
+  $inst setDoNotTouch 1
+}
+foreach net [$block getNets] {
+  if {[string match spare_*_low [$net getName]]} { $net setDoNotTouch 1 }
+}
