@@ -108,30 +108,12 @@ foreach step_u {0 1 2 3} {
 }
 puts "spares: [llength $cells] logic cells, [llength $sites] groups reach every one within $spare_reach um"
 
-# ---- clock and reset ---------------------------------------------------------------
-# Spare flops hang on the clock port's net, so the tree builder balances them
-# with the rest, and on the reset net that clears most registers, so a fix
-# finds them clocked and reset like any register around them. Registers
-# without a reset have their clear tied high, and those tie nets are skipped.
-proc tied {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
-  }
-  return 0
-}
-set clock_net [[$block findBTerm clk] getNet]
-set reset_counts [dict create]
-foreach inst [$block getInsts] {
-  set iterm [$inst findITerm RESET_B]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [tied [$iterm getNet]]} continue
-  dict incr reset_counts [[$iterm getNet] getName]
-}
-set reset_net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $reset_counts] 0]]
-puts "spares: flops on clock net [$clock_net getName], reset net [$reset_net getName]"
-
 # ---- groups ------------------------------------------------------------------------
-# The cells of a group stand in two rows at the site. Legalization then
-# moves them the few microns to free sites.
+# Every input, the flop's clock and clear included, is tied low. The spares
+# then draw no clock power and stay out of the clock tree, and none can be
+# taken as the mean-arrival register of the port budgets. The cells of
+# a group stand in two rows at the site, and legalization moves them the few
+# microns to free sites.
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
 set group 0
@@ -153,11 +135,7 @@ foreach site $sites {
     if {$inst eq $tie} continue
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
-      switch [[$iterm getMTerm] getName] {
-        CLK     { $iterm connect $clock_net }
-        RESET_B { $iterm connect $reset_net }
-        default { $iterm connect $low }
-      }
+      $iterm connect $low
     }
   }
   foreach row {0 1} {
@@ -175,12 +153,8 @@ set spare_count [expr {$group * ([llength $spare_roles] / 2 - 1)}]
 puts "spares: $group groups, $spare_count spare cells and $group tie cells"
 
 # ---- protection ----------------------------------------------------------------------
-# Gates and ties are held now. The flops stay free until the tree is built,
-# because the tree builder stops on a held sink.
 foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]]} continue
-  if {[string match *_flop [$inst getName]]} continue
-  $inst setDoNotTouch 1
+  if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 foreach net [$block getNets] {
   if {[string match spare_*_low [$net getName]]} { $net setDoNotTouch 1 }

@@ -20,10 +20,6 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -distance_between_buffers $clock_buffer_distance -repair_clock_nets
 set_propagated_clock [all_clocks]
 
-# ---- spare flops held ------------------------------------------------------
-# The tree builder stops on a held sink, so the spare flops are held only now.
-set_dont_touch [get_cells spare_*_flop]
-
 # ---- budgets against the built tree ----------------------------------------
 # The port budgets count from the mean register arrival, so the SDC is read
 # again once the tree exists.

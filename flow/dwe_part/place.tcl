@@ -19,8 +19,7 @@ evict_corridor
 source flow/common/scan_stitch.tcl
 
 # ---- spare cells -----------------------------------------------------------
-# Placed after stitching, so they stay out of the chains, and ahead of the
-# reset tree, which then drives the spare flops too.
+# Placed after stitching, so they stay out of the chains.
 source flow/common/spares.tcl
 
 # ---- reset tree ------------------------------------------------------------

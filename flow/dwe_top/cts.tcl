@@ -51,9 +51,6 @@ clock_tree_synthesis -clk_nets clk_top -root_buf sg13g2_buf_16 -buf_list {sg13g2
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100 -balance_levels -apply_ndr none -dont_use_dummy_load -no_obstruction_aware
 
-# The tree builder stops on a held sink, so the spare flops are held only now.
-set_dont_touch [get_cells spare_*_flop]
-
 # ----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
 # ----------------------------------------------------------------------------

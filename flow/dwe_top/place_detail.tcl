@@ -9,7 +9,7 @@ source flow/dwe_top/load.tcl
 # Spare cells
 # ----------------------------------------------------------------------------
 # Placed after stitching, so they stay out of the chains, and ahead of repair,
-# which then buffers the clock and reset nets that the spare flops join.
+# which then buffers the clock net that the spare flops join.
 set spare_reach 120
 source flow/common/spares.tcl
 
