@@ -37,9 +37,9 @@ MEASURE_PLACED_LIB     ?= build/dwe_top/abstract/dwe_part_slow.lib
 require = @for file in $(1); do test -f $$file || { echo "missing input file: $$file"; exit 1; }; done
 
 .PHONY: measure measure_placed flat_timing hop_hold clock_report utilization hold_buffers \
-        current_density ir_total placed_timing views_check part_power
+        current_density ir_total placed_timing views_check part_power worst_paths
 
-measure: flat_timing hop_hold clock_report utilization hold_buffers current_density ir_total
+measure: flat_timing hop_hold clock_report utilization hold_buffers current_density ir_total worst_paths
 
 # ---- flat sessions ---------------------------------------------------------
 # One sta session for each mode and corner.
@@ -212,3 +212,36 @@ part_power:
 	  > $(MEASURE_BUILD)/power/$(corner).log 2>&1 || { tail -20 $(MEASURE_BUILD)/power/$(corner).log; exit 1; };)
 	cat $(foreach corner,slow typ fast,$(MEASURE_BUILD)/power/$(corner).txt) | tee $(MEASURE_BUILD)/part_power.txt
 	@echo "part_power: PASS"
+
+# ---- worst paths -----------------------------------------------------------
+# The worst setup path at slow and the worst hold path at fast of each level,
+# timed on its final database with the sign-off extraction of that corner and
+# set beside the sign-off run's own slack. The top reads the partition's
+# timing views, as its sign-off run does.
+WORST              := $(MEASURE_BUILD)/worst_paths
+MEASURE_PART_VIEWS ?= build/dwe_part/views
+WORST_SESSIONS     := dwe_part_setup dwe_part_hold dwe_top_setup dwe_top_hold
+
+# $(1) level, $(2) check, $(3) corner, $(4) database, $(5) sign-off folder, $(6) partition view
+define worst_session
+$(WORST)/$(1)_$(2)/summary.txt: FORCE
+	$$(call require,measure/worst_paths.tcl constraints/$(1).func.sdc $(4) $(5)/parasitics/$(VIEWS_SPEF_$(3)) $(6))
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@echo "worst paths $(1) $(2) $(3): $$(@D)"
+	@PATHS_LEVEL=$(1) PATHS_CHECK=$(2) PATHS_CORNER=$(3) PATHS_OUT=$$(@D) PATHS_ODB=$(4) PATHS_VIEW=$(strip $(6)) \
+	  PATHS_SPEF=$(5)/parasitics/$(VIEWS_SPEF_$(3)) PATHS_SDC=constraints/$(1).func.sdc \
+	  $(OPENROAD) -no_init -no_splash -threads $(MEASURE_THREADS) -exit measure/worst_paths.tcl \
+	  > $$(@D)/session.log 2>&1 || { tail -20 $$(@D)/session.log; rm -f $$@; exit 1; }
+endef
+
+$(eval $(call worst_session,dwe_part,setup,slow,$(MEASURE_PART_ODB),$(MEASURE_PART_SIGNOFF),))
+$(eval $(call worst_session,dwe_part,hold,fast,$(MEASURE_PART_ODB),$(MEASURE_PART_SIGNOFF),))
+$(eval $(call worst_session,dwe_top,setup,slow,$(MEASURE_TOP_ODB),$(MEASURE_TOP_SIGNOFF),\
+  $(MEASURE_PART_VIEWS)/dwe_part_slow.lib))
+$(eval $(call worst_session,dwe_top,hold,fast,$(MEASURE_TOP_ODB),$(MEASURE_TOP_SIGNOFF),\
+  $(MEASURE_PART_VIEWS)/dwe_part_fast.lib))
+
+worst_paths: $(foreach session,$(WORST_SESSIONS),$(WORST)/$(session)/summary.txt)
+	$(MEASURE_PYTHON) measure/worst_paths.py \
+	  $(foreach session,$(WORST_SESSIONS),--session $(WORST)/$(session)) \
+	  --signoff dwe_part=$(MEASURE_PART_SIGNOFF) --signoff dwe_top=$(MEASURE_TOP_SIGNOFF) --out $(MEASURE_BUILD)/worst_paths.txt
