@@ -335,7 +335,7 @@ def summarize(folder, signoff, notes, overview):
             lines += describe(title, sram, facts)
 
     endpoints = sorted(read_endpoints(os.path.join(folder, "endpoints.tsv")))
-    lines += ["", f"  Worst endpoints (slack, startpoint, endpoint)"]
+    lines += ["", "  Worst endpoints (slack, startpoint, endpoint)"]
     seen = set()
     for slack, start, end in endpoints:
         if end in seen:
