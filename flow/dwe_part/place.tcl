@@ -18,10 +18,6 @@ source flow/dwe_part/corridor.tcl
 evict_corridor
 source flow/common/scan_stitch.tcl
 
-# ---- spare cells -----------------------------------------------------------
-# Placed after stitching, so they stay out of the chains.
-source flow/common/spares.tcl
-
 # ---- reset tree ------------------------------------------------------------
 source flow/dwe_part/reset_tree.tcl
 
@@ -37,6 +33,11 @@ foreach tie [list $tie_high $tie_low] {
 
 # ---- timing repair ---------------------------------------------------------
 repair_timing -setup -setup_margin $repair_setup_margin
+
+# ---- spare cells -----------------------------------------------------------
+# Placed after stitching, so they stay out of the chains, and after the port
+# buffers, whose outer-edge cells in the corridor need groups of their own.
+source flow/common/spares.tcl
 
 # ---- legal placement -------------------------------------------------------
 legalize
