@@ -166,7 +166,7 @@ clean_part:
 SIGNOFF ?= signoff
 .PHONY: check check_model check_function check_early
 
-check: check_model check_function check_eco eco_mutants check_floorplan top_check_floorplan check_early
+check: check_model check_function check_eco eco_mutants check_floorplan top_check_floorplan check_spares check_early
 	@echo "check: every step passed"
 
 check_model:

@@ -23,7 +23,7 @@ SPEF_fast        := parasitics/fast_1p32V_m40C.spef
 SIM_RESULTS     := scan_shift_part scan_shift_top reset_four_state
 HANDOFF_RESULTS := part_power release_docs handoff
 OUTLINE_RESULTS := part_outline top_check_outline
-MEASURE_RESULTS := flat_timing hop_hold clock utilization hold_buffers current_density ir_total views_check
+MEASURE_RESULTS := flat_timing hop_hold clock utilization hold_buffers current_density ir_total spares views_check
 
 .PHONY: signoff signoff_results handoff top_views budgets htree_image release_docs hop_hold_doc \
         part_power_doc htree_doc layout_images
@@ -125,19 +125,22 @@ $(TOP_VIEWS)/dwe_top.lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/dwe_top_$(c
 	  || { tail -30 $(TOP_VIEWS)/$(corner).log; exit 1; };)
 
 # ---- hand-off --------------------------------------------------------------
-# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, as SOURCE:NAME, and
-# the generated hand-off documents. The SPEF files are sign-off's own, one for
-# each corner of the Liberty views, so each must be newer than its database.
+# GDS, LEF, Liberty, netlist, SPEF, SDC and spare list of both levels, as
+# SOURCE:NAME, and the generated hand-off documents. The SPEF files are
+# sign-off's own, one for each corner of the Liberty views, so each must be
+# newer than its database. The spare lists are written by make spares.
 HANDOFF_dwe_part := $(PART_BUILD)/6_final.gds:dwe_part.gds \
   $(foreach file,dwe_part.lef dwe_part_slow.lib dwe_part_typ.lib dwe_part_fast.lib dwe_part.v,$(PART_BUILD)/views/$(file):$(file)) \
   $(foreach corner,slow typ fast,$(PART_SIGNOFF_OUT)/$(SPEF_$(corner)):dwe_part_$(corner).spef) \
-  constraints/dwe_part.func.sdc:dwe_part.func.sdc constraints/dwe_part.shift.sdc:dwe_part.shift.sdc
+  constraints/dwe_part.func.sdc:dwe_part.func.sdc constraints/dwe_part.shift.sdc:dwe_part.shift.sdc \
+  $(MEASURE_BUILD)/spares_dwe_part.csv:dwe_part_spares.csv
 HANDOFF_doc = $(foreach file,$(RELEASE_DOCS) $(RELEASE_IMAGES),$(file):$(patsubst doc/%,%,$(file)))
 HANDOFF_dwe_top := $(SHIP_TOP)/6_final.gds:dwe_top.gds \
   $(foreach file,dwe_top.lef dwe_top_slow.lib dwe_top_typ.lib dwe_top_fast.lib,$(TOP_VIEWS)/$(file):$(file)) \
   $(SHIP_TOP)/6_final.v:dwe_top.v \
   $(foreach corner,slow typ fast,$(TOP_SIGNOFF_OUT)/$(SPEF_$(corner)):dwe_top_$(corner).spef) \
-  constraints/dwe_top.func.sdc:dwe_top.func.sdc constraints/dwe_top.shift.sdc:dwe_top.shift.sdc
+  constraints/dwe_top.func.sdc:dwe_top.func.sdc constraints/dwe_top.shift.sdc:dwe_top.shift.sdc \
+  $(MEASURE_BUILD)/spares_dwe_top.csv:dwe_top_spares.csv
 
 handoff: $(PART_BUILD)/6_final.gds $(PART_BUILD)/views/dwe_part_fast.lib $(SHIP_TOP)/6_final.gds \
          $(TOP_VIEWS)/dwe_top_fast.lib
@@ -165,10 +168,12 @@ handoff: $(PART_BUILD)/6_final.gds $(PART_BUILD)/views/dwe_part_fast.lib $(SHIP_
 # ---- generated documents ---------------------------------------------------
 # Each reads the databases, logs and measurements of the build as they stand
 # and starts no flow stage. RELEASE_RUN and RELEASE_COMMIT name the run and
-# commit in every document and picture.
+# commit in every document and picture. The spare lists are checked at their
+# source too, because the hand-off's copies are always new.
 RELEASE_DOCS   := doc/handoff/budgets.rst doc/handoff/hop_hold.rst doc/handoff/part_power.rst doc/handoff/htree.rst
 RELEASE_IMAGES := doc/images/dwe_top_final.png doc/images/dwe_part_final.png doc/images/dwe_top_htree.png
-RELEASE_FILES   = $(RELEASE_DOCS) $(RELEASE_IMAGES) $(HANDOFF)/SHA256SUMS $(HANDOFF)/RELEASE.txt \
+RELEASE_LISTS  := $(MEASURE_BUILD)/spares_dwe_part.csv $(MEASURE_BUILD)/spares_dwe_top.csv
+RELEASE_FILES   = $(RELEASE_DOCS) $(RELEASE_IMAGES) $(RELEASE_LISTS) $(HANDOFF)/SHA256SUMS $(HANDOFF)/RELEASE.txt \
   $(foreach level,dwe_part dwe_top doc,$(foreach pair,$(HANDOFF_$(level)),$(HANDOFF)/$(level)/$(lastword $(subst :, ,$(pair)))))
 release_note = run $(RELEASE_RUN), commit $(RELEASE_COMMIT)
 

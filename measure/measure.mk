@@ -37,9 +37,9 @@ MEASURE_PLACED_LIB     ?= build/dwe_top/abstract/dwe_part_slow.lib
 require = @for file in $(1); do test -f $$file || { echo "missing input file: $$file"; exit 1; }; done
 
 .PHONY: measure measure_placed flat_timing hop_hold clock_report utilization hold_buffers \
-        current_density ir_total placed_timing views_check part_power
+        current_density ir_total placed_timing views_check part_power spares check_spares
 
-measure: flat_timing hop_hold clock_report utilization hold_buffers current_density ir_total
+measure: flat_timing hop_hold clock_report utilization hold_buffers current_density ir_total spares
 
 # ---- flat sessions ---------------------------------------------------------
 # One sta session for each mode and corner.
@@ -87,6 +87,67 @@ hold_buffers:
 	@mkdir -p $(MEASURE_BUILD)
 	$(MEASURE_ODB_PY) measure/hold_buffers.py --level dwe_part=$(MEASURE_PART_ODB) \
 	  --level dwe_top=$(MEASURE_TOP_ODB) --out $(MEASURE_BUILD)/hold_buffers.txt
+
+# ---- spare cells -----------------------------------------------------------
+# Every logic cell of a level must have a complete spare group within 150 um,
+# Manhattan, counted from cell centres. The lists of spare cells go into the
+# hand-off.
+SPARE_GROUPS   := flow/common/spare_group.txt
+SPARE_LIMIT_UM := 150
+
+# $(1) level, $(2) database, $(3) report and list, without extension
+spare_reach = $(MEASURE_ODB_PY) measure/spare_reach.py --db $(2) --groups $(SPARE_GROUPS) --level $(1) \
+  --limit $(SPARE_LIMIT_UM) --out $(3).txt --list $(3).csv
+
+spares:
+	$(call require,$(MEASURE_PART_ODB) $(MEASURE_TOP_ODB) $(SPARE_GROUPS))
+	@mkdir -p $(MEASURE_BUILD)
+	@status=0; \
+	$(call spare_reach,dwe_part,$(MEASURE_PART_ODB),$(MEASURE_BUILD)/spares_dwe_part) || status=1; \
+	$(call spare_reach,dwe_top,$(MEASURE_TOP_ODB),$(MEASURE_BUILD)/spares_dwe_top) || status=1; \
+	test $$status -eq 0 && echo "spares: PASS" || { echo "spares: FAIL"; exit 1; }
+
+# The same check on both placed databases in CI. Each level's check must
+# also fail on two copies of its database, one without the group that is
+# nearest to the most cells and one without the last cell of the list. A
+# copy fails the test when the check passes it or fails it for another reason.
+SPARES_CHECK := $(MEASURE_BUILD)/check_spares
+
+check_spares: $(PART_BUILD)/3_place.odb $(TOP_BUILD)/3_place.odb
+	$(call require,$(SPARE_GROUPS))
+	@rm -rf $(SPARES_CHECK) && mkdir -p $(SPARES_CHECK)
+	@status=0; \
+	for level in dwe_part dwe_top; do \
+	  placed=build/$$level/3_place.odb; work=$(SPARES_CHECK)/$$level; \
+	  $(call spare_reach,$$level,$$placed,$$work) > $$work.log 2>&1 \
+	    && echo "check_spares: $$level placed: pass" \
+	    || { echo "check_spares: $$level placed: FAIL"; grep '^FAIL' $$work.log | head -5; status=1; }; \
+	  group=$$(awk '/^Busiest group/ {print $$3}' $$work.txt 2>/dev/null); \
+	  before=$$(awk '/^Cells beyond the limit/ {print $$NF}' $$work.txt 2>/dev/null); \
+	  if test -z "$$group" || test -z "$$before"; then \
+	    echo "check_spares: $$level: no busiest group or count in $$work.txt"; status=1; continue; fi; \
+	  $(MEASURE_ODB_PY) measure/spare_remove.py --db $$placed --out $$work.no_group.odb "$${group}_*" \
+	    > $$work.no_group.log 2>&1 || { echo "check_spares: $$level: removal of $$group failed"; status=1; }; \
+	  if $(call spare_reach,$$level,$$work.no_group.odb,$$work.no_group) >> $$work.no_group.log 2>&1; then \
+	    echo "check_spares: $$level without $$group: the check passed, FAIL"; status=1; \
+	  else \
+	    after=$$(awk '/^Cells beyond the limit/ {print $$NF}' $$work.no_group.txt 2>/dev/null); \
+	    test -n "$$after" && test "$$after" -gt "$$before" \
+	      && echo "check_spares: $$level without $$group: failed as it must ($$before cells beyond the limit, then $$after)" \
+	      || { echo "check_spares: $$level without $$group: failed, but not on reach, FAIL"; status=1; }; \
+	  fi; \
+	  member=$$(tail -1 $$work.csv | cut -d, -f1,2); \
+	  $(MEASURE_ODB_PY) measure/spare_remove.py --db $$placed --out $$work.no_member.odb "$${member#*,}" \
+	    > $$work.no_member.log 2>&1 || { echo "check_spares: $$level: removal of $${member#*,} failed"; status=1; }; \
+	  if $(call spare_reach,$$level,$$work.no_member.odb,$$work.no_member) >> $$work.no_member.log 2>&1; then \
+	    echo "check_spares: $$level without $${member#*,}: the check passed, FAIL"; status=1; \
+	  elif grep -q "^FAIL  $${member%%,*} incomplete" $$work.no_member.txt; then \
+	    echo "check_spares: $$level without $${member#*,}: failed as it must ($${member%%,*} incomplete)"; \
+	  else \
+	    echo "check_spares: $$level without $${member#*,}: failed, but not as incomplete, FAIL"; status=1; \
+	  fi; \
+	done; \
+	test $$status -eq 0 && echo "check_spares: PASS" || { echo "check_spares: FAIL"; exit 1; }
 
 # ---- power grid ------------------------------------------------------------
 current_density:
