@@ -3,6 +3,7 @@
 # ============================================================================
 
 import os
+import re
 import struct
 import sys
 import zlib
@@ -51,20 +52,22 @@ def box(shape):
 colours = {"DIE":    "#f6f6f6", "PARTITION": "#e2e2e2", "CELLS": "#b9c79a", "SRAM":       "#595959",
            "SRAM_PINS": "#000000", "VSS":    "#5878e0", "VDD":   "#e06060", "TRUNK":      "#a00000",
            "BRANCH": "#ff9900", "BUFFER":    "#000000", "TAP":   "#00a040", "PINS":       "#7000b0",
-           "ECO":    "#00c8ff", "TEXT":   "#000000", "SRAM_TEXT": "#ffffff"}
-outlined = {"DIE": "#404040", "PARTITION": "#808080"}
+           "ECO":    "#00c8ff", "SPARE":  "#ff30c0", "TEXT":  "#000000", "SRAM_TEXT": "#ffffff"}
+outlined = {"DIE": "#404040", "PARTITION": "#808080", "SPARE": "#000000"}
 legend = [("PARTITION", "dwe_part copy"), ("CELLS", "standard cells"), ("SRAM", "SRAM (pin edge dark)"),
           ("VDD", "TopMetal2 VDD"), ("VSS", "TopMetal2 VSS"), ("TRUNK", "H-tree TopMetal1 trunk"),
           ("BRANCH", "H-tree Metal5 branch"), ("BUFFER", "H-tree buffer"), ("TAP", "partition clock tap"),
           ("PINS", "top I/O pins")]
 if frozen_block is not None:
     legend.append(("ECO", "cells added by the ECO"))
+legend.append(("SPARE", "spare group"))
 STRAP_WIDTH    = um(3)
 BAR_WIDTH      = um(12)
 WIRE_WIDTH     = {"TRUNK": um(14), "BRANCH": um(7)}
 BUFFER_HALF    = um(16)
 TAP_HALF       = um(12)
 ECO_HALF       = um(6)
+SPARE_HALF     = um(11)
 PIN_EDGE_DEPTH = um(14)
 TEXT_SIZE      = 50.0
 TEXT_FONT      = 2        # KLayout's sans stroke font
@@ -151,6 +154,21 @@ def cells(block):
     return region
 
 
+# A group is a few pixels at this scale, so a square of fixed size marks the
+# centre of its cells.
+def spare_groups(block):
+    extents = {}
+    for inst in block.getInsts():
+        match = re.match(r"(spare_\d{3})_", inst.getName())
+        if match:
+            extents.setdefault(match.group(1), kdb.Box())
+            extents[match.group(1)] += box(inst.getBBox())
+    region = kdb.Region()
+    for extent in extents.values():
+        region.insert(kdb.Box(extent.center(), extent.center()).enlarged(SPARE_HALF, SPARE_HALF))
+    return region
+
+
 # ---- partition contents ----------------------------------------------------
 part_die = box(part_block.getDieArea())
 part_shapes = macros(part_block)
@@ -158,6 +176,11 @@ part_shapes["CELLS"] = cells(part_block)
 part_banks = part_shapes["SRAM"].count()
 if part_banks == 0:
     sys.exit(f"final_image: no SRAM in {part_file}")
+part_shapes["SPARE"] = spare_groups(part_block)
+top_spares = spare_groups(top_block)
+if part_shapes["SPARE"].is_empty() or top_spares.is_empty():
+    sys.exit(f"final_image: {part_shapes['SPARE'].count()} spare groups in {part_file} and "
+             f"{top_spares.count()} in {top_file}")
 part_pins = {bterm.getName(): box(bterm.getBBox()).center() for bterm in part_block.getBTerms()
              if bterm.getSigType() not in ("POWER", "GROUND") and bterm.getBPins()}
 
@@ -260,6 +283,9 @@ if frozen_block is not None:
     if eco_cells == 0:
         sys.exit(f"final_image: no cell of {top_file} is missing from {frozen_file}")
 
+# ---- top spare groups ------------------------------------------------------
+insert("SPARE", top_spares)
+
 # ---- top pins --------------------------------------------------------------
 pins = 0
 for bterm in top_block.getBTerms():
@@ -274,7 +300,7 @@ for bterm in top_block.getBTerms():
             pins += 1
 
 # ---- legend ----------------------------------------------------------------
-# Two rows of five under the strip
+# Rows of five under the strip
 swatch = um(TEXT_SIZE * 0.8)
 column = die.width() // 5
 for number, (name, text) in enumerate(legend):
@@ -321,4 +347,5 @@ with open(png_file, "wb") as handle:
     handle.write(image[:header_end] + chunk + image[header_end:])
 print(f"final_image: 4 copies with {part_banks} SRAMs each, {top_shapes['SRAM'].count()} top SRAMs, "
       f"{straps} TopMetal2 strap pieces, {bars} bars, {tree_wires} H-tree wires, 4 buffers, "
-      f"{pins} pins" + (f", {eco_cells} ECO cells" if frozen_block is not None else "") + f", written to {png_file}")
+      f"{pins} pins" + (f", {eco_cells} ECO cells" if frozen_block is not None else "") +
+      f", {part_shapes['SPARE'].count()} spare groups a copy and {top_spares.count()} in the top, written to {png_file}")
