@@ -71,6 +71,7 @@ File                     Content
 ``dwe_top_fast.spef``    parasitics with minimum RC, from the sign-off extraction
 ``dwe_top.func.sdc``     constraints in functional mode
 ``dwe_top.shift.sdc``    constraints in scan shift
+``dwe_top_spares.csv``   spare cells: group, instance, master, centre (um), orientation
 =======================  ==============================================================
 
 Each timing model is written in a session of its own, with no driving cell or
@@ -83,6 +84,14 @@ provide or replace with the figures of section 3. From release 1.1.1 on,
 ``make signoff`` collects the hand-off folder itself, after the views, the
 checks and the generated hand-off notes of the same run. ``RELEASE.txt`` in
 the folder names the run and the commit, and ``SHA256SUMS`` lists every file.
+
+Spare cells for metal-only fixes stand in groups of one flop, eight gates and
+a tie cell at both levels. The tie cell holds every input low but the flop's
+clock and clear. Every logic cell must have a complete group within 150 um
+(Manhattan, between cell centres), which ``make spares`` checks on the final
+databases of a release run. The same run writes each level's list of spare
+cells, ``dwe_top_spares.csv`` and, in the partition's folder,
+``dwe_part_spares.csv`` in the partition's own coordinates.
 
 2.1 Parasitics and netlists of the views
 ----------------------------------------
