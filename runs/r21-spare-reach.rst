@@ -115,6 +115,8 @@ edited, ``spare_005_xnor_a/A`` disconnected      ``spare_005 incomplete: xnor_a/
 top without any spare cell                       ``no spare groups``
 database file missing                            ``cannot read build/r21/missing.odb``
 group file with a role and no master             ``bad_group.txt:2: not a new role and master: mux``
+partition's floorplan of run ``r20-release``     ``15097 logic cells not placed, first _3099_``,
+                                                 ``no placed logic cells`` and ``no spare groups``
 ===============================================  ===========================================================
 
 ``make check_spares`` runs the check on both placed databases and then on two
@@ -133,6 +135,12 @@ incomplete. On the two development placements it printed the following lines.
    check_spares: dwe_top without spare_023: failed as it must (0 cells beyond the limit, then 470)
    check_spares: dwe_top without spare_043_tie: failed as it must (spare_043 incomplete)
    check_spares: FAIL
+
+``make check_spares`` was then run from an empty build folder of this branch,
+so it built both levels through placement first (2 min 20 s in all). The
+partition's database was the same byte for byte as the development one. The
+top's differed in its bytes but gave the same report and spare list, and the
+target printed the same lines.
 
 With ``SPARE_LIMIT_UM=100000`` every cell is in reach, so the copies without a
 group pass the check, and ``make check_spares`` printed
@@ -153,8 +161,7 @@ development placement. The pictures were looked at and not committed.
 6 Not run
 =========
 
-No database without logic cells was built, so that exit of the check was not
-seen. ``make check`` and ``make signoff`` were not run, and the check has not
-yet read a final database with spare groups. The partition's placement fails
+``make check`` and ``make signoff`` were not run as a whole, and the check
+has not yet read a final database with spare groups. The partition's placement fails
 the check until its groups are placed after the port buffers (section 3), and
 ``make check`` fails with it.
