@@ -23,7 +23,7 @@ SPEF_fast        := parasitics/fast_1p32V_m40C.spef
 SIM_RESULTS     := scan_shift_part scan_shift_top reset_four_state
 HANDOFF_RESULTS := part_power release_docs handoff
 OUTLINE_RESULTS := part_outline top_check_outline
-MEASURE_RESULTS := flat_timing hop_hold clock utilization hold_buffers current_density ir_total spares views_check
+MEASURE_RESULTS := flat_timing hop_hold clock utilization hold_buffers current_density ir_total worst_paths spares views_check
 
 .PHONY: signoff signoff_results handoff top_views budgets htree_image release_docs hop_hold_doc \
         part_power_doc htree_doc layout_images
