@@ -79,7 +79,7 @@ route:     $(PART_BUILD)/5_route.odb
 
 $(PART_BUILD)/5_route.key: $(PART_BUILD)/4_cts.odb FORCE
 	@$(STAMP) $@ $(TOOLS) $< $(PART_SDC) $(STAGE_LIB) $(PART_FLOW)/config.tcl@kit,placement,routing \
-	  $(PART_FLOW)/corridor.tcl $(PART_FLOW)/route.tcl
+	  $(PART_FLOW)/corridor.tcl $(PART_FLOW)/route.tcl flow/common/spares.tcl flow/common/spare_group.txt
 
 $(PART_BUILD)/5_route.odb: $(PART_BUILD)/5_route.key
 	@mkdir -p $(PART_BUILD)/reports

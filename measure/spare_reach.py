@@ -107,9 +107,8 @@ if not groups:
     failures.append("no spare groups")
 
 # ---- complete groups -------------------------------------------------------
-# Every input of a gate is held by the group's tie net, and only the flop's
-# clock and clear go elsewhere.
-OWN_INPUTS = {"CLK", "RESET_B"}
+# Every input, the flop's clock and clear included, is held by the group's
+# tie net.
 complete = {}
 faults = {}
 for number, members in sorted(groups.items()):
@@ -127,7 +126,7 @@ for number, members in sorted(groups.items()):
             pin = iterm.getMTerm().getName()
             net = iterm.getNet()
             tied = net is not None and net.getName() == f"{group}_low"
-            if net is None or (pin in OWN_INPUTS) == tied:
+            if not tied:
                 problems.append(f"{role}/{pin} on {net.getName() if net else 'no net'}")
     tie = members.get(TIE_ROLE)
     low = block.findNet(f"{group}_low")
@@ -191,6 +190,12 @@ if reach.size:
         count = int(((reach > low) & (reach <= high)).sum()) + int(low == 0 and (reach == 0).sum())
         lines.append(f"{low:>6.0f} to {high:<6.0f}{count:>8}")
     lines.append(f"{'over':>6} {arguments.limit:<9.0f}{beyond:>8}")
+    if beyond:
+        lines += ["", "Cells beyond the limit (up to 20, farthest first):"]
+        for index in numpy.argsort(-reach)[:min(beyond, 20)]:
+            x, y = logic_points[index]
+            lines.append(f"  {logic_names[index]:<40} ({x:9.2f}, {y:8.2f})  {reach[index]:7.1f} um "
+                         f"to {names[nearest[index]]}")
     lines += ["", f"{'Busiest group':<34}{names[served.argmax()]:>10}  nearest group of {served.max()} cells",
               f"{'Idlest group':<34}{names[served.argmin()]:>10}  nearest group of {served.min()} cells"]
     if beyond:

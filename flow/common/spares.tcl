@@ -52,7 +52,7 @@ if {![llength $cells]} { error "spares: no placed logic cells" }
 # cells of a square is the centre of their turned bounding box, and the group
 # goes to the logic cell nearest that point, so that it stays on free rows.
 # A square whose cells lie around a macro can leave some of them out of
-# reach of that cell, and each of those, left to right, then gets a group.
+# reach of that cell, and those then get groups of their own.
 proc nearest_site {x y sites} {
   set best ""
   foreach site $sites {
@@ -60,6 +60,34 @@ proc nearest_site {x y sites} {
     if {$best eq "" || $distance < $best} { set best $distance }
   }
   return $best
+}
+
+# Cells out of reach get groups one at a time, each at the cell that brings
+# the most of the others into reach.
+proc top_up {cells reach sites} {
+  set left [lmap cell $cells {
+    if {[nearest_site {*}$cell $sites] <= $reach} continue
+    set cell
+  }]
+  while {[llength $left]} {
+    set best_count 0
+    foreach cell $left {
+      set count [llength [lmap other $left {
+        if {[nearest_site {*}$other [list $cell]] > $reach} continue
+        set other
+      }]]
+      if {$count > $best_count} {
+        set best $cell
+        set best_count $count
+      }
+    }
+    lappend sites $best
+    set left [lmap cell $left {
+      if {[nearest_site {*}$cell [list $best]] <= $reach} continue
+      set cell
+    }]
+  }
+  return $sites
 }
 
 proc lattice_sites {cells reach shift_u shift_v} {
@@ -90,23 +118,41 @@ proc lattice_sites {cells reach shift_u shift_v} {
     }
     lappend sites $best
   }
-  foreach cell [lsort -integer -index 0 $cells] {
-    lassign $cell x y
-    if {[nearest_site $x $y $sites] > $reach} { lappend sites $cell }
-  }
-  return $sites
+  return [top_up $cells $reach $sites]
 }
+
+# ---- groups already placed -----------------------------------------------------
+# A later stage runs the script again after its repairs, and then only the
+# cells that those repairs placed out of reach get new groups.
+set placed [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([0-9]+)_} [$inst getName] -> number]} continue
+  set box [$inst getBBox]
+  dict lappend placed [scan $number %d] [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                                              [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set existing {}
+dict for {number centres} $placed {
+  lappend existing [list [expr {round([tcl::mathop::+ {*}[lmap centre $centres { lindex $centre 0 }]] / [llength $centres])}] \
+                         [expr {round([tcl::mathop::+ {*}[lmap centre $centres { lindex $centre 1 }]] / [llength $centres])}]]
+}
+set first_group [expr {[dict size $placed] ? [tcl::mathfunc::max {*}[dict keys $placed]] + 1 : 0}]
 
 # The lattice is shifted in quarter steps of its pitch along both turned
 # axes, and the shift that needs the fewest groups is kept.
-set sites {}
-foreach step_u {0 1 2 3} {
-  foreach step_v {0 1 2 3} {
-    set trial [lattice_sites $cells $reach [expr {$step_u * $reach / 2}] [expr {$step_v * $reach / 2}]]
-    if {![llength $sites] || [llength $trial] < [llength $sites]} { set sites $trial }
+if {[llength $existing]} {
+  set sites [lrange [top_up $cells $reach $existing] [llength $existing] end]
+} else {
+  set sites {}
+  foreach step_u {0 1 2 3} {
+    foreach step_v {0 1 2 3} {
+      set trial [lattice_sites $cells $reach [expr {$step_u * $reach / 2}] [expr {$step_v * $reach / 2}]]
+      if {![llength $sites] || [llength $trial] < [llength $sites]} { set sites $trial }
+    }
   }
 }
-puts "spares: [llength $cells] logic cells, [llength $sites] groups reach every one within $spare_reach um"
+puts "spares: [llength $cells] logic cells, [llength $existing] groups in place,\
+      [llength $sites] added to reach every cell within $spare_reach um"
 
 # ---- groups ------------------------------------------------------------------------
 # Every input, the flop's clock and clear included, is tied low. The spares
@@ -116,7 +162,7 @@ puts "spares: [llength $cells] logic cells, [llength $sites] groups reach every 
 # microns to free sites.
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
-set group 0
+set group $first_group
 foreach site $sites {
   lassign $site site_x site_y
   set name [format spare_%03d $group]

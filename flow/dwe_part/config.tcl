@@ -85,6 +85,7 @@ set reset_port            rst_n
 set reset_tree_fanout     8
 set reset_tree_cells      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set spare_reach           120
+set spare_reach_repair    135
 
 # ---- clock tree ------------------------------------------------------------
 set clock_wire_layer      Metal4

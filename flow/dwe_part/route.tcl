@@ -29,6 +29,11 @@ global_route -start_incremental
 repair_electrical $repair_slew_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_hold $repair_hold_margin
+
+# ---- spare groups for cells that repair placed out of reach ---------------
+set spare_reach $spare_reach_repair
+source flow/common/spares.tcl
+
 legalize
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 estimate_parasitics -global_routing

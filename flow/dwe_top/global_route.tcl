@@ -55,6 +55,9 @@ for {set round 1} {$round <= 2} {incr round} {
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 0.15 -max_buffer_percent 10
   set_case_analysis 0 [get_ports scan_en]
+  # Spare groups for cells that repair placed out of reach
+  set spare_reach 135
+  source flow/common/spares.tcl
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
   estimate global_routing

@@ -111,7 +111,8 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.key
 # slack in logs/5_1_grt.log).
 $(TOP_BUILD)/5_1_grt.key: $(TOP_BUILD)/4_cts.odb FORCE
 	@$(STAMP) $@ $(TOOLS) $< $(TOP_SDC) $(TOP_FLOW)/settings.py $(TOP_FLOW)/corners.tcl \
-	  $(TOP_FLOW)/wire_rc.tcl $(TOP_FLOW)/diodes.py $(TOP_FLOW)/global_route.tcl
+	  $(TOP_FLOW)/wire_rc.tcl $(TOP_FLOW)/diodes.py $(TOP_FLOW)/global_route.tcl \
+	  flow/common/spares.tcl flow/common/spare_group.txt
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/5_1_grt.key
 	$(call top_stage,5_1_grt,$(TOP_PYTHON) $(TOP_FLOW)/diodes.py && $(TOP_OPENROAD) $(TOP_FLOW)/global_route.tcl)
