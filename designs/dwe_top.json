@@ -62,7 +62,8 @@
       "+test=commands",
       "+test=commands +seed=3 +latency=1 +sts_gaps=90",
       "+test=reset",
-      "+test=reset +seed=2 +cmd_gaps=30 +ar_gaps=30 +r_gaps=30 +aw_gaps=30 +w_gaps=30 +b_gaps=30 +sts_gaps=30"
+      "+test=reset +seed=2 +cmd_gaps=30 +ar_gaps=30 +r_gaps=30 +aw_gaps=30 +w_gaps=30 +b_gaps=30 +sts_gaps=30",
+      "+test=signed"
     ]
   },
   "spec": "doc/spec.rst",

@@ -15,10 +15,11 @@ DST_BASE    = 3
 DST_STRIDE  = 4
 OUT_SIZE    = 5
 PART_ENABLE = 6
+MESH_FORMAT = 7
 
-REGISTER_COUNT = 7
-REGISTER_MASKS = (0xFFFFFFFF, 0xFFFF, 0xFFFFFFFF, 0xFFFFFFFF, 0xFFFF, 0xFFFFFFFF, 0xF)
-REGISTER_RESET = (0, 0, 0, 0, 0, 0, 0xF)
+REGISTER_COUNT = 8
+REGISTER_MASKS = (0xFFFFFFFF, 0xFFFF, 0xFFFFFFFF, 0xFFFFFFFF, 0xFFFF, 0xFFFFFFFF, 0xF, 0x1)
+REGISTER_RESET = (0, 0, 0, 0, 0, 0, 0xF, 0)
 
 PACKET_REGISTER_WRITE = 0x01
 PACKET_MESH_ROW       = 0x02
@@ -39,6 +40,7 @@ COPY_NAMES = ("u_part_w1", "u_part_w0", "u_part_e0", "u_part_e1")
 
 TILE_SIZE       = 16
 BOX_LIMIT       = 64
+SIGN_BIT        = 0x8000
 CORNER_LIMIT    = 1023
 MESH_SLOTS      = 3
 MESH_SLOT_WORDS = 81
@@ -67,6 +69,7 @@ class WorkingSet:
     output_width: int
     output_height: int
     part_enable: int
+    mesh_signed: bool = False
 
     @classmethod
     def from_registers(cls, registers):
@@ -80,6 +83,7 @@ class WorkingSet:
             output_width=registers[OUT_SIZE] & 0xFFFF,
             output_height=registers[OUT_SIZE] >> 16,
             part_enable=registers[PART_ENABLE],
+            mesh_signed=bool(registers[MESH_FORMAT] & 1),
         )
 
     @property
@@ -190,13 +194,18 @@ class SourceBox:
         return self.width * self.height
 
 
-def clamp_point(point, source_width, source_height):
+def clamp_point(point, source_width, source_height, signed=False):
     x, y = point
+
+    # A signed coordinate below zero goes to the near edge before the far-edge clamp
+    if signed:
+        x = 0 if x & SIGN_BIT else x
+        y = 0 if y & SIGN_BIT else y
     return min(x, 16 * (source_width - 1)), min(y, 16 * (source_height - 1))
 
 
-def source_box(corners, source_width, source_height):
-    clamped = [clamp_point(corner, source_width, source_height) for corner in corners]
+def source_box(corners, source_width, source_height, signed=False):
+    clamped = [clamp_point(corner, source_width, source_height, signed) for corner in corners]
     columns = [x >> 4 for x, _ in clamped]
     rows = [y >> 4 for _, y in clamped]
 
@@ -535,7 +544,7 @@ def process_frame(number, working, mesh, memory, coef_bits=DEFAULT_COEF_BITS):
             if None in corners:
                 raise ValueError(f"tile ({tile_column}, {tile_row}) reads a mesh point never written")
             box = source_box([unpack_point(word) for word in corners],
-                             working.source_width, working.source_height)
+                             working.source_width, working.source_height, working.mesh_signed)
             bursts = read_bursts(box, working.source_base, working.source_stride)
             samples = box_samples(memory, box, working.source_base, working.source_stride)
             tile = render_tile(samples, box.corners, box.width, box.height, coef_bits)

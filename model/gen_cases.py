@@ -105,13 +105,21 @@ def fixed_point(value):
     return min(max(round(16 * value), 0), 0xFFFF)
 
 
-def mapped_mesh(output_width, output_height, mapping):
+# Signed 12.4 in two's complement, for MESH_FORMAT bit 0 set
+def signed_fixed_point(value):
+    word = round(16 * value)
+    if not -0x8000 <= word <= 0x7FFF:
+        raise ValueError(f"{value} is outside the signed 12.4 range")
+    return word & 0xFFFF
+
+
+def mapped_mesh(output_width, output_height, mapping, point=fixed_point):
     rows = []
     for n in range(output_height // 16 + 1):
         row = []
         for m in range(output_width // 16 + 1):
             x, y = mapping(16 * m, 16 * n)
-            row.append((fixed_point(x), fixed_point(y)))
+            row.append((point(x), point(y)))
         rows.append(row)
     return rows
 
@@ -130,6 +138,22 @@ def barrel(output_width, output_height, source_width, source_height, scale, curv
         dy = y - center_y
         factor = scale * (1 + curvature * (dx * dx + dy * dy) / radius_squared)
         return source_width / 2 + dx * factor, source_height / 2 + dy * factor
+
+    return mapping
+
+
+# The optical center sits near the source's top-left corner, so the output's
+# left column and top row map beyond the plane.
+def fisheye(output_width, output_height, center_x, center_y, scale, curvature):
+    middle_x = output_width / 2
+    middle_y = output_height / 2
+    radius_squared = middle_x * middle_x + middle_y * middle_y
+
+    def mapping(x, y):
+        dx = x - middle_x
+        dy = y - middle_y
+        factor = scale * (1 + curvature * (dx * dx + dy * dy) / radius_squared)
+        return center_x + dx * factor, center_y + dy * factor
 
     return mapping
 
@@ -220,7 +244,7 @@ def commands_case():
     case.packet([0x01A50000])
     case.packet([0x01000001, 8, 8])
     case.packet([0x03000000, 0])
-    case.register(7, 0x1234)
+    case.register(8, 0x1234)
     case.packet([0x01FFFFFF, 0x1234])
 
     # refused frame starts, bits above each register's width ignored
@@ -269,6 +293,73 @@ def commands_case():
     return case
 
 
+def fisheye_case(signed):
+    # Both cases send the same words except those to MESH_FORMAT. The signed
+    # case sets it before frame 0 and clears it during that frame, and the
+    # unsigned case keeps the reset value for frame 0 and sets it during the
+    # frame, so frames 1 and 2 run in the other mode in each case. The bits
+    # above bit 0 of the clearing write are set, since a write ignores them.
+    case = Case("fisheye_signed" if signed else "fisheye_unsigned", 0xF15E7)
+    case.plane(0x00000, 160, 160, 120)
+    case.registers(0x00000, 160, (160, 120), 0x40000, 128, (128, 96))
+    if signed:
+        case.register(model.MESH_FORMAT, 1)
+    case.frame_start()
+    rows = mapped_mesh(128, 96, fisheye(128, 96, 56, 44, 0.9, 0.35), signed_fixed_point)
+    rows[2][0] = (0xFFFF, rows[2][0][1])
+    case.mesh(rows[:5])
+
+    # MESH_FORMAT changed with two rows of frame 0 still to come
+    case.register(model.MESH_FORMAT, 0xFFFFFFFE if signed else 1)
+    case.mesh(rows[5:])
+
+    # frame 1 on a plane 4,096 samples wide, held behind frame 0
+    case.plane(0x60000, 4096, 4096, 24)
+    case.register(model.SRC_BASE, 0x60000)
+    case.register(model.SRC_STRIDE, 4096)
+    case.register(model.SRC_SIZE, 4096 | (24 << 16))
+    case.register(model.DST_BASE, 0x50000)
+    case.register(model.DST_STRIDE, 64)
+    case.register(model.OUT_SIZE, 48 | (16 << 16))
+    case.frame_start()
+
+    # -1/16, -1 and -2048 on both axes, and 2047.9375, which stays inside the plane's width
+    case.mesh([
+        [(0xFFFF, 0xFFFF), (fixed_point(20), 0xFFF0), (fixed_point(2020), 0x8000), (0x7FFF, fixed_point(3))],
+        [(0x8000, fixed_point(12)), (fixed_point(22), fixed_point(14)), (fixed_point(2030), 0x7FFF),
+         (0x7FFF, fixed_point(20))],
+    ])
+
+    # frame 2 on a plane 4,096 samples tall, held behind frame 1
+    case.plane(0x80000, 24, 24, 4096)
+    case.register(model.SRC_BASE, 0x80000)
+    case.register(model.SRC_STRIDE, 24)
+    case.register(model.SRC_SIZE, 24 | (4096 << 16))
+    case.register(model.DST_BASE, 0x58000)
+    case.register(model.DST_STRIDE, 16)
+    case.register(model.OUT_SIZE, 16 | (48 << 16))
+    case.frame_start()
+
+    # Vertical words of 0x8000 and above are rows 2048 to 4095 in unsigned mode
+    # and clamp to 0 in signed mode. Tile 0 stays whole only in signed mode and
+    # tile 2, across row 2048, only in unsigned mode.
+    case.mesh([
+        [(0xFFFF, 0xFFFF), (fixed_point(12), 0xFFF0)],
+        [(fixed_point(2), fixed_point(6)), (fixed_point(16), fixed_point(9))],
+        [(0xFFF0, 0x7FFF), (fixed_point(14), 0x8000)],
+        [(0x8000, fixed_point(2044)), (fixed_point(20), fixed_point(2052))],
+    ])
+    return case
+
+
+def fisheye_signed_case():
+    return fisheye_case(True)
+
+
+def fisheye_unsigned_case():
+    return fisheye_case(False)
+
+
 def small_case():
     case = Case("small", 0x5A11)
     case.plane(0x00100, 48, 48, 32)
@@ -301,7 +392,8 @@ def narrow_case():
     return case
 
 
-CASES = (identity_case, workload_case, banded_case, edges_case, commands_case, small_case, narrow_case)
+CASES = (identity_case, workload_case, banded_case, edges_case, commands_case, small_case, narrow_case,
+         fisheye_signed_case, fisheye_unsigned_case)
 NARROW_SHAPES = {(16, 48), (12, 64)}
 
 
@@ -374,7 +466,7 @@ def summarize(case, engine):
     cut = sum(frame.cut_tiles for frame in frames)
     split = sum(frame.split_bursts for frame in frames)
     codes = " ".join(str(code) for code, _ in engine.errors) or "none"
-    print(f"{case.name:9s} frames {len(frames)}  tiles {len(tiles):4d}  cut {cut:2d}  "
+    print(f"{case.name:16s} frames {len(frames)}  tiles {len(tiles):4d}  cut {cut:2d}  "
           f"box average {average:6.1f}  16-tile peak {window:6.1f}  split bursts {split:3d}  "
           f"errors {len(engine.errors)} ({codes})")
     return window

@@ -32,8 +32,8 @@ def plane_memory(plane, base, stride):
     return memory
 
 
-def render_from_memory(memory, corners, source_width, source_height, base, stride, coef_bits=10):
-    box = model.source_box(corners, source_width, source_height)
+def render_from_memory(memory, corners, source_width, source_height, base, stride, coef_bits=10, signed=False):
+    box = model.source_box(corners, source_width, source_height, signed)
     samples = model.box_samples(memory, box, base, stride)
     return box, model.render_tile(samples, box.corners, box.width, box.height, coef_bits)
 
@@ -183,21 +183,26 @@ engine = model.Engine(bytearray(1 << 16))
 engine.run(stream(
     model.frame_start_packet(),
     [0x0555AAAA, 1],
-    model.register_write_packet(7, 0),
+    model.register_write_packet(7, 0xFFFFFFFF),
+    model.register_write_packet(8, 0),
     [0x01000000],
     model.mesh_row_packet([(0, 0)]),
 ))
-check("decoder errors", engine.errors, [(6, 0x36), (1, 0x0555), (3, 7), (2, 0x0100), (4, 0)])
+check("decoder errors", engine.errors, [(6, 0x36), (1, 0x0555), (3, 8), (2, 0x0100), (4, 0)])
+check("MESH_FORMAT written", engine.registers[model.MESH_FORMAT], 1)
 
-engine = model.Engine(plane_memory(plane, 0x100, 64))
-mesh = [[(16 * 16 * m, 16 * 16 * n) for m in range(3)] for n in range(2)]
-engine.run(stream(
+frame_registers = [
     model.register_write_packet(model.SRC_BASE, 0x100),
     model.register_write_packet(model.SRC_STRIDE, 64),
     model.register_write_packet(model.SRC_SIZE, 64 | (48 << 16)),
     model.register_write_packet(model.DST_BASE, 0x8000),
     model.register_write_packet(model.DST_STRIDE, 32),
     model.register_write_packet(model.OUT_SIZE, 32 | (16 << 16)),
+]
+engine = model.Engine(plane_memory(plane, 0x100, 64))
+mesh = [[(16 * 16 * m, 16 * 16 * n) for m in range(3)] for n in range(2)]
+engine.run(stream(
+    *frame_registers,
     model.frame_start_packet(),
     model.mesh_row_packet(mesh[0]),
     model.frame_start_packet(),
@@ -206,6 +211,71 @@ engine.run(stream(
 check("frame status", engine.status, [
     (1, 0x82050001), (1, 0x82070004), (0, 0x81000000), (0, 0x00000002), (1, 0x00000000)])
 check("frame output", engine.memory[0x8000:0x8010], bytes(plane[0][0:16]))
+
+
+# -----------------------------------------------------------------------------
+# Signed mesh points
+# -----------------------------------------------------------------------------
+
+check("MESH_FORMAT reset", model.Engine(bytearray(16)).registers[model.MESH_FORMAT], 0)
+
+# Each axis alone, on a 64 x 48 plane: -1/16, -2048, 2047.9375 and 0
+for word, signed, near in ((0xFFFF, True, True), (0xFFFF, False, False), (0x8000, True, True),
+                           (0x8000, False, False), (0x7FFF, True, False), (0x7FFF, False, False),
+                           (0x0000, True, True)):
+    mode = "signed" if signed else "unsigned"
+    check(f"x {word:#06x} {mode}", model.clamp_point((word, 80), 64, 48, signed),
+          (0 if near else 16 * 63, 80))
+    check(f"y {word:#06x} {mode}", model.clamp_point((80, word), 64, 48, signed),
+          (80, 0 if near else 16 * 47))
+
+# A plane of 4,096 samples: its far edge (0xFFF0) has bit 15 set, and signed
+# points reach no further than 2047.9375.
+check("4096 plane -1/16 signed", model.clamp_point((0xFFFF, 0xFFFF), 4096, 4096, True), (0, 0))
+check("4096 plane -1/16 unsigned", model.clamp_point((0xFFFF, 0xFFFF), 4096, 4096), (0xFFF0, 0xFFF0))
+check("4096 plane -2048 unsigned", model.clamp_point((0x8000, 0x8000), 4096, 4096), (0x8000, 0x8000))
+check("4096 plane signed reach", max(model.clamp_point((word, 0), 4096, 16, True)[0] for word in range(1 << 16)),
+      0x7FFF)
+box = model.source_box([(0x7FFF, 0x7FFF)] * 4, 4096, 4096, True)
+check("4096 plane box at 2047.9375", (box.x0, box.y0, box.width, box.height, box.cut, box.corners[0]),
+      (2040, 2046, 10, 4, False, (127, 31)))
+straddle = [(0x8000, 0), (0x7FFF, 0), (0x8000, 16 * 4), (0x7FFF, 16 * 4)]
+box = model.source_box(straddle, 4096, 4096, True)
+check("4096 plane -2048 signed", (box.x0, box.width, box.cut), (0, 64, True))
+box = model.source_box(straddle, 4096, 4096)
+check("4096 plane -2048 unsigned", (box.x0, box.width, box.cut), (2040, 11, False))
+
+# A corner at -1/16 renders as one at 0 in signed mode, and far off in unsigned mode
+negative = [(0xFFFF, 0xFFFF), (16 * 16, 0xFFFF), (0xFFFF, 16 * 16), (16 * 16, 16 * 16)]
+zero = [(0, 0), (16 * 16, 0), (0, 16 * 16), (16 * 16, 16 * 16)]
+signed_box, signed_tile = render_from_memory(memory, negative, 64, 48, 0x100, 64, signed=True)
+zero_box, zero_tile = render_from_memory(memory, zero, 64, 48, 0x100, 64)
+check("-1/16 corner box signed", signed_box, zero_box)
+check("-1/16 corner tile signed", signed_tile, zero_tile)
+box = model.source_box(negative, 64, 48)
+check("-1/16 corner box unsigned", (box.x0, box.y0, box.width, box.height), (8, 15, 56, 33))
+
+# MESH_FORMAT joins the working set at a frame start, not on its write
+engine = model.Engine(plane_memory(plane, 0x100, 64))
+mesh = [[(0xFFF0 if m == 0 else 16 * 16 * m, 0xFFF0 if n == 0 else 16 * 16 * n) for m in range(3)]
+        for n in range(2)]
+engine.run(stream(
+    *frame_registers,
+    model.register_write_packet(model.MESH_FORMAT, 1),
+    model.frame_start_packet(),
+    model.mesh_row_packet(mesh[0]),
+    model.register_write_packet(model.MESH_FORMAT, 0xFFFFFFFE),
+    model.mesh_row_packet(mesh[1]),
+    model.frame_start_packet(),
+    model.mesh_row_packet(mesh[0]),
+    model.mesh_row_packet(mesh[1]),
+))
+check("signed frame errors", engine.errors, [])
+check("working set modes", [frame.working.mesh_signed for frame in engine.frames], [True, False])
+check("signed frame box", engine.frames[0].tiles[0].box.corners[0], (0, 0))
+check("unsigned frame box", (engine.frames[1].tiles[0].box.x0, engine.frames[1].tiles[0].box.y0), (8, 15))
+check("signed frame output", engine.frames[0].tiles[0].words[:4],
+      model.result_words(render_from_memory(plane_memory(plane, 0x100, 64), zero, 64, 48, 0x100, 64, 12)[1])[:4])
 
 
 # -----------------------------------------------------------------------------

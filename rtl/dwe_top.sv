@@ -138,6 +138,7 @@ module dwe_top (
   logic [6:0]  tile_column_max;
   logic [7:0]  tile_row_max;
   logic [3:0]  part_enable;
+  logic        mesh_signed;
 
   logic        frame_done;
   logic [15:0] tiles_written;
@@ -172,7 +173,8 @@ module dwe_top (
     .dst_stride         (dst_stride),
     .tile_column_max    (tile_column_max),
     .tile_row_max       (tile_row_max),
-    .part_enable        (part_enable)
+    .part_enable        (part_enable),
+    .mesh_signed        (mesh_signed)
   );
 
   dwe_top_status u_status (
@@ -234,6 +236,7 @@ module dwe_top (
     .dst_stride        (dst_stride),
     .tile_column_max   (tile_column_max),
     .tile_row_max      (tile_row_max),
+    .mesh_signed       (mesh_signed),
     .mesh_rows_ready   (mesh_rows_ready),
     .tile_row_read     (tile_row_read),
     .mesh_read_enable  (mesh_read_enable),

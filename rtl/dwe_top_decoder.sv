@@ -34,7 +34,8 @@ module dwe_top_decoder (
   output logic [11:0] dst_stride,
   output logic [6:0]  tile_column_max,
   output logic [7:0]  tile_row_max,
-  output logic [3:0]  part_enable
+  output logic [3:0]  part_enable,
+  output logic        mesh_signed
 );
 
   // --------------------------------------------------------------------------
@@ -208,7 +209,7 @@ module dwe_top_decoder (
           endcase
         end
         PACKET_VALUE: begin
-          if (register_index > 8'd6) begin
+          if (register_index > 8'd7) begin
             error_valid  = 1'b1;
             error_code   = ERROR_INDEX;
             error_detail = {8'd0, register_index};
@@ -352,6 +353,7 @@ module dwe_top_decoder (
   logic [6:0]  tile_column_register;
   logic [7:0]  tile_row_register;
   logic [3:0]  part_enable_register;
+  logic        mesh_format_register;
 
   logic [15:0] value_low;
   logic [15:0] value_high;
@@ -379,6 +381,7 @@ module dwe_top_decoder (
       tile_column_register <= '0;
       tile_row_register    <= '0;
       part_enable_register <= 4'hF;
+      mesh_format_register <= 1'b0;
       register_faults      <= RESET_FAULTS;
     end else if (register_write) begin
       case (register_index[2:0])
@@ -408,9 +411,12 @@ module dwe_top_decoder (
           tile_row_register    <= value_high[11:4] - 8'd1;
           register_faults[5]   <= output_size_fault;
         end
-        default: begin
+        3'd6: begin
           part_enable_register <= input_word[3:0];
           register_faults[6]   <= input_word[3:0] == 4'd0;
+        end
+        default: begin
+          mesh_format_register <= input_word[0];
         end
       endcase
     end
@@ -431,6 +437,7 @@ module dwe_top_decoder (
       tile_column_max <= '0;
       tile_row_max    <= '0;
       part_enable     <= '0;
+      mesh_signed     <= 1'b0;
     end else if (start_accepted) begin
       src_base        <= src_base_register;
       src_stride      <= src_stride_register;
@@ -441,6 +448,7 @@ module dwe_top_decoder (
       tile_column_max <= tile_column_register;
       tile_row_max    <= tile_row_register;
       part_enable     <= part_enable_register;
+      mesh_signed     <= mesh_format_register;
     end
   end
 

@@ -16,6 +16,7 @@ module dwe_top_walker (
   input  logic [11:0] dst_stride,
   input  logic [6:0]  tile_column_max,
   input  logic [7:0]  tile_row_max,
+  input  logic        mesh_signed,
 
   input  logic        mesh_rows_ready,
   output logic        tile_row_read,
@@ -153,17 +154,29 @@ module dwe_top_walker (
   logic [15:0] y_limit;
   logic [15:0] clamped_x;
   logic [15:0] clamped_y;
+  logic        x_negative;
+  logic        y_negative;
 
   assign x_limit = {src_width_max, 4'd0};
   assign y_limit = {src_height_max, 4'd0};
+
+  // negative signed points
+  assign x_negative = mesh_signed & point[15];
+  assign y_negative = mesh_signed & point[31];
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       clamped_x <= '0;
       clamped_y <= '0;
     end else begin
-      clamped_x <= (point[15:0] > x_limit) ? x_limit : point[15:0];
-      clamped_y <= (point[31:16] > y_limit) ? y_limit : point[31:16];
+      if (x_negative)
+        clamped_x <= '0;
+      else
+        clamped_x <= (point[15:0] > x_limit) ? x_limit : point[15:0];
+      if (y_negative)
+        clamped_y <= '0;
+      else
+        clamped_y <= (point[31:16] > y_limit) ? y_limit : point[31:16];
     end
   end
 

@@ -11,6 +11,8 @@ module dwe_tb;
   localparam int unsigned QUIET_CYCLES  = 100;
   localparam logic [7:0]  FRAME_START   = 8'h03;
   localparam logic [7:0]  MESH_ROW      = 8'h02;
+  localparam logic [7:0]  REGISTER      = 8'h01;
+  localparam logic [7:0]  MESH_FORMAT   = 8'd7;
   localparam logic [7:0]  FRAME_DONE    = 8'h81;
 
   // ==========================================================================
@@ -121,7 +123,10 @@ module dwe_tb;
   longint      last_progress = 0;
   logic        cmd_in_packet = 1'b0;
   logic [7:0]  cmd_type      = '0;
+  logic [7:0]  cmd_index     = '0;
   int unsigned cmd_words     = 0;
+  int unsigned format_writes = 0;
+  logic        format_value  = 1'b0;
   logic        sts_in_packet = 1'b0;
   int unsigned sts_waiting   = 0;
   longint      window_start  = -1;
@@ -176,6 +181,7 @@ module dwe_tb;
     // packets and the throughput window
     if (!rst_n) begin
       cmd_in_packet = 1'b0;
+      format_writes = 0;
       sts_in_packet = 1'b0;
       sts_waiting   = 0;
       last_progress = cycle;
@@ -183,10 +189,15 @@ module dwe_tb;
       if (cmd_tvalid && cmd_tready) begin
         if (!cmd_in_packet) begin
           cmd_type  = cmd_tdata[31:24];
+          cmd_index = cmd_tdata[7:0];
           cmd_words = 0;
           if (cmd_type == FRAME_START && window_start < 0) window_start = cycle;
         end
         cmd_words++;
+        if (cmd_type == REGISTER && cmd_index == MESH_FORMAT && cmd_words == 2 && cmd_tlast) begin
+          format_writes++;
+          format_value = cmd_tdata[0];
+        end
         cmd_in_packet = !cmd_tlast;
       end
       if (sts_tvalid && !sts_in_packet && sts_tdata[31:24] == FRAME_DONE && window_start >= 0 && window_end < 0)
@@ -288,6 +299,10 @@ module dwe_tb;
         "write burst": reached = u_memory.w_phase == 1 && u_memory.read_count > 0;
         "mesh row":    reached = cmd_in_packet && cmd_type == MESH_ROW && cmd_words >= 40;
         "status":      reached = sts_waiting >= 8;
+        "signed frame": begin
+          reached = format_writes == 1 && format_value && u_memory.w_phase == 1 && u_memory.read_count > 0;
+          if (format_writes > 1) stop("MESH_FORMAT written again before the reset point");
+        end
         default:       reached = 1'b1;
       endcase
       if (reached) return;
@@ -364,6 +379,24 @@ module dwe_tb;
     run_to_end("small after a reset with a status packet waiting");
   endtask
 
+  // The unsigned case leaves MESH_FORMAT at its reset value for frame 0, so
+  // it fails if the reset inside the signed frame left the register set.
+  task automatic run_signed_test();
+    prepare("fisheye_signed");
+    release_reset(8);
+    run_to_end("fisheye_signed");
+
+    next_quarter();
+    assert_reset("idle, before the fisheye_signed case again");
+    prepare("fisheye_signed");
+    release_reset(4);
+    wait_for("signed frame");
+    assert_reset("inside a signed frame, between the beats of a write burst");
+    prepare("fisheye_unsigned");
+    release_reset(4);
+    run_to_end("fisheye_unsigned after a reset inside a signed frame");
+  endtask
+
   // ==========================================================================
   // Test selection
   // ==========================================================================
@@ -408,6 +441,7 @@ module dwe_tb;
         u_status.gaps  = 60;
       end
       "reset": case_name = "small";
+      "signed": case_name = "fisheye_signed";
       default: stop({"unknown test ", test_name});
     endcase
 
@@ -447,6 +481,8 @@ module dwe_tb;
 
     if (test_name == "reset") begin
       run_reset_test();
+    end else if (test_name == "signed") begin
+      run_signed_test();
     end else begin
       prepare(case_name);
       release_reset(8);
