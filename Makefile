@@ -164,7 +164,7 @@ clean_part:
 
 # ---- checks run in CI ------------------------------------------------------
 SIGNOFF ?= signoff
-.PHONY: check check_model check_function check_early
+.PHONY: check check_model check_function check_early eco_mutants
 
 check: check_model check_function check_eco eco_mutants check_floorplan top_check_floorplan check_early
 	@echo "check: every step passed"
@@ -175,6 +175,12 @@ check_model:
 check_function:
 	$(SIGNOFF) run signoff/dwe_part.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_dwe_part
 	$(SIGNOFF) run signoff/dwe_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_dwe_top
+
+# The sign-off command's mutant sample of the top holds no mutant of the
+# mesh-format logic, so these hand mutants are applied to scratch copies of
+# rtl/ and every one must fail the top's bench while the unmutated copy passes.
+eco_mutants:
+	@$(PYTHON) tests/mutants/mesh_format.py --jobs $(THREADS)
 
 # The top's early run reads the abstract written from the partition's placement.
 check_early: $(PART_BUILD)/3_place.odb $(TOP_BUILD)/3_place.odb

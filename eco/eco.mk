@@ -110,12 +110,3 @@ eco_except: $(ECO_BUILD)/5_1_grt.odb
 check_eco: eco_src
 	$(PYTHON) $(ECO_SRC)/model/test_model.py
 	$(SIGNOFF) run signoff/dwe_top_eco.toml --only lock,design,bench,mutants --out build/signoff/ci_dwe_top_eco
-
-# ---- hand mutants of the mesh-format logic ----------------------------------
-# The sign-off mutant sample holds no mutant in the lines that the ECO adds, so
-# these hand mutants are applied to the patched copy and every one must fail
-# the bench while the unmutated copy passes it.
-.PHONY: eco_mutants
-
-eco_mutants: eco_src
-	@$(PYTHON) eco/mutants.py --jobs $(THREADS)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# mutants.py: hand mutants of the mesh-format logic
+# mesh_format.py: hand mutants of the mesh-format logic
 # ============================================================================
 
 import argparse
@@ -15,8 +15,8 @@ from collections import namedtuple
 Mutant = namedtuple("Mutant", "name file search replace reason")
 
 # ---- mutants -----------------------------------------------------------------
-# Each one is a search and replace on one file of the patched copy's rtl. The
-# search text must occur exactly once, else the check fails.
+# Each one is a search and replace on one file of a scratch copy of rtl/
+# under build/. The search text must occur exactly once, else the check fails.
 WALKER  = "dwe_top_walker.sv"
 DECODER = "dwe_top_decoder.sv"
 
@@ -109,7 +109,7 @@ VERILATOR_FLAGS = ["--binary", "--timing", "--timescale", "1ns/1ps", "-O1", "-j"
                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
                    "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL",
                    "--x-initial", "unique", "--x-assign", "unique"]
-RTL_FOLDER = "build/eco/src/rtl"
+RTL_FOLDER = "rtl"
 
 
 class Failure(Exception):
@@ -133,7 +133,7 @@ def read_design(path):
     models.append(GATE_MODEL)
     for name in models + files + bench["files"] + bench["data"]:
         if not os.path.exists(name):
-            raise Failure(f"{name} not found (run make eco_src first)")
+            raise Failure(f"{name} not found")
     if not bench["plusargs"]:
         raise Failure("no bench runs in the design file")
     return {
@@ -223,9 +223,9 @@ def check(design, out, mutant):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hand mutants of the mesh-format logic on the ECO bench")
-    parser.add_argument("--design", default="designs/dwe_top_eco.json")
-    parser.add_argument("--out", default="build/eco/mutants")
+    parser = argparse.ArgumentParser(description="Hand mutants of the mesh-format logic on the top's bench")
+    parser.add_argument("--design", default="designs/dwe_top.json")
+    parser.add_argument("--out", default="build/mutants/mesh_format")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("names", nargs="*", help="mutants to run, every one if none")
     arguments = parser.parse_args()
