@@ -1,10 +1,12 @@
 # ============================================================================
-# eco.mk: mesh-format ECO of the top
+# eco.mk: functional ECO of the top
 # ============================================================================
 
-ECO_BUILD := build/eco
-ECO_SRC   := $(ECO_BUILD)/src
+ECO_BUILD   := build/eco
+ECO_SRC     := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_CONFIG  := signoff/dwe_top_eco.toml
+ECO_NONE    := no patch in eco/, so no functional ECO is applied and the top is built from the mainline RTL
 
 .PHONY: eco_src
 
@@ -12,8 +14,10 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 # The frozen sources stay as they are. The copy is laid anew on every call and
 # the patches are applied to it in name order, so a patch that no longer
 # applies fails here. The test cases are then written again by the patched
-# generator.
+# generator. Every ECO stage starts from this copy, so each one fails here
+# when eco/ holds no patch.
 eco_src:
+	@test -n "$(ECO_PATCHES)" || { echo "eco: $(ECO_NONE)"; echo "eco: every ECO stage starts from the patched copy and needs a patch in eco/"; exit 1; }
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
 	@cp -r rtl tb model $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/
 	@for patch in $(ECO_PATCHES); do \
@@ -96,17 +100,31 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.key
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb $(wildcard $(PART_GDS))
 	$(call eco_stage,6_gds,$(ECO_ENV) $(PYTHON_EXE) $(TOP_FLOW)/stream.py $(ECO_BUILD)/6_final.def $@)
 
+# Without a patch, make eco builds only the partition's timing ECO stage.
+ifneq ($(ECO_PATCHES),)
 eco: $(ECO_BUILD)/6_final.gds
+else
+eco:
+	@echo "eco: $(ECO_NONE)"
+endif
 
 # ---- frozen exceptions ---------------------------------------------------------
 # The removed cells and new registers of the current patch, written into the
 # ECO's sign-off configuration, which is committed with them.
 eco_except: $(ECO_BUILD)/5_1_grt.odb
-	@$(ECO_ENV) $(PYTHON) $(ECO_FLOW)/frozen_except.py signoff/dwe_top_eco.toml
+	@$(ECO_ENV) $(PYTHON) $(ECO_FLOW)/frozen_except.py $(ECO_CONFIG)
 
 # ---- checks of the patched copy run in CI -----------------------------------
+# A patch comes with its own sign-off configuration, which names the frozen
+# top, the ECO's goals and the patched copy's design file.
 .PHONY: check_eco
 
+ifneq ($(ECO_PATCHES),)
 check_eco: eco_src
+	@test -f $(ECO_CONFIG) || { echo "check_eco: the patches in eco/ have no sign-off configuration $(ECO_CONFIG)"; exit 1; }
 	$(PYTHON) $(ECO_SRC)/model/test_model.py
-	$(SIGNOFF) run signoff/dwe_top_eco.toml --only lock,design,bench,mutants --out build/signoff/ci_dwe_top_eco
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_dwe_top_eco
+else
+check_eco:
+	@echo "check_eco: $(ECO_NONE)"
+endif

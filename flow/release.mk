@@ -63,6 +63,9 @@ ifeq ($(SHIP_TOP_CONFIG),dwe_top_eco)
 	-$(SIGNOFF) run signoff/dwe_top_eco.toml --record --only $(RECORD_CHECKS) --out build/signoff/dwe_top_eco.record \
 	  2>&1 | tee $(SIGNOFF_LOG)/dwe_top_eco.record.log
 	-$(SIGNOFF) run signoff/dwe_top_eco.toml --release 2>&1 | tee $(SIGNOFF_LOG)/dwe_top_eco.log
+else
+	@echo "signoff: no patch in eco/, so no functional ECO is applied and the top is built and signed off from the mainline RTL" \
+	  | tee $(SIGNOFF_LOG)/eco.log
 endif
 	-$(MAKE) top_views $(call step_log,top_views)
 	-$(MAKE) -k check_outline top_check_outline $(call step_log,outline)

@@ -34,8 +34,8 @@ lines = [begin,
 lines += [f'  "{name}",' for name in registers + removed]
 lines += ["]",
           'reason = "the patch removes the gates of the changed registers\' old cones once nothing reads '
-          'them, with their nets\' antenna diodes and repair buffers, and adds the two MESH_FORMAT registers '
-          '(programmed and working copy) on leaves of the frozen clock tree"',
+          'them, with their nets\' antenna diodes and repair buffers, and adds the new registers of the patch '
+          'on leaves of the frozen clock tree"',
           end]
 
 with open(config) as handle:
