@@ -16,8 +16,8 @@ kept. Findings R1 to R8 come from that review, R9 and R12 to R15 from a second
 reading of the plan and the requirements, R10 from deriving the read-port
 figures of the specification, R11 from a global-route probe, R16 from the
 mutant survivors of run r11-closure and R17 from a reading of the signed mesh
-format of release 1.2 before its RTL patch. Every fix is in the plan and in the
-Alfreton-DWE specification and interface specification.
+format of release 1.2 before its RTL was written. Every fix is in the plan and
+in the Alfreton-DWE specification and interface specification.
 
 1 Findings
 ==========
