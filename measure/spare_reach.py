@@ -23,7 +23,7 @@ arguments = parser.parse_args()
 
 SPARE_NAME = re.compile(r"spare_(\d{3})_(\w+)$")
 PHYSICAL_ONLY = re.compile(r"sg13g2_(fill|decap|antenna|tiehi|tielo)")
-TIE_ROLE = "tie"
+TIE_PREFIX = "tie"
 failures = []
 
 
@@ -50,8 +50,9 @@ try:
             roles[words[0]] = words[1]
 except OSError as error:
     failures.append(f"cannot read {arguments.groups}: {error.strerror}")
-if not failures and TIE_ROLE not in roles:
-    failures.append(f"{arguments.groups}: no {TIE_ROLE} role")
+tie_roles = [role for role in roles if role.startswith(TIE_PREFIX)]
+if not failures and not tie_roles:
+    failures.append(f"{arguments.groups}: no {TIE_PREFIX} role")
 if failures:
     finish([])
 
@@ -107,8 +108,9 @@ if not groups:
     failures.append("no spare groups")
 
 # ---- complete groups -------------------------------------------------------
-# Every input, the flop's clock and clear included, is held by the group's
-# tie net.
+# Every input, the flop's clock and clear included, is held by one of the
+# group's tie nets (spare_NNN_low_X, driven by tie cell spare_NNN_tie_X), and
+# no two inputs of one cell share a net.
 complete = {}
 faults = {}
 for number, members in sorted(groups.items()):
@@ -117,21 +119,29 @@ for number, members in sorted(groups.items()):
     problems += [f"{role} is {inst.getMaster().getName()}" for role, inst in members.items()
                  if inst.getMaster().getName() != roles[role]]
     problems += [f"{role} not placed" for role, inst in members.items() if not inst.isPlaced()]
+    tie_nets = {}
+    for role in tie_roles:
+        name = f"{group}_low_{role[len(TIE_PREFIX) + 1:]}"
+        net = block.findNet(name)
+        tie = members.get(role)
+        if tie is not None and (net is None or not any(iterm.getInst() == tie for iterm in net.getITerms())):
+            problems.append(f"{name} not driven by {tie.getName()}")
+        tie_nets[name] = role
     for role, inst in members.items():
-        if role == TIE_ROLE:
+        if role in tie_roles:
             continue
+        seen = set()
         for iterm in inst.getITerms():
             if not iterm.isInputSignal():
                 continue
             pin = iterm.getMTerm().getName()
             net = iterm.getNet()
-            tied = net is not None and net.getName() == f"{group}_low"
-            if not tied:
+            if net is None or net.getName() not in tie_nets:
                 problems.append(f"{role}/{pin} on {net.getName() if net else 'no net'}")
-    tie = members.get(TIE_ROLE)
-    low = block.findNet(f"{group}_low")
-    if tie is not None and (low is None or not any(iterm.getInst() == tie for iterm in low.getITerms())):
-        problems.append(f"{group}_low not driven by {tie.getName()}")
+            elif net.getName() in seen:
+                problems.append(f"{role}/{pin} shares {net.getName()} with another pin of the cell")
+            else:
+                seen.add(net.getName())
     if problems:
         faults[group] = problems
     else:
@@ -168,7 +178,7 @@ if logic_names and complete:
     served = numpy.bincount(nearest, minlength=len(names))
 
 # ---- report ----------------------------------------------------------------
-ties = sum(TIE_ROLE in members for members in groups.values())
+ties = sum(role in tie_roles for members in groups.values() for role in members)
 spares = sum(len(members) for members in groups.values()) - ties
 cells = max(len(logic_names), 1)
 lines += [f"{'Logic cells':<34}{len(logic_names):>10,}",

@@ -22,7 +22,8 @@ foreach line [split [read $group_file] "\n"] {
   lappend spare_roles $role $master
 }
 close $group_file
-set tie_master [dict get $spare_roles tie]
+set tie_roles [lsearch -all -inline -glob [dict keys $spare_roles] tie*]
+set tie_master [dict get $spare_roles [lindex $tie_roles 0]]
 foreach mterm [[$db findMaster $tie_master] getMTerms] {
   if {[$mterm getSigType] eq "SIGNAL"} { set tie_pin [$mterm getName] }
 }
@@ -157,31 +158,39 @@ puts "spares: [llength $cells] logic cells, [llength $existing] groups in place,
 # ---- groups ------------------------------------------------------------------------
 # Every input, the flop's clock and clear included, is tied low. The spares
 # then draw no clock power and stay out of the clock tree, and none can be
-# taken as the mean-arrival register of the port budgets. The cells of
-# a group stand in two rows at the site, and legalization moves them the few
-# microns to free sites.
+# taken as the mean-arrival register of the port budgets. A group has three
+# tie cells, and the inputs of each cell go to different ones in turn: where
+# two pins of one cell shared a tie net, the router joined them through a pin
+# shape, which the extraction reads as an open. The cells of a group stand in
+# two rows at the site, and legalization moves them the few microns to free
+# sites.
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
 set group $first_group
 foreach site $sites {
   lassign $site site_x site_y
-  set name [format spare_%03d $group]
-  set low  [odb::dbNet_create $block ${name}_low]
-  set tie  [odb::dbInst_create $block [$db findMaster $tie_master] ${name}_tie]
-  [$tie findITerm $tie_pin] connect $low
-  set rows {{} {}}
+  set name  [format spare_%03d $group]
+  set lows  {}
+  set rows  {{} {}}
   set widths {0 0}
   foreach {role master} $spare_roles {
-    if {$role eq "tie"} { set inst $tie } else {
-      set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_$role]
-    }
+    set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_$role]
     set row [expr {[lindex $widths 0] <= [lindex $widths 1] ? 0 : 1}]
     lset rows $row [concat [lindex $rows $row] $inst]
     lset widths $row [expr {[lindex $widths $row] + [[$inst getMaster] getWidth]}]
-    if {$inst eq $tie} continue
-    foreach iterm [$inst getITerms] {
+    if {$role in $tie_roles} {
+      set low [odb::dbNet_create $block ${name}_low_[string range $role 4 end]]
+      [$inst findITerm $tie_pin] connect $low
+      lappend lows $low
+    }
+  }
+  foreach {role master} $spare_roles {
+    if {$role in $tie_roles} continue
+    set pin 0
+    foreach iterm [[$block findInst ${name}_$role] getITerms] {
       if {![$iterm isInputSignal]} continue
-      $iterm connect $low
+      $iterm connect [lindex $lows [expr {$pin % [llength $lows]}]]
+      incr pin
     }
   }
   foreach row {0 1} {
@@ -195,13 +204,15 @@ foreach site $sites {
   }
   incr group
 }
-set spare_count [expr {$group * ([llength $spare_roles] / 2 - 1)}]
-puts "spares: $group groups, $spare_count spare cells and $group tie cells"
+set added [expr {$group - $first_group}]
+puts "spares: $added groups added, [expr {$added * ([llength $spare_roles] / 2 - [llength $tie_roles])}]\
+      spare cells and [expr {$added * [llength $tie_roles]}] tie cells"
 
 # ---- protection ----------------------------------------------------------------------
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 foreach net [$block getNets] {
-  if {[string match spare_*_low [$net getName]]} { $net setDoNotTouch 1 }
+  if {[string match spare_*_low_* [$net getName]]} { $net setDoNotTouch 1 }
 }
+global_connect

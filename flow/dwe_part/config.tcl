@@ -71,7 +71,10 @@ set place_density         0.60
 set place_dont_use        {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set repair_slew_margin    20
 set repair_cap_margin     20
-set repair_setup_margin   0.05
+# The filter's product path lost about 0.3 ns between its repair at global
+# route and sign-off once the spares and the scan-enable tree were in, so
+# setup is repaired to 0.25 ns.
+set repair_setup_margin   0.25
 set capture_pin_pattern   B_DOUT*
 set scan_chains           4
 set scan_stripe           30.24
