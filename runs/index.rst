@@ -45,8 +45,10 @@ Run                      Level     Stage        WNS (ns)      TNS (ns)  Hold (ns
 ``r19-eco``              ECO top   GDS          +0.843        0.00      +0.079       0         0            317,827 um2 of cells
 ``r20-release``          both      GDS          as r15        as r15    as r15       0         0            as r15
 ``r20-release``          ECO top   GDS          +0.843        0.00      +0.079       0         0            317,827 um2 of cells
+``r21-mainline``         dwe_top   RTL bench    n/a           n/a       n/a          n/a       n/a          netlist equal to the ECO's
 ``r21-worst-paths``      both      measurement  as r20        as r20    as r20       n/a       n/a          n/a
 ``r21-spare-reach``      both      placement    not timed     n/a       n/a          n/a       not routed   16,636 / 14,664 cells
+``r22-spares``           both      development  -0.120        n/a       n/a          n/a       n/a          spare groups and trees
 =======================  ========  ===========  ============  ========  ===========  ========  ===========  ==========================
 
 Each run has a record beside this file under the run's name, and run
