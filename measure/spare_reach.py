@@ -201,7 +201,7 @@ if reach.size:
         lines.append(f"{low:>6.0f} to {high:<6.0f}{count:>8}")
     lines.append(f"{'over':>6} {arguments.limit:<9.0f}{beyond:>8}")
     if beyond:
-        lines += ["", "Cells beyond the limit (up to 20, farthest first):"]
+        lines += ["", "Out of reach, farthest first (up to 20):"]
         for index in numpy.argsort(-reach)[:min(beyond, 20)]:
             x, y = logic_points[index]
             lines.append(f"  {logic_names[index]:<40} ({x:9.2f}, {y:8.2f})  {reach[index]:7.1f} um "
