@@ -162,7 +162,7 @@ puts "spares: [llength $cells] logic cells, [llength $existing] groups in place,
 # tie cells, and the inputs of each cell go to different ones in turn: where
 # two pins of one cell shared a tie net, the router joined them through a pin
 # shape, which the extraction reads as an open. The cells of a group stand in
-# two rows at the site, and legalization moves them the few microns to free
+# three rows at the site, and legalization moves them the few microns to free
 # sites.
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
@@ -171,11 +171,11 @@ foreach site $sites {
   lassign $site site_x site_y
   set name  [format spare_%03d $group]
   set lows  {}
-  set rows  {{} {}}
-  set widths {0 0}
+  set rows  {{} {} {}}
+  set widths {0 0 0}
   foreach {role master} $spare_roles {
     set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_$role]
-    set row [expr {[lindex $widths 0] <= [lindex $widths 1] ? 0 : 1}]
+    set row [lsearch -exact $widths [tcl::mathfunc::min {*}$widths]]
     lset rows $row [concat [lindex $rows $row] $inst]
     lset widths $row [expr {[lindex $widths $row] + [[$inst getMaster] getWidth]}]
     if {$role in $tie_roles} {
@@ -193,7 +193,7 @@ foreach site $sites {
       incr pin
     }
   }
-  foreach row {0 1} {
+  foreach row {0 1 2} {
     set x [expr {$site_x - [lindex $widths $row] / 2}]
     set y [expr {$site_y + ($row - 1) * $row_height}]
     foreach inst [lindex $rows $row] {

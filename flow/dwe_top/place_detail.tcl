@@ -10,7 +10,9 @@ source flow/dwe_top/load.tcl
 # ----------------------------------------------------------------------------
 # Placed after stitching, so they stay out of the chains, and ahead of repair,
 # which then buffers the clock net that the spare flops join.
-set spare_reach 120
+# The top's groups serve 115 um, because its port buffers stand alone at the
+# pins, and at 120 um one of them came 0.6 um beyond the 150 um reach.
+set spare_reach 115
 source flow/common/spares.tcl
 
 # ----------------------------------------------------------------------------
