@@ -60,7 +60,7 @@ $(PART_BUILD)/2_floorplan.odb: $(PART_BUILD)/2_floorplan.key
 
 $(PART_BUILD)/3_place.key: $(PART_BUILD)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(TOOLS) $< $(PART_SDC) $(STAGE_LIB) $(PART_FLOW)/config.tcl@kit,placement,routing \
-	  flow/common/scan_stitch.tcl $(PART_FLOW)/capture.tcl $(PART_FLOW)/corridor.tcl $(PART_FLOW)/reset_tree.tcl \
+	  flow/common/scan_stitch.tcl $(PART_FLOW)/capture.tcl $(PART_FLOW)/corridor.tcl $(PART_FLOW)/buffer_tree.tcl \
 	  $(PART_FLOW)/place.tcl
 
 $(PART_BUILD)/3_place.odb: $(PART_BUILD)/3_place.key

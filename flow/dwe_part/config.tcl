@@ -84,6 +84,8 @@ set scan_output_pin       Q
 set reset_port            rst_n
 set reset_tree_fanout     8
 set reset_tree_cells      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set scan_enable_tree_fanout 8
+set scan_enable_tree_cells  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8}
 
 # ---- clock tree ------------------------------------------------------------
 set clock_wire_layer      Metal4

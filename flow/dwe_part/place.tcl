@@ -18,8 +18,10 @@ source flow/dwe_part/corridor.tcl
 evict_corridor
 source flow/common/scan_stitch.tcl
 
-# ---- reset tree ------------------------------------------------------------
-source flow/dwe_part/reset_tree.tcl
+# ---- reset and scan enable trees -------------------------------------------
+source flow/dwe_part/buffer_tree.tcl
+build_buffer_tree reset $reset_port $reset_tree_fanout $reset_tree_cells
+build_buffer_tree scan_enable $scan_enable $scan_enable_tree_fanout $scan_enable_tree_cells
 
 # ---- electrical repair -----------------------------------------------------
 estimate_parasitics -placement
