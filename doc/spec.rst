@@ -565,6 +565,39 @@ sign-off. At the slow corner the five cells take 1.13 ns and the whole path
 from the port 2.0 ns. The 3.00 ns outside therefore leave a recovery slack of
 2.7 ns.
 
+``scan_en`` reaches the scan-enable pin (``SCE``) of each of the 1,643 scan
+flops and the test pin (``SCE``) of the filter clock gate
+(``sg13g2_slgcp_1``), and no other pin. The flow builds its tree right after
+the reset tree, in the same way. The kit's Liberty limits every output to a
+fanout of 8, so the 1,644 sinks need four levels of 206, 26, 4 and 1 buffers.
+A leaf drives about 35 fF of ``SCE`` pins and the wire of its cluster, for
+which ``sg13g2_buf_2`` keeps the slew below 0.4 ns at the slow corner. Each
+level above drives eight inputs over a wider span and takes the next stronger
+cell, up to ``sg13g2_buf_8``. The cells of both trees are in the following
+table.
+
+=====  =============================  =================================
+Level  ``rst_n`` (287 sinks)          ``scan_en`` (1,644 sinks)
+=====  =============================  =================================
+0      36 ``sg13g2_buf_4``            206 ``sg13g2_buf_2``
+1      5 ``sg13g2_buf_8``             26 ``sg13g2_buf_4``
+2      1 ``sg13g2_buf_8`` (root)      4 ``sg13g2_buf_8``
+3                                     1 ``sg13g2_buf_8`` (root)
+=====  =============================  =================================
+
+Up to release 1.2 the scan enable tree was left to fanout repair, which made it
+nine levels of ``sg13g2_buf_1``. Its worst slew was 1.59 ns, and the latest
+sink was reached 7.2 ns after the port at the slow corner on extracted
+parasitics (release run ``r20-release``). The hold repair of the clock tree
+stage frees ``scan_en`` against the functional minimum input delay of
+-0.45 ns, which is stricter than the 0 of shift mode, and puts one
+``sg13g2_dlygate4sd3_1`` in front of the planned tree's root. With that cell
+the tree takes 2,380 um2, against 2,206 um2 for the buffers and two hold cells
+of fanout repair's tree. Its worst slew is 0.37 ns, and every sink is reached
+1.76 to 2.33 ns after the port (development run ``r21-scan-enable``). Later
+repair leaves the tree alone because it meets every slew, load and fanout
+limit. Shift mode times it against the 40 ns period (section 10).
+
 The budgets hold in all four placements for the following reasons. They are
 relative to each copy's own mean clock arrival, and the four taps arrive within
 100 ps of one another. The worst hop sets the minimum delay, and the hop between
