@@ -45,6 +45,7 @@ Run                      Level     Stage        WNS (ns)      TNS (ns)  Hold (ns
 ``r19-eco``              ECO top   GDS          +0.843        0.00      +0.079       0         0            317,827 um2 of cells
 ``r20-release``          both      GDS          as r15        as r15    as r15       0         0            as r15
 ``r20-release``          ECO top   GDS          +0.843        0.00      +0.079       0         0            317,827 um2 of cells
+``r21-scan-enable``      dwe_part  6_final      -0.243        -0.28     +0.109       0         0            292,512 um2 of cells
 =======================  ========  ===========  ============  ========  ===========  ========  ===========  ==========================
 
 Each run has a record beside this file under the run's name, and run
