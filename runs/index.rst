@@ -48,6 +48,7 @@ Run                      Level     Stage        WNS (ns)      TNS (ns)  Hold (ns
 ``r21-mainline``         dwe_top   RTL bench    n/a           n/a       n/a          n/a       n/a          netlist equal to the ECO's
 ``r21-worst-paths``      both      measurement  as r20        as r20    as r20       n/a       n/a          n/a
 ``r21-spare-reach``      both      placement    not timed     n/a       n/a          n/a       not routed   16,636 / 14,664 cells
+``r21-scan-enable``      dwe_part  6_final      -0.243        -0.28     +0.109       0         0            292,512 um2 of cells
 ``r22-spares``           both      development  -0.120        n/a       n/a          n/a       n/a          spare groups and trees
 =======================  ========  ===========  ============  ========  ===========  ========  ===========  ==========================
 
