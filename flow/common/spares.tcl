@@ -208,11 +208,13 @@ set added [expr {$group - $first_group}]
 puts "spares: $added groups added, [expr {$added * ([llength $spare_roles] / 2 - [llength $tie_roles])}]\
       spare cells and [expr {$added * [llength $tie_roles]}] tie cells"
 
-# ---- protection ----------------------------------------------------------------------
+# ---- supplies and protection -------------------------------------------------------
+# global_connect passes over dont-touch cells, so the supply pins are tied
+# before the spares are held.
+global_connect
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 foreach net [$block getNets] {
   if {[string match spare_*_low_* [$net getName]]} { $net setDoNotTouch 1 }
 }
-global_connect
