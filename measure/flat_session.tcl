@@ -202,14 +202,22 @@ proc arrival {pin edge side} {
   return [ns [$path arrival]]
 }
 
+# Spare flops have their clock tied low and are no clock sinks, so they are
+# left out and counted.
 set sinks [open $output/clock_pins.tsv w]
 puts $sinks "pin\tcell\tedge\tearly\tlate"
+set spare_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[regexp {(^|/)spare_[0-9]+_flop/} [get_full_name $pin]]} {
+    incr spare_flops
+    continue
+  }
   set edge [active_edge $pin]
   set cell [get_property [get_cells -of_objects $pin] ref_name]
   puts $sinks "[get_full_name $pin]\t$cell\t$edge\t[arrival $pin $edge min]\t[arrival $pin $edge max]"
 }
 close $sinks
+puts "clock pins: $spare_flops spare flops left out"
 
 # A tap is the partition's clk pin. It is hierarchical here, so its arrival
 # is read at the cell inputs on the copy's own clk net.

@@ -54,10 +54,21 @@ if {![llength $cells]} { error "spares: no placed logic cells" }
 # goes to the logic cell nearest that point, so that it stays on free rows.
 # A square whose cells lie around a macro can leave some of them out of
 # reach of that cell, and those then get groups of their own.
+# A site is kept as the extremes of its cells on the turned axes, where the
+# Manhattan distance to the farthest cell of a group is the largest offset.
+# A new site is one point, and a placed group has all its cells, so the
+# distance is the one that the spare check measures.
+proc point_site {x y} {
+  list [expr {$x + $y}] [expr {$x + $y}] [expr {$x - $y}] [expr {$x - $y}]
+}
+
 proc nearest_site {x y sites} {
+  set u [expr {$x + $y}]
+  set v [expr {$x - $y}]
   set best ""
   foreach site $sites {
-    set distance [expr {abs($x - [lindex $site 0]) + abs($y - [lindex $site 1])}]
+    lassign $site u_low u_high v_low v_high
+    set distance [expr {max($u_high - $u, $u - $u_low, $v_high - $v, $v - $v_low)}]
     if {$best eq "" || $distance < $best} { set best $distance }
   }
   return $best
@@ -74,7 +85,7 @@ proc top_up {cells reach sites} {
     set best_count 0
     foreach cell $left {
       set count [llength [lmap other $left {
-        if {[nearest_site {*}$other [list $cell]] > $reach} continue
+        if {[nearest_site {*}$other [list [point_site {*}$cell]]] > $reach} continue
         set other
       }]]
       if {$count > $best_count} {
@@ -82,9 +93,9 @@ proc top_up {cells reach sites} {
         set best_count $count
       }
     }
-    lappend sites $best
+    lappend sites [point_site {*}$best]
     set left [lmap cell $left {
-      if {[nearest_site {*}$cell [list $best]] <= $reach} continue
+      if {[nearest_site {*}$cell [list [point_site {*}$best]]] <= $reach} continue
       set cell
     }]
   }
@@ -117,7 +128,7 @@ proc lattice_sites {cells reach shift_u shift_v} {
         set best_distance $distance
       }
     }
-    lappend sites $best
+    lappend sites [point_site {*}$best]
   }
   return [top_up $cells $reach $sites]
 }
@@ -134,8 +145,10 @@ foreach inst [$block getInsts] {
 }
 set existing {}
 dict for {number centres} $placed {
-  lappend existing [list [expr {round([tcl::mathop::+ {*}[lmap centre $centres { lindex $centre 0 }]] / [llength $centres])}] \
-                         [expr {round([tcl::mathop::+ {*}[lmap centre $centres { lindex $centre 1 }]] / [llength $centres])}]]
+  set us [lmap centre $centres { expr {[lindex $centre 0] + [lindex $centre 1]} }]
+  set vs [lmap centre $centres { expr {[lindex $centre 0] - [lindex $centre 1]} }]
+  lappend existing [list [tcl::mathfunc::min {*}$us] [tcl::mathfunc::max {*}$us] \
+                         [tcl::mathfunc::min {*}$vs] [tcl::mathfunc::max {*}$vs]]
 }
 set first_group [expr {[dict size $placed] ? [tcl::mathfunc::max {*}[dict keys $placed]] + 1 : 0}]
 
@@ -143,6 +156,12 @@ set first_group [expr {[dict size $placed] ? [tcl::mathfunc::max {*}[dict keys $
 # axes, and the shift that needs the fewest groups is kept.
 if {[llength $existing]} {
   set sites [lrange [top_up $cells $reach $existing] [llength $existing] end]
+
+  # Groups in place are held from here on, because later legalization
+  # scattered the cells of crowded groups by up to 110 um.
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+  }
 } else {
   set sites {}
   foreach step_u {0 1 2 3} {
@@ -168,7 +187,9 @@ set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
 set group $first_group
 foreach site $sites {
-  lassign $site site_x site_y
+  lassign $site u _ v
+  set site_x [expr {($u + $v) / 2}]
+  set site_y [expr {($u - $v) / 2}]
   set name  [format spare_%03d $group]
   set lows  {}
   set rows  {{} {} {}}

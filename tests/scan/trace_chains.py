@@ -14,6 +14,9 @@ INVERTERS = re.compile(r"sg13g2_inv_\d+$")
 LOCKUPS = re.compile(r"sg13g2_(dllrq|dlhq)_\d+$")
 TIES = re.compile(r"sg13g2_tie(hi|lo)$")
 REGISTERS = re.compile(r"sg13g2_(s?df\w+|dl[hl]\w+)$")
+# Spare flops stay out of the chains with every input tied low (specification,
+# section 14).
+SPARES = re.compile(r"spare_\d+_flop$")
 
 
 class NetlistError(Exception):
@@ -412,6 +415,10 @@ def check_level(tracer, module_name, misses):
             tie = level.root(level.net_of.get((instance, "RESET_B"), "1'b1"))
             if (instance, "RESET_B") in level.net_of and tie[1] != "sg13g2_tiehi":
                 misses.append(f"{module_name}: lockup latch {instance} has RESET_B from {tie}")
+        elif SPARES.match(instance) and REGISTERS.match(master):
+            clock = level.root(level.net_of.get((instance, "CLK"), "undriven"))
+            if clock[1] != "sg13g2_tielo":
+                misses.append(f"{module_name}: spare flop {instance} has its clock from {clock}")
         elif REGISTERS.match(master) and instance not in reset_registers:
             misses.append(f"{module_name}: register {instance} ({master}) is not a scan flop")
     return chains
@@ -443,7 +450,7 @@ def reset_pins(tracer, module_name, path, roots):
         seen.add(net)
         root = level.root(net)[1]
         roots[f"{module_name} from {root}"] = roots.get(f"{module_name} from {root}", 0) + 1
-        if root == "sg13g2_tiehi":
+        if root == "sg13g2_tiehi" or (root == "sg13g2_tielo" and SPARES.match(instance)):
             continue
         probes.append(f"{path}.{escaped(instance)}.RESET_B")
     return probes
