@@ -50,8 +50,12 @@ Run                      Level     Stage        WNS (ns)      TNS (ns)  Hold (ns
 ``r21-spare-reach``      both      placement    not timed     n/a       n/a          n/a       not routed   16,636 / 14,664 cells
 ``r21-scan-enable``      dwe_part  6_final      -0.243        -0.28     +0.109       0         0            292,512 um2 of cells
 ``r22-spares``           both      development  -0.120        n/a       n/a          n/a       n/a          spare groups and trees
+``r23-release``          dwe_part  GDS          +0.268        0.00      +0.103       0         0            FAIL: grid, ir
+``r23-release``          dwe_top   GDS          +0.176        0.00      +0.077       0         0            FAIL: levels, scripts
+``r24-release``          both      stopped      n/a           n/a       n/a          n/a       n/a          stopped by hand
 =======================  ========  ===========  ============  ========  ===========  ========  ===========  ==========================
 
 Each run has a record beside this file under the run's name, and run
 ``r13-release`` is recorded with ``r12-release``, run ``r16-release`` with
-``r15-release`` and run ``r17-release`` with ``r18-release``.
+``r15-release`` run ``r17-release`` with ``r18-release`` and run ``r24-release`` with
+``r23-release``.
