@@ -16,7 +16,8 @@ kept. Findings R1 to R8 come from that review, R9 and R12 to R15 from a second
 reading of the plan and the requirements, R10 from deriving the read-port
 figures of the specification, R11 from a global-route probe, R16 from the
 mutant survivors of run r11-closure and R17 from a reading of the signed mesh
-format of release 1.2 before its RTL was written. Every fix is in the plan and
+format of release 1.2 before its RTL was written, and R18 from a fix worked
+through the spare plan of release 1.3. Every fix is in the plan and
 in the Alfreton-DWE specification and interface specification.
 
 1 Findings
@@ -128,6 +129,20 @@ R17    moderate  Four cases were worked through the signed mesh  The register jo
                  the result of a stream that never writes                                                       ``+test=commands`` (error 3 at index 8)
                  ``MESH_FORMAT``. The bench's error-3 case at
                  index 7 no longer fails.
+R18    minor     A fix was worked through the spare plan: one    One group builds the narrow fix. In run        ``make spares`` (spare list and reach) and
+                 more compare and a mux in front of the          ``r25-release`` the nearest complete group     OpenSTA on the sign-off extraction of run
+                 register ``job_last``, so that a frame also     (``spare_036``) stands 81.9 um from            ``r25-release``, both read from the top's
+                 ends at the end of a tile row whose two low     ``job_last``, six groups lie within 150 um,    final database
+                 row bits are both set. The select is            and the register's data input has 4.48 ns of
+                 ``finish`` and both bits, a NAND of the two     setup slack at slow, against about 1 ns that
+                 bits and a NOR with ``finish`` inverted, and    the new select and the mux add. Each
+                 the mux takes the register's old data input     ``clamped_x`` register has two to four groups
+                 and ``last_column``. That is four of the nine   within 150 um, six groups in all, which hold
+                 spare cells of one group (NAND, inverter, NOR,  six muxes. A word-wide change therefore fits
+                 mux). A change across a whole word, such as a   only where each bit's select can be built
+                 select in front of each of the 16 bits of       from the other gates of those groups (a NAND,
+                 ``u_walker.clamped_x``, needs a select cell     NOR, AOI or OAI with a constant), and the
+                 for every bit.                                  plan was left as it is.
 =====  ========  ==============================================  =============================================  ==========================================
 
 2 Checked and found to hold

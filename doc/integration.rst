@@ -16,13 +16,13 @@ status on a 32-bit AXI4-Stream output, and reads and writes memory through a
 64-bit AXI4 master at the NoC port to the south. The ports and their behavior
 are given in the Alfreton-DWE interface specification, and the structure and
 budgets in the Alfreton-DWE specification. Every figure below names the run
-that produced it. Sections 1 to 8 give the figures of release run
-``r18-release`` (release 1.1.1) unless a figure is marked otherwise. Release
-1.2 (run ``r20-release``) hands off the top of a functional ECO on that
-design, whose views differ from those of release 1.1.1 by at most 98 ps, on
-the latest change of ``cmd_tready`` at slow (5.029 against 5.127 ns), and by
-at most 8 ps on every other item of the views check. Section 9 describes the
-change and section 10 gives the figures of release 1.2.
+that produced it. Release 1.3 (run ``r25-release``) is a revision of the base
+layers that carries the mesh format of release 1.2 in its RTL, spare-cell
+groups at both levels (section 10) and a planned scan-enable tree in the
+partition. Sections 1 to 8 give the figures of release run ``r18-release``
+(release 1.1.1) unless a figure is marked otherwise, section 9 describes the
+mesh format and section 11 gives the figures of release 1.3, which the
+hand-off notes and views of that run carry as well.
 
 1 Outline and pins
 ==================
@@ -85,13 +85,7 @@ provide or replace with the figures of section 3. From release 1.1.1 on,
 checks and the generated hand-off notes of the same run. ``RELEASE.txt`` in
 the folder names the run and the commit, and ``SHA256SUMS`` lists every file.
 
-Spare cells for metal-only fixes stand in groups of one flop, eight gates and
-a tie cell at both levels. The tie cell holds every input low but the flop's
-clock and clear. Every logic cell must have a complete group within 150 um
-(Manhattan, between cell centres), which ``make spares`` checks on the final
-databases of a release run. The same run writes each level's list of spare
-cells, ``dwe_top_spares.csv`` and, in the partition's folder,
-``dwe_part_spares.csv`` in the partition's own coordinates.
+The spare lists of both levels (section 10) are handed off beside the views.
 
 2.1 Parasitics and netlists of the views
 ----------------------------------------
@@ -470,45 +464,81 @@ a write to an index above 7 is error 3. On a plane wider or taller than 2,048
 samples, points beyond 2047.9375 need unsigned mode. The full rules are in
 sections 4.2, 4.3 and 8.2 of the interface specification.
 
-Release 1.2 is an ECO of the top alone. The partition's GDS and views and the
+Release 1.2 was an ECO of the top alone. The partition's GDS and views and the
 top's pins, outline and clock tree are those of release 1.1.1, every cell of
 release 1.1.1 that the ECO keeps stands where it stood, and the top's
 hand-off views are written from the ECO's database. Drivers written
 for release 1.1.1 that never write index 7 see no change. On release 1.1.1
 and earlier a write to index 7 returns error 3.
 
-10 State of the block
+10 Spare cells
+==============
+
+Both levels hold groups of spare cells, so that a fault found after tape-out
+can be fixed in the metal layers alone (Alfreton-DWE specification, section
+14). A group contains one flop (``sg13g2_dfrbp_1``), a ``sg13g2_mux2_1``, two
+``sg13g2_xnor2_1``, a ``sg13g2_nand2_1``, a ``sg13g2_nor2_1``, a
+``sg13g2_a21oi_1``, a ``sg13g2_o21ai_1`` and a ``sg13g2_inv_2``, and three
+``sg13g2_tielo`` that hold every input low, the flop's clock and clear
+included. No spare is a sink of the clock or reset tree or a member of a scan
+chain, every spare is ``dont_touch`` in the final databases, and every output
+is open. The groups of release run ``r25-release`` are in the following
+table, with the largest distance from any logic cell to the farthest cell of
+its nearest complete group (limit 150 um).
+
+============  ======  ===========  ===========  ===========
+Level         Groups  Spare cells  Tie cells    Worst reach
+============  ======  ===========  ===========  ===========
+``dwe_part``  54      486          162          134.8 um
+``dwe_top``   60      540          180          133.2 um
+============  ======  ===========  ===========  ===========
+
+The partition's groups are part of the hardened block, so each of the four
+copies carries them, and a metal fix inside the partition changes all four
+copies, which share one layout. ``dwe_part_spares.csv`` gives each cell's
+group, instance, master, centre and orientation in the partition's own
+coordinates, and a copy's positions follow from its placement in the top
+(the west copies are mirrored, MY). ``dwe_top_spares.csv`` gives the top's
+cells in the block's coordinates. A metal-only fix is a new release of the
+block with its own sign-off run, views and spare lists, on the same base
+layers. Because the SoC routes nothing over the block (section 8), no SoC
+wire has to move for it.
+
+11 State of the block
 =====================
 
-Release run ``r20-release`` is a ``make signoff`` from a clean clone of commit
-``b1def25`` (release 1.2) with an empty ``build/``. It rebuilt the frozen
-design of release 1.1.1 and signed both levels off, built the ECO on the
-frozen top's final database and signed it off with its own configuration,
-and then ran the project's simulations, measurements, views check and
-partition power on the ECO's top, wrote the generated hand-off notes and
-pictures and collected the hand-off folder. Every step passed. The figures
-that concern the SoC are in the following table, against the specification's
-limits.
+Release run ``r25-release`` is a ``make signoff`` from a clean clone of commit
+``19cc420`` (release 1.3) with an empty ``build/``. It built both levels
+from the RTL, signed them off, ran the project's simulations, measurements,
+spare reach, views check and partition power, wrote the generated hand-off
+notes and pictures and collected the hand-off folder. Every step passed. The
+figures that concern the SoC are in the following table, against the
+specification's limits.
 
-======================================  ===================================  ==============
-Figure                                  Run ``r20-release`` (ECO top)        Limit
-======================================  ===================================  ==============
-sign-off setup, ``dwe_top``             +0.843 ns (func, slow), 0.000 ns     0 ns
-                                        (shift, into the lockup latches,
-                                        which borrow time)
-sign-off hold, ``dwe_top``              +0.079 ns (fast)                     0 ns
-sign-off setup and hold, ``dwe_part``   +0.189 ns (slow), +0.034 ns (fast)   0 ns
-flat setup, both levels                 +0.474 ns (func, slow)               0 ns
-flat hold, both levels                  +0.260 ns (slow), +0.086 ns (fast)   0 ns
-insertion delay, slow                   2.496 ns                             5.1 ns
-skew, slow                              0.242 ns                             0.7 ns
-tap spread, slow                        0.001 ns                             0.1 ns
-hold buffers, share of cell area        3.06% (partition), 1.11% (top)       below 10%
-static IR drop, both levels added       0.299% (VSS)                         3%
-power, typical, four partitions         184.6 mW                             none
-DRC and LVS                             clean at both levels                 no waiver
-======================================  ===================================  ==============
+=====================================  =====================================  =========
+Figure                                 Run ``r25-release``                    Limit
+=====================================  =====================================  =========
+sign-off setup, ``dwe_top``            +0.150 ns (func, slow)                 0 ns
+sign-off hold, ``dwe_top``             +0.071 ns (fast)                       0 ns
+sign-off setup and hold, ``dwe_part``  +0.319 ns (slow), +0.055 ns (fast)     0 ns
+flat setup, both levels                +0.252 ns (func, slow)                 0 ns
+flat hold, both levels                 +0.237 ns (slow), +0.090 ns (fast)     0 ns
+insertion delay, slow / fast           2.466 / 1.158 ns                       5.1 ns
+skew, slow / fast                      0.231 / 0.179 ns                       0.7 ns
+tap spread, slow / fast                0 / 1 ps                               100 ps
+hold buffers, share of cell area       3.10% (partition), 1.12% (top)         below 10%
+static IR drop, both levels added      0.307% (VSS)                           3%
+power, typical, four partitions        183.49 mW                              none
+spare groups, partition / top          54 / 60, worst reach 134.8 / 133.2 um  150 um
+DRC and LVS                            clean at both levels                   no waiver
+=====================================  =====================================  =========
 
+Sections 1 to 8 give figures of earlier runs where they are so marked. The
+hand-off notes, views and spare lists in the hand-off folder are those of run
+``r25-release``, and they supersede those figures where the two differ.
+
+Release 1.2 was signed off by run ``r20-release`` from commit ``b1def25``, as
+a functional ECO of the top alone on release 1.1.1.
 Release 1.1.1 was signed off by run ``r18-release`` from commit ``2359337``,
 with SIGNOFF PASS at both levels and every script passing. Its figures equal
 those of release 1.1 (runs ``r15-release`` and ``r16-release``). Its first

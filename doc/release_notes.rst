@@ -3,9 +3,9 @@
    release_notes.rst: releases of Alfreton-DWE
    ===========================================================================
 
-================================================
-Release notes, versions 1.0, 1.1, 1.1.1 and 1.2
-================================================
+===========================================
+Release notes, versions 1.0 to 1.3
+===========================================
 
 1 Release
 =========
@@ -34,6 +34,7 @@ GDS, LEF, Liberty, netlist, SPEF, SDC  ``build/handoff/dwe_part/``, ``build/hand
 Partition budgets                      ``doc/handoff/budgets.rst``
 Per-hop hold report                    ``doc/handoff/hop_hold.rst``
 Partition power by corner (1.1.1)      ``doc/handoff/part_power.rst``
+Spare lists (1.3)                      ``build/handoff/dwe_part/``, ``build/handoff/dwe_top/``
 H-tree description                     ``doc/handoff/htree.rst``
 Integration notes                      ``doc/integration.rst``
 Specifications                         ``doc/spec.rst``, ``doc/interface.rst``
@@ -195,10 +196,10 @@ empty ``build/``, ended with SIGNOFF PASS under ``signoff run --release`` for
 (32), every script passing on the ECO's top, and ``signoff: every level,
 script and hand-off item passes`` after 6,536 s.
 
-The change and the way it is built are listed below.
+The change and the way it was built are listed below.
 
-- The RTL, model, test-case and bench changes are the patches in ``eco/``,
-  which ``make eco_src`` applies to a copy in ``build/eco/src``. Design review
+- The RTL, model, test-case and bench changes were the patches in ``eco/``,
+  which ``make eco_src`` applied to a copy in ``build/eco/src``. Design review
   row R17 works the change's failing cases through before the RTL patch.
 - The ECO synthesizes the patched copy with the top's own synthesis, finds
   the changed registers by an equivalence of both syntheses with registers
@@ -207,15 +208,16 @@ The change and the way it is built are listed below.
   equivalence proves equal, removes the gates left without a load, stitches
   the two new registers into top chain 5, and routes, fills and streams
   incrementally (``flow/dwe_top/eco/``, ``make eco``).
-- ``signoff/dwe_top_eco.toml`` signs the ECO top with the top's locked limits,
+- ``signoff/dwe_top_eco.toml`` signed the ECO top with the top's locked limits,
   a ``[frozen]`` table on the frozen top's final database (ports, pins, pin
   order, outline, placement and clock tree, with the removed cells and the
   two new registers as listed exceptions) and its own goals on the frozen
-  check's figures. Its equivalence compares the ECO netlist with the
+  check's figures. Its equivalence compared the ECO netlist with the
   synthesis of the patched copy.
-- ``make signoff`` builds and signs the frozen levels, then the ECO, and
-  writes the top's views, hand-off and pictures from the ECO's database. CI
-  runs the ECO configuration's lock, design, bench and mutant checks.
+- ``make signoff`` built and signed the frozen levels, then the ECO, and
+  wrote the top's views, hand-off and pictures from the ECO's database. CI
+  ran the ECO configuration's lock, design, bench and mutant checks. From
+  release 1.3 on the change is in the mainline (section 9).
 
 The frozen and the ECO top of run ``r20-release`` compare as in the
 following table. The ECO's own goals (at most 750 cells added, 360 removed,
@@ -248,4 +250,77 @@ new logic (``make eco_mutants``) found that a signed far-edge compare on y
 survived every bench run. With it, all 18 of those mutants are killed and the
 ECO configuration's lock, design, bench and mutant checks pass. The design
 and its databases are unchanged by it, but no release run includes it.
+
+9 Release 1.3
+=============
+
+Release 1.3 is a revision of the base layers, so that a fix found after
+tape-out can be made in the metal layers alone. It is commit ``19cc420``.
+Release run ``r25-release``, a ``make signoff RELEASE_RUN=r25-release`` from a clean
+clone of it with an empty ``build/``, ended with SIGNOFF PASS under
+``signoff run --release`` for ``dwe_part`` (30 checks) and
+``dwe_top`` (31), every script passing, and ``signoff: every level,
+script and hand-off item passes`` after 5,627 s. The changes are listed
+below.
+
+- The signed mesh format of release 1.2 is in the mainline RTL, model, bench
+  and test cases, and the top's synthesis equals that of the release 1.2
+  patched copy (run ``r21-mainline``). The top's own sign-off bench runs
+  ``+test=signed``. The ECO configuration of release 1.2 is removed, and
+  ``make signoff`` and CI print that no functional ECO is applied while
+  ``eco/`` holds no patch. The 18 mutants of the mesh-format logic
+  (``make eco_mutants``) run on the mainline RTL in CI.
+- Both levels carry spare-cell groups of one flop, eight gates and three tie
+  cells (specification, section 14), placed after scan stitching, topped up
+  after the repairs at global route, and checked for a reach of 150 um from
+  every logic cell by ``make spares``. The spare lists of both levels are in
+  the hand-off.
+- The partition's scan-enable tree is planned as its reset tree is
+  (specification, section 7.3), and the partition's setup margin of repair
+  is 0.25 ns (run ``r22-spares``).
+- The records name each level's worst setup and hold paths
+  (``make worst_paths``, run ``r21-worst-paths``).
+
+Releases 1.2 (run ``r20-release``, ECO top) and 1.3 (run ``r25-release``)
+compare as in the following table. Slack, cells, areas and power are the
+sign-off command's. Utilization is the sign-off command's share of the core
+taken by cells and macros. Power is at the typical corner on the bench's
+workload, the top's with its four partitions.
+
+==========================================  =================  =================
+Figure                                      Release 1.2        Release 1.3
+==========================================  =================  =================
+Partition setup slack, func, slow           +0.189 ns          +0.319 ns
+Partition hold slack, fast                  +0.034 ns          +0.055 ns
+Top setup slack, func, slow                 +0.843 ns          +0.150 ns
+Top hold slack, fast                        +0.079 ns          +0.071 ns
+Partition cells placed                      20,173             20,754
+Top cells placed                            18,347             19,095
+Partition cell area                         292,636 um2        301,176 um2
+Top cell area                               317,827 um2        328,962 um2
+Partition utilization                       73.2%              73.9%
+Top utilization                             86.2%              86.4%
+Partition leakage, typical                  5.24 uW            5.34 uW
+Top leakage, typical                        4.48 uW            4.63 uW
+Partition power, typical                    39.63 mW           39.37 mW
+Top power with four partitions, typical     184.57 mW          183.49 mW
+Hold buffers, partition / top               3.06% / 1.11%      3.10% / 1.12%
+Spare groups, partition / top               0 / 0              54 / 60
+Spare cells, partition / top                0 / 0              486 / 540
+==========================================  =================  =================
+
+The moves have these causes. The partition's setup slack rose with its
+setup margin of repair, raised to 0.25 ns because the spares and the
+scan-enable tree had cost the filter's product path about 0.3 ns (run
+``r22-spares``). Its placed cells rose by 581, mostly the 486 spare cells and 162
+tie cells, while the planned scan-enable tree has 238 cells against fanout
+repair's 302. The top was placed and routed again from its floorplan with
+540 spare cells and 180 tie cells, 748 placed cells more in all. Its worst setup path now runs from
+``tile_row_max[2]`` to ``u_decoder.input_taken`` through 55 cells, 46 of them
+buffers, inverters or delay cells that repair strung on the way, with a
+launch clock 0.250 ns later than the capture clock (``make worst_paths``). In
+release 1.2 the worst top path ended at ``cmd_tready``. The spares add
+leakage at both levels but draw no switching or clock power, since every input
+is tied. Total power moved by less than 1%, within the spread of a new
+placement and route.
 

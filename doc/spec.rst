@@ -594,7 +594,11 @@ stage frees ``scan_en`` against the functional minimum input delay of
 ``sg13g2_dlygate4sd3_1`` in front of the planned tree's root. With that cell
 the tree takes 2,380 um2, against 2,206 um2 for the buffers and two hold cells
 of fanout repair's tree. Its worst slew is 0.37 ns, and every sink is reached
-1.76 to 2.33 ns after the port (development run ``r21-scan-enable``). Later
+1.76 to 2.33 ns after the port (development run ``r21-scan-enable``). In
+release run ``r25-release`` the tree has the same cells and one antenna
+diode, its worst slew is 0.385 ns at the slow corner on the sign-off
+extraction, and shift-mode setup from ``scan_en`` has 20.044 ns of slack at
+slow, against 15.869 ns for fanout repair's tree in ``r20-release``. Later
 repair leaves the tree alone because it meets every slew, load and fanout
 limit. Shift mode times it against the 40 ns period (section 10).
 
@@ -704,6 +708,12 @@ patterns of 0s and 1s through every chain at both levels, then shifts 0s, drops
 ``scan_en`` for one capture edge with ``rst_n`` high, and checks that no reset
 net falls.
 
+The spare cells (section 14) are placed after the chains are stitched and stay
+out of them. Their flops are not scan flops, and their inputs are tied, so
+they neither shift nor capture. A register that a metal-only fix builds from a
+spare flop is therefore not scanned, and its faults are not covered until the
+next revision of the base layers.
+
 10 Modes
 ========
 
@@ -812,3 +822,100 @@ Run                                             Copy    Drain  Case
 
 The last run keeps the copy busy for almost all of its 4,427 cycles (run
 ``r14-part-bench``), and gives the partition's power in sign-off.
+
+14 Spare cells
+==============
+
+Both levels carry groups of spare cells, so that a fault found after tape-out
+can be fixed in the metal layers alone. The cells of a group are chosen for
+the fixes that this design is most likely to need, as in the following table.
+A group holds nine spare cells and three tie cells, 162 um2 of cell area.
+
+==========  ==================  ==========================================================
+Role        Master              Use in a metal-only fix
+==========  ==================  ==========================================================
+flop        ``sg13g2_dfrbp_1``  one more register, such as a held flag or a pipeline stage
+mux         ``sg13g2_mux2_1``   a new select in front of a register or an output
+xnor_a      ``sg13g2_xnor2_1``  one more bit of an equality compare
+xnor_b      ``sg13g2_xnor2_1``  a second compare bit, or an inversion under control
+nand        ``sg13g2_nand2_1``  joins two compare bits or two conditions
+nor         ``sg13g2_nor2_1``   a condition that needs both inputs low
+aoi         ``sg13g2_a21oi_1``  an enable with one more AND term
+oai         ``sg13g2_o21ai_1``  an enable with one more OR term
+inv         ``sg13g2_inv_2``    an inverted condition, a local buffer, or a constant high
+tie_a to c  ``sg13g2_tielo``    three tie cells that hold every input of the group low
+==========  ==================  ==========================================================
+
+A wider magnitude compare than two bits, or a change across a whole word, takes
+one group for every bit or two, so such a fix draws on several groups within
+reach.
+
+14.1 Connections
+----------------
+
+Every input of a group, the flop's clock and clear included, is tied low
+through the group's own tie cells, and every output is left open. The inputs
+of each cell go to different tie cells, because the router joined two pins of
+one cell on a shared tie net through a pin shape, which the extraction reads
+as an open (run ``r22-spares``). The flop is therefore
+held cleared, draws no clock power and is not a sink of the clock tree. A
+clocked spare flop would add a sink to the tree's balancing, and at a
+partition's port budgets one could be chosen as the mean-arrival register,
+because sign-off takes the register nearest the mean arrival (run
+``r22-spares``). A spare flop on the reset tree drew its leaves apart and cost
+recovery slack in the same run. Every spare cell and tie net is held ``dont_touch`` from its
+creation, so no repair resizes, buffers or removes it.
+
+A fix that uses a spare flop makes three metal changes. Its clock pin (2.8 fF at
+the typical corner) moves from the tie net to a leaf net of the clock tree
+within reach whose buffer drives fewer than eight sinks, so that the leaf stays
+within the kit's fanout limit of 8. A register behind the partition's filter
+clock gate takes a leaf of the gated tree instead. Its clear moves to a leaf of
+the reset tree that also drives fewer than eight sinks, or, for a register with
+no reset, to the output of the group's inverter, which the tied-low input holds
+high. Its data input and output are then joined as the fix needs. The added
+clock pin moves the leaf's arrival by a few picoseconds, and the fix's own
+sign-off run judges skew and hold with the new sink, as for any ECO, with the
+flop listed as a new clock-tree sink.
+
+14.2 Placement
+--------------
+
+The groups are placed at each level's placement stage, after the scan chains
+are stitched and the port buffers are in, by a script that finds the logic
+from the placed cells and uses no coordinates. A logic cell is every placed
+standard cell except fill, decap, antenna, tie and spare cells. The script
+files the logic cells under a lattice of diamonds of Manhattan radius 120 um
+in the partition and 115 um in the top, which tile the plane as squares do
+after a turn of 45 degrees, and places one group at the logic cell nearest
+the centre of each diamond's cells, in three rows. It tries the lattice at 16
+shifts and keeps the one that needs the fewest groups. Logic cells that are
+still out of reach, beside a macro or at a port edge, get groups of their own,
+each at the cell that brings the most others into reach. The radius leaves
+30 to 35 um of the reach below for the size of a group (about 16 x 11 um) and
+for legalization. After the repairs at global route the script runs again at
+each level and adds groups only for cells farther than 135 um from every
+group, such as the buffers that repair places at the ends of the channels.
+
+14.3 Reach
+----------
+
+Every logic cell must have a complete group within 150 um, where the distance
+is the largest Manhattan distance from the cell's centre to the centre of any
+cell of the group. ``make spares`` measures it on both final databases, writes
+each level's spare list (group, instance, master, location) and fails on any
+cell beyond the limit or any incomplete group. The figures of run ``r25-release``
+are in the following table.
+
+============  ======  ===========  ===========  =====  ============  ===========
+Level         Groups  Spare cells  Logic cells  Share  Median reach  Worst reach
+============  ======  ===========  ===========  =====  ============  ===========
+``dwe_part``  54      486          17,652       2.75%  70.4 um       134.8 um
+``dwe_top``   60      540          15,752       3.43%  76.3 um       133.2 um
+============  ======  ===========  ===========  =====  ============  ===========
+
+The spare cells are counted without their tie cells, and the share is over
+the logic cells. The plan aims at 1.5 to 3% at each level. The top's share
+is higher because its logic is spread thin over the top region, the channels
+and the pin rows, which a reach of 150 um covers only with that many groups.
+The design review works a fix through the plan (finding R18).

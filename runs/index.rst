@@ -53,6 +53,8 @@ Run                      Level     Stage        WNS (ns)      TNS (ns)  Hold (ns
 ``r23-release``          dwe_part  GDS          +0.268        0.00      +0.103       0         0            FAIL: grid, ir
 ``r23-release``          dwe_top   GDS          +0.176        0.00      +0.077       0         0            FAIL: levels, scripts
 ``r24-release``          both      stopped      n/a           n/a       n/a          n/a       n/a          stopped by hand
+``r25-release``          dwe_part  GDS          +0.319        0.00      +0.055       0         0            301,176 um2 of cells
+``r25-release``          dwe_top   GDS          +0.150        0.00      +0.071       0         0            328,962 um2 of cells
 =======================  ========  ===========  ============  ========  ===========  ========  ===========  ==========================
 
 Each run has a record beside this file under the run's name, and run
