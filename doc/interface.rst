@@ -151,7 +151,8 @@ Index  Name             Bits     Reset       Function and rule checked at frame 
 1      ``SRC_STRIDE``   15:0     0           bytes from one source row to the next, multiple of 8, not 0
 2      ``SRC_SIZE``     31:0     0           [15:0] width, [31:16] height in samples, each 1 to 4096
 3      ``DST_BASE``     31:0     0           byte address of output sample (0, 0), multiple of 16
-4      ``DST_STRIDE``   15:0     0           bytes from one output row to the next, multiple of 16, not 0
+4      ``DST_STRIDE``   15:0     0           bytes from one output row to the next, multiple of 16, not 0,
+                                             at least the ``OUT_SIZE`` width (from release 1.3.1)
 5      ``OUT_SIZE``     31:0     0           [15:0] width, [31:16] height, multiples of 16, width 16 to
                                              1280, height 16 to 4096
 6      ``PART_ENABLE``  3:0      ``4'hF``    bit p enables partition p (0 ``u_part_w1``, 1 ``u_part_w0``,
@@ -162,6 +163,21 @@ Index  Name             Bits     Reset       Function and rule checked at frame 
 Bits above the stated width are ignored on a write. A frame start that breaks a
 rule is refused (section 4.5). ``MESH_FORMAT`` exists from release 1.2 on, and
 earlier releases answer a write to index 7 with error 3.
+
+From release 1.3.1 on, ``DST_STRIDE`` must also be at least the ``OUT_SIZE``
+width, both in bytes (one output sample is one byte), so that the rows of a
+frame do not overlap and the frame stays within the height x ``DST_STRIDE``
+bytes from ``DST_BASE`` that were set aside for it. The rule is judged at each
+frame start from the registers as they are then, so it holds in either write
+order and for a frame start accepted in the cycle right after either write. It
+is judged only while ``OUT_SIZE`` meets its own rule: an ``OUT_SIZE`` that
+breaks its rule gives no width to compare with, and then sets bit 5 alone. A
+frame start that breaks the stride rule is refused with error 6, with bit 4 set
+in the detail beside the bits of any other broken rule (section 4.5).
+
+Releases up to 1.3 accept a frame whose ``DST_STRIDE`` is shorter than its
+width. Its rows then overlap, and its last row is written up to (width -
+stride) bytes beyond the height x stride bytes from ``DST_BASE``.
 
 4 Command and status packets
 ============================
@@ -247,11 +263,18 @@ Code  Case                       Outcome                                        
       frame's last row
 5     frame start while rows     frame start dropped, running frame goes on        number of rows received in the frame
       are missing
-6     frame start breaks a rule  frame start dropped                               bit k set where register k breaks its rule
+6     frame start breaks a rule  frame start dropped                               bit k set where register k breaks its rule;
+                                                                                   bit 4 also where ``DST_STRIDE`` is below
+                                                                                   the ``OUT_SIZE`` width (section 3), from
+                                                                                   release 1.3.1 on
 7     mesh row of wrong length   the row is counted as received, missing points    number of points received
                                  keep earlier contents and extra points are
                                  dropped. The frame goes on.
 ====  =========================  ================================================  ===========================================
+
+Releases up to 1.3 accept a frame start whose ``DST_STRIDE`` is below the
+``OUT_SIZE`` width, and then write beyond the frame's buffer (section 3).
+Release 1.3.1 refuses it with error 6 and bit 4.
 
 A read response other than OKAY does not stop a frame. The beat is used as
 data and counted. A write response other than OKAY is counted. Both counts are
