@@ -179,8 +179,17 @@ check_function:
 # The sign-off command's mutant sample of the top holds no mutant of the
 # mesh-format logic, so these hand mutants are applied to scratch copies of
 # rtl/ and every one must fail the top's bench while the unmutated copy passes.
+# The destination stride rule has its own hand mutants, run the same way on
+# the patched copy and its bench while eco/ holds patches.
+ifneq ($(ECO_PATCHES),)
+eco_mutants: eco_src
+	@$(PYTHON) tests/mutants/mesh_format.py --jobs $(THREADS)
+	@$(PYTHON) tests/mutants/stride_rule.py --design designs/dwe_top_eco.json --jobs $(THREADS)
+else
 eco_mutants:
 	@$(PYTHON) tests/mutants/mesh_format.py --jobs $(THREADS)
+	@$(PYTHON) tests/mutants/stride_rule.py --design designs/dwe_top.json --jobs $(THREADS)
+endif
 
 # The top's early run reads the abstract written from the partition's placement.
 check_early: $(PART_BUILD)/3_place.odb $(TOP_BUILD)/3_place.odb

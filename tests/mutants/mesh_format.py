@@ -116,16 +116,20 @@ class Failure(Exception):
     pass
 
 
-def read_design(path):
+# Every design file must lie in the one RTL folder, which is the first file's
+# folder when none is given.
+def read_design(path, folder=RTL_FOLDER):
     if not os.path.isfile(path):
         raise Failure(f"design file {path} not found")
     with open(path) as stream:
         design = json.load(stream)
     bench = design["bench"]
     files = design["files"]
-    outside = [name for name in files if os.path.dirname(name) != RTL_FOLDER]
+    if folder is None and files:
+        folder = os.path.dirname(files[0])
+    outside = [name for name in files if os.path.dirname(name) != folder]
     if outside:
-        raise Failure(f"design files outside {RTL_FOLDER}: {' '.join(outside)}")
+        raise Failure(f"design files outside {folder}: {' '.join(outside)}")
     kit = os.environ.get("PDK_ROOT")
     if not kit:
         raise Failure("PDK_ROOT is not set")
@@ -138,10 +142,12 @@ def read_design(path):
         raise Failure("no bench runs in the design file")
     return {
         "models": models,
+        "source": folder,
         "rtl": [os.path.basename(name) for name in files],
         "bench": bench["files"],
         "top": bench["top"],
         "runs": bench["plusargs"],
+        "data": bench["data"],
         "seconds": bench["seconds"],
         "period": design["clocks"][0]["period_ns"],
     }
@@ -194,6 +200,21 @@ def run(design, binary, plusargs, log):
     return detail[0] if detail else f"exit {result.returncode}, no BENCH PASS"
 
 
+# The runs go in the given order up to the first that fails. The unmutated
+# copy must pass every run, and a mutant must fail one.
+def judge(design, binary, runs, folder, mutant, select=""):
+    with open(os.path.join(folder, "runs.log"), "w") as log:
+        for plusargs in runs:
+            failure = run(design, binary, plusargs + select, log)
+            if failure and not mutant:
+                return False, f"FAIL     {plusargs}: {failure}"
+            if failure:
+                return True, f"killed   {plusargs}: {failure}"
+    if not mutant:
+        return True, f"PASS     {len(runs)} of {len(runs)} runs pass"
+    return False, f"SURVIVED {len(runs)} runs pass ({mutant.reason})"
+
+
 def check(design, out, mutant):
     name = mutant.name if mutant else "unmutated"
     folder = os.path.join(out, name)
@@ -208,16 +229,7 @@ def check(design, out, mutant):
         # the runs that read MESH_FORMAT and the index limit go first, so that
         # a killed mutant stops early
         runs = sorted(design["runs"], key=lambda text: 0 if "signed" in text else 1 if "commands" in text else 2)
-        with open(os.path.join(folder, "runs.log"), "w") as log:
-            for plusargs in runs:
-                failure = run(design, binary, plusargs, log)
-                if failure and not mutant:
-                    return False, f"FAIL     {plusargs}: {failure}"
-                if failure:
-                    return True, f"killed   {plusargs}: {failure}"
-        if not mutant:
-            return True, f"PASS     {len(runs)} of {len(runs)} runs pass"
-        return False, f"SURVIVED {len(runs)} runs pass ({mutant.reason})"
+        return judge(design, binary, runs, folder, mutant)
     except Failure as error:
         return False, f"ERROR    {error}"
 
