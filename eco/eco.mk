@@ -5,6 +5,7 @@
 ECO_BUILD   := build/eco
 ECO_SRC     := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SPARES  := $(sort $(wildcard eco/*.spares))
 ECO_CONFIG  := signoff/dwe_top_eco.toml
 ECO_NONE    := no patch in eco/, so no functional ECO is applied and the top is built from the mainline RTL
 
@@ -54,6 +55,53 @@ $(ECO_BUILD)/1_synth.key: eco_src FORCE
 $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.key
 	$(call eco_stage,1_synth,TOP_BUILD=$(ECO_BUILD) TOP_RTL="$(ECO_RTL)" $(YOSYS) -c $(TOP_FLOW)/synth.tcl)
 
+# ---- metal-only patch ------------------------------------------------------------
+# A patch that comes with a spare-cell netlist (eco/*.spares) is built in the
+# metal layers alone: the spares of the frozen top are rewired, no cell is
+# added, removed, moved or resized, and no other net's wiring may change.
+ifneq ($(ECO_SPARES),)
+
+.PHONY: eco_plan eco_rerouted
+
+eco_plan: $(ECO_BUILD)/plan.json
+
+$(ECO_BUILD)/plan.key: $(TOP_BUILD)/6_final.odb FORCE
+	@mkdir -p $(ECO_BUILD)
+	@$(STAMP) $@ $(TOOLS) $< $(ECO_SPARES) $(ECO_FLOW)/spare_plan.py
+
+$(ECO_BUILD)/plan.json: $(ECO_BUILD)/plan.key
+	$(call eco_stage,plan,ECO_SPARES="$(ECO_SPARES)" $(ECO_PYTHON) $(ECO_FLOW)/spare_plan.py)
+
+eco_patch: $(ECO_BUILD)/5_1_grt.odb
+
+$(ECO_BUILD)/5_1_grt.key: $(ECO_BUILD)/plan.json $(TOP_BUILD)/6_final.odb FORCE
+	@$(STAMP) $@ $(TOOLS) $^ $(TOP_SDC) $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS) $(TOP_FLOW)/corners.tcl \
+	  $(TOP_FLOW)/wire_rc.tcl $(TOP_FLOW)/global_route.tcl $(ECO_FLOW)/metal.py
+
+$(ECO_BUILD)/5_1_grt.odb: $(ECO_BUILD)/5_1_grt.key
+	$(call eco_stage,5_1_grt,$(ECO_PYTHON) $(ECO_FLOW)/metal.py)
+
+# The router may move a neighbour to clear its own violations. Such nets are
+# held in the next round, up to four rounds, after which the stage fails.
+eco_route: $(ECO_BUILD)/5_route.odb
+
+$(ECO_BUILD)/5_route.key: $(ECO_BUILD)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(TOOLS) $< $(ECO_FLOW)/metal_route.py $(ECO_FLOW)/rerouted.py $(TOP_FLOW)/htree_wires.py
+
+$(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/5_route.key
+	$(call eco_stage,5_route,rm -f $(ECO_BUILD)/hold.txt; \
+	  for round in 1 2 3 4; do \
+	    $(ECO_PYTHON) $(ECO_FLOW)/metal_route.py; state=$$?; \
+	    test $$state -eq 3 || break; \
+	  done; test $$state -eq 0 && $(ECO_PYTHON) $(TOP_FLOW)/htree_wires.py)
+
+# Nets and layers whose wiring changed, against the frozen top
+eco_rerouted: $(ECO_BUILD)/6_final.odb
+	@$(ECO_ENV) $(OPENROAD) -python -exit $(ECO_FLOW)/rerouted.py --start $(TOP_BUILD)/6_final.odb \
+	  --final $(ECO_BUILD)/6_final.odb --patch $(ECO_BUILD)/patch.json --out $(ECO_BUILD)/rerouted.json
+
+else
+
 # ---- changed registers -------------------------------------------------------
 eco_diff: $(ECO_BUILD)/diff.json
 
@@ -86,6 +134,8 @@ $(ECO_BUILD)/5_route.key: $(ECO_BUILD)/5_1_grt.odb FORCE
 $(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/5_route.key
 	$(call eco_stage,5_route,$(ECO_OPENROAD) $(TOP_FLOW)/detail_route.tcl && \
 	  $(ECO_PYTHON) $(TOP_FLOW)/htree_wires.py)
+
+endif
 
 # ---- fill, final database, extraction and GDS --------------------------------
 eco_final: $(ECO_BUILD)/6_final.odb
