@@ -166,7 +166,8 @@ clean_part:
 SIGNOFF ?= signoff
 .PHONY: check check_model check_function check_early eco_mutants
 
-check: check_model check_function check_eco eco_mutants check_floorplan top_check_floorplan check_spares check_early
+check: check_model check_function check_eco eco_mutants check_floorplan top_check_floorplan check_spares \
+  check_gds_layers check_early
 	@echo "check: every step passed"
 
 check_model:

@@ -23,7 +23,8 @@ SPEF_fast        := parasitics/fast_1p32V_m40C.spef
 SIM_RESULTS     := scan_shift_part scan_shift_top reset_four_state
 HANDOFF_RESULTS := part_power release_docs handoff
 OUTLINE_RESULTS := part_outline top_check_outline
-MEASURE_RESULTS := flat_timing hop_hold clock utilization hold_buffers current_density ir_total worst_paths spares views_check
+MEASURE_RESULTS := flat_timing hop_hold clock utilization hold_buffers current_density ir_total worst_paths spares views_check \
+  $(if $(MEASURE_ECO),mask_list)
 
 .PHONY: signoff signoff_results handoff top_views budgets htree_image release_docs hop_hold_doc \
         part_power_doc htree_doc layout_images
@@ -131,7 +132,8 @@ $(TOP_VIEWS)/dwe_top.lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/dwe_top_$(c
 # GDS, LEF, Liberty, netlist, SPEF, SDC and spare list of both levels, as
 # SOURCE:NAME, and the generated hand-off documents. The SPEF files are
 # sign-off's own, one for each corner of the Liberty views, so each must be
-# newer than its database. The spare lists are written by make spares.
+# newer than its database. The spare lists are written by make spares, and
+# after an ECO the mask list by make mask_list.
 HANDOFF_dwe_part := $(PART_BUILD)/6_final.gds:dwe_part.gds \
   $(foreach file,dwe_part.lef dwe_part_slow.lib dwe_part_typ.lib dwe_part_fast.lib dwe_part.v,$(PART_BUILD)/views/$(file):$(file)) \
   $(foreach corner,slow typ fast,$(PART_SIGNOFF_OUT)/$(SPEF_$(corner)):dwe_part_$(corner).spef) \
@@ -143,7 +145,7 @@ HANDOFF_dwe_top := $(SHIP_TOP)/6_final.gds:dwe_top.gds \
   $(SHIP_TOP)/6_final.v:dwe_top.v \
   $(foreach corner,slow typ fast,$(TOP_SIGNOFF_OUT)/$(SPEF_$(corner)):dwe_top_$(corner).spef) \
   constraints/dwe_top.func.sdc:dwe_top.func.sdc constraints/dwe_top.shift.sdc:dwe_top.shift.sdc \
-  $(MEASURE_BUILD)/spares_dwe_top.csv:dwe_top_spares.csv
+  $(MEASURE_BUILD)/spares_dwe_top.csv:dwe_top_spares.csv $(if $(MEASURE_ECO),$(MASK_LIST):dwe_top_mask_list.csv)
 
 handoff: $(PART_BUILD)/6_final.gds $(PART_BUILD)/views/dwe_part_fast.lib $(SHIP_TOP)/6_final.gds \
          $(TOP_VIEWS)/dwe_top_fast.lib
@@ -175,7 +177,8 @@ handoff: $(PART_BUILD)/6_final.gds $(PART_BUILD)/views/dwe_part_fast.lib $(SHIP_
 # source too, because the hand-off's copies are always new.
 RELEASE_DOCS   := doc/handoff/budgets.rst doc/handoff/hop_hold.rst doc/handoff/part_power.rst doc/handoff/htree.rst
 RELEASE_IMAGES := doc/images/dwe_top_final.png doc/images/dwe_part_final.png doc/images/dwe_top_htree.png
-RELEASE_LISTS  := $(MEASURE_BUILD)/spares_dwe_part.csv $(MEASURE_BUILD)/spares_dwe_top.csv
+RELEASE_LISTS  := $(MEASURE_BUILD)/spares_dwe_part.csv $(MEASURE_BUILD)/spares_dwe_top.csv \
+  $(if $(MEASURE_ECO),$(MEASURE_BUILD)/spares_dwe_top_base.csv $(SPARES_USED) $(MASK_LIST))
 RELEASE_FILES   = $(RELEASE_DOCS) $(RELEASE_IMAGES) $(RELEASE_LISTS) $(HANDOFF)/SHA256SUMS $(HANDOFF)/RELEASE.txt \
   $(foreach level,dwe_part dwe_top doc,$(foreach pair,$(HANDOFF_$(level)),$(HANDOFF)/$(level)/$(lastword $(subst :, ,$(pair)))))
 release_note = run $(RELEASE_RUN), commit $(RELEASE_COMMIT)

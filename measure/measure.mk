@@ -7,6 +7,7 @@ MEASURE_THREADS ?= 4
 STA             ?= sta
 MEASURE_PYTHON  ?= python3
 MEASURE_ODB_PY  = $(OPENROAD) -no_init -threads $(MEASURE_THREADS) -python -exit
+MEASURE_PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 
 # ---- inputs ----------------------------------------------------------------
 # Final views by default. The flow extracts one nominal SPEF for each level,
@@ -26,6 +27,9 @@ MEASURE_PART_CONFIG    ?= flow/dwe_part/config.tcl
 MEASURE_PART_SIGNOFF   ?= build/signoff/dwe_part
 MEASURE_TOP_SIGNOFF    ?= $(SHIP_TOP_SIGNOFF)
 MEASURE_TECH_LEF       ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+# The ECO's top, when it is the one shipped, is measured against the frozen top
+MEASURE_ECO            := $(filter-out $(TOP_BUILD),$(SHIP_TOP))
 
 # Placed databases, for runs before routing
 MEASURE_PLACED_PART    ?= build/dwe_part/3_place.odb
@@ -99,18 +103,33 @@ SPARE_LIMIT_UM := 150
 spare_reach = $(MEASURE_ODB_PY) measure/spare_reach.py --db $(2) --groups $(SPARE_GROUPS) --level $(1) \
   --limit $(SPARE_LIMIT_UM) --out $(3).txt --list $(3).csv
 
+# After a metal-only ECO the limit stays a bar of the base layers and is
+# judged on the frozen top. The ECO's top is measured as well, with its used
+# spares listed. Its list goes into the hand-off, and the reach over the
+# groups still unused is a figure of the run with no limit.
+MEASURE_BASE_TOP_ODB ?= $(TOP_BUILD)/6_final.odb
+SPARES_USED          := $(MEASURE_BUILD)/spares_dwe_top_used.txt
+
 spares:
-	$(call require,$(MEASURE_PART_ODB) $(MEASURE_TOP_ODB) $(SPARE_GROUPS))
+	$(call require,$(MEASURE_PART_ODB) $(MEASURE_TOP_ODB) $(SPARE_GROUPS) $(if $(MEASURE_ECO),$(MEASURE_BASE_TOP_ODB)))
 	@mkdir -p $(MEASURE_BUILD)
 	@status=0; \
 	$(call spare_reach,dwe_part,$(MEASURE_PART_ODB),$(MEASURE_BUILD)/spares_dwe_part) || status=1; \
-	$(call spare_reach,dwe_top,$(MEASURE_TOP_ODB),$(MEASURE_BUILD)/spares_dwe_top) || status=1; \
+	$(if $(MEASURE_ECO),\
+	$(call spare_reach,dwe_top,$(MEASURE_BASE_TOP_ODB),$(MEASURE_BUILD)/spares_dwe_top_base) || status=1; \
+	$(call spare_reach,dwe_top,$(MEASURE_TOP_ODB),$(MEASURE_BUILD)/spares_dwe_top) --used \
+	  --used-list $(SPARES_USED) || status=1; ,\
+	$(call spare_reach,dwe_top,$(MEASURE_TOP_ODB),$(MEASURE_BUILD)/spares_dwe_top) || status=1;) \
 	test $$status -eq 0 && echo "spares: PASS" || { echo "spares: FAIL"; exit 1; }
 
 # The same check on both placed databases in CI. Each level's check must
 # also fail on two copies of its database, one without the group that is
 # nearest to the most cells and one without the last cell of the list. A
 # copy fails the test when the check passes it or fails it for another reason.
+# A third copy has the busiest group's nand joined to logic by
+# measure/spare_use.py. The check must fail it as it stands and, told that
+# spares may be used, pass it, list that nand with the net it drives and count
+# as many cells beyond the limit over the unused groups as without the group.
 SPARES_CHECK := $(MEASURE_BUILD)/check_spares
 
 check_spares: $(PART_BUILD)/3_place.odb $(TOP_BUILD)/3_place.odb
@@ -146,8 +165,91 @@ check_spares: $(PART_BUILD)/3_place.odb $(TOP_BUILD)/3_place.odb
 	  else \
 	    echo "check_spares: $$level without $${member#*,}: failed, but not as incomplete, FAIL"; status=1; \
 	  fi; \
+	  spare=$${group}_nand; \
+	  $(MEASURE_ODB_PY) measure/spare_use.py --db $$placed --out $$work.used.odb --spare $$spare \
+	    > $$work.used.log 2>&1 || { echo "check_spares: $$level: use of $$spare failed"; status=1; }; \
+	  if $(call spare_reach,$$level,$$work.used.odb,$$work.used) >> $$work.used.log 2>&1; then \
+	    echo "check_spares: $$level with $$spare used: the check passed, FAIL"; status=1; \
+	  elif grep -q "^FAIL  $$group incomplete: nand/" $$work.used.txt; then \
+	    echo "check_spares: $$level with $$spare used: failed as it must ($$group incomplete)"; \
+	  else \
+	    echo "check_spares: $$level with $$spare used: failed, but not as incomplete, FAIL"; status=1; \
+	  fi; \
+	  if ! $(call spare_reach,$$level,$$work.used.odb,$$work.used_listed) --used \
+	    --used-list $$work.used_listed.names >> $$work.used.log 2>&1; then \
+	    echo "check_spares: $$level with $$spare used: the check failed under --used, FAIL"; status=1; \
+	  elif ! grep -q "^$$group,$$spare,.*,yes,eco_$$spare," $$work.used_listed.csv \
+	    || test "$$(cat $$work.used_listed.names)" != "$$spare"; then \
+	    echo "check_spares: $$level with $$spare used: not listed as the only used spare, FAIL"; status=1; \
+	  else \
+	    unused=$$(awk '/^Cells beyond the limit, unused/ {print $$NF}' $$work.used_listed.txt); \
+	    test -n "$$unused" && test "$$unused" = "$$after" \
+	      && echo "check_spares: $$level with $$spare used: listed as used, driving eco_$$spare, $$unused cells beyond the limit without $$group" \
+	      || { echo "check_spares: $$level with $$spare used: '$$unused' cells beyond the limit over unused groups, $$after expected, FAIL"; status=1; }; \
+	  fi; \
 	done; \
 	test $$status -eq 0 && echo "check_spares: PASS" || { echo "check_spares: FAIL"; exit 1; }
+
+# ---- mask list -------------------------------------------------------------
+# GDS layers that differ between the frozen top and the ECO's top, with flat
+# shape counts and areas, for the hand-off. Layers are named by the kit's
+# KLayout layer properties, which are read where they lie.
+GDS_LAYER_NAMES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+GDS_LAYERS      := $(MEASURE_PYTHON_KLAYOUT) measure/gds_layers.py --layer-names $(GDS_LAYER_NAMES)
+MASK_LIST_BASE  ?= $(TOP_BUILD)/6_final.gds
+MASK_LIST_ECO   ?= $(SHIP_TOP)/6_final.gds
+MASK_LIST       := $(MEASURE_BUILD)/mask_list.csv
+
+.PHONY: mask_list check_gds_layers
+
+mask_list:
+	$(call require,$(MASK_LIST_BASE) $(MASK_LIST_ECO))
+	@mkdir -p $(MEASURE_BUILD)
+	$(GDS_LAYERS) $(MASK_LIST_BASE) $(MASK_LIST_ECO) --out $(MASK_LIST) > $(MEASURE_BUILD)/mask_list.txt; \
+	  status=$$?; cat $(MEASURE_BUILD)/mask_list.txt; test $$status -eq 0 || { echo "mask list: FAIL"; exit 1; }
+	@echo "mask list: PASS ($$(sed -n 's/^Layers that differ: //p' $(MEASURE_BUILD)/mask_list.txt) in $(MASK_LIST))"
+
+ifneq ($(MEASURE_ECO),)
+measure: mask_list
+endif
+
+# In CI, on small layouts written by measure/gds_layers_cases.py. A change of
+# one layer must be reported as that layer alone, a moved wire or cell as
+# well as an added one, the same layout written in another order as no change,
+# and every unreadable file must fail the comparison.
+GDS_CASES := $(MEASURE_BUILD)/check_gds_layers
+
+check_gds_layers:
+	@rm -rf $(GDS_CASES) && mkdir -p $(GDS_CASES)
+	@$(MEASURE_PYTHON_KLAYOUT) measure/gds_layers_cases.py $(GDS_CASES)
+	@status=0; \
+	for pair in "base:none" "reordered:none" "added_wire:Metal2.drawing (10/0)" "moved_wire:Metal2.drawing (10/0)" \
+	  "moved_cell:Metal1.drawing (8/0), Via1.drawing (19/0)"; do \
+	  case=$${pair%%:*}; want="Layers that differ: $${pair#*:}"; \
+	  $(GDS_LAYERS) $(GDS_CASES)/base.gds $(GDS_CASES)/$$case.gds --out $(GDS_CASES)/$$case.csv \
+	    > $(GDS_CASES)/$$case.log 2>&1 || { echo "check_gds_layers: $$case: comparison failed, FAIL"; status=1; continue; }; \
+	  got=$$(grep '^Layers that differ:' $(GDS_CASES)/$$case.log); \
+	  test "$$got" = "$$want" && echo "check_gds_layers: $$case: $${pair#*:}" \
+	    || { echo "check_gds_layers: $$case: '$$got', '$$want' expected, FAIL"; status=1; }; \
+	done; \
+	grep -qx '8,0,Metal1.drawing,4,4,0.8000,0.8000,no' $(GDS_CASES)/added_wire.csv \
+	  && grep -qx '10,0,Metal2.drawing,2,3,2.4000,3.2400,yes' $(GDS_CASES)/added_wire.csv \
+	  && echo "check_gds_layers: flat counts and areas as drawn" \
+	  || { echo "check_gds_layers: flat counts or areas in $(GDS_CASES)/added_wire.csv differ from the drawn ones, FAIL"; status=1; }; \
+	for case in missing empty text truncated no_cell two_tops; do \
+	  if $(GDS_LAYERS) $(GDS_CASES)/base.gds $(GDS_CASES)/$$case.gds --out $(GDS_CASES)/$$case.csv \
+	    > $(GDS_CASES)/$$case.log 2>&1; then \
+	    echo "check_gds_layers: $$case.gds was read, FAIL"; status=1; \
+	  elif grep -q '^gds layers: FAIL' $(GDS_CASES)/$$case.log; then \
+	    echo "check_gds_layers: $$case.gds: $$(sed -n 's/^gds layers: FAIL, //p' $(GDS_CASES)/$$case.log)"; \
+	  else \
+	    echo "check_gds_layers: $$case.gds failed without a reason, FAIL"; tail -3 $(GDS_CASES)/$$case.log; status=1; \
+	  fi; \
+	done; \
+	$(GDS_LAYERS) $(GDS_CASES)/text.gds $(GDS_CASES)/base.gds --out $(GDS_CASES)/first.csv > $(GDS_CASES)/first.log 2>&1 \
+	  && { echo "check_gds_layers: text.gds as the first file was read, FAIL"; status=1; } \
+	  || echo "check_gds_layers: text.gds as the first file fails as well"; \
+	test $$status -eq 0 && echo "check_gds_layers: PASS" || { echo "check_gds_layers: FAIL"; exit 1; }
 
 # ---- power grid ------------------------------------------------------------
 current_density:

@@ -19,6 +19,9 @@ parser.add_argument("--level", required=True)
 parser.add_argument("--limit", type=float, required=True, help="um, Manhattan")
 parser.add_argument("--out", required=True)
 parser.add_argument("--list", required=True, help="CSV list of the spare cells")
+parser.add_argument("--used", action="store_true",
+                    help="a database after a metal-only fix: spares joined to logic are listed as used")
+parser.add_argument("--used-list", help="instance names of the used spares, one a line")
 arguments = parser.parse_args()
 
 SPARE_NAME = re.compile(r"spare_(\d{3})_(\w+)$")
@@ -110,9 +113,21 @@ if not groups:
 # ---- complete groups -------------------------------------------------------
 # Every input, the flop's clock and clear included, is held by one of the
 # group's tie nets (spare_NNN_low_X, driven by tie cell spare_NNN_tie_X), and
-# no two inputs of one cell share a net.
+# no two inputs of one cell share a net. After a metal-only fix (--used) a
+# spare with an input on any other net, or with a load on its output, is used.
+# Its group still counts as complete for the reach of the base layers, whose
+# cells are all still in place.
 complete = {}
+intact = {}
 faults = {}
+used = {}
+
+
+def loads(net, inst):
+    return [f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm in net.getITerms()
+            if iterm.getInst() != inst and iterm.isInputSignal()] + [bterm.getName() for bterm in net.getBTerms()]
+
+
 for number, members in sorted(groups.items()):
     group = f"spare_{number}"
     problems = [f"no {role}" for role in roles if role not in members]
@@ -131,21 +146,37 @@ for number, members in sorted(groups.items()):
         if role in tie_roles:
             continue
         seen = set()
+        inputs, drives = [], []
         for iterm in inst.getITerms():
-            if not iterm.isInputSignal():
-                continue
             pin = iterm.getMTerm().getName()
             net = iterm.getNet()
-            if net is None or net.getName() not in tie_nets:
-                problems.append(f"{role}/{pin} on {net.getName() if net else 'no net'}")
+            if iterm.isOutputSignal():
+                if net is not None and loads(net, inst):
+                    drives.append(net.getName())
+                continue
+            if not iterm.isInputSignal():
+                continue
+            if net is None:
+                problems.append(f"{role}/{pin} on no net")
+            elif net.getName() not in tie_nets:
+                inputs.append(f"{pin}={net.getName()}")
             elif net.getName() in seen:
                 problems.append(f"{role}/{pin} shares {net.getName()} with another pin of the cell")
             else:
                 seen.add(net.getName())
+        if not inputs and not drives:
+            continue
+        if arguments.used:
+            used[inst.getName()] = (inputs, drives)
+        else:
+            problems += [f"{role}/{text.replace('=', ' on ')}" for text in inputs]
+            problems += [f"{role} drives {net}" for net in drives]
     if problems:
         faults[group] = problems
-    else:
-        complete[group] = [centre(members[role]) for role in roles]
+        continue
+    complete[group] = [centre(members[role]) for role in roles]
+    if not any(inst.getName() in used for inst in members.values()):
+        intact[group] = complete[group]
 
 for group, problems in faults.items():
     failures.append(f"{group} incomplete: {', '.join(problems)}")
@@ -156,23 +187,27 @@ if groups and not complete:
 # The farthest member from a point is found on the turned axes u = x + y and
 # v = x - y, where a Manhattan distance is the larger of the u and v offsets.
 # Each group is kept as its extremes in u and v.
-lines = [f"Spare groups of {arguments.level} in {arguments.db}", ""]
-reach = numpy.zeros(0)
-if logic_names and complete:
-    names = sorted(complete)
+def reach_to(candidates):
+    names = sorted(candidates)
     points = numpy.array(logic_points)
     u = (points[:, 0] + points[:, 1])[:, None]
     v = (points[:, 0] - points[:, 1])[:, None]
     extremes = []
     for name in names:
-        member = numpy.array(complete[name])
+        member = numpy.array(candidates[name])
         member_u = member[:, 0] + member[:, 1]
         member_v = member[:, 0] - member[:, 1]
         extremes.append((member_u.min(), member_u.max(), member_v.min(), member_v.max()))
     u_low, u_high, v_low, v_high = numpy.array(extremes).T
     distance = numpy.maximum.reduce([u_high - u, u - u_low, v_high - v, v - v_low])
     nearest = distance.argmin(axis=1)
-    reach = distance[numpy.arange(len(logic_names)), nearest]
+    return names, nearest, distance[numpy.arange(len(logic_names)), nearest]
+
+
+lines = [f"Spare groups of {arguments.level} in {arguments.db}", ""]
+reach = numpy.zeros(0)
+if logic_names and complete:
+    names, nearest, reach = reach_to(complete)
     worst = int(reach.argmax())
     beyond = int((reach > arguments.limit).sum())
     served = numpy.bincount(nearest, minlength=len(names))
@@ -184,6 +219,8 @@ cells = max(len(logic_names), 1)
 lines += [f"{'Logic cells':<34}{len(logic_names):>10,}",
           f"{'Spare groups, complete':<34}{len(complete):>10}",
           f"{'Spare groups, incomplete':<34}{len(faults):>10}",
+          *([f"{'Spare groups, used':<34}{len(complete) - len(intact):>10}",
+             f"{'Spare cells, used':<34}{len(used):>10}"] if arguments.used else []),
           f"{'Spare cells without ties':<34}{spares:>10}  {spares / cells:7.2%} of logic cells",
           f"{'Spare cells with ties':<34}{spares + ties:>10}  {(spares + ties) / cells:7.2%} of logic cells",
           f"{'Limit (um, Manhattan)':<34}{arguments.limit:>10.1f}"]
@@ -214,15 +251,38 @@ if reach.size:
 lines += ["", "The reach of a cell is the Manhattan distance from its centre to the farthest",
           "member of the complete group that is nearest in that sense."]
 
+# ---- used spares -----------------------------------------------------------
+# The reach over the groups that no fix has touched yet is a figure of the
+# run and carries no limit, because the limit holds for the base layers.
+if arguments.used:
+    lines += ["", "Used spares:"]
+    for name, (inputs, drives) in sorted(used.items()):
+        lines.append(f"  {name:<24} drives {', '.join(drives) or 'no load':<24} inputs {' '.join(inputs) or 'tied'}")
+    if not used:
+        lines.append("  none")
+    if logic_names and intact:
+        intact_names, intact_nearest, intact_reach = reach_to(intact)
+        farthest = int(intact_reach.argmax())
+        lines += ["", f"{'Worst reach, unused groups (um)':<34}{intact_reach[farthest]:>10.1f}  "
+                      f"{logic_names[farthest]} to {intact_names[intact_nearest[farthest]]}",
+                  f"{'Cells beyond the limit, unused':<34}{int((intact_reach > arguments.limit).sum()):>10}"]
+    elif logic_names:
+        failures.append("no spare group is left unused")
+    if arguments.used_list:
+        with open(arguments.used_list, "w") as file:
+            file.write("".join(f"{name}\n" for name in sorted(used)))
+
 # ---- spare list ------------------------------------------------------------
 with open(arguments.list, "w", newline="") as file:
     writer = csv.writer(file)
-    writer.writerow(["group", "instance", "master", "x_um", "y_um", "orientation"])
+    writer.writerow(["group", "instance", "master", "x_um", "y_um", "orientation", "used", "drives", "inputs"])
     for number, members in sorted(groups.items()):
         for role in [role for role in roles if role in members]:
             inst = members[role]
             x, y = centre(inst)
+            inputs, drives = used.get(inst.getName(), ([], []))
             writer.writerow([f"spare_{number}", inst.getName(), inst.getMaster().getName(),
-                             f"{x:.3f}", f"{y:.3f}", inst.getOrient()])
+                             f"{x:.3f}", f"{y:.3f}", inst.getOrient(), "yes" if inst.getName() in used else "no",
+                             " ".join(drives), " ".join(inputs)])
 
 finish(lines)

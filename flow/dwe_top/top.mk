@@ -160,12 +160,13 @@ top_image: $(TOP_BUILD)/3_place.odb
 	$(TOP_ENV) $(PYTHON_EXE) $(TOP_FLOW)/layout_image.py $(TOP_BUILD)/3_place.def $(TOP_BUILD)/$(TOP)_placed.png
 
 # Reads both routed databases as they stand and starts no flow stage. The
-# ECO's cells are marked against the frozen top.
+# ECO's cells are marked against the frozen top, and its used spares from the
+# list that make spares writes.
 top_image_final:
-	$(call require,$(SHIP_TOP)/6_final.odb $(PART_BUILD)/6_final.odb)
+	$(call require,$(SHIP_TOP)/6_final.odb $(PART_BUILD)/6_final.odb $(if $(MEASURE_ECO),$(SPARES_USED)))
 	mkdir -p doc/images
 	$(TOP_PYTHON) $(TOP_FLOW)/final_image.py $(SHIP_TOP)/6_final.odb $(PART_BUILD)/6_final.odb \
-	  doc/images/$(TOP)_final.png $(if $(filter-out $(TOP_BUILD),$(SHIP_TOP)),--frozen $(TOP_BUILD)/6_final.odb)
+	  doc/images/$(TOP)_final.png $(if $(MEASURE_ECO),--frozen $(TOP_BUILD)/6_final.odb --mark $(SPARES_USED))
 
 clean_top:
 	rm -rf $(TOP_BUILD)
