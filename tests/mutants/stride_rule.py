@@ -66,7 +66,8 @@ MUTANTS = [
 # detail, and that follows from the register values at the start, which each
 # case fixes. Runs that repeat a test with other seeds, gaps or latency, and
 # the axi test (the workload and edges cases under bus stress), set no other
-# values, so they are left out. The commands case goes first.
+# values, so they are left out. The commands run and the edges run, which
+# also plays the stride case, go first.
 REPEAT_TESTS = {"axi"}
 
 
@@ -80,21 +81,13 @@ def choose_runs(runs):
             chosen[test] = plusargs
     if not chosen:
         raise Failure("no bench run left to choose")
-    return sorted(chosen.values(), key=lambda text: 0 if "+test=commands" in text.split() else 1)
+    first = ["+test=commands", "+test=edges"]
+    return sorted(chosen.values(), key=lambda text: min([first.index(word) for word in text.split() if word in first] + [2]))
 
 
 # ---- design file ---------------------------------------------------------------
-# The bench reads its cases from tests/cases below its working folder, so the
-# runs are made from the folder that holds the design's case folder.
 def read_design(path):
     design = mesh_format.read_design(path, folder=None)
-    data = [name.rstrip("/") for name in design["data"]]
-    if len(data) != 1 or not data[0].endswith("tests/cases"):
-        raise Failure(f"bench data {' '.join(data)} is not one tests/cases folder")
-    design["cases"] = os.path.abspath(os.path.dirname(os.path.dirname(data[0])))
-    design["source"] = os.path.abspath(design["source"])
-    design["models"] = [os.path.abspath(name) for name in design["models"]]
-    design["bench"] = [os.path.abspath(name) for name in design["bench"]]
     design["runs"] = choose_runs(design["runs"])
     return design
 
@@ -173,7 +166,7 @@ def main():
 
     unknown = [name for name in arguments.names if name not in {mutant.name for mutant in MUTANTS}]
     chosen = [mutant for mutant in MUTANTS if not arguments.names or mutant.name in arguments.names]
-    out = os.path.abspath(arguments.out)
+    out = arguments.out
     try:
         if unknown:
             raise Failure(f"unknown mutants {' '.join(unknown)}")
@@ -188,7 +181,6 @@ def main():
         print("stride_rule: FAIL")
         return 1
     print(f"stride_rule: runs {', '.join(design['runs'])}", flush=True)
-    os.chdir(design["cases"])
 
     # unmutated copy, schema with no mutant, mutants
     entries = [(None, binaries[0], None), (None, binaries[1], 0)]
