@@ -170,8 +170,8 @@ frame do not overlap and the frame stays within the height x ``DST_STRIDE``
 bytes from ``DST_BASE`` that were set aside for it. The rule is judged at each
 frame start from the registers as they are then, so it holds in either write
 order and for a frame start accepted in the cycle right after either write. It
-is judged only while ``OUT_SIZE`` meets its own rule: an ``OUT_SIZE`` that
-breaks its rule gives no width to compare with, and then sets bit 5 alone. A
+is judged only while ``OUT_SIZE`` meets its own rule, so an ``OUT_SIZE`` that
+breaks its rule (in width or in height) sets bit 5 alone. A
 frame start that breaks the stride rule is refused with error 6, with bit 4 set
 in the detail beside the bits of any other broken rule (section 4.5).
 

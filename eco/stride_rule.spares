@@ -52,9 +52,11 @@ stride_le    sg13g2_mux2_1   stride_le    S=stride_eq63  A0=stride_lt_hi  A1=str
 # ---- bits 11:7 zero, OUT_SIZE without fault -------------------------------------
 stride_hi_a  sg13g2_nor2_1   stride_hi_a  A=u_decoder.dst_stride_register[11]$_DFFE_PN0P_/Q  B=u_decoder.dst_stride_register[10]$_DFFE_PN0P_/Q
 stride_hi_b  sg13g2_nor2_1   stride_hi_b  A=u_decoder.dst_stride_register[9]$_DFFE_PN0P_/Q  B=u_decoder.dst_stride_register[8]$_DFFE_PN0P_/Q
-stride_hi    sg13g2_nand2_1  stride_hi    A=stride_hi_a  B=stride_hi_b
+# An o21ai with A2 tied low serves as a NAND of A1 and B1, since the groups
+# in reach hold only three NANDs whose output is free of other nets' wires
+stride_hi    sg13g2_o21ai_1  stride_hi    A1=stride_hi_a  A2=tie  B1=stride_hi_b
 stride_low   sg13g2_nor2_1   stride_low   A=stride_hi  B=u_decoder.dst_stride_register[7]$_DFFE_PN0P_/Q
-stride_gate_n sg13g2_nand2_1 stride_gate_n A=stride_low  B=u_decoder.register_faults[5]$_DFFE_PN1P_/Q
+stride_gate_n sg13g2_o21ai_1 stride_gate_n A1=stride_low  A2=tie  B1=u_decoder.register_faults[5]$_DFFE_PN1P_/Q
 stride_gate  sg13g2_inv_2    stride_gate  A=stride_gate_n
 
 # ---- rule bit 4 -----------------------------------------------------------------
@@ -67,3 +69,4 @@ stride_ok    sg13g2_a21oi_1  stride_ok    A1=stride_le  A2=stride_gate  B1=strid
 move _10655_/D  stride_ok
 move _15384_/C  stride_ok
 move _15474_/A1 stride_ok
+

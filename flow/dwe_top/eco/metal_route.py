@@ -40,8 +40,8 @@ if os.path.exists(hold_file):
 # ---- held nets -----------------------------------------------------------------
 # The router reroutes neighbours to clear its own violations. A net that it
 # moved in an earlier round is held here: its wire is set aside and its exact
-# shapes stand in as special wiring, which the router treats as fixed, and
-# the wire comes back unchanged once routing is done.
+# shapes stand in as special wiring without guides, which the router treats
+# as fixed, and the wire comes back unchanged once routing is done.
 held = {}
 for name in held_names:
     net = block.findNet(name)
@@ -57,16 +57,16 @@ for name in held_names:
         while paths.getNextShape(piece):
             shape = piece.shape
             if shape.isVia():
-                boxes = []
-                odb.dbShape_getViaBoxes(shape, boxes)
-                special += [(box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in boxes]
+                via = shape.getTechVia() or shape.getVia()
+                special.append((via, piece.point.getX(), piece.point.getY()))
             else:
                 special.append((shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
     wire.detach()
+    net.clearGuides()
     net.setSpecial()
     swire = odb.dbSWire_create(net, "ROUTED")
-    for layer, x1, y1, x2, y2 in special:
-        odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "NONE")
+    for item in special:
+        odb.dbSBox_create(swire, *item, "NONE")
     held[name] = wire
 print(f"metal_route: {len(held)} nets held")
 

@@ -51,6 +51,7 @@ def instance_pin(text):
 # ---- patch cells -------------------------------------------------------------
 cells = {}
 moves = []
+
 for path in cone_files:
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -139,10 +140,61 @@ for group, members in sorted(groups.items()):
 if not in_reach:
     raise SystemExit("spare_plan: no complete spare group within reach of the patch")
 
+# ---- output pin access ------------------------------------------------------------
+# The router reaches a spare's output only by moving another net whose
+# Metal2 wire crosses the pin's Metal1 shape (run r26-eco), which a
+# metal-only patch must not do, so such spares are left out. Tie nets are
+# rerouted anyway and do not count.
+boxes = [inst.getBBox() for group in in_reach for inst in groups[group]]
+left = min(box.xMin() for box in boxes)
+bottom = min(box.yMin() for box in boxes)
+right = max(box.xMax() for box in boxes)
+top = max(box.yMax() for box in boxes)
+crossing = []
+for net in block.getNets():
+    wire = net.getWire()
+    if wire is None or TIE_NET.match(net.getName()):
+        continue
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        piece = odb.dbWirePathShape()
+        while paths.getNextShape(piece):
+            shape = piece.shape
+            if shape.isVia() or shape.getTechLayer().getName() != "Metal2":
+                continue
+            if shape.xMin() < right and left < shape.xMax() and shape.yMin() < top and bottom < shape.yMax():
+                crossing.append((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), net.getName()))
+
+
+def covered_output(inst):
+    for iterm in inst.getITerms():
+        if not iterm.isOutputSignal():
+            continue
+        shapes = odb.dbITermShapeItr()
+        shapes.begin(iterm)
+        shape = odb.dbShape()
+        while shapes.next(shape):
+            if shape.isVia() or shape.getTechLayer().getName() != "Metal1":
+                continue
+            for x1, y1, x2, y2, name in crossing:
+                if x1 < shape.xMax() and shape.xMin() < x2 and y1 < shape.yMax() and shape.yMin() < y2:
+                    return f"{iterm.getMTerm().getName()} under {name}"
+    return None
+
+
 slots = defaultdict(list)
+left_out = {}
 for group in in_reach:
     for inst in sorted(groups[group], key=lambda inst: inst.getName()):
+        reason = covered_output(inst)
+        if reason:
+            left_out[inst.getName()] = reason
+            continue
         slots[inst.getMaster().getName()].append(inst.getName())
+for name, reason in sorted(left_out.items()):
+    print(f"spare_plan: {name} left out, output {reason}")
 need = defaultdict(int)
 for cell in cells.values():
     need[cell["master"]] += 1
@@ -186,11 +238,12 @@ def net_length(key, assignment):
     return max(xs) - min(xs) + max(ys) - min(ys)
 
 
-# The longest chain of wires from a register through the patch to a moved
-# load is what its delay follows, so it counts three times over.
+# A stage's delay follows the wire that it drives, so the chain from a
+# register through the patch to a moved load is measured as the sum of the
+# nets along it, and counts three times over.
 PATH_WEIGHT = 3.0
 driver_of = {cell["output"]: name for name, cell in cells.items()}
-fixed_inputs = defaultdict(list)
+fixed_pins = defaultdict(list)
 cell_inputs = defaultdict(list)
 for name, cell in cells.items():
     for pin, source in cell["inputs"].items():
@@ -199,23 +252,23 @@ for name, cell in cells.items():
         if source in new_nets:
             cell_inputs[name].append(driver_of[source])
         else:
-            inst, _ = instance_pin(source)
-            fixed_inputs[name].append(centre(inst))
+            fixed_pins[name].append(pin)
 move_points = [(driver_of[move["net"]], centre(instance_pin(move["pin"])[0])) for move in moves]
 
 
 def longest_path(assignment):
+    """Largest sum, along a chain from a register to a moved load, of the
+    half perimeters of the nets that each stage drives."""
     memo = {}
 
     def reach(name):
         if name not in memo:
-            here = place[assignment[name]]
-            lengths = [distance(point, here) for point in fixed_inputs[name]]
-            lengths += [reach(other) + distance(place[assignment[other]], here) for other in cell_inputs[name]]
+            lengths = [net_length(cells[name]["inputs"][pin], assignment) for pin in fixed_pins[name]]
+            lengths += [reach(other) + net_length(cells[other]["output"], assignment) for other in cell_inputs[name]]
             memo[name] = max(lengths, default=0.0)
         return memo[name]
 
-    return max(reach(name) + distance(place[assignment[name]], point) for name, point in move_points)
+    return max(reach(name) + net_length(cells[name]["output"], assignment) for name, _ in move_points)
 
 
 def wire_length(assignment):
@@ -294,6 +347,7 @@ plan = {
     "reach_um": reach_um,
     "groups_in_reach": {group: round(worst, 1) for group, worst in in_reach.items()},
     "groups_used": used_groups,
+    "spares_left_out": left_out,
     "cells_by_master": dict(sorted(by_master.items())),
     "spares_in_reach_by_master": {master: len(slots[master]) for master in sorted(by_master)},
     "wire_estimate_um": round(wire_length(assignment), 1),
