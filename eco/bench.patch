@@ -14,10 +14,10 @@ index 027b4e0..e75e547 100644
      if registers[PART_ENABLE] == 0:
          broken |= 1 << PART_ENABLE
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 49c3a84..0e3292e 100755
+index 49c3a84..2c76bb6 100755
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -392,8 +392,97 @@ def narrow_case():
+@@ -392,8 +392,115 @@ def narrow_case():
      return case
  
  
@@ -106,6 +106,24 @@ index 49c3a84..0e3292e 100755
 +    case.register(model.DST_STRIDE, 80)
 +    case.frame_start()
 +    case.mesh(mesh_16)
++
++    # frames 5 to 7: bit 12, 13 or 14 set alone, with the low bits below the
++    # width. No free span of the bench memory holds frame 7's 16 rows, so they
++    # are placed between the rows of frame 1 and no word is written twice.
++    case.register(model.DST_BASE, 0x20000)
++    case.register(model.DST_STRIDE, 0x1030)
++    case.frame_start()
++    case.mesh(mesh_16)
++
++    case.register(model.DST_BASE, 0x60000)
++    case.register(model.DST_STRIDE, 0x2030)
++    case.frame_start()
++    case.mesh(mesh_16)
++
++    case.register(model.DST_BASE, 0x80400)
++    case.register(model.DST_STRIDE, 0x4030)
++    case.frame_start()
++    case.mesh(mesh_16)
 +    return case
 +
 +
@@ -116,7 +134,7 @@ index 49c3a84..0e3292e 100755
  NARROW_SHAPES = {(16, 48), (12, 64)}
  
  
-@@ -430,13 +519,36 @@ def window_words(case, words):
+@@ -430,13 +537,36 @@ def window_words(case, words):
      return placed
  
  
@@ -154,7 +172,7 @@ index 49c3a84..0e3292e 100755
      frames = engine.frames
  
      folder = os.path.join(CASES_FOLDER, case.name)
-@@ -450,6 +562,7 @@ def write_case(case):
+@@ -450,6 +580,7 @@ def write_case(case):
          f"{len(frames):08X}",
          f"{first.output_width * first.output_height:08X}",
          f"{case.window:08X}",
@@ -163,10 +181,10 @@ index 49c3a84..0e3292e 100755
      return engine
  
 diff --git a/model/test_model.py b/model/test_model.py
-index c7edc6e..63f4436 100755
+index c7edc6e..39da1e9 100755
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -278,6 +278,86 @@ check("signed frame output", engine.frames[0].tiles[0].words[:4],
+@@ -278,6 +278,89 @@ check("signed frame output", engine.frames[0].tiles[0].words[:4],
        model.result_words(render_from_memory(plane_memory(plane, 0x100, 64), zero, 64, 48, 0x100, 64, 12)[1])[:4])
  
  
@@ -185,6 +203,9 @@ index c7edc6e..63f4436 100755
 +        (1264, 1280 | (16 << 16), 0x10, "one step below 1280"),
 +        (1280, 1280 | (16 << 16), 0x00, "equal 1280"),
 +        (0x0810, 64 | (16 << 16), 0x00, "bit 11 set"),
++        (0x1030, 64 | (16 << 16), 0x00, "bit 12 set"),
++        (0x2030, 64 | (16 << 16), 0x00, "bit 13 set"),
++        (0x4030, 64 | (16 << 16), 0x00, "bit 14 set"),
 +        (0x8020, 64 | (16 << 16), 0x00, "bit 15 set"),
 +        (0xFFF0, 1280 | (4096 << 16), 0x00, "largest stride"),
 +        (40, 64 | (16 << 16), 0x10, "short and not a multiple of 16"),

@@ -22,6 +22,14 @@ JOIN    = "register_faults | {2'b00, stride_short, 4'b0000}"
 REFUSAL = "rule_faults != 7'd0"
 DETAIL  = "{9'd0, rule_faults}"
 
+
+# Stride compare with register bits high down to low held at 0 (DST_STRIDE
+# bits high + 4 down to low + 4)
+def stride_cleared(high, low):
+    stride = f"{{dst_stride_register[11:{high + 1}], {high - low + 1}'b0, dst_stride_register[{low - 1}:0]}}"
+    return f"~register_faults[5] & ({stride} <= {{5'd0, tile_column_register}})"
+
+
 MUTANTS = [
     Mutant("stride_less_than", DECODER, SHORT,
            "~register_faults[5] & (dst_stride_register < {5'd0, tile_column_register})",
@@ -29,6 +37,10 @@ MUTANTS = [
     Mutant("stride_low_bits", DECODER, SHORT,
            "~register_faults[5] & (dst_stride_register[6:0] <= tile_column_register)",
            "stride bits 11 and up left out of the compare"),
+    *[Mutant(f"stride_bit{bit + 4}", DECODER, SHORT, stride_cleared(bit, bit),
+             f"stride bit {bit + 4} left out of the compare") for bit in (8, 9, 10)],
+    Mutant("stride_bits_12_to_14", DECODER, SHORT, stride_cleared(10, 8),
+           "stride bits 12 to 14 left out of the compare"),
     Mutant("width_plus_one", DECODER, SHORT,
            "~register_faults[5] & (dst_stride_register <= {5'd0, tile_column_register} + 12'd1)",
            "width taken one tile wider, so a stride equal to it is refused"),
