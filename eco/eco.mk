@@ -81,17 +81,22 @@ $(ECO_BUILD)/5_1_grt.key: $(ECO_BUILD)/plan.json $(TOP_BUILD)/6_final.odb FORCE
 $(ECO_BUILD)/5_1_grt.odb: $(ECO_BUILD)/5_1_grt.key
 	$(call eco_stage,5_1_grt,$(ECO_PYTHON) $(ECO_FLOW)/metal.py)
 
-# The router may move a neighbour to clear its own violations. Such nets are
-# held in the next round, up to four rounds, after which the stage fails.
+# The router may move a neighbour to clear its own violations. Nets moved in
+# one round are held in the next, up to ECO_ROUTE_ROUNDS rounds. Nets moved
+# in the last round stay, are listed in reports/eco_route_moved.txt, and
+# count against the sign-off goal nets_rerouted.
+ECO_ROUTE_ROUNDS ?= 4
+
 eco_route: $(ECO_BUILD)/5_route.odb
 
 $(ECO_BUILD)/5_route.key: $(ECO_BUILD)/5_1_grt.odb FORCE
-	@$(STAMP) $@ $(TOOLS) $< $(ECO_FLOW)/metal_route.py $(ECO_FLOW)/rerouted.py $(TOP_FLOW)/htree_wires.py
+	@$(STAMP) $@ $(TOOLS) $< $(ECO_FLOW)/metal_route.py $(ECO_FLOW)/rerouted.py $(TOP_FLOW)/htree_wires.py \
+	  ROUNDS=$(ECO_ROUTE_ROUNDS)
 
 $(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/5_route.key
 	$(call eco_stage,5_route,rm -f $(ECO_BUILD)/hold.txt; \
-	  for round in 1 2 3 4; do \
-	    $(ECO_PYTHON) $(ECO_FLOW)/metal_route.py; state=$$?; \
+	  for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \
+	    ECO_LAST_ROUND=$$(test $$round -eq $(ECO_ROUTE_ROUNDS) && echo 1) $(ECO_PYTHON) $(ECO_FLOW)/metal_route.py; state=$$?; \
 	    test $$state -eq 3 || break; \
 	  done; test $$state -eq 0 && $(ECO_PYTHON) $(TOP_FLOW)/htree_wires.py)
 
@@ -150,9 +155,11 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.key
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb $(wildcard $(PART_GDS))
 	$(call eco_stage,6_gds,$(ECO_ENV) $(PYTHON_EXE) $(TOP_FLOW)/stream.py $(ECO_BUILD)/6_final.def $@)
 
-# Without a patch, make eco builds only the partition's timing ECO stage.
+# Without a patch, make eco builds only the partition's timing ECO stage. The
+# patched copy's synthesis is the ECO's reference for equivalence, which the
+# metal-only path does not otherwise build.
 ifneq ($(ECO_PATCHES),)
-eco: $(ECO_BUILD)/6_final.gds
+eco: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/1_synth.v
 else
 eco:
 	@echo "eco: $(ECO_NONE)"

@@ -48,6 +48,8 @@ tcl("global_route -start_incremental")
 
 # ---- rewiring ----------------------------------------------------------------------
 touched = set()
+start_pins = {net.getName(): {(iterm.getInst().getName(), iterm.getMTerm().getName()) for iterm in net.getITerms()}
+              for net in block.getNets()}
 
 
 def find_iterm(text):
@@ -109,8 +111,16 @@ for move in plan["moves"]:
         raise SystemExit(f"metal: {move['pin']} is on {iterm.getNet().getName()}, not {move['old_net']}")
     rewire(iterm, new_nets[move["net"]])
 
-# Nets that the router completes from scratch
-for name in sorted(touched):
+# A net that lost pins, and every new net, is routed from scratch. A net
+# that only gained spare inputs keeps its wiring, so that its driver's pin is
+# reached as before, and the router adds the branches.
+gained_only = set()
+for name in touched:
+    net = block.findNet(name)
+    pins = {(iterm.getInst().getName(), iterm.getMTerm().getName()) for iterm in net.getITerms()}
+    if name in start_pins and start_pins[name] <= pins:
+        gained_only.add(name)
+for name in sorted(touched - gained_only):
     net = block.findNet(name)
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
@@ -126,7 +136,8 @@ tcl('report_figures "eco, spares rewired"')
 tcl(f"report_checks -path_delay max -scenes slow -through [get_pins {{{' '.join(m['pin'] for m in plan['moves'])}}}] "
     f"-format full -digits 3 -fields {{fanout cap slew}} > {reports}/eco_grt_stride.rpt")
 with open(os.path.join(eco_build, "patch.json"), "w") as handle:
-    json.dump({"touched_nets": sorted(touched), "new_nets": sorted(new_nets)}, handle, indent=1)
+    json.dump({"touched_nets": sorted(touched), "new_nets": sorted(new_nets),
+               "wiring_kept": sorted(gained_only)}, handle, indent=1)
 print(f"metal: {len(plan['cells'])} spares rewired, {len(plan['moves'])} loads moved, "
       f"{len(touched)} nets to route ({len(new_nets)} new)")
 # ---- H-tree trunks ---------------------------------------------------------------
