@@ -16,8 +16,10 @@ kept. Findings R1 to R8 come from that review, R9 and R12 to R15 from a second
 reading of the plan and the requirements, R10 from deriving the read-port
 figures of the specification, R11 from a global-route probe, R16 from the
 mutant survivors of run r11-closure and R17 from a reading of the signed mesh
-format of release 1.2 before its RTL was written, and R18 from a fix worked
-through the spare plan of release 1.3. Every fix is in the plan and
+format of release 1.2 before its RTL was written, R18 from a fix worked
+through the spare plan of release 1.3, R19 from the metal-only fix of
+release 1.3.1, and R20 and R21 from a reading of that fix's plan by a session
+that had no part in it. Every fix is in the plan and
 in the Alfreton-DWE specification and interface specification.
 
 1 Findings
@@ -143,6 +145,29 @@ R18    minor     A fix was worked through the spare plan: one    One group build
                  select in front of each of the 16 bits of       from the other gates of those groups (a NAND,
                  ``u_walker.clamped_x``, needs a select cell     NOR, AOI or OAI with a constant), and the
                  for every bit.                                  plan was left as it is.
+R19    minor     A frame whose DST_STRIDE is shorter than its    Release 1.3.1 refuses the frame start with     ``+test=edges`` (case ``stride``), the
+                 OUT_SIZE width is accepted by releases up to    error 6 and detail bit 4. The compare of the   model's self test, 16 stride mutants in
+                 1.3, since the decoder checks only the          stored stride (12 bits) with the width in      ``make eco_mutants``, and ``signoff run
+                 stride's low bits and zero. With a width of     tiles settles bits 2:0, 4:3 and 6:5 side by    signoff/dwe_top_eco.toml`` (equiv, frozen,
+                 1,280 bytes and a stride of 1,264 the rows      side, so no path passes more than three        goals) in run ``r26-eco``
+                 overlap, and the last row is written 16 bytes   multiplexers, a NOR tree of bits 11:7 and the
+                 beyond the height x stride bytes of the frame.  OUT_SIZE fault bit gate it, and the term
+                                                                 joins the three loads of register_faults[4]
+                                                                 as one a21oi. It takes 29 spare cells of
+                                                                 eight groups within 150 um and is routed in
+                                                                 Metal1 to Metal4 alone.
+R20    serious   The plan judged the new path at global route,   The placement of the cone weighs the chain     ``signoff run signoff/dwe_top_eco.toml``
+                 where it read +2.29 ns. That estimate had no    from the registers to the moved loads by the   (slack) and ``make worst_paths`` in run
+                 extraction of the 1.3 top and took the          wire of every net it drives, and slack is      ``r26-eco``
+                 decoder's clock 0.65 ns early (1.677 against    taken only from extractions of the routed ECO
+                 2.330 ns extracted). Worked by hand from the    top. In run ``r26-eco`` the new term is the
+                 1.3 arrivals, the chain to the frame-start      ECO top's worst setup path, with +0.107 ns at
+                 refusal kept only about 0.8 ns.                 sign-off (1.3: +0.150 ns), where the flow's
+                                                                 extraction read +0.572 ns.
+R21    minor     The bench's stride case set DST_STRIDE bits 11  The stride case gains three frames with        ``+test=edges`` (case ``stride``) and
+                 and 15 but never bits 12 to 14, so a compare    exactly one of bits 12, 13 and 14 set, each    ``make eco_mutants``: 16 of 16 stride
+                 that left out stored stride bits 8 to 10        accepted, and four mutants drop those bits     mutants killed, 12 of 16 before (run
+                 passed every bench run.                         from the compare.                              ``r26-eco``)
 =====  ========  ==============================================  =============================================  ==========================================
 
 2 Checked and found to hold

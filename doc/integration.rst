@@ -545,3 +545,40 @@ those of release 1.1 (runs ``r15-release`` and ``r16-release``). Its first
 run, ``r17-release`` from commit ``cfdd392``, signed off both levels as well
 but failed its H-tree picture step on a quoting fault in the make rule, which
 commit ``2359337`` fixes.
+
+12 Release 1.3.1
+================
+
+Release 1.3.1 adds one register rule and changes the metal layers alone. It
+is in development and not yet signed off by a release run, so the hand-off
+of release 1.3 stays the one to integrate. A frame start whose
+``DST_STRIDE`` is below the ``OUT_SIZE`` width (both in bytes) is refused
+with error 6 and bit 4 of the detail, beside any other broken rule, also when
+it follows the register's write in the next cycle (interface specification,
+sections 3 and 4.5). Releases up to 1.3 accept such a frame and write its
+last row beyond the frame's height x ``DST_STRIDE`` bytes, so software that
+sizes a destination buffer from those registers should keep the stride at
+least as wide as the row on every release.
+
+The fix rewires 29 spare cells of the top and reroutes 72 nets. Its GDS
+differs from the 1.3 top on the layers in the following table, from
+``make mask_list`` on the development build of run ``r26-eco``. Every other
+layer, Metal5, TopMetal1 and TopMetal2 with their vias included, is
+unchanged, as are the partitions, the abstract's pins and the outline, so no
+SoC wire and no base mask changes.
+
+=================  ===========  ================  ================
+Layer              GDS number   Shapes, 1.3       Shapes, 1.3.1
+=================  ===========  ================  ================
+Metal1             8/0          33,383,097        33,383,152
+Via1               19/0         15,087,418        15,087,474
+Metal2             10/0         20,629,787        20,630,176
+Via2               29/0         7,669,140         7,669,376
+Metal3             30/0         6,939,794         6,940,457
+Via3               49/0         3,975,219         3,975,395
+Metal4             50/0         526,812           527,043
+=================  ===========  ================  ================
+
+The hand-off of a 1.3.1 release run adds ``dwe_top_mask_list.csv`` with
+these counts for every layer, and its top spare list marks the 29 used
+spares with the nets they drive.

@@ -4,7 +4,7 @@
    ===========================================================================
 
 ===========================================
-Release notes, versions 1.0 to 1.3
+Release notes, versions 1.0 to 1.3.1
 ===========================================
 
 1 Release
@@ -324,3 +324,91 @@ leakage at both levels but draw no switching or clock power, since every input
 is tied. Total power moved by less than 1%, within the spread of a new
 placement and route.
 
+
+10 Release 1.3.1 (in development)
+=================================
+
+Release 1.3.1 closes a gap in the register rules of releases up to 1.3 in the
+metal layers alone, with the spare cells of release 1.3. A frame whose
+``DST_STRIDE`` is shorter than its ``OUT_SIZE`` width was accepted, because
+the decoder checked only the stride's low bits and zero. Its rows then
+overlap, and the last row is written up to (width - stride) bytes beyond the
+height x ``DST_STRIDE`` bytes of the frame. From release 1.3.1 on, such a
+frame start is refused with error 6 and bit 4 of the detail, beside any other
+broken rule (interface specification, sections 3 and 4.5). The base layers
+and the partitions of release 1.3 stay as they are, and ``make`` still
+rebuilds them. No release run of it has been made yet, so release 1.3 stays
+the release. The figures below come from development run ``r26-eco`` on a
+rebuild of release 1.3 whose sign-off figures equal those of run
+``r25-release``.
+
+The change and the way it is built are listed below.
+
+- The RTL, model, test-case and bench changes are the patches in ``eco/``,
+  which ``make eco_src`` applies to a copy in ``build/eco/src``. The bench's
+  ``stride`` case, played by ``+test=edges``, holds a stride one step below
+  the width, equal to it, bits 11 to 15 set one at a time, ``OUT_SIZE``
+  written after ``DST_STRIDE``, frame starts right after either write, and the
+  rule broken beside the ``DST_BASE`` and ``PART_ENABLE`` rules. A faulty
+  ``OUT_SIZE`` over a short stride sets bit 5 alone.
+  ``make eco_mutants`` kills 16 of 16 mutants of the new logic.
+- ``eco/stride_rule.spares`` maps the term onto 29 spare cells of eight
+  groups within 150 um, and ``flow/dwe_top/eco`` rewires them on the 1.3 top's
+  final database, routes the 72 nets whose pins change on Metal1 to Metal4
+  with every other wire fixed, fills, extracts and streams (``make eco``). No
+  cell is added, removed, moved or resized.
+- ``signoff/dwe_top_eco.toml`` signs the ECO top with the top's limits, a
+  ``[frozen]`` table that keeps the base layers, placement, clock tree, ports,
+  pins, pin order, outline, Metal5, TopMetal1, TopMetal2 and their vias, and
+  goals of no changed cell and at most 72 rerouted nets, set before the first
+  sign-off run.
+
+The spare cells used are in the following table, by master, with the groups
+that gave them. The group of each cell is listed in the record of run
+``r26-eco``, and the ECO top's spare list gives the net that each used spare
+drives.
+
+===================  ====  ==============================================
+Master               Used  Groups
+===================  ====  ==============================================
+``sg13g2_xnor2_1``   9     012, 019 (2), 025 (2), 026, 039, 044 (2)
+``sg13g2_mux2_1``    6     012, 019, 025, 026, 039, 044
+``sg13g2_nor2_1``    6     018, 019, 025, 026, 039, 044
+``sg13g2_nand2_1``   3     013, 026, 039
+``sg13g2_o21ai_1``   2     019, 044
+``sg13g2_inv_2``     2     013, 026
+``sg13g2_a21oi_1``   1     019
+===================  ====  ==============================================
+
+The GDS of the ECO top differs from that of the 1.3 top on seven layers
+(``make mask_list``): Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4.
+These are the layers that section 3 of the plan allowed, and the masks of a
+1.3.1 metal revision. The 1.3 top and the ECO top compare as in the following
+table.
+
+==========================================  =================  =================
+Figure                                      Release 1.3        1.3.1, ``r26-eco``
+==========================================  =================  =================
+Top setup slack, func, slow                 +0.150 ns          +0.107 ns
+Top hold slack, fast                        +0.071 ns          +0.072 ns
+Top hold slack, slow                        +0.252 ns          +0.252 ns
+Top cells placed                            19,095             19,095
+Top cell area                               328,962 um2        328,962 um2
+Cells added / removed / moved / resized     n/a                0 / 0 / 0 / 0
+Nets rerouted                               n/a                72 (goal 72)
+Wire length                                 1,202,868 um       1,210,572 um
+Vias                                        128,597            128,831
+Leakage, typical                            4.63 uW            4.63 uW
+Top power with four partitions, typical     183.49 mW          183.50 mW
+==========================================  =================  =================
+
+Release 1.3 is run ``r25-release``, whose figures the rebuild of run
+``r26-eco`` gave again. Power is at the typical corner on the bench's
+workload. The worst setup path of the ECO top is the new term, from
+``u_decoder.tile_column_register[6]`` through the stride compare and
+``_10655_`` to ``dst_base[24]``, at +0.107 ns (``make worst_paths``). Its
+worst hold path is that of release 1.3, from ``cmd_tdata[26]`` to
+``u_decoder.input_word[26]``. The development sign-off run of the ECO top, without
+``--release``, passed 31 checks and failed only ``record``, because
+``runs/signoff.csv`` still held the figures of the release 1.2 ECO top (cell
+area 317,827 um2). A release run writes that record first.
