@@ -408,3 +408,37 @@ worst_paths: $(foreach session,$(WORST_SESSIONS),$(WORST)/$(session)/summary.txt
 	$(MEASURE_PYTHON) measure/worst_paths.py \
 	  $(foreach session,$(WORST_SESSIONS),--session $(WORST)/$(session)) \
 	  --signoff dwe_part=$(MEASURE_PART_SIGNOFF) --signoff dwe_top=$(MEASURE_TOP_SIGNOFF) --out $(MEASURE_BUILD)/worst_paths.txt
+
+# ---- path correlation ------------------------------------------------------
+# One setup path of the shipped top timed three times on the same database,
+# view and SDC: from the flow's own extraction, from the sign-off run's, and
+# from the flow's with the sign-off run's capacitance unit. The default path
+# is the 1.3.1 ECO's new term. Not part of make measure: a study, run by hand.
+CORRELATION       := $(MEASURE_BUILD)/path_correlation
+CORRELATION_FROM  ?= u_decoder.tile_column_register[6]$$_DFFE_PN0P_
+CORRELATION_TO    ?= dst_base[24]$$_DFFE_PN0P_/D
+CORRELATION_SPEF  := $(MEASURE_TOP_SIGNOFF)/parasitics/$(VIEWS_SPEF_slow)
+
+# $(1) session, $(2) SPEF
+define correlation_session
+	@rm -rf $(CORRELATION)/$(1) && mkdir -p $(CORRELATION)/$(1)
+	@echo "path correlation $(1): $(2)"
+	@PATHS_CORNER=slow PATHS_OUT=$(CORRELATION)/$(1) PATHS_ODB=$(MEASURE_TOP_ODB) \
+	  PATHS_VIEW=$(MEASURE_PART_VIEWS)/dwe_part_slow.lib PATHS_SPEF=$(2) PATHS_SDC=constraints/dwe_top.func.sdc \
+	  PATHS_FROM='$(CORRELATION_FROM)' PATHS_TO='$(CORRELATION_TO)' \
+	  $(OPENROAD) -no_init -no_splash -threads $(MEASURE_THREADS) -exit measure/path_correlation.tcl \
+	  > $(CORRELATION)/$(1)/session.log 2>&1 || { tail -20 $(CORRELATION)/$(1)/session.log; exit 1; }
+endef
+
+.PHONY: path_correlation
+path_correlation:
+	$(call require,measure/path_correlation.tcl $(MEASURE_TOP_ODB) $(MEASURE_TOP_SPEF_slow) $(CORRELATION_SPEF) \
+	  $(MEASURE_PART_VIEWS)/dwe_part_slow.lib $(MEASURE_TOP_SIGNOFF)/timing/func/slow_1p08V_125C/setup.rpt)
+	@mkdir -p $(CORRELATION)
+	@sed "s/^\*C_UNIT .*/$$(grep -m1 '^\*C_UNIT' $(CORRELATION_SPEF))/" $(MEASURE_TOP_SPEF_slow) > $(CORRELATION)/flow_scaled.spef
+	$(call correlation_session,flow,$(MEASURE_TOP_SPEF_slow))
+	$(call correlation_session,signoff,$(CORRELATION_SPEF))
+	$(call correlation_session,scaled,$(CORRELATION)/flow_scaled.spef)
+	$(MEASURE_PYTHON) measure/path_correlation.py --flow $(CORRELATION)/flow --signoff $(CORRELATION)/signoff \
+	  --scaled $(CORRELATION)/scaled --flow-spef $(MEASURE_TOP_SPEF_slow) --signoff-spef $(CORRELATION_SPEF) \
+	  --sdc constraints/dwe_top.func.sdc --reference $(MEASURE_TOP_SIGNOFF)/timing/func/slow_1p08V_125C/setup.rpt --out $(MEASURE_BUILD)/path_correlation.txt

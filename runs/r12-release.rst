@@ -92,7 +92,7 @@ the return queue (``credits != 3'd0`` stuck at 1, ``pick_forward`` and
 of run ``r11-closure``, and the inverted ``rst_n`` on the filter gate's enable.
 The first three change credit stalls and the order in which the words of two
 copies are merged, which the top's output stage hides at its ports. No test was
-added in this session.
+added in run ``r12-release``.
 
 The top's release run passed 30 checks, DRC (1,033 s) and LVS among them,
 and failed only on levels, which reads the partition's release run::

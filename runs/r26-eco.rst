@@ -15,8 +15,8 @@ stride rule (interface specification, sections 3 and 4.5) built from the spare
 cells of release 1.3. Every stage started from the final databases of release
 1.3, at four flow threads. The earlier trials used a copy of the
 ``build/`` folder of run ``r25-release``. The last ones used a rebuild with
-``make`` from this session's checkout, whose inputs to both levels are those
-of commit ``19cc420``, and whose sign-off runs gave the figures of
+``make`` of commit ``faef300``, whose inputs to both levels are those of
+commit ``19cc420``, and whose sign-off runs gave the figures of
 ``r25-release`` again (partition +0.319 / +0.055 ns, top hold +0.071 ns,
 31 checks passed at the top, 30 at the partition, under ``--release``).
 
@@ -97,20 +97,21 @@ were committed in ``1801456`` before any ECO sign-off run.
 4 Review of the plan
 ====================
 
-The plan was read by a helper session with no part in it, which worked the
-cases of the issue through the cone. It found the cone's function equal to
-the patched RTL term over all 2^21 values of its inputs (12 stride bits, 7
-width bits and the two fault bits), the moved and kept loads of
-``register_faults[4]`` right, and the bench's cases judged alike by model and
-cone. Its serious finding was that the plan's slack came from global route
-without the 1.3 extraction, with the decoder's clock 0.65 ns early (1.677
-against 2.330 ns), and that the chain to ``_10655_`` kept only about 0.8 ns
-when worked by hand (design review, finding R20). Its minor findings were
-long wires with slow slews, the specification's wording on a faulty
-``OUT_SIZE`` (since fixed), and a bench that never set stride bits 12 to 14
-(finding R21, closed by run ``r26-eco-bench`` below). Its notes were kept in
-the build folder and did not survive the session's restart, so only this
-summary remains.
+The plan had a separate reading, made apart from its writing by a reader
+who had no part in it, with the plan, the patched RTL term and the bench as
+its only input. The reading worked the cases of the issue through the cone.
+It found the cone's function equal to the patched RTL term over all 2^21
+values of its inputs (12 stride bits, 7 width bits and the two fault bits),
+the moved and kept loads of ``register_faults[4]`` right, and the bench's
+cases judged alike by model and cone. Its serious finding was that the plan's
+slack came from global route without the 1.3 extraction, with the decoder's
+clock 0.65 ns early (1.677 against 2.330 ns), and that the chain to
+``_10655_`` kept only about 0.8 ns when worked by hand (design review,
+finding R20). Its minor findings were long wires with slow slews, the
+specification's wording on a faulty ``OUT_SIZE`` (since fixed), and a bench
+that never set stride bits 12 to 14 (finding R21, closed by run
+``r26-eco-bench`` below). The reading's own notes were not kept; this summary
+is all that remains of it.
 
 5 Bench
 =======
@@ -245,10 +246,10 @@ of run ``r25-release``).
 8 Not run
 =========
 
-No release run of the ECO was made in this session: a clean release run
-takes about two and a half hours, and the route that it needs was found too
-late for one to end within the session. The stride ECO's sign-off under
-``--release``, its record step, the generated hand-off notes and pictures and
-``make handoff`` on the ECO top are therefore open, and release 1.3 stays the
-release. The hold rounds of ``metal_route.py`` did not run with the present
+Run ``r26-eco`` holds no release run of the ECO: a clean release run takes
+about two and a half hours, and the route that it needs was found too late in
+the run for one to end before its records were committed. The stride ECO's
+sign-off under ``--release``, its record step, the generated hand-off notes
+and pictures and ``make handoff`` on the ECO top were left to the release run
+``r27-release``. The hold rounds of ``metal_route.py`` did not run with the present
 layer range, since round 1 moved nothing.
