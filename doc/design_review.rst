@@ -18,8 +18,9 @@ figures of the specification, R11 from a global-route probe, R16 from the
 mutant survivors of run r11-closure and R17 from a reading of the signed mesh
 format of release 1.2 before its RTL was written, R18 from a fix worked
 through the spare plan of release 1.3, R19 from the metal-only fix of
-release 1.3.1, and R20 and R21 from a reading of that fix's plan by a session
-that had no part in it. Every fix is in the plan and
+release 1.3.1, R20 and R21 from a separate reading of that fix's plan, made
+apart from its writing, and R22 from the correlation of the ECO's estimate
+with sign-off in run r27-release. Every fix is in the plan and
 in the Alfreton-DWE specification and interface specification.
 
 1 Findings
@@ -168,6 +169,20 @@ R21    minor     The bench's stride case set DST_STRIDE bits 11  The stride case
                  and 15 but never bits 12 to 14, so a compare    exactly one of bits 12, 13 and 14 set, each    ``make eco_mutants``: 16 of 16 stride
                  that left out stored stride bits 8 to 10        accepted, and four mutants drop those bits     mutants killed, 12 of 16 before (run
                  passed every bench run.                         from the compare.                              ``r26-eco``)
+R22    minor     The ECO's own estimates of the new term         No flow change in release 1.3.1. The next      ``make path_correlation`` and the
+                 (``tile_column_register[6]`` to                 base revision's ECO stages, and the final      global-route session of the study in
+                 ``dst_base[24]``) were far above sign-off's     stages of both levels, read their slow and     run ``r27-release``
+                 +0.107 ns: +0.572 ns from the ECO's             fast extraction with sign-off's capacitance
+                 extraction and +0.893 ns at global route. The   factors of 1.12 and 0.88. At global route
+                 extraction is sign-off's own, but sign-off      the ECO annotates every net that it does not
+                 reads its capacitance 1.12 times larger at      touch, the clock tree's included, from the
+                 slow, which slows every stage of the path by    start database's extraction and estimates
+                 0.465 ns in all. The global-route estimate      only the patch's nets. Read with the factor,
+                 gives every net that the patch leaves alone,    the flow's extraction gives sign-off's slack
+                 the clock tree's included, no wire: it took     on the path to 0.1 ps.
+                 the launch clock 0.734 ns early and the
+                 unchanged half of the path 1.87 ns fast, and
+                 the new nets 1.12 ns slow.
 =====  ========  ==============================================  =============================================  ==========================================
 
 2 Checked and found to hold

@@ -507,36 +507,43 @@ wire has to move for it.
 11 State of the block
 =====================
 
-Release run ``r25-release`` is a ``make signoff`` from a clean clone of commit
-``19cc420`` (release 1.3) with an empty ``build/``. It built both levels
-from the RTL, signed them off, ran the project's simulations, measurements,
-spare reach, views check and partition power, wrote the generated hand-off
-notes and pictures and collected the hand-off folder. Every step passed. The
-figures that concern the SoC are in the following table, against the
-specification's limits.
+Release run ``r27-release`` is a ``make signoff`` from a clean clone of commit
+``6095055`` (release 1.3.1) with an empty ``build/``. It built both levels of
+release 1.3 from the RTL and signed them off, built the metal-only ECO of
+release 1.3.1 on the 1.3 top and signed it off, ran the project's
+simulations, measurements, spare reach, mask list, views check and partition
+power on the ECO top, wrote the generated hand-off notes and pictures and
+collected the hand-off folder. Every step passed. The figures that concern
+the SoC are in the following table, against the specification's limits. The
+top's figures are those of the ECO top; the 1.3 top's, where they differ,
+are in brackets (its flat timing and tap spread measured on that run's
+folders after the run).
 
-=====================================  =====================================  =========
-Figure                                 Run ``r25-release``                    Limit
-=====================================  =====================================  =========
-sign-off setup, ``dwe_top``            +0.150 ns (func, slow)                 0 ns
-sign-off hold, ``dwe_top``             +0.071 ns (fast)                       0 ns
-sign-off setup and hold, ``dwe_part``  +0.319 ns (slow), +0.055 ns (fast)     0 ns
-flat setup, both levels                +0.252 ns (func, slow)                 0 ns
-flat hold, both levels                 +0.237 ns (slow), +0.090 ns (fast)     0 ns
-insertion delay, slow / fast           2.466 / 1.158 ns                       5.1 ns
-skew, slow / fast                      0.231 / 0.179 ns                       0.7 ns
-tap spread, slow / fast                0 / 1 ps                               100 ps
-hold buffers, share of cell area       3.10% (partition), 1.12% (top)         below 10%
-static IR drop, both levels added      0.307% (VSS)                           3%
-power, typical, four partitions        183.49 mW                              none
-spare groups, partition / top          54 / 60, worst reach 134.8 / 133.2 um  150 um
-DRC and LVS                            clean at both levels                   no waiver
-=====================================  =====================================  =========
+=====================================  ==========================================  =========
+Figure                                 Run ``r27-release``                         Limit
+=====================================  ==========================================  =========
+sign-off setup, ``dwe_top``            +0.107 ns (func, slow; 1.3: +0.150 ns)      0 ns
+sign-off hold, ``dwe_top``             +0.072 ns (fast; 1.3: +0.071 ns)            0 ns
+sign-off setup and hold, ``dwe_part``  +0.319 ns (slow), +0.055 ns (fast)          0 ns
+flat setup, both levels                +0.246 ns (func, slow; 1.3: +0.252 ns)      0 ns
+flat hold, both levels                 +0.237 ns (slow), +0.090 ns (fast)          0 ns
+insertion delay, slow / fast           2.466 / 1.158 ns                            5.1 ns
+skew, slow / fast                      0.231 / 0.179 ns                            0.7 ns
+tap spread, slow / fast                1 / 1 ps (1.3: 0 / 1 ps)                    100 ps
+hold buffers, share of cell area       3.10% (partition), 1.12% (top)              below 10%
+static IR drop, both levels added      0.307% (VSS)                                3%
+power, typical, four partitions        183.50 mW (1.3: 183.49 mW)                  none
+spare groups, partition / top          54 / 60, worst reach 134.8 / 133.2 um       150 um
+                                       (1.3 top); 29 top spares used
+DRC and LVS                            clean at both levels and on the ECO top     no waiver
+=====================================  ==========================================  =========
 
 Sections 1 to 8 give figures of earlier runs where they are so marked. The
 hand-off notes, views and spare lists in the hand-off folder are those of run
-``r25-release``, and they supersede those figures where the two differ.
+``r27-release``, and they supersede those figures where the two differ.
 
+Release 1.3 was signed off by run ``r25-release`` from commit ``19cc420``,
+and stays buildable from that commit.
 Release 1.2 was signed off by run ``r20-release`` from commit ``b1def25``, as
 a functional ECO of the top alone on release 1.1.1.
 Release 1.1.1 was signed off by run ``r18-release`` from commit ``2359337``,
@@ -550,8 +557,8 @@ commit ``2359337`` fixes.
 ================
 
 Release 1.3.1 adds one register rule and changes the metal layers alone. It
-is in development and not yet signed off by a release run, so the hand-off
-of release 1.3 stays the one to integrate. A frame start whose
+is signed off by release run ``r27-release`` from commit ``6095055``, and its
+hand-off is the one to integrate. A frame start whose
 ``DST_STRIDE`` is below the ``OUT_SIZE`` width (both in bytes) is refused
 with error 6 and bit 4 of the detail, beside any other broken rule, also when
 it follows the register's write in the next cycle (interface specification,
@@ -562,7 +569,7 @@ least as wide as the row on every release.
 
 The fix rewires 29 spare cells of the top and reroutes 72 nets. Its GDS
 differs from the 1.3 top on the layers in the following table, from
-``make mask_list`` on the development build of run ``r26-eco``. Every other
+``make mask_list`` in run ``r27-release``. Every other
 layer, Metal5, TopMetal1 and TopMetal2 with their vias included, is
 unchanged, as are the partitions, the abstract's pins and the outline, so no
 SoC wire and no base mask changes.
@@ -579,6 +586,7 @@ Via3               49/0         3,975,219         3,975,395
 Metal4             50/0         526,812           527,043
 =================  ===========  ================  ================
 
-The hand-off of a 1.3.1 release run adds ``dwe_top_mask_list.csv`` with
-these counts for every layer, and its top spare list marks the 29 used
-spares with the nets they drive.
+The hand-off of release 1.3.1 adds ``dwe_top_mask_list.csv`` with these
+counts for every layer, and its top spare list marks the 29 used spares with
+the nets they drive. The partitions' hand-off is that of release 1.3, rebuilt
+by the same run.

@@ -325,8 +325,8 @@ is tied. Total power moved by less than 1%, within the spread of a new
 placement and route.
 
 
-10 Release 1.3.1 (in development)
-=================================
+10 Release 1.3.1
+================
 
 Release 1.3.1 closes a gap in the register rules of releases up to 1.3 in the
 metal layers alone, with the spare cells of release 1.3. A frame whose
@@ -337,9 +337,13 @@ height x ``DST_STRIDE`` bytes of the frame. From release 1.3.1 on, such a
 frame start is refused with error 6 and bit 4 of the detail, beside any other
 broken rule (interface specification, sections 3 and 4.5). The base layers
 and the partitions of release 1.3 stay as they are, and ``make`` still
-rebuilds them. No release run of it has been made yet, so release 1.3 stays
-the release. The figures below come from development run ``r26-eco`` on a
-rebuild of release 1.3 whose sign-off figures equal those of run
+rebuilds them. Release 1.3.1 is commit ``6095055``, signed off by release run
+``r27-release``: a ``make signoff RELEASE_RUN=r27-release`` from a clean
+clone of that commit with an empty ``build/``, which rebuilt release 1.3,
+signed off ``dwe_part`` (30 checks passed) and the 1.3 top (31), built the
+ECO on the 1.3 top's final database and signed off the ECO top (32, with
+``[frozen]`` 13 of 13) under ``--release``, every script passing. The
+figures below come from that run. Its 1.3 figures equal those of run
 ``r25-release``.
 
 The change and the way it is built are listed below.
@@ -364,9 +368,8 @@ The change and the way it is built are listed below.
   sign-off run.
 
 The spare cells used are in the following table, by master, with the groups
-that gave them. The group of each cell is listed in the record of run
-``r26-eco``, and the ECO top's spare list gives the net that each used spare
-drives.
+that gave them (``make spares`` in run ``r27-release``). The ECO top's spare
+list in the hand-off gives the net that each used spare drives.
 
 ===================  ====  ==============================================
 Master               Used  Groups
@@ -380,14 +383,16 @@ Master               Used  Groups
 ``sg13g2_a21oi_1``   1     019
 ===================  ====  ==============================================
 
-The GDS of the ECO top differs from that of the 1.3 top on seven layers
-(``make mask_list``): Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4.
-These are the layers that section 3 of the plan allowed, and the masks of a
-1.3.1 metal revision. The 1.3 top and the ECO top compare as in the following
-table.
+The GDS of the ECO top differs from that of the 1.3 top on seven of 38
+layers (``make mask_list`` in run ``r27-release``): Metal1, Via1, Metal2,
+Via2, Metal3, Via3 and Metal4. ``signoff/dwe_top_eco.toml`` freezes the base
+layers, Metal5, Via4, TopVia1, TopMetal1, TopVia2 and TopMetal2, so the
+changed layers are all among those it leaves free, and they are the masks
+of a 1.3.1 metal revision. The 1.3 top and the ECO top compare as in the
+following table.
 
 ==========================================  =================  =================
-Figure                                      Release 1.3        1.3.1, ``r26-eco``
+Figure                                      Release 1.3        Release 1.3.1
 ==========================================  =================  =================
 Top setup slack, func, slow                 +0.150 ns          +0.107 ns
 Top hold slack, fast                        +0.071 ns          +0.072 ns
@@ -402,13 +407,12 @@ Leakage, typical                            4.63 uW            4.63 uW
 Top power with four partitions, typical     183.49 mW          183.50 mW
 ==========================================  =================  =================
 
-Release 1.3 is run ``r25-release``, whose figures the rebuild of run
-``r26-eco`` gave again. Power is at the typical corner on the bench's
-workload. The worst setup path of the ECO top is the new term, from
-``u_decoder.tile_column_register[6]`` through the stride compare and
-``_10655_`` to ``dst_base[24]``, at +0.107 ns (``make worst_paths``). Its
-worst hold path is that of release 1.3, from ``cmd_tdata[26]`` to
-``u_decoder.input_word[26]``. The development sign-off run of the ECO top, without
-``--release``, passed 31 checks and failed only ``record``, because
-``runs/signoff.csv`` still held the figures of the release 1.2 ECO top (cell
-area 317,827 um2). A release run writes that record first.
+Both columns come from run ``r27-release``, the 1.3 column from its sign-off
+of the 1.3 top, which gave the figures of run ``r25-release`` again. Power is
+at the typical corner on the bench's workload. The worst setup path of the
+ECO top is the new term, from ``u_decoder.tile_column_register[6]`` through
+the stride compare and ``_10655_`` to ``dst_base[24]``, at +0.107 ns
+(``make worst_paths``). Its worst hold path is that of release 1.3, from
+``cmd_tdata[26]`` to ``u_decoder.input_word[26]``. The flow's own extraction
+read +0.572 ns on the new term; the record of run ``r27-release`` follows the
+difference stage by stage (design review, finding R22).

@@ -57,9 +57,14 @@ Run                      Level     Stage        WNS (ns)      TNS (ns)  Hold (ns
 ``r25-release``          dwe_top   GDS          +0.150        0.00      +0.071       0         0            328,962 um2 of cells
 ``r26-eco-bench``        ECO top   RTL bench    n/a           n/a       n/a          n/a       n/a          16 of 16 stride mutants
 ``r26-eco``              ECO top   GDS          +0.107        0.00      +0.072       0         0            development, no cell changed
+``r27-mutants``          ECO top   RTL bench    n/a           n/a       n/a          n/a       n/a          18 of 18 and 16 of 16 mutants
+``r27-release``          dwe_part  GDS          +0.319        0.00      +0.055       0         0            301,176 um2 of cells
+``r27-release``          dwe_top   GDS          +0.150        0.00      +0.071       0         0            328,962 um2 of cells
+``r27-release``          ECO top   GDS          +0.107        0.00      +0.072       0         0            328,962 um2, no cell changed
 =======================  ========  ===========  ============  ========  ===========  ========  ===========  ==========================
 
 Each run has a record beside this file under the run's name, and run
 ``r13-release`` is recorded with ``r12-release``, run ``r16-release`` with
 ``r15-release``, run ``r17-release`` with ``r18-release``, run ``r24-release`` with
-``r23-release`` and run ``r26-eco-bench`` with ``r26-eco``.
+``r23-release``, run ``r26-eco-bench`` with ``r26-eco`` and run ``r27-mutants``
+with ``r27-release``.

@@ -34,16 +34,16 @@ dwe_top_eco,bench_cycles,21177
 dwe_top_eco,bench_narrow_samples_per_kcycle,1930
 dwe_top_eco,bench_peak_samples_per_kcycle,1937
 dwe_top_eco,bench_samples_per_kcycle,1946
-dwe_top_eco,cell_area_um2,317827
+dwe_top_eco,cell_area_um2,328962
 dwe_top_eco,core_area_um2,6.41551e+06
 dwe_top_eco,die_area_um2,6.4157e+06
 dwe_top_eco,excepted_endpoints,30
 dwe_top_eco,exceptions,6
-dwe_top_eco,hold_slack_ns,0.079143
+dwe_top_eco,hold_slack_ns,0.071512
 dwe_top_eco,max_delays_ns,4
 dwe_top_eco,period_ns,8.51
-dwe_top_eco,power_mw,184.566
+dwe_top_eco,power_mw,183.5
 dwe_top_eco,setup_slack_ns,0
-dwe_top_eco,synth_cells,13201
+dwe_top_eco,synth_cells,13198
 dwe_top_eco,timed_endpoints,18334
-dwe_top_eco,wire_length_um,1.2022e+06
+dwe_top_eco,wire_length_um,1.21057e+06
