@@ -164,9 +164,9 @@ clean_part:
 
 # ---- checks run in CI ------------------------------------------------------
 SIGNOFF ?= signoff
-.PHONY: check check_model check_function check_early eco_mutants
+.PHONY: check check_model check_function check_early hand_mutants
 
-check: check_model check_function check_eco eco_mutants check_floorplan top_check_floorplan check_spares \
+check: check_model check_function check_eco hand_mutants check_floorplan top_check_floorplan check_spares \
   check_gds_layers check_early
 	@echo "check: every step passed"
 
@@ -178,16 +178,16 @@ check_function:
 	$(SIGNOFF) run signoff/dwe_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_dwe_top
 
 # The sign-off command's mutant sample of the top holds no mutant of the
-# mesh-format logic, so these hand mutants are applied to scratch copies of
-# rtl/ and every one must fail the top's bench while the unmutated copy passes.
-# The destination stride rule has its own hand mutants, run the same way on
-# the patched copy and its bench while eco/ holds patches.
+# mesh-format logic or of the destination stride rule, so these hand mutants
+# are applied to scratch copies of rtl/ and every one must fail the top's
+# bench while the unmutated copy passes. While eco/ holds patches, they run on
+# the patched copy and its bench.
 ifneq ($(ECO_PATCHES),)
-eco_mutants: eco_src
+hand_mutants: eco_src
 	@$(PYTHON) tests/mutants/mesh_format.py --jobs $(THREADS)
 	@$(PYTHON) tests/mutants/stride_rule.py --design designs/dwe_top_eco.json --jobs $(THREADS)
 else
-eco_mutants:
+hand_mutants:
 	@$(PYTHON) tests/mutants/mesh_format.py --jobs $(THREADS)
 	@$(PYTHON) tests/mutants/stride_rule.py --design designs/dwe_top.json --jobs $(THREADS)
 endif

@@ -175,9 +175,11 @@ breaks its rule (in width or in height) sets bit 5 alone. A
 frame start that breaks the stride rule is refused with error 6, with bit 4 set
 in the detail beside the bits of any other broken rule (section 4.5).
 
-Releases up to 1.3 accept a frame whose ``DST_STRIDE`` is shorter than its
-width. Its rows then overlap, and its last row is written up to (width -
-stride) bytes beyond the height x stride bytes from ``DST_BASE``.
+Release 1.3.1 adds the rule in the metal layers of release 1.3, and from
+release 1.4 on it is part of the base layers. Releases up to 1.3 accept a
+frame whose ``DST_STRIDE`` is shorter than its width. Its rows then overlap,
+and its last row is written up to (width - stride) bytes beyond the height x
+stride bytes from ``DST_BASE``.
 
 4 Command and status packets
 ============================
@@ -274,7 +276,8 @@ Code  Case                       Outcome                                        
 
 Releases up to 1.3 accept a frame start whose ``DST_STRIDE`` is below the
 ``OUT_SIZE`` width, and then write beyond the frame's buffer (section 3).
-Release 1.3.1 refuses it with error 6 and bit 4.
+Release 1.3.1 (a metal fix) and every release from 1.4 on refuse it with
+error 6 and bit 4.
 
 A read response other than OKAY does not stop a frame. The beat is used as
 data and counted. A write response other than OKAY is counted. Both counts are

@@ -129,6 +129,10 @@ def broken_rules(registers):
     height = registers[OUT_SIZE] >> 16
     if width % 16 or height % 16 or not (16 <= width <= 1280 and 16 <= height <= 4096):
         broken |= 1 << OUT_SIZE
+    elif registers[DST_STRIDE] < width:
+        # Rows would overlap. An OUT_SIZE that breaks its own rule gives no
+        # width, so the stride is then judged by its own rule alone.
+        broken |= 1 << DST_STRIDE
 
     if registers[PART_ENABLE] == 0:
         broken |= 1 << PART_ENABLE

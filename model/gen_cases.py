@@ -392,8 +392,115 @@ def narrow_case():
     return case
 
 
+def stride_case():
+    # Frame starts marked "at once" follow the value word of their write with
+    # no other word between them, while no frame is running, and the bench
+    # requires them to be accepted by the cycle after the register's write.
+    # Most would be judged the other way from the register's old value. A
+    # refused frame start behind a running frame is held until its frame done,
+    # so that the next one meets an idle engine.
+    case = Case("stride", 0x5791DE)
+    case.plane(0x00000, 96, 96, 48)
+    mesh_16 = mapped_mesh(64, 16, affine(1.1, 0.1, 6.0, -0.05, 1.05, 8.0))
+    mesh_32 = mapped_mesh(64, 32, affine(1.0, -0.15, 12.5, 0.1, 0.95, 5.25))
+    mesh_48 = mapped_mesh(48, 16, affine(1.3, 0.0, 9.75, 0.0, 1.2, 14.0))
+
+    # one step below the width, OUT_SIZE written last, at once
+    case.register(model.SRC_BASE, 0x00000)
+    case.register(model.SRC_STRIDE, 96)
+    case.register(model.SRC_SIZE, 96 | (48 << 16))
+    case.register(model.DST_BASE, 0x10000)
+    case.register(model.DST_STRIDE, 48)
+    case.register(model.OUT_SIZE, 64 | (16 << 16))
+    case.frame_start()
+
+    # frame 0: stride equal to the width after a later write, at once
+    case.register(model.DST_STRIDE, 64)
+    case.frame_start()
+    case.mesh(mesh_16)
+
+    # widest OUT_SIZE, one step below, DST_STRIDE written last. The width's
+    # low 10 bits alone (256) would pass it.
+    case.register(model.OUT_SIZE, 1280 | (16 << 16))
+    case.register(model.DST_STRIDE, 1264)
+    case.frame_start()
+
+    # frame 1: bit 15 set, whose low 15 bits are below the width
+    case.register(model.DST_BASE, 0x80000)
+    case.register(model.OUT_SIZE, 64 | (16 << 16))
+    case.register(model.DST_STRIDE, 0x8020)
+    case.frame_start()
+    case.mesh(mesh_16)
+
+    # with an unaligned DST_BASE, and bits above the 16 of DST_STRIDE dropped
+    case.register(model.DST_BASE, 0x30008)
+    case.register(model.DST_STRIDE, 0x10030)
+    case.frame_start()
+
+    # frame 2: OUT_SIZE narrowed to the stride, at once
+    case.register(model.DST_BASE, 0x30000)
+    case.register(model.OUT_SIZE, 48 | (16 << 16))
+    case.frame_start()
+    case.mesh(mesh_48)
+
+    # OUT_SIZE breaks its own rule over a short stride
+    case.register(model.OUT_SIZE, 1296 | (16 << 16))
+    case.frame_start()
+    case.register(model.OUT_SIZE, 64 | (8 << 16))
+    case.frame_start()
+    case.register(model.OUT_SIZE, 72 | (16 << 16))
+    case.frame_start()
+
+    # frame 3: bit 11 set, whose low 11 bits are below the width, at once
+    case.register(model.DST_BASE, 0x40000)
+    case.register(model.OUT_SIZE, 64 | (32 << 16))
+    case.register(model.DST_STRIDE, 0x0810)
+    case.frame_start()
+    case.mesh(mesh_32)
+
+    # with PART_ENABLE at 0
+    case.register(model.DST_STRIDE, 48)
+    case.register(model.PART_ENABLE, 0)
+    case.frame_start()
+
+    # stride shortened, then OUT_SIZE widened, each at once from a valid pair
+    case.register(model.PART_ENABLE, 0xF)
+    case.register(model.DST_STRIDE, 64)
+    case.register(model.DST_STRIDE, 48)
+    case.frame_start()
+    case.register(model.OUT_SIZE, 48 | (16 << 16))
+    case.register(model.OUT_SIZE, 64 | (16 << 16))
+    case.frame_start()
+
+    # frame 4: one step above the width, at once
+    case.register(model.DST_BASE, 0x50000)
+    case.register(model.DST_STRIDE, 80)
+    case.frame_start()
+    case.mesh(mesh_16)
+
+    # frames 5 to 7: bit 12, 13 or 14 set alone, with the low bits below the
+    # width. No free span of the bench memory holds frame 7's 16 rows, so they
+    # are placed between the rows of frame 1 and no word is written twice.
+    case.register(model.DST_BASE, 0x20000)
+    case.register(model.DST_STRIDE, 0x1030)
+    case.frame_start()
+    case.mesh(mesh_16)
+
+    case.register(model.DST_BASE, 0x60000)
+    case.register(model.DST_STRIDE, 0x2030)
+    case.frame_start()
+    case.mesh(mesh_16)
+
+    case.register(model.DST_BASE, 0x80400)
+    case.register(model.DST_STRIDE, 0x4030)
+    case.frame_start()
+    case.mesh(mesh_16)
+    return case
+
+
 CASES = (identity_case, workload_case, banded_case, edges_case, commands_case, small_case, narrow_case,
-         fisheye_signed_case, fisheye_unsigned_case)
+         fisheye_signed_case, fisheye_unsigned_case, stride_case)
+SIZE_REGISTERS = (model.DST_STRIDE, model.OUT_SIZE)
 NARROW_SHAPES = {(16, 48), (12, 64)}
 
 
@@ -430,13 +537,36 @@ def window_words(case, words):
     return placed
 
 
+def stream_packets(stream):
+    packet = []
+    for last, word in stream:
+        packet.append(word)
+        if last:
+            yield packet
+            packet = []
+
+
+def is_size_write(packet):
+    return (len(packet) == 2 and packet[0] >> 24 == model.PACKET_REGISTER_WRITE
+            and packet[0] & 0xFF in SIZE_REGISTERS)
+
+
 def write_case(case):
     initial = bytes(case.memory)
     loaded = {address: int.from_bytes(initial[8 * address:8 * address + 8], "little")
               for address in case.loaded_words}
 
+    # Frame starts right behind a DST_STRIDE or OUT_SIZE write, counted where
+    # no frame can be running, must be accepted by the cycle after the write.
     engine = model.Engine(bytearray(initial), COEF_BITS)
-    engine.run(case.commands)
+    prompt_starts = 0
+    previous = []
+    for packet in stream_packets(case.commands):
+        if packet == model.frame_start_packet() and is_size_write(previous) and engine.frame is None:
+            prompt_starts += 1
+        engine.packet(packet)
+        previous = packet
+    engine.finish()
     frames = engine.frames
 
     folder = os.path.join(CASES_FOLDER, case.name)
@@ -450,6 +580,7 @@ def write_case(case):
         f"{len(frames):08X}",
         f"{first.output_width * first.output_height:08X}",
         f"{case.window:08X}",
+        f"{prompt_starts:08X}",
     ])
     return engine
 

@@ -279,6 +279,89 @@ check("signed frame output", engine.frames[0].tiles[0].words[:4],
 
 
 # -----------------------------------------------------------------------------
+# Destination stride against the output width
+# -----------------------------------------------------------------------------
+
+def rule_registers(destination_base=0x10000, destination_stride=64, output_size=64 | (16 << 16), part_enable=0xF):
+    return [0, 96, 96 | (48 << 16), destination_base, destination_stride, output_size, part_enable, 0]
+
+
+for stride, size, broken, label in (
+        (48, 64 | (16 << 16), 0x10, "one step below"),
+        (64, 64 | (16 << 16), 0x00, "equal"),
+        (80, 64 | (16 << 16), 0x00, "one step above"),
+        (1264, 1280 | (16 << 16), 0x10, "one step below 1280"),
+        (1280, 1280 | (16 << 16), 0x00, "equal 1280"),
+        (0x0810, 64 | (16 << 16), 0x00, "bit 11 set"),
+        (0x1030, 64 | (16 << 16), 0x00, "bit 12 set"),
+        (0x2030, 64 | (16 << 16), 0x00, "bit 13 set"),
+        (0x4030, 64 | (16 << 16), 0x00, "bit 14 set"),
+        (0x8020, 64 | (16 << 16), 0x00, "bit 15 set"),
+        (0xFFF0, 1280 | (4096 << 16), 0x00, "largest stride"),
+        (40, 64 | (16 << 16), 0x10, "short and not a multiple of 16"),
+        (0, 64 | (16 << 16), 0x10, "zero"),
+        (48, 1296 | (16 << 16), 0x20, "width above 1280"),
+        (48, 72 | (16 << 16), 0x20, "width not a multiple of 16"),
+        (48, 64 | (8 << 16), 0x20, "height below 16"),
+        (48, 64 | (4112 << 16), 0x20, "height above 4096"),
+        (48, 0, 0x20, "OUT_SIZE zero")):
+    check(f"stride rule {label}", model.broken_rules(rule_registers(destination_stride=stride, output_size=size)),
+          broken)
+
+check("stride rule with DST_BASE", model.broken_rules(rule_registers(destination_base=0x10008, destination_stride=48)),
+      0x18)
+check("stride rule with PART_ENABLE", model.broken_rules(rule_registers(destination_stride=48, part_enable=0)), 0x50)
+check("reset registers", model.broken_rules(list(model.REGISTER_RESET)), 0x36)
+
+
+def frame_start_errors(*packets):
+    # A frame started in error waits for mesh rows that never come
+    engine = model.Engine(bytearray(1 << 16))
+    try:
+        engine.run(stream(*packets))
+    except ValueError as fault:
+        return str(fault)
+    return engine.errors, len(engine.status)
+
+
+base_registers = [
+    model.register_write_packet(model.SRC_STRIDE, 96),
+    model.register_write_packet(model.SRC_SIZE, 96 | (48 << 16)),
+    model.register_write_packet(model.DST_BASE, 0x8000),
+]
+
+# either write order, and bits above the register's 16 are dropped before the compare
+check("OUT_SIZE written last", frame_start_errors(
+    *base_registers,
+    model.register_write_packet(model.DST_STRIDE, 48),
+    model.register_write_packet(model.OUT_SIZE, 64 | (16 << 16)),
+    model.frame_start_packet(),
+), ([(6, 0x10)], 1))
+check("DST_STRIDE written last", frame_start_errors(
+    *base_registers,
+    model.register_write_packet(model.OUT_SIZE, 64 | (16 << 16)),
+    model.register_write_packet(model.DST_STRIDE, 0x10030),
+    model.frame_start_packet(),
+), ([(6, 0x10)], 1))
+
+# refused, then accepted after a later write, with the frame run to its end
+identity_mesh = [[(16 * 16 * m, 16 * 16 * n) for m in range(3)] for n in range(2)]
+engine = model.Engine(plane_memory(plane, 0x100, 64))
+engine.run(stream(
+    *frame_registers,
+    model.register_write_packet(model.DST_STRIDE, 16),
+    model.frame_start_packet(),
+    model.register_write_packet(model.DST_STRIDE, 32),
+    model.frame_start_packet(),
+    model.mesh_row_packet(identity_mesh[0]),
+    model.mesh_row_packet(identity_mesh[1]),
+))
+check("refused then accepted", engine.status, [(1, 0x82060010), (0, 0x81000000), (0, 0x00000002), (1, 0x00000000)])
+check("accepted frame rows", (engine.memory[0x8000:0x8010], engine.memory[0x8020:0x8030]),
+      (bytes(plane[0][0:16]), bytes(plane[1][0:16])))
+
+
+# -----------------------------------------------------------------------------
 # Result
 # -----------------------------------------------------------------------------
 

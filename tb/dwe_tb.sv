@@ -12,8 +12,14 @@ module dwe_tb;
   localparam logic [7:0]  FRAME_START   = 8'h03;
   localparam logic [7:0]  MESH_ROW      = 8'h02;
   localparam logic [7:0]  REGISTER      = 8'h01;
+  localparam logic [7:0]  DST_STRIDE    = 8'd4;
+  localparam logic [7:0]  OUT_SIZE      = 8'd5;
   localparam logic [7:0]  MESH_FORMAT   = 8'd7;
   localparam logic [7:0]  FRAME_DONE    = 8'h81;
+
+  // Runs start in the repository's root, and the ECO's cases are written
+  // again into its patched copy, not into tests/cases.
+  localparam string       CASE_FOLDER   = "build/eco/src/tests/cases/";
 
   // ==========================================================================
   // Clock, reset and design
@@ -127,6 +133,8 @@ module dwe_tb;
   int unsigned cmd_words     = 0;
   int unsigned format_writes = 0;
   logic        format_value  = 1'b0;
+  longint      size_written  = -3;
+  int unsigned prompt_starts = 0;
   logic        sts_in_packet = 1'b0;
   int unsigned sts_waiting   = 0;
   longint      window_start  = -1;
@@ -182,6 +190,8 @@ module dwe_tb;
     if (!rst_n) begin
       cmd_in_packet = 1'b0;
       format_writes = 0;
+      size_written  = -3;
+      prompt_starts = 0;
       sts_in_packet = 1'b0;
       sts_waiting   = 0;
       last_progress = cycle;
@@ -192,12 +202,16 @@ module dwe_tb;
           cmd_index = cmd_tdata[7:0];
           cmd_words = 0;
           if (cmd_type == FRAME_START && window_start < 0) window_start = cycle;
+          if (cmd_type == FRAME_START && cmd_tlast && cycle <= size_written + 1) prompt_starts++;
         end
         cmd_words++;
         if (cmd_type == REGISTER && cmd_index == MESH_FORMAT && cmd_words == 2 && cmd_tlast) begin
           format_writes++;
           format_value = cmd_tdata[0];
         end
+        // The register takes the value in the next cycle
+        if (cmd_type == REGISTER && (cmd_index == DST_STRIDE || cmd_index == OUT_SIZE) && cmd_words == 2 && cmd_tlast)
+          size_written = cycle + 1;
         cmd_in_packet = !cmd_tlast;
       end
       if (sts_tvalid && !sts_in_packet && sts_tdata[31:24] == FRAME_DONE && window_start >= 0 && window_end < 0)
@@ -236,7 +250,7 @@ module dwe_tb;
   // Steps
   // ==========================================================================
   task automatic prepare(input string name);
-    string folder = {"tests/cases/", name, "/"};
+    string folder = {CASE_FOLDER, name, "/"};
     u_command.load({folder, "command.hex"});
     u_status.load({folder, "status.hex"});
     u_memory.load({folder, "memory.hex"}, {folder, "expected.hex"});
@@ -397,6 +411,27 @@ module dwe_tb;
     run_to_end("fisheye_unsigned after a reset inside a signed frame");
   endtask
 
+  // The stride case needs a command stream without gaps. Params word 3
+  // counts the frame starts sent right behind a DST_STRIDE or OUT_SIZE write,
+  // and each must be accepted no later than the cycle after that register
+  // takes its value.
+  task automatic run_edges_test();
+    prepare("edges");
+    release_reset(8);
+    run_to_end("case edges");
+
+    next_quarter();
+    assert_reset("idle, before the stride case");
+    prepare("stride");
+    release_reset(4);
+    run_to_end("case stride");
+    if (!failed && prompt_starts < params[3])
+      stop($sformatf("stride: %0d of %0d frame starts accepted by the cycle after their DST_STRIDE or OUT_SIZE write",
+                     prompt_starts, params[3]));
+    if (!failed)
+      $display("stride: %0d frame starts accepted by the cycle after their DST_STRIDE or OUT_SIZE write", prompt_starts);
+  endtask
+
   // ==========================================================================
   // Test selection
   // ==========================================================================
@@ -483,6 +518,8 @@ module dwe_tb;
       run_reset_test();
     end else if (test_name == "signed") begin
       run_signed_test();
+    end else if (test_name == "edges") begin
+      run_edges_test();
     end else begin
       prepare(case_name);
       release_reset(8);

@@ -245,13 +245,13 @@ def main():
     try:
         design = read_design(arguments.design)
     except Failure as error:
-        print(f"eco_mutants: {error}")
-        print("eco_mutants: FAIL")
+        print(f"mesh_format: {error}")
+        print("mesh_format: FAIL")
         return 1
     unknown = [name for name in arguments.names if name not in {mutant.name for mutant in MUTANTS}]
     if unknown:
-        print(f"eco_mutants: unknown mutants {' '.join(unknown)}")
-        print("eco_mutants: FAIL")
+        print(f"mesh_format: unknown mutants {' '.join(unknown)}")
+        print("mesh_format: FAIL")
         return 1
     chosen = [mutant for mutant in MUTANTS if not arguments.names or mutant.name in arguments.names]
     os.makedirs(arguments.out, exist_ok=True)
@@ -270,8 +270,8 @@ def main():
             passed &= good
             killed += bool(mutant and good)
 
-    summary = f"eco_mutants: {killed} of {len(chosen)} mutants killed"
-    verdict = f"eco_mutants: {'PASS' if passed else 'FAIL'}"
+    summary = f"mesh_format: {killed} of {len(chosen)} mutants killed"
+    verdict = f"mesh_format: {'PASS' if passed else 'FAIL'}"
     with open(os.path.join(arguments.out, "results.txt"), "w") as stream:
         stream.write("\n".join(lines + [summary, verdict]) + "\n")
     print(summary)

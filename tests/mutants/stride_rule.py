@@ -14,7 +14,7 @@ from mesh_format import Failure, Mutant, build, judge
 
 # ---- mutants -----------------------------------------------------------------
 # Each one replaces one expression of the decoder's stride rule. The search
-# text must occur exactly once in the patched copy, else the check fails.
+# text must occur exactly once in the decoder, else the check fails.
 DECODER = "dwe_top_decoder.sv"
 
 SHORT   = "~register_faults[5] & (dst_stride_register <= {5'd0, tile_column_register})"
@@ -106,7 +106,7 @@ def read_design(path):
 
 # ---- mutant schema -------------------------------------------------------------
 # Every mutant is built into one copy of the RTL and chosen at run time with
-# +mutant=N (0 runs the design as patched), so two builds serve all mutants.
+# +mutant=N (0 runs the design unmutated), so two builds serve all mutants.
 # Each searched expression becomes a select between its replacements and
 # itself, and the select is declared after the module's port list.
 SELECT = "\n  int unsigned mutant_select = 0;\n  initial void'($value$plusargs(\"mutant=%d\", mutant_select));\n"
@@ -169,8 +169,8 @@ def check(design, out, binary, number, mutant):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hand mutants of the destination stride rule on the ECO bench")
-    parser.add_argument("--design", default="designs/dwe_top_eco.json")
+    parser = argparse.ArgumentParser(description="Hand mutants of the destination stride rule on the top's bench")
+    parser.add_argument("--design", default="designs/dwe_top.json")
     parser.add_argument("--out", default="build/mutants/stride_rule")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("names", nargs="*", help="mutants to run, every one if none")
