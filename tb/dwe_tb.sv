@@ -17,9 +17,8 @@ module dwe_tb;
   localparam logic [7:0]  MESH_FORMAT   = 8'd7;
   localparam logic [7:0]  FRAME_DONE    = 8'h81;
 
-  // Runs start in the repository's root, and the ECO's cases are written
-  // again into its patched copy, not into tests/cases.
-  localparam string       CASE_FOLDER   = "build/eco/src/tests/cases/";
+  // Runs start in the repository's root
+  localparam string       CASE_FOLDER   = "tests/cases/";
 
   // ==========================================================================
   // Clock, reset and design
