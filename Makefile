@@ -27,7 +27,7 @@ PART_RTL   ?= $(sort $(wildcard rtl/dwe_part*.sv)) rtl/dwe_sram_2p512x32.sv rtl/
 PART_FLOW  := flow/$(PART)
 PART_SDC   := constraints/$(PART).func.sdc
 PART_ENV   := DESIGN=$(PART) BUILD_DIR=$(PART_BUILD) SDC_FILE=$(PART_SDC) THREADS=$(THREADS)
-STAGE_LIB  := flow/common/load.tcl flow/common/stage.tcl flow/common/flow.py
+STAGE_LIB  := flow/common/load.tcl flow/common/stage.tcl flow/common/flow.py flow/common/buffer_chains.tcl
 TOOLS      := "$(shell $(YOSYS) -V)" "$(shell $(OPENROAD) -version 2>/dev/null | head -1)"
 
 # A stage's key holds a hash of its inputs and changes only with their
@@ -89,7 +89,7 @@ eco:       $(PART_BUILD)/5_3_eco.odb
 
 $(PART_BUILD)/5_3_eco.key: $(PART_BUILD)/5_route.odb FORCE
 	@$(STAMP) $@ $(TOOLS) $< $(PART_SDC) $(PART_FLOW)/config.tcl@kit,placement,routing,eco \
-	  $(PART_FLOW)/corridor.tcl $(PART_FLOW)/eco.tcl
+	  $(PART_FLOW)/corridor.tcl $(PART_FLOW)/eco.tcl flow/common/corner_timing.tcl
 
 $(PART_BUILD)/5_3_eco.odb: $(PART_BUILD)/5_3_eco.key
 	$(call run_stage,5_3_eco,for pass in 1 2; do for step in extract repair; do \
@@ -102,7 +102,7 @@ views:     $(PART_BUILD)/views/dwe_part_fast.lib
 
 $(PART_BUILD)/6_final.key: $(PART_BUILD)/5_3_eco.odb FORCE
 	@$(STAMP) $@ $(TOOLS) $< $(STAGE_LIB) $(PART_FLOW)/config.tcl@kit,routing $(PART_FLOW)/final.tcl \
-	  flow/common/abstract_slot.py
+	  flow/common/abstract_slot.py flow/common/corner_timing.tcl
 
 $(PART_BUILD)/6_final.odb: $(PART_BUILD)/6_final.key
 	$(call run_stage,6_final,$(PART_ENV) $(OPENROAD) -threads $(THREADS) -exit $(PART_FLOW)/final.tcl)

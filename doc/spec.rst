@@ -882,20 +882,54 @@ flop listed as a new clock-tree sink.
 --------------
 
 The groups are placed at each level's placement stage, after the scan chains
-are stitched and the port buffers are in, by a script that finds the logic
-from the placed cells and uses no coordinates. A logic cell is every placed
-standard cell except fill, decap, antenna, tie and spare cells. The script
-files the logic cells under a lattice of diamonds of Manhattan radius 120 um
-in the partition and 115 um in the top, which tile the plane as squares do
-after a turn of 45 degrees, and places one group at the logic cell nearest
-the centre of each diamond's cells, in three rows. It tries the lattice at 16
-shifts and keeps the one that needs the fewest groups. Logic cells that are
-still out of reach, beside a macro or at a port edge, get groups of their own,
-each at the cell that brings the most others into reach. The radius leaves
-30 to 35 um of the reach below for the size of a group (about 16 x 11 um) and
-for legalization. After the repairs at global route the script runs again at
-each level and adds groups only for cells farther than 135 um from every
-group, such as the buffers that repair places at the ends of the channels.
+are stitched, by a script that finds the logic from the placed cells and uses
+no coordinates. A logic cell is every placed standard cell except fill, decap,
+antenna, tie and spare cells. The script files the logic cells under a lattice
+of diamonds, which tile the plane as squares do after a turn of 45 degrees,
+and places one group at the logic cell nearest the centre of each diamond's
+cells. The radius of a diamond is the reach less half the group's own size
+(about 13 um), so the reach is counted to the farthest cell of the group, as
+the check counts it. The script tries the lattice at 16 shifts and at two
+radii 4 um apart, keeps the trial that needs the fewest groups, and drops a
+group whose cells all lie within reach of another. Logic cells that are still
+out of reach, beside a macro or at a port edge, get groups of their own, each
+at the cell that brings the most others into reach.
+
+The twelve cells of a group stand in three rows, two sites apart, on legal
+sites centred on the group's site. Where those rows, and one row around them,
+are free of blockages and fixed cells, the group is held there and
+legalization moves the logic aside. A held group's cells lie within 22 um of
+each other, centre to centre. The row of clearance keeps held groups off the
+rows beside the H-tree slot, where the tree's buffers stand. A group that
+does not fit, such as one in a channel beside the crossing repeaters, is left
+to legalization.
+
+The reach is 140 um at placement at both levels, which leaves 10 um of the
+150 um limit for the cells that repair, the clock tree and legalization add
+and move. After the repairs at global route the script legalizes the level,
+so that every repair buffer stands where it will stay, holds every group, and
+adds groups only for cells farther than 145 um from every group in the top
+and 140 um in the partition, where the repair after detailed routing still
+adds cells.
+
+The scheme follows from the layout of the release 1.3 top (run
+``r25-release``). Its logic lay in one band of about 1,080 x 600 um between
+the two SRAMs. Outside it stood 38 buffers: the crossing drivers and
+repeaters and the H-tree buffers in the two inner channels (14), the
+scan-out buffers at the north pins (8), and 16 buffers that repair added at
+global route, 14 of them on the crossing nets, which legalization put at the
+south ends of the channels and of the top region. The top had 47 groups in
+the band and 13 outside it. The band needed so many for three reasons.
+A group at the cell nearest a diamond's centre left the diamond's far corners
+a few microns out of reach, and 12 of the 48 groups of placement were added
+for such corners. Legalization spread a group's cells over 20 to 50 um, and
+two groups over 120 um, so the radius was held at 115 um. And the run at
+global route planned its groups before the repair buffers were legalized,
+which then moved cells by up to 436 um, so two of its groups came to stand
+beside others and served no cell. The contents of a group were kept, because the one fix made so far
+(release 1.3.1) used seven of the nine kinds and ran short of multiplexers,
+NOR and NAND gates within reach, so a group of fewer kinds would take more
+groups for the same fix.
 
 14.3 Reach
 ----------
@@ -904,18 +938,50 @@ Every logic cell must have a complete group within 150 um, where the distance
 is the largest Manhattan distance from the cell's centre to the centre of any
 cell of the group. ``make spares`` measures it on both final databases, writes
 each level's spare list (group, instance, master, location) and fails on any
-cell beyond the limit or any incomplete group. The figures of run ``r25-release``
-are in the following table.
+cell beyond the limit or any incomplete group. The figures of run
+``r28-spares``, on the placed and globally routed databases, are in the
+following table.
 
-============  ======  ===========  ===========  =====  ============  ===========
-Level         Groups  Spare cells  Logic cells  Share  Median reach  Worst reach
-============  ======  ===========  ===========  =====  ============  ===========
-``dwe_part``  54      486          17,652       2.75%  70.4 um       134.8 um
-``dwe_top``   60      540          15,752       3.43%  76.3 um       133.2 um
-============  ======  ===========  ===========  =====  ============  ===========
+============  =============  ======  ===========  ===========  =====  ============  ===========
+Level         Stage          Groups  Spare cells  Logic cells  Share  Median reach  Worst reach
+============  =============  ======  ===========  ===========  =====  ============  ===========
+``dwe_part``  placement      38      342          16,567       2.06%  87.7 um       136.9 um
+``dwe_part``  global route   38      342          17,586       1.94%  87.8 um       139.1 um
+``dwe_top``   placement      33      297          14,744       2.01%  86.8 um       138.8 um
+``dwe_top``   global route   39      351          15,710       2.23%  86.7 um       136.1 um
+============  =============  ======  ===========  ===========  =====  ============  ===========
 
 The spare cells are counted without their tie cells, and the share is over
-the logic cells. The plan aims at 1.5 to 3% at each level. The top's share
-is higher because its logic is spread thin over the top region, the channels
-and the pin rows, which a reach of 150 um covers only with that many groups.
-The design review works a fix through the plan (finding R18).
+the logic cells. The plan aims at 1.5 to 3% at each level. Of the top's 39
+groups, 30 serve the band. Of the other nine, one stands in each inner
+channel beside the crossing cells and one at the north scan-out buffers. Six
+serve only the 15 buffers that repair at global route added to the crossing
+nets, which legalization put at the south ends of the channels and of the
+top region and beside the staging SRAM. The design review works a fix
+through the plan (finding R18).
+
+14.4 Groups for a metal-only fix
+--------------------------------
+
+Fewer groups leave fewer spares near any one fix. The stride fix of release
+1.3.1 (29 cells) was planned again on the top of run ``r28-spares`` at global
+route. Within 150 um of its registers and loads it finds four complete
+groups, which hold four multiplexers, four NOR gates and eight XNOR gates
+against the six, six and nine that it needs. Within 175 um it is built on
+seven groups, against eight within 150 um on the 1.3 top. The comparison is
+in the following table, where both plans are made at global route, before
+detailed routing can cover any spare output.
+
+=======================================  ===========  ===============
+Figure                                   1.3 top      ``r28-spares``
+=======================================  ===========  ===============
+Reach of the plan                        150 um       175 um
+Groups used                              8            7
+Wire estimate (half perimeter)           6,537 um     8,240 um
+Longest chain, register to moved load    1,031 um     1,198 um
+Worst reach over the unused groups       332.7 um     350.5 um
+Logic cells beyond 150 um of them        2,277        3,752
+=======================================  ===========  ===============
+
+A fix of that size on the 1.4 base therefore draws groups up to 175 um away,
+and its timing must be judged with the longer chain.

@@ -76,7 +76,8 @@ eco_patch: $(ECO_BUILD)/5_1_grt.odb
 
 $(ECO_BUILD)/5_1_grt.key: $(ECO_BUILD)/plan.json $(TOP_BUILD)/6_final.odb FORCE
 	@$(STAMP) $@ $(TOOLS) $^ $(TOP_SDC) $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS) $(TOP_FLOW)/corners.tcl \
-	  $(TOP_FLOW)/wire_rc.tcl $(TOP_FLOW)/global_route.tcl $(ECO_FLOW)/metal.py
+	  $(TOP_FLOW)/wire_rc.tcl $(TOP_FLOW)/global_route.tcl $(ECO_FLOW)/metal.py \
+	  $(TOP_BUILD)/6_final_slow.spef $(TOP_BUILD)/6_final_fast.spef
 
 $(ECO_BUILD)/5_1_grt.odb: $(ECO_BUILD)/5_1_grt.key
 	$(call eco_stage,5_1_grt,$(ECO_PYTHON) $(ECO_FLOW)/metal.py)
@@ -147,7 +148,8 @@ eco_final: $(ECO_BUILD)/6_final.odb
 eco_gds:   $(ECO_BUILD)/6_final.gds
 
 $(ECO_BUILD)/6_final.key: $(ECO_BUILD)/5_route.odb FORCE
-	@$(STAMP) $@ $(TOOLS) $< $(TOP_SDC) $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/wire_rc.tcl $(TOP_FLOW)/final.tcl
+	@$(STAMP) $@ $(TOOLS) $< $(TOP_SDC) $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/wire_rc.tcl $(TOP_FLOW)/final.tcl \
+	  flow/common/corner_timing.tcl
 
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.key
 	$(call eco_stage,6_final,$(ECO_OPENROAD) $(TOP_FLOW)/final.tcl)

@@ -10,16 +10,17 @@ MEASURE_ODB_PY  = $(OPENROAD) -no_init -threads $(MEASURE_THREADS) -python -exit
 MEASURE_PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 
 # ---- inputs ----------------------------------------------------------------
-# Final views by default. The flow extracts one nominal SPEF for each level,
-# so both corners read it. Each can be pointed elsewhere on make's command
-# line, for example at a sign-off run's layout/final.v and parasitics/CORNER.spef,
-# which are extracted with maximum RC at slow and minimum RC at fast.
+# Final views by default. Each level's final stage writes its extraction
+# once for each corner, with capacitance 1.12 times nominal at slow and 0.88
+# times at fast, as sign-off reads it. Each can be pointed elsewhere on make's
+# command line, for example at a sign-off run's layout/final.v and
+# parasitics/CORNER.spef.
 MEASURE_TOP_NETLIST    ?= $(SHIP_TOP)/6_final.v
 MEASURE_TOP_SPEF_slow  ?= $(SHIP_TOP)/6_final_slow.spef
 MEASURE_TOP_SPEF_fast  ?= $(SHIP_TOP)/6_final_fast.spef
 MEASURE_PART_NETLIST   ?= build/dwe_part/views/dwe_part.v
-MEASURE_PART_SPEF_slow ?= build/dwe_part/views/dwe_part.spef
-MEASURE_PART_SPEF_fast ?= build/dwe_part/views/dwe_part.spef
+MEASURE_PART_SPEF_slow ?= build/dwe_part/6_final_slow.spef
+MEASURE_PART_SPEF_fast ?= build/dwe_part/6_final_fast.spef
 MEASURE_PART_FLOORPLAN ?= build/dwe_part/2_floorplan.odb
 MEASURE_PART_ODB       ?= build/dwe_part/6_final.odb
 MEASURE_TOP_ODB        ?= $(SHIP_TOP)/6_final.odb
@@ -442,3 +443,67 @@ path_correlation:
 	$(MEASURE_PYTHON) measure/path_correlation.py --flow $(CORRELATION)/flow --signoff $(CORRELATION)/signoff \
 	  --scaled $(CORRELATION)/scaled --flow-spef $(MEASURE_TOP_SPEF_slow) --signoff-spef $(CORRELATION_SPEF) \
 	  --sdc constraints/dwe_top.func.sdc --reference $(MEASURE_TOP_SIGNOFF)/timing/func/slow_1p08V_125C/setup.rpt --out $(MEASURE_BUILD)/path_correlation.txt
+
+# ---- wire parasitics per layer ---------------------------------------------
+# The values behind flow/dwe_top/wire_rc.tcl and the partition's layer_rc
+# setting: resistance and capacitance per layer fitted on each level's final
+# database and its nominal extraction, which is sign-off's typical SPEF. The
+# top is the 1.3 base, whose wiring the flow's own routing made. Not part of
+# make measure.
+LAYER_RC_SPEF := parasitics/typ_1p20V_25C.spef
+
+.PHONY: layer_rc
+layer_rc:
+	$(call require,$(MEASURE_PART_ODB) $(MEASURE_PART_SIGNOFF)/$(LAYER_RC_SPEF) $(TOP_BUILD)/6_final.odb \
+	  build/signoff/dwe_top/$(LAYER_RC_SPEF))
+	@mkdir -p $(MEASURE_BUILD)
+	@for kind in SIGNAL CLOCK; do \
+	  $(MEASURE_ODB_PY) measure/layer_rc.py --kind $$kind --db $(MEASURE_PART_ODB) \
+	    --spef $(MEASURE_PART_SIGNOFF)/$(LAYER_RC_SPEF) --layers Metal2,Metal3,Metal4 \
+	    --out $(MEASURE_BUILD)/layer_rc_dwe_part_$$kind.txt || exit 1; \
+	  $(MEASURE_ODB_PY) measure/layer_rc.py --kind $$kind --db $(TOP_BUILD)/6_final.odb \
+	    --spef build/signoff/dwe_top/$(LAYER_RC_SPEF) --out $(MEASURE_BUILD)/layer_rc_dwe_top_$$kind.txt || exit 1; \
+	done
+
+# ---- correlation -----------------------------------------------------------
+# The worst setup endpoints at slow and hold endpoints at fast of each level's
+# sign-off run, each with its slack from the flow's global-route estimate on
+# 5_1_grt.odb, from the flow's final extraction and from sign-off. The top is
+# the 1.3 base and, while an ECO is shipped, the ECO's top, whose global-route
+# database is the metal-only patch's.
+CORRELATION_WORK   := $(MEASURE_BUILD)/correlation
+CORRELATION_LEVELS := dwe_part dwe_top $(if $(MEASURE_ECO),dwe_top_eco)
+CORRELATION_SIGNOFF_dwe_part    ?= $(MEASURE_PART_SIGNOFF)
+CORRELATION_SIGNOFF_dwe_top     ?= build/signoff/dwe_top
+CORRELATION_SIGNOFF_dwe_top_eco ?= $(MEASURE_TOP_SIGNOFF)
+
+# $(1) name, $(2) level, $(3) build folder, $(4) environment of the flow's stages
+define correlation_level
+$(CORRELATION_WORK)/$(1)/grt/ends.tsv: FORCE
+	$$(call require,measure/correlation.tcl $(3)/5_1_grt.odb)
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@echo "correlation $(1) global route: $$(@D)"
+	@$(4) CORRELATION_SOURCE=grt CORRELATION_LEVEL=$(2) CORRELATION_OUT=$$(@D) \
+	  $(OPENROAD) -no_init -no_splash -threads $(MEASURE_THREADS) -exit measure/correlation.tcl \
+	  > $$(@D)/session.log 2>&1 || { tail -20 $$(@D)/session.log; exit 1; }
+
+$(foreach corner,slow fast,$(CORRELATION_WORK)/$(1)/final_$(corner)/ends.tsv): $(CORRELATION_WORK)/$(1)/final_%/ends.tsv: FORCE
+	$$(call require,measure/correlation.tcl measure/worst_paths.tcl $(3)/6_final.odb $(3)/6_final_$$*.spef)
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@echo "correlation $(1) final $$*: $$(@D)"
+	@PATHS_CORNER=$$* PATHS_ODB=$(3)/6_final.odb PATHS_SPEF=$(3)/6_final_$$*.spef PATHS_SDC=constraints/$(2).func.sdc \
+	  PATHS_VIEW=$(if $(filter dwe_top,$(2)),$(MEASURE_PART_VIEWS)/dwe_part_$$*.lib) \
+	  CORRELATION_SOURCE=final CORRELATION_LEVEL=$(2) CORRELATION_OUT=$$(@D) \
+	  $(OPENROAD) -no_init -no_splash -threads $(MEASURE_THREADS) -exit measure/correlation.tcl \
+	  > $$(@D)/session.log 2>&1 || { tail -20 $$(@D)/session.log; exit 1; }
+endef
+
+$(eval $(call correlation_level,dwe_part,dwe_part,$(PART_BUILD),$(PART_ENV) THREADS=$(MEASURE_THREADS)))
+$(eval $(call correlation_level,dwe_top,dwe_top,$(TOP_BUILD),$(TOP_ENV)))
+$(eval $(call correlation_level,dwe_top_eco,dwe_top,$(SHIP_TOP),$(TOP_ENV) TOP_BUILD=$(SHIP_TOP)))
+
+.PHONY: correlation
+correlation: $(foreach level,$(CORRELATION_LEVELS),$(foreach session,grt final_slow final_fast,\
+  $(CORRELATION_WORK)/$(level)/$(session)/ends.tsv))
+	$(MEASURE_PYTHON) measure/correlation.py --out $(MEASURE_BUILD)/correlation.txt $(foreach level,$(CORRELATION_LEVELS),\
+	  --level $(level)=$(CORRELATION_WORK)/$(level)/grt,$(CORRELATION_WORK)/$(level)/final_slow,$(CORRELATION_WORK)/$(level)/final_fast,$(CORRELATION_SIGNOFF_$(level)))

@@ -25,26 +25,8 @@ if {$level eq "dwe_top"} {
 set odb  [require_file $::env(PATHS_ODB)]
 set spef [require_file $::env(PATHS_SPEF)]
 set sdc  [require_file $::env(PATHS_SDC)]
-read_db $odb
-read_spef $spef
-
-# ---- constraints -----------------------------------------------------------
-# Clocks are propagated and timed with on-chip variation, and recovery,
-# removal and clock-gating checks are on, as in sign-off. The SDC carries the
-# 5% derates and the uncertainty.
-set ::clock_tree_built 1
-read_sdc $sdc
-foreach clock [all_clocks] {
-  if {![$clock is_virtual]} { set_propagated_clock $clock }
-}
-set_operating_conditions -analysis_type on_chip_variation
-sta::set_recovery_removal_checks_enabled 1
-sta::set_gated_clk_checks_enabled 1
-
-# The SPEF is read again after the SDC, as in sign-off. The port budgets ask
-# for clock arrivals, after which the timer keeps each net's reduced model,
-# and a later set_load would not reach it.
-read_spef $spef
+source flow/common/corner_timing.tcl
+read_corner_session $odb $spef $sdc
 
 # ---- slack -----------------------------------------------------------------
 set worst [format %.6f [sta::time_sta_ui [sta::worst_slack_cmd $side]]]

@@ -89,11 +89,10 @@ set reset_tree_fanout     8
 set reset_tree_cells      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set scan_enable_tree_fanout 8
 set scan_enable_tree_cells  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8}
-set spare_reach           120
-set spare_reach_repair    135
+set spare_reach           140
+set spare_reach_repair    140
 
 # ---- clock tree ------------------------------------------------------------
-set clock_wire_layer      Metal4
 set clock_root_buffer     sg13g2_buf_16
 set clock_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size    8
@@ -113,12 +112,50 @@ set antenna_margin        30
 set fill_cells            {sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration   64
 
+# Wire parasitics of the partition's own extraction, nominal, in kohm and pF
+# per um. Resistance is the rule deck's for a minimum-width wire, and 20 ohm
+# per cut as in the technology LEF. Capacitance is the least-squares fit of
+# measure/layer_rc.py (make layer_rc) over the 2,509 signal nets of 50 um or
+# more in the extracted 1.3 partition of run r27-release. The signal and
+# clock values are means over the layers, weighted by the routed length of
+# those nets and of its 319 clock nets. Metal1 and Metal5 carry no signal
+# wire and keep the platform's values.
+set layer_rc {
+  Metal2   4.40E-04   1.48E-04
+  Metal3   4.40E-04   1.84E-04
+  Metal4   4.40E-04   1.56E-04
+}
+set via_resistance {
+  Via1     2.0E-02
+  Via2     2.0E-02
+  Via3     2.0E-02
+}
+set signal_rc             {4.40E-04 1.68E-04}
+set clock_rc              {4.40E-04 1.55E-04}
+
+# Sign-off reads the one extraction with capacitance 1.12 times nominal at
+# slow and 0.88 times at fast, and resistance as extracted.
+set capacitance_factor    {slow 1.12 fast 0.88}
+
+proc set_wire_parasitics {} {
+  source $::platform_dir/setRC.tcl
+  foreach {corner factor} $::capacitance_factor {
+    foreach {layer resistance capacitance} $::layer_rc {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * $factor}]
+    }
+    foreach {via resistance} $::via_resistance {
+      set_layer_rc -corner $corner -via $via -resistance $resistance
+    }
+    lassign $::signal_rc resistance capacitance
+    set_wire_rc -corner $corner -signal -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+    lassign $::clock_rc resistance capacitance
+    set_wire_rc -corner $corner -clock -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+  }
+}
+
 # ---- eco -------------------------------------------------------------------
-# The corners take the minimum and maximum RC, with capacitance 12% below
-# and above the nominal extraction rules. Single-drive outputs have the
-# kit's default limit of 0.3 pF.
-set fast_cap_factor       0.88
-set slow_cap_factor       1.12
+# Single-drive outputs have the kit's default limit of 0.3 pF.
 set eco_cap_limit         0.300
 set eco_cap_margin        10
 # Rerouting the long port nets from the outer edge moved their hold slack by

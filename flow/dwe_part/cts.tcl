@@ -3,9 +3,10 @@
 # ============================================================================
 
 source flow/common/stage.tcl
+source flow/common/buffer_chains.tcl
 source flow/dwe_part/corridor.tcl
 read_db $build/3_place.odb
-source $platform_dir/setRC.tcl
+set_wire_parasitics
 read_flow_sdc
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_dont_use $place_dont_use
@@ -13,7 +14,6 @@ set_dont_use $place_dont_use
 # ---- clock tree ------------------------------------------------------------
 # The kit's fanout limit of 8 binds the tree too, so leaves are clustered by
 # eight at most.
-set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
@@ -70,4 +70,5 @@ estimate_parasitics -placement
 report_stage cts
 report_checks -path_delay min -corner fast -group_path_count 3 -format end >> $build/cts.rpt
 report_clock_latency -include_internal_latency >> $build/cts.rpt
+check_buffer_chains cts
 write_db $build/4_cts.odb

@@ -4,6 +4,7 @@
 
 source flow/dwe_part/config.tcl
 source flow/dwe_part/corridor.tcl
+source flow/common/corner_timing.tcl
 set build $::env(BUILD_DIR)
 set spef_dir $build/eco
 file mkdir $spef_dir $build/reports
@@ -34,9 +35,10 @@ define_process_corner -ext_model_index 0 nominal
 
 proc extract_fast {name} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  adjust_rc -cc_factor $::fast_cap_factor -gndc_factor $::fast_cap_factor
   write_spef $::spef_dir/$name.spef
-  read_spef $::spef_dir/$name.spef
+  write_corner_spefs $::spef_dir/$name.spef $::spef_dir/$name fast
+  file delete $::spef_dir/$name.spef
+  read_spef $::spef_dir/${name}_fast.spef
 }
 
 proc report_hold {name} {
@@ -52,7 +54,7 @@ proc report_hold {name} {
 # router then refuses (DRT-1010), so the routed database is extracted in a
 # session of its own.
 if {$::env(ECO_STEP) eq "extract"} {
-  extract_fast ${source}_fast
+  extract_fast $source
   exit
 }
 read_spef $spef_dir/${source}_fast.spef
@@ -97,7 +99,8 @@ global_route -start_incremental
 # net comes within the margin of its limit takes the double-drive cell. The
 # margin leaves room for the wires that the router moves around the changes.
 set scene [sta::cmd_scene]
-set cap_bound [expr {(1 - $eco_cap_margin / 100.0) * $eco_cap_limit * 1e-12 * $fast_cap_factor / $slow_cap_factor}]
+set cap_bound [expr {(1 - $eco_cap_margin / 100.0) * $eco_cap_limit * 1e-12
+                     * [dict get $capacitance_factor fast] / [dict get $capacitance_factor slow]}]
 foreach net [get_nets *] {
   if {[$net capacitance $scene max] < $cap_bound} continue
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -174,5 +177,5 @@ check_placement -verbose
 write_db $build/5_3_eco.odb
 
 # ---- hold after the ECO ----------------------------------------------------
-extract_fast eco${suffix}_fast
+extract_fast eco$suffix
 report_hold eco${suffix}_after

@@ -19,7 +19,7 @@ tcl = session.tcl
 # ---- netlist ---------------------------------------------------------------
 tcl(f"read_verilog {session.build}/1_synth.v")
 tcl(f"link_design {session.design_name}")
-tcl("source $platform_dir/setRC.tcl")
+tcl("set_wire_parasitics")
 tcl("read_flow_sdc")
 
 # Synthesis buffers go before the outline is sized, and every flop is swapped

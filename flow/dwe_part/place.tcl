@@ -3,8 +3,9 @@
 # ============================================================================
 
 source flow/common/stage.tcl
+source flow/common/buffer_chains.tcl
 read_db $build/2_floorplan.odb
-source $platform_dir/setRC.tcl
+set_wire_parasitics
 read_flow_sdc
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
@@ -49,5 +50,6 @@ check_placement -verbose
 # ---- reports and database --------------------------------------------------
 estimate_parasitics -placement
 report_stage place
+check_buffer_chains place
 write_db $build/3_place.odb
 write_def $build/3_place.def

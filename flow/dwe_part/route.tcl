@@ -3,9 +3,10 @@
 # ============================================================================
 
 source flow/common/stage.tcl
+source flow/common/buffer_chains.tcl
 source flow/dwe_part/corridor.tcl
 read_db $build/4_cts.odb
-source $platform_dir/setRC.tcl
+set_wire_parasitics
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
@@ -38,6 +39,7 @@ legalize
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage global_route_repair
+check_buffer_chains "global route"
 write_db $build/5_1_grt.odb
 
 # ---- fill and detailed route -----------------------------------------------

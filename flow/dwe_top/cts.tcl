@@ -4,6 +4,7 @@
 
 set stage_input 4_1_htree.odb
 source flow/dwe_top/corners.tcl
+source flow/common/buffer_chains.tcl
 set reports $build/reports
 set block [ord::get_db_block]
 
@@ -156,12 +157,18 @@ report_figures "cts, before repair"
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0.10 -skip_pin_swap
+
+# Setup repair here only sizes. With buffering it repeated one move on the
+# driver that cmd_tready shares with u_decoder.input_taken, 42 times without
+# gain, and kept the run of buffers that it left (release 1.3). Buffering is
+# left to global route, where the wires are known.
+repair_timing -setup -setup_margin 0.10 -skip_pin_swap -skip_buffering
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate placement
+check_buffer_chains cts
 
 # ----------------------------------------------------------------------------
 # Reports

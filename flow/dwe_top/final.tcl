@@ -2,9 +2,22 @@
 # final.tcl: fill, extraction, netlist and reports of the top
 # ============================================================================
 
+set build   $::env(TOP_BUILD)
+set reports $build/reports
+
+# ----------------------------------------------------------------------------
+# Timing of one corner
+# ----------------------------------------------------------------------------
+source flow/common/corner_timing.tcl
+if {[info exists ::env(FINAL_CORNER)]} {
+  set corner $::env(FINAL_CORNER)
+  foreach lib $::env([dict get {slow TOP_SLOW_LIBS fast TOP_FAST_LIBS} $corner]) { read_liberty $lib }
+  time_corner $build $corner constraints/dwe_top.func.sdc
+  exit
+}
+
 set stage_input 5_route.odb
 source flow/dwe_top/corners.tcl
-set reports $build/reports
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -33,12 +46,11 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
-# One rule deck serves both corners, so the two files differ only in name.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-foreach corner {slow fast} {
-  write_spef $build/6_final_$corner.spef
-}
+write_spef $build/6_final_nominal.spef
+write_corner_spefs $build/6_final_nominal.spef $build/6_final {slow fast}
+file delete $build/6_final_nominal.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final_$corner.spef
 }
@@ -46,10 +58,6 @@ foreach corner {slow fast} {
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -digits 3 \
-    > $reports/final_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -digits 3 \
-    > $reports/final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
 # report_clock_skew counts the partitions' clock pins as registers with no
 # insertion delay of their own, so the spread of the top's register clock
@@ -76,5 +84,13 @@ foreach corner {slow fast} {
 close $summary
 puts [exec cat $reports/final_clock.rpt]
 check_antennas -report_file $reports/final_antenna.rpt
-report_figures "final"
+
+# ----------------------------------------------------------------------------
+# Slack by corner
+# ----------------------------------------------------------------------------
+set slack [time_corners flow/dwe_top/final.tcl $reports [sta::thread_count]]
+lassign [dict get $slack slow setup] setup setup_tns
+lassign [dict get $slack fast hold] hold hold_tns
+puts [format "final: setup WNS %.3f ns TNS %.3f ns (slow), hold WNS %.3f ns TNS %.3f ns (fast), hold WNS %.3f ns (slow)" \
+        $setup $setup_tns $hold $hold_tns [lindex [dict get $slack slow hold] 0]]
 report_design_area

@@ -4,6 +4,7 @@
 
 set stage_input 5_0_diodes.odb
 source flow/dwe_top/corners.tcl
+source flow/common/buffer_chains.tcl
 set reports $build/reports
 
 # ----------------------------------------------------------------------------
@@ -55,8 +56,9 @@ for {set round 1} {$round <= 2} {incr round} {
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 0.15 -max_buffer_percent 10
   set_case_analysis 0 [get_ports scan_en]
-  # Spare groups for cells that repair placed out of reach
-  set spare_reach 135
+  # Spare groups for cells that repair placed out of reach. The groups are
+  # held from here on, so only the router's own repairs can move a cell.
+  set spare_reach 145
   source flow/common/spares.tcl
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
@@ -75,5 +77,6 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clo
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.rpt
 report_figures "global route"
 report_design_area
+check_buffer_chains "global route"
 
 write_db $build/5_1_grt.odb

@@ -4,15 +4,15 @@
 
 set stage_input 3_3_repeaters.odb
 source flow/dwe_top/load.tcl
+source flow/common/buffer_chains.tcl
 
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
-# Placed after stitching, so they stay out of the chains, and ahead of repair,
-# which then buffers the clock net that the spare flops join.
-# The top's groups serve 115 um, because its port buffers stand alone at the
-# pins, and at 120 um one of them came 0.6 um beyond the 150 um reach.
-set spare_reach 115
+# Placed after stitching, so they stay out of the chains, and ahead of repair.
+# The groups serve 140 um to their farthest cell, and the 10 um left of the
+# 150 um reach is for the cells that repair and the clock tree add and move.
+set spare_reach 140
 source flow/common/spares.tcl
 
 # ----------------------------------------------------------------------------
@@ -35,6 +35,7 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_buffer_chains place
 
 # ----------------------------------------------------------------------------
 # Reports

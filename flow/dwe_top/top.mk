@@ -89,8 +89,8 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.key
 # ---- placement ---------------------------------------------------------------
 $(TOP_BUILD)/3_place.key: $(TOP_BUILD)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(TOOLS) $< $(TOP_SDC) $(TOP_FLOW)/settings.py $(TOP_FLOW)/repeaters.py $(TOP_FLOW)/place_global.tcl \
-	  $(TOP_FLOW)/scan_stitch.py $(TOP_FLOW)/place_detail.tcl $(TOP_FLOW)/load.tcl \
-	  flow/common/spares.tcl flow/common/spare_group.txt
+	  $(TOP_FLOW)/scan_stitch.py $(TOP_FLOW)/place_detail.tcl $(TOP_FLOW)/load.tcl $(TOP_FLOW)/wire_rc.tcl \
+	  flow/common/spares.tcl flow/common/spare_group.txt flow/common/buffer_chains.tcl
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.key
 	$(call top_stage,3_place,$(TOP_PYTHON) $(TOP_FLOW)/repeaters.py inputs && \
@@ -100,7 +100,8 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.key
 # ---- clock tree --------------------------------------------------------------
 $(TOP_BUILD)/4_cts.key: $(TOP_BUILD)/3_place.odb FORCE
 	@$(STAMP) $@ $(TOOLS) $< $(TOP_SDC) $(TOP_FAST_LIBS) $(PART_LIB) $(TOP_FLOW)/settings.py $(TOP_FLOW)/htree.py \
-	  $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/wire_rc.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/shift_repair.tcl
+	  $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/wire_rc.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/shift_repair.tcl \
+	  flow/common/buffer_chains.tcl
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.key
 	$(call top_stage,4_cts,$(TOP_PYTHON) $(TOP_FLOW)/htree.py && $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl && \
@@ -112,7 +113,7 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.key
 $(TOP_BUILD)/5_1_grt.key: $(TOP_BUILD)/4_cts.odb FORCE
 	@$(STAMP) $@ $(TOOLS) $< $(TOP_SDC) $(TOP_FLOW)/settings.py $(TOP_FLOW)/corners.tcl \
 	  $(TOP_FLOW)/wire_rc.tcl $(TOP_FLOW)/diodes.py $(TOP_FLOW)/global_route.tcl \
-	  flow/common/spares.tcl flow/common/spare_group.txt
+	  flow/common/spares.tcl flow/common/spare_group.txt flow/common/buffer_chains.tcl
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/5_1_grt.key
 	$(call top_stage,5_1_grt,$(TOP_PYTHON) $(TOP_FLOW)/diodes.py && $(TOP_OPENROAD) $(TOP_FLOW)/global_route.tcl)
@@ -126,7 +127,8 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.key
 
 # ---- finishing ---------------------------------------------------------------
 $(TOP_BUILD)/6_final.key: $(TOP_BUILD)/5_route.odb FORCE
-	@$(STAMP) $@ $(TOOLS) $< $(TOP_SDC) $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/wire_rc.tcl $(TOP_FLOW)/final.tcl
+	@$(STAMP) $@ $(TOOLS) $< $(TOP_SDC) $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/wire_rc.tcl $(TOP_FLOW)/final.tcl \
+	  flow/common/corner_timing.tcl
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.key
 	$(call top_stage,6_final,$(TOP_OPENROAD) $(TOP_FLOW)/final.tcl)

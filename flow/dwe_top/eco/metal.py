@@ -131,7 +131,82 @@ cells_after = {inst.getName(): (inst.getMaster().getName(), inst.getLocation(), 
                for inst in block.getInsts()}
 if cells_after != cells_before:
     raise SystemExit("metal: the cells changed, which a metal-only patch must not do")
-tcl("estimate global_routing")
+
+# ---- parasitics ------------------------------------------------------------------------
+# The incremental route holds only the patch's nets, so an estimate alone
+# leaves every other net without its wires. Those nets keep their 1.3
+# wiring, so each corner reads the frozen top's extraction of that corner,
+# with the patch's nets swapped for their estimate. One SPEF a corner is
+# read, because a second read_spef drops the nets the first annotated.
+def spef_blocks(path):
+    """Header, name map and {net: block lines} of a SPEF, names without escapes."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    header, names, blocks = [], {}, {}
+    index = 0
+    while index < len(lines) and not lines[index].startswith("*D_NET"):
+        line = lines[index]
+        words = line.split()
+        if len(words) == 2 and re.fullmatch(r"\*\d+", words[0]):
+            names[words[0]] = words[1]
+        header.append(line)
+        index += 1
+    net = None
+    for line in lines[index:]:
+        if line.startswith("*D_NET"):
+            net = names.get(line.split()[1], line.split()[1]).replace("\\", "")
+            blocks[net] = []
+        if net is not None:
+            blocks[net].append(line)
+        if line.startswith("*END"):
+            net = None
+    return header, blocks
+
+
+def unit(header, key):
+    for line in header:
+        if line.startswith(key):
+            value, name = line.split()[1:3]
+            return float(value) * {"PF": 1e-12, "FF": 1e-15, "OHM": 1.0, "KOHM": 1e3}[name.upper()]
+    raise SystemExit(f"metal: SPEF without {key}")
+
+
+def rescale(net_lines, cap_scale, res_scale):
+    """A net's values in another file's units."""
+    out, section = [], None
+    for line in net_lines:
+        words = line.split()
+        if line.startswith("*D_NET"):
+            out.append(f"{words[0]} {words[1]} {float(words[2]) * cap_scale:.6g}")
+            continue
+        if line.startswith("*"):
+            section = words[0]
+        elif section in ("*CAP", "*RES") and words:
+            words[-1] = f"{float(words[-1]) * (cap_scale if section == '*CAP' else res_scale):.6g}"
+            line = " ".join(words)
+        out.append(line)
+    return out
+
+
+estimated = os.path.join(eco_build, "eco_grt")
+tcl(f"estimate_parasitics -global_routing -spef_file {estimated}.spef")
+patch_nets = {name.replace("\\", "") for name in touched}
+for corner in ("slow", "fast"):
+    frozen_header, frozen = spef_blocks(os.path.join(frozen_build, f"6_final_{corner}.spef"))
+    estimate_header, estimate = spef_blocks(f"{estimated}_{corner}.spef")
+    cap_scale = unit(estimate_header, "*C_UNIT") / unit(frozen_header, "*C_UNIT")
+    res_scale = unit(estimate_header, "*R_UNIT") / unit(frozen_header, "*R_UNIT")
+    missing = patch_nets - set(estimate)
+    if missing:
+        raise SystemExit(f"metal: no estimate for {sorted(missing)[0]}")
+    with open(f"{estimated}_merged_{corner}.spef", "w") as handle:
+        handle.write("\n".join(frozen_header) + "\n")
+        for net, net_lines in frozen.items():
+            if net not in patch_nets:
+                handle.write("\n".join(net_lines) + "\n\n")
+        for net in sorted(patch_nets):
+            handle.write("\n".join(rescale(estimate[net], cap_scale, res_scale)) + "\n\n")
+    tcl(f"read_spef -corner {corner} {estimated}_merged_{corner}.spef")
 tcl('report_figures "eco, spares rewired"')
 tcl(f"report_checks -path_delay max -scenes slow -through [get_pins {{{' '.join(m['pin'] for m in plan['moves'])}}}] "
     f"-format full -digits 3 -fields {{fanout cap slew}} > {reports}/eco_grt_stride.rpt")
