@@ -161,8 +161,9 @@ set_case_analysis 0 [get_ports scan_en]
 # Setup repair here only sizes. With buffering it repeated one move on the
 # driver that cmd_tready shares with u_decoder.input_taken, 42 times without
 # gain, and kept the run of buffers that it left (release 1.3). Buffering is
-# left to global route, where the wires are known.
-repair_timing -setup -setup_margin 0.10 -skip_pin_swap -skip_buffering
+# left to global route, where the wires are known. The margin is global
+# route's.
+repair_timing -setup -setup_margin 0.45 -skip_pin_swap -skip_buffering
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10
 detailed_placement
 optimize_mirroring

@@ -45,6 +45,8 @@ check_antennas -report_file $reports/grt_antenna.rpt
 # and along the chains are padded here as they would be at 40 ns.
 # Hold at the staging SRAM's data pins came out 0.1 ns below its global-route
 # figure once routed, so hold is repaired to 0.15 ns here.
+# Setup is repaired to 0.45 ns, the top's setup target of 0.40 ns with 0.05 ns
+# for detailed routing, since the estimate follows sign-off's extraction.
 estimate global_routing
 report_figures "global route, before repair"
 for {set round 1} {$round <= 2} {incr round} {
@@ -52,7 +54,7 @@ for {set round 1} {$round <= 2} {incr round} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin 0.10 -skip_pin_swap
+  repair_timing -setup -setup_margin 0.45 -skip_pin_swap
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 0.15 -max_buffer_percent 10
   set_case_analysis 0 [get_ports scan_en]
