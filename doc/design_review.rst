@@ -183,6 +183,24 @@ R22    minor     The ECO's own estimates of the new term         No flow change 
                  the launch clock 0.734 ns early and the
                  unchanged half of the path 1.87 ns fast, and
                  the new nets 1.12 ns slow.
+R23    serious   The 1.3 top's worst setup path held 43          The clock-tree stage's setup repair only       ``check_buffer_chains`` in each
+                 buffers in series in front of                   sizes, and buffering is left to global         placement, clock-tree and global-route
+                 ``u_decoder.input_taken``. The clock-tree       route. Every placement, clock-tree and         stage of both levels (seen to fail on
+                 stage's setup repair, working on the            global-route stage fails when more than 8      the 1.3 top with 43), run
+                 ``cmd_tready`` output just below its margin,    buffers, inverters or delay cells stand in     ``r28-development``, and the 1.4
+                 repeated one buffering move on the driver that  series with one load each. The repair          release run
+                 the register shares 42 times without gain and   margin of the clock-tree and global-route
+                 kept it, and routing turned the run into        stages is 0.45 ns, since their estimate
+                 +0.150 ns at sign-off against +0.843 ns in      follows sign-off's extraction.
+                 release 1.2.
+R24    moderate  With the extracted wire values, hold repair     A cell that a buffer or delay cell on an       Partition global route without overflow,
+                 put delay cells between two outer result        outer port's net drives stays where it is,     run ``r28-development``, and the 1.4
+                 ports and their input buffers. The corridor     as the port's own buffers do.                  release run
+                 rule, which moves cells east of the logic
+                 region to the side of their loads, then took
+                 the input buffers into the north pin channel,
+                 so the delay cells' nets crossed bank 2 and
+                 global routing overflowed (62 on Metal2).
 =====  ========  ==============================================  =============================================  ==========================================
 
 2 Checked and found to hold

@@ -438,15 +438,15 @@ The channel buffers stand 1,660 um either side of the center, midway between the
 taps of the inner and outer copy at 1,090 and 2,230 um from the center. The
 clock targets are in the following table.
 
-=====================================================  ===========  =============================
+=====================================================  ===========  ===================================
 Target                                                 Limit        Value
-=====================================================  ===========  =============================
+=====================================================  ===========  ===================================
 insertion delay                                        5.1 ns       about 2.2 ns (first estimate)
 arrival spread among the four taps                     100 ps       equal by symmetry
 skew across all registers and SRAM clock pins          0.7 ns       no estimate yet
 SRAM clock pin to its capture registers                0.2 ns       SRAM clock no later
 chain port registers to the mean arrival of the level  0.15 ns      used in section 7.2
-=====================================================  ===========  =============================
+=====================================================  ===========  ===================================
 
 The taps are equal by symmetry because the MY placement of the west pair leaves
 each clock pin at the center of its copy. Each partition has one scan-enabled
@@ -939,7 +939,7 @@ is the largest Manhattan distance from the cell's centre to the centre of any
 cell of the group. ``make spares`` measures it on both final databases, writes
 each level's spare list (group, instance, master, location) and fails on any
 cell beyond the limit or any incomplete group. The figures of run
-``r28-spares``, on the placed and globally routed databases, are in the
+``r28-development``, on the placed and globally routed databases, are in the
 following table.
 
 ============  =============  ======  ===========  ===========  =====  ============  ===========
@@ -964,7 +964,7 @@ through the plan (finding R18).
 --------------------------------
 
 Fewer groups leave fewer spares near any one fix. The stride fix of release
-1.3.1 (29 cells) was planned again on the top of run ``r28-spares`` at global
+1.3.1 (29 cells) was planned again on the top of run ``r28-development`` at global
 route. Within 150 um of its registers and loads it finds four complete
 groups, which hold four multiplexers, four NOR gates and eight XNOR gates
 against the six, six and nine that it needs. Within 175 um it is built on
@@ -972,16 +972,16 @@ seven groups, against eight within 150 um on the 1.3 top. The comparison is
 in the following table, where both plans are made at global route, before
 detailed routing can cover any spare output.
 
-=======================================  ===========  ===============
-Figure                                   1.3 top      ``r28-spares``
-=======================================  ===========  ===============
+=======================================  ===========  =====================
+Figure                                   1.3 top      ``r28-development``
+=======================================  ===========  =====================
 Reach of the plan                        150 um       175 um
 Groups used                              8            7
 Wire estimate (half perimeter)           6,537 um     8,240 um
 Longest chain, register to moved load    1,031 um     1,198 um
 Worst reach over the unused groups       332.7 um     350.5 um
 Logic cells beyond 150 um of them        2,277        3,752
-=======================================  ===========  ===============
+=======================================  ===========  =====================
 
 A fix of that size on the 1.4 base therefore draws groups up to 175 um away,
 and its timing must be judged with the longer chain.

@@ -95,14 +95,16 @@ hold_buffers:
 
 # ---- spare cells -----------------------------------------------------------
 # Every logic cell of a level must have a complete spare group within 150 um,
-# Manhattan, counted from cell centres. The lists of spare cells go into the
+# Manhattan, counted from cell centres, and the spare cells, ties left out,
+# must come to 1.5 to 3% of the logic cells. The lists of spare cells go into the
 # hand-off.
 SPARE_GROUPS   := flow/common/spare_group.txt
 SPARE_LIMIT_UM := 150
+SPARE_SHARE    := 1.5 3
 
 # $(1) level, $(2) database, $(3) report and list, without extension
 spare_reach = $(MEASURE_ODB_PY) measure/spare_reach.py --db $(2) --groups $(SPARE_GROUPS) --level $(1) \
-  --limit $(SPARE_LIMIT_UM) --out $(3).txt --list $(3).csv
+  --limit $(SPARE_LIMIT_UM) --share $(SPARE_SHARE) --out $(3).txt --list $(3).csv
 
 # After a metal-only ECO the limit stays a bar of the base layers and is
 # judged on the frozen top. The ECO's top is measured as well, with its used

@@ -17,6 +17,8 @@ parser.add_argument("--db", required=True)
 parser.add_argument("--groups", required=True, help="group file: role and master a line")
 parser.add_argument("--level", required=True)
 parser.add_argument("--limit", type=float, required=True, help="um, Manhattan")
+parser.add_argument("--share", type=float, nargs=2, metavar=("LOW", "HIGH"),
+                    help="percent of the logic cells that the spare cells without ties must lie within")
 parser.add_argument("--out", required=True)
 parser.add_argument("--list", required=True, help="CSV list of the spare cells")
 parser.add_argument("--used", action="store_true",
@@ -224,6 +226,12 @@ lines += [f"{'Logic cells':<34}{len(logic_names):>10,}",
           f"{'Spare cells without ties':<34}{spares:>10}  {spares / cells:7.2%} of logic cells",
           f"{'Spare cells with ties':<34}{spares + ties:>10}  {(spares + ties) / cells:7.2%} of logic cells",
           f"{'Limit (um, Manhattan)':<34}{arguments.limit:>10.1f}"]
+if arguments.share:
+    low, high = arguments.share
+    share = 100.0 * spares / cells
+    lines.append(f"{'Share limits (% of logic cells)':<34}{low:>10.2f}  to {high:.2f}")
+    if not low <= share <= high:
+        failures.append(f"spare share {share:.2f}% of the logic cells, outside {low:g} to {high:g}%")
 if reach.size:
     x, y = logic_points[worst]
     lines += [f"{'Worst reach (um)':<34}{reach[worst]:>10.1f}  {logic_names[worst]} at ({x:.2f}, {y:.2f}) "

@@ -40,12 +40,24 @@ proc evict_corridor {} {
   puts "Corridor: $moved cells moved to the logic region"
 }
 
-proc on_port {inst} {
+# A port's own buffers stay where they are, and so does a cell that a hold
+# delay cell or buffer on the port's net drives. Hold repair can put delay
+# cells between an outer port and its input buffer, and the buffer, moved to
+# its loads' pin channel, would then leave the delay cells' net across a bank.
+proc on_port {inst {depth 0}} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
     foreach bterm [$net getBTerms] {
       if {[string match $::outer_port_pattern [$bterm getName]]} { return 1 }
+    }
+    if {$depth >= 4 || ![$iterm isInputSignal]} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set source [$driver getInst]
+      if {[regexp {^sg13g2_(buf|dlygate|dlyb)} [[$source getMaster] getName]] && [on_port $source [expr {$depth + 1}]]} {
+        return 1
+      }
     }
   }
   return 0
