@@ -161,12 +161,13 @@ clean_part:
 -include measure/measure.mk
 -include flow/release.mk
 -include eco/eco.mk
+-include tests/proofs/proofs.mk
 
 # ---- checks run in CI ------------------------------------------------------
 SIGNOFF ?= signoff
 .PHONY: check check_model check_function check_early hand_mutants
 
-check: check_model check_function check_eco hand_mutants check_floorplan top_check_floorplan check_spares \
+check: check_model check_function check_eco hand_mutants proofs check_floorplan top_check_floorplan check_spares \
   check_gds_layers check_early
 	@echo "check: every step passed"
 

@@ -56,14 +56,14 @@
       "+test=workload",
       "+test=banded",
       "+test=narrow",
-      "+test=edges",
+      "+test=edges +verilator+rand+reset+2 +verilator+seed+7",
       "+test=axi",
       "+test=axi +case=edges +seed=2 +read_errors=20",
       "+test=commands",
       "+test=commands +seed=3 +latency=1 +sts_gaps=90",
       "+test=reset",
       "+test=reset +seed=2 +cmd_gaps=30 +ar_gaps=30 +r_gaps=30 +aw_gaps=30 +w_gaps=30 +b_gaps=30 +sts_gaps=30",
-      "+test=signed"
+      "+test=signed +verilator+rand+reset+2 +verilator+seed+9"
     ]
   },
   "spec": "doc/spec.rst",

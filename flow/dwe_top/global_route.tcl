@@ -47,12 +47,15 @@ check_antennas -report_file $reports/grt_antenna.rpt
 # figure once routed, so hold is repaired to 0.15 ns here.
 # Setup is repaired to 0.45 ns, the top's setup target of 0.40 ns with 0.05 ns
 # for detailed routing, since the estimate follows sign-off's extraction.
+# Slew is repaired to half its limit, because the estimate gave a nor3_1 on
+# a 380 um net in the corridor band 0.086 pF where the extraction has 0.110,
+# and its 2.1 ns slew cost that path 0.33 ns after routing.
 estimate global_routing
 report_figures "global route, before repair"
 for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin 50 -cap_margin 20
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 0.45 -skip_pin_swap
   unset_case_analysis [get_ports scan_en]
