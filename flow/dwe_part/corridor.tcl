@@ -63,9 +63,11 @@ proc on_port {inst {depth 0}} {
   return 0
 }
 
-# A cell east of the logic region goes where most of its pins east of the
-# logic region are: the pin channel beyond the bank to the south or north, or
-# the corridor band at the logic region's edge. Chains of buffers move one
+# A cell east of the logic region goes where its drivers and loads east of
+# the logic region are: the pin channel beyond the bank to the south or north,
+# or the corridor band at the logic region's edge. A cell whose drivers and
+# loads lie on different sides goes to the logic region's edge at its own
+# height, so that its nets pass round the bank. Chains of buffers move one
 # cell a round, so the rounds repeat until nothing moves.
 proc clear_corridor {} {
   set block [ord::get_db_block]
@@ -89,9 +91,10 @@ proc clear_corridor {} {
       array set side {south 0 north 0 corridor 0}
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set output [$iterm isOutputSignal]
         foreach other [$net getITerms] {
-          if {[$other getInst] eq $inst} continue
+          if {[$other getInst] eq $inst || ($output ? ![$other isInputSignal] : ![$other isOutputSignal])} continue
           set box [$other getBBox]
           if {[$box xMax] < $x_low} continue
           set other_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -99,13 +102,16 @@ proc clear_corridor {} {
         }
         if {[llength [$net getBTerms]] > 0} { incr side(corridor) }
       }
-      set best $here
-      foreach name {south north corridor} { if {$side($name) > $side($best)} { set best $name } }
-      if {$best eq $here} continue
-      switch $best {
-        south    { $inst setLocation $x [expr {$south_top - [$master getHeight]}] }
-        north    { $inst setLocation $x $north_bottom }
-        corridor { $inst setLocation [expr {$x_low - $halo - [$master getWidth]}] [expr {($y_low + $y_high) / 2}] }
+      set used [lmap name {south north corridor} { if {$side($name) == 0} continue; set name }]
+      if {[llength $used] > 1} {
+        $inst setLocation [expr {$x_low - $halo - [$master getWidth]}] $y
+      } else {
+        if {![llength $used] || $used eq $here} continue
+        switch $used {
+          south    { $inst setLocation $x [expr {$south_top - [$master getHeight]}] }
+          north    { $inst setLocation $x $north_bottom }
+          corridor { $inst setLocation [expr {$x_low - $halo - [$master getWidth]}] [expr {($y_low + $y_high) / 2}] }
+        }
       }
       incr moved
     }
