@@ -193,14 +193,28 @@ R23    serious   The 1.3 top's worst setup path held 43          The clock-tree 
                  kept it, and routing turned the run into        stages is 0.45 ns, since their estimate
                  +0.150 ns at sign-off against +0.843 ns in      follows sign-off's extraction.
                  release 1.2.
-R24    moderate  With the extracted wire values, hold repair     A cell that a buffer or delay cell on an       Partition global route without overflow,
-                 put delay cells between two outer result        outer port's net drives stays where it is,     run ``r28-development``, and the 1.4
-                 ports and their input buffers. The corridor     as the port's own buffers do.                  release run
-                 rule, which moves cells east of the logic
-                 region to the side of their loads, then took
-                 the input buffers into the north pin channel,
-                 so the delay cells' nets crossed bank 2 and
-                 global routing overflowed (62 on Metal2).
+R24    moderate  With the extracted wire values, hold repair     The corridor rule keeps a cell that a buffer   Partition global route without overflow,
+                 put delay cells between two outer result        or delay cell on an outer port's net drives,   run ``r28-development``, and the 1.4
+                 ports and their input buffers, and between an   and it weighs each cell's drivers as well as   release run
+                 input buffer and its register north of the      its loads. A cell whose drivers and loads
+                 corridor. The corridor rule, which moved a      lie on different sides of a bank goes to the
+                 cell east of the logic region to the side of    logic region's edge at its own height.
+                 its loads, took those cells into the north pin
+                 channel, so their nets crossed bank 2 and
+                 global routing failed (62 overflows on Metal2,
+                 then GRT-0232 in the antenna reroute).
+R25    moderate  The estimate's capacitance is a mean over long  The top's global-route repair keeps slew to    Top final stage +0.539 ns, run
+                 nets. A ``sg13g2_nor3_1`` driving 383 um in     half its limit, which buffered 49 nets.        ``r28-development``, and the 1.4 release
+                 the corridor band got 0.086 pF where the                                                       run
+                 extraction has 0.110 pF, and the top's worst
+                 path lost 0.33 ns after routing (+0.246 ns).
+R26    minor     Six mutants survived the benches of release     Three are proved to change no output (``make   ``make proofs`` with its control
+                 1.3 with no better test and no proof.           proofs``: ``output_tags``, ``window_flags``,   mutants, the top's sign-off mutant
+                                                                 ``return_packing``). ``~rst_n`` at 0 on the    check, run ``r28-development``; the
+                                                                 filter clock gate's enable is killed by two    descriptor count mutant stays in the
+                                                                 bench runs from a random start. Bit 1 of       README's weaknesses
+                                                                 ``descriptor_count - 2'd1`` at 0 survives,
+                                                                 and its proof did not finish.
 =====  ========  ==============================================  =============================================  ==========================================
 
 2 Checked and found to hold

@@ -176,24 +176,45 @@ and on the development top at global route it passed at 2.23%.
 6 Development build
 ===================
 
-A build of the 1.4 top on the 1.3 partition's views, with the new
-estimates, the clock-tree setting and the spare groups, gave at global route:
+Builds of the 1.4 top on the 1.3 partition's views, with the new estimates,
+the clock-tree setting and the spare groups, gave the figures below. The
+final stage's figures are the flow's own, read with sign-off's factors,
+which on the 1.3 databases equalled sign-off's (section 4). No sign-off run
+was made on them.
 
-=============================================  ==================  ==================
-Stage line (setup at slow / hold at fast)      Setup margin 0.10   Setup margin 0.45
-=============================================  ==================  ==================
-clock tree, after repair                       +0.111 / +0.075     +0.456 / +0.075
-global route, before repair                    -0.648 / +0.088     -0.134 / +0.088
-global route, after two rounds                 +0.103 / +0.151     +0.452 / +0.151
-longest run of buffers in series               3                   3
-=============================================  ==================  ==================
+===========================================  ================  ================  ================
+Stage line (setup at slow / hold at fast)    Margin 0.10       Margin 0.45       Slew at half
+===========================================  ================  ================  ================
+clock tree, after repair                     +0.111 / +0.075   +0.456 / +0.075   +0.456 / +0.075
+global route, before repair                  -0.648 / +0.088   -0.134 / +0.088   -0.134 / +0.088
+global route, after two rounds               +0.103 / +0.151   +0.452 / +0.151   +0.451 / +0.151
+final stage                                  not routed        +0.246 / +0.129   +0.539 / +0.125
+longest run of buffers in series             3                 3                 3
+===========================================  ================  ================  ================
 
 With the estimate following the extraction, a margin of 0.10 ns left the
 output stage's address registers and ``cmd_tready`` near +0.10 ns, because
 the former estimate had been about 1 ns pessimistic on such paths and so had
 repaired them far beyond its margin. The margin of the top's clock-tree and
 global-route repairs is therefore 0.45 ns, the target of 0.40 ns and 0.05 ns
-for detailed routing. Global routing had no overflow.
+for detailed routing.
+
+With that margin, one endpoint fell below the target once routed::
+
+     1    0.110    2.124    1.787    9.606 ^ _11281_/Y (sg13g2_nor3_1)
+                   2.124    0.027    9.633 ^ east_fill[73]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+                                     0.246   slack (MET)
+
+The ``sg13g2_nor3_1`` drives ``east_fill[73]`` over 383 um of the corridor
+band. The estimate gave the net 0.086 pF and +0.574 ns, and the extraction
+0.110 pF. The fitted capacitance is a mean over every long net, and this one
+runs among the crossing and H-tree wires. The next endpoint had +0.53 ns.
+The global-route repair now keeps slew to half its limit of 2.507 ns
+(``repair_design -slew_margin 50``), which buffered 49 nets with 61 cells in
+its first round, and the top then ended at +0.539 ns with no route
+violation. Its worst endpoints are the scheduler's ``row_address`` registers
+from ``axi_arready`` (+0.54 to +0.61 ns). ``make spares`` on that top passed:
+39 groups, 2.25% of 15,631 logic cells, worst reach 144.4 um.
 
 7 Partition global route
 ========================
@@ -212,4 +233,55 @@ had left a port's own buffers alone. Once a delay cell stood on the port's
 net, the input buffers no longer counted as the port's and went to the north
 pin channel (1056, 896 um), so the delay cells' nets crossed the bank. The
 rule now keeps a cell that a buffer or delay cell on an outer port's net
-drives, up to four deep (design review, finding R24).
+drives, up to four deep.
+
+The second build passed the first global route and stopped in the reroute of
+antenna repair::
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+A delay cell on the path from the input buffer of ``outer_res_data[14]`` in
+the corridor to its register north of the corridor had been moved into the
+pin channel north of bank 2 (709, 873 um), because the rule counted only a
+cell's loads. It now counts drivers as well, and a cell whose drivers and
+loads lie on different sides of a bank goes to the logic region's edge at its
+own height (design review, finding R24). The third build passed global route
+and its repair, with +0.08 ns of setup on the estimate.
+
+8 Mutants
+=========
+
+Of the six mutants that survived release 1.3, five are now killed or proved
+harmless. ``make proofs`` (``tests/proofs``, part of ``make check``) proves
+by k-induction with SymbiYosys that three of them change no output, and runs
+a control mutant for each that does change an output and must fail with a
+trace. All three proofs and controls take 8 s::
+
+   proof output_tags: PASS by k-induction, control mutant FAIL
+   proof window_flags: PASS by k-induction, control mutant FAIL
+   proof return_packing: PASS by k-induction, control mutant FAIL
+
+The cases are in the following table.
+
+=====================================================  ===========================================================
+Mutant                                                 Outcome
+=====================================================  ===========================================================
+``u_output.array_valid`` and ``access_valid`` at 1     proof ``output_tags``, every input free
+``first_rows`` inverted in the window                  proof ``window_flags``, filter clock running (interface
+                                                       specification, section 5.3)
+``u_return.packed_samples[7]`` inverted                proof ``return_packing``, port rules of the interface
+                                                       specification, sections 2 and 6
+``~rst_n`` at 0 on the filter clock gate's enable      killed: the ``edges`` and ``signed`` runs of the top's
+                                                       bench start from a random state (Verilator seeds 7 and 9)
+bit 1 of ``descriptor_count - 2'd1`` at 0              survives: it shows only after a read beat that no burst
+                                                       asked for, or a frame start inside a tile, which the
+                                                       interface specification rules out; its proof did not
+                                                       finish (900 s with yices and z3), so none is committed
+=====================================================  ===========================================================
+
+The two partition proofs clock the stepper with the free clock. That rests on
+the rule of section 5.3, and the step from that rule to an idle stepper is
+argued in the wrappers, not proved. The random start that kills the clock
+gate mutant is the one Verilator draws for that seed, so a later RTL change
+can bring the mutant back, which the sign-off command's mutant report then
+shows.
