@@ -10,9 +10,11 @@ source flow/common/buffer_chains.tcl
 # Spare cells
 # ----------------------------------------------------------------------------
 # Placed after stitching, so they stay out of the chains, and ahead of repair.
-# The groups serve 140 um to their farthest cell, and the 10 um left of the
-# 150 um reach is for the cells that repair and the clock tree add and move.
-set spare_reach 140
+# The groups serve 128 um to their farthest cell, and the 22 um left of the
+# 150 um reach is for the cells that repair and legalization add and move.
+# At 140 um, legalization took a port buffer at the region's east edge to
+# 156.4 um from its group.
+set spare_reach 128
 source flow/common/spares.tcl
 
 # ----------------------------------------------------------------------------
