@@ -904,9 +904,10 @@ rows beside the H-tree slot, where the tree's buffers stand. A group that
 does not fit, such as one in a channel beside the crossing repeaters, is left
 to legalization.
 
-The reach is 140 um at placement at both levels, which leaves 10 um of the
+The reach at placement is 140 um in the partition, which leaves 10 um of the
 150 um limit for the cells that repair, the clock tree and legalization add
-and move. After the repairs at global route the script legalizes the level,
+and move, and 128 um in the top, where legalization moved a port buffer at
+the region's east edge by 16 um. After the repairs at global route the script legalizes the level,
 so that every repair buffer stands where it will stay, holds every group, and
 adds groups only for cells farther than 145 um from every group in the top
 and 140 um in the partition, where the repair after detailed routing still
