@@ -61,6 +61,8 @@ Run                      Level     Stage        WNS (ns)      TNS (ns)  Hold (ns
 ``r27-release``          dwe_part  GDS          +0.319        0.00      +0.055       0         0            301,176 um2 of cells
 ``r27-release``          dwe_top   GDS          +0.150        0.00      +0.071       0         0            328,962 um2 of cells
 ``r27-release``          ECO top   GDS          +0.107        0.00      +0.072       0         0            328,962 um2, no cell changed
+``r28-development``      dwe_top   6_final      +0.539        0.00      +0.125       0         0            on the 1.3 partition views
+``r28-development``      dwe_part  6_final      +0.200        0.00      +0.100       0         0            final stage, sign-off factors
 =======================  ========  ===========  ============  ========  ===========  ========  ===========  ==========================
 
 Each run has a record beside this file under the run's name, and run

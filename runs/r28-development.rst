@@ -285,3 +285,25 @@ argued in the wrappers, not proved. The random start that kills the clock
 gate mutant is the one Verilator draws for that seed, so a later RTL change
 can bring the mutant back, which the sign-off command's mutant report then
 shows.
+
+9 Partition setup margin
+========================
+
+The third partition build ended its final stage, read with sign-off's
+factors, at +0.200 ns setup and +0.100 ns hold, against +0.319 ns setup in
+release 1.3. Its worst endpoints are the fill's ``write_data`` registers
+from the ``position`` input (+0.20 to +0.38 ns), ahead of the filter's
+product path (+0.34 ns)::
+
+   4.250    5.901 ^ input external delay
+   0.677    7.445 ^ hold6329/X (sg13g2_dlygate4sd3_1)
+   0.672    9.214 v hold6268/X (sg13g2_dlygate4sd3_1)
+                    0.200   slack (MET)
+
+``position`` has 4.25 ns of the period outside at setup and -0.45 ns at
+hold, so its paths have a narrow window. With the estimate at sign-off's
+factors the clock-tree stage's hold repair padded them with the 0.67 ns delay
+cell, one on the shared part of the cone and one at the register, which took
+1.35 ns of this path at slow. In release 1.3 the same paths had +0.327 ns.
+A build whose hold repair uses only the shortest delay cell was started for
+the next attempt.
