@@ -305,5 +305,9 @@ hold, so its paths have a narrow window. With the estimate at sign-off's
 factors the clock-tree stage's hold repair padded them with the 0.67 ns delay
 cell, one on the shared part of the cone and one at the register, which took
 1.35 ns of this path at slow. In release 1.3 the same paths had +0.327 ns.
-A build whose hold repair uses only the shortest delay cell was started for
-the next attempt.
+A build whose hold repair used only the shortest delay cell
+(``sg13g2_dlygate4sd1_1``), on commit ``18107aa`` with that change alone,
+stopped in global routing: antenna repair found 75 violations (37 in the
+third build), put in 118 diodes, and the reroute that follows the repair
+stopped with ``GRT-0232`` (routing congestion too high). The change was not
+kept, and the cause of the extra antenna violations was not traced.
