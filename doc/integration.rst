@@ -590,3 +590,26 @@ The hand-off of release 1.3.1 adds ``dwe_top_mask_list.csv`` with these
 counts for every layer, and its top spare list marks the 29 used spares with
 the nets they drive. The partitions' hand-off is that of release 1.3, rebuilt
 by the same run.
+
+13 Release 1.4 in development
+=============================
+
+Release 1.4 is not released, and the hand-off of release 1.3.1 is the one to
+integrate (release notes, section 11). For planning, the following changes
+for the SoC are known from the checkout.
+
+- Every mask changes. Release 1.4 is a new placement and routing of both
+  levels, so the base layers and every metal and via layer differ from
+  release 1.3.1, and no metal-only path leads from 1.3.1 to 1.4.
+- The outline, the pins and their layers stay as in section 1, because the
+  floorplan and pin scripts are unchanged. The abstracts, netlists, SPEF and
+  Liberty views are new and must replace those of 1.3.1 in every SoC run.
+- The stride rule of release 1.3.1 is in the base layers, with the same
+  behaviour at the ports (interface specification, sections 3 and 4.5).
+- The spare lists of both levels are new: 42 groups in the top and 38 in the
+  partition on the development builds (run ``r28-development``), against 60
+  and 54, so a later metal fix draws on groups farther apart
+  (specification, section 14.4).
+- The flat timing, hop hold and clock figures of a 1.4 release run will be
+  read with sign-off's capacitance factors, where those of earlier runs (as
+  in sections 3 and 11) read the flow's nominal extraction.

@@ -416,3 +416,65 @@ the stride compare and ``_10655_`` to ``dst_base[24]``, at +0.107 ns
 ``cmd_tdata[26]`` to ``u_decoder.input_word[26]``. The flow's own extraction
 read +0.572 ns on the new term; the record of run ``r27-release`` follows the
 difference stage by stage (design review, finding R22).
+
+11 Release 1.4 in development
+=============================
+
+Release 1.4 is planned as a revision of the base layers. It takes the
+destination stride rule of release 1.3.1 into the mainline RTL, times the
+flow at sign-off's capacitance factors, removes the cause of release 1.3's
+top setup loss and places fewer spare groups. It is not released: the
+partition's setup margin on the development builds is below that of release
+1.3 (below). Release 1.3.1 stays the release. The changes in the checkout
+are listed below.
+
+- The stride rule is part of the RTL, the bench and the model (interface
+  specification, sections 3 and 4.5), and ``eco/`` holds no patch, so
+  ``make signoff`` applies no ECO and says so. ``make hand_mutants`` runs
+  the 16 stride and 18 mesh-format mutants on the mainline in CI. The top
+  synthesizes to 13,198 cells and the partition to 16,084, without macros.
+- Each final stage and the partition's ECO stage read the extraction with
+  sign-off's capacitance factors (1.12 at slow, 0.88 at fast) and time each
+  corner in a session of its own, so their slack is sign-off's. The
+  estimates of placement, clock tree and global route take the extraction's
+  wire values times the same factors (run ``r28-development``, section 4).
+- The clock-tree stage's setup repair only sizes, which removes the run of 43
+  buffers in front of ``u_decoder.input_taken``, and every placement,
+  clock-tree and global-route stage fails on a run of more than 8 buffers in
+  series (design review, finding R23). The top's repairs aim at 0.45 ns, and
+  its global-route repair keeps slew to half its limit (finding R25).
+- Spare groups are placed at the reach less their own size, held on legal
+  rows where they fit and added at global route after legalization, at a
+  reach of 128 um in the top and 140 um in the partition
+  (specification, section 14). ``make spares`` also fails on a share outside
+  1.5 to 3% of a level's logic cells.
+- The partition's corridor rule keeps the cells behind an outer port's
+  buffers and delay cells, and moves a cell whose drivers and loads lie on
+  different sides of a bank to the logic region's edge (finding R24).
+- Three mutants that no output can show have proofs (``make proofs``), and
+  two bench runs start from a random state. One mutant of the scheduler
+  survives (run ``r28-development``, section 8).
+
+The development builds compare with release 1.3.1 as in the following table.
+The 1.4 figures are the final stage's, read with sign-off's factors, and the
+top's was built on the 1.3 partition's views (run ``r28-development``). No
+sign-off run judged them.
+
+==========================================  =================  =================
+Figure                                      Release 1.3.1      1.4 development
+==========================================  =================  =================
+Top setup slack, func, slow                 +0.107 ns          +0.539 ns
+Top hold slack, fast                        +0.072 ns          +0.125 ns
+Partition setup slack, slow                 +0.319 ns          +0.200 ns
+Partition hold slack, fast                  +0.055 ns          +0.100 ns
+Top spare groups and share                  60, 3.43%          42, 2.42% (global route)
+Top worst spare reach                       133.2 um (1.3)     144.4 um (final, reach 140 um)
+Partition spare groups and share            54, 2.75%          38, 1.94% (global route)
+==========================================  =================  =================
+
+The partition's loss comes from the ``position`` input's paths to the fill's
+``write_data`` registers. Their window is narrow (4.25 ns outside at setup,
+-0.45 ns at hold), and with the estimate at sign-off's factors the hold
+repair padded them with the 0.67 ns delay cell twice (run
+``r28-development``, section 9). A build that padded with the shortest delay
+cell stopped in global routing and was not kept.
