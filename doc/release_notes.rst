@@ -472,6 +472,12 @@ Top worst spare reach                       133.2 um (1.3)     144.4 um (final, 
 Partition spare groups and share            54, 2.75%          38, 1.94% (global route)
 ==========================================  =================  =================
 
+Release run ``r29-release`` of commit ``18107aa`` confirmed the partition's
+figures at sign-off (SIGNOFF PASS, setup +0.200 ns, hold +0.100 ns, 44 spare
+groups, 2.26%, worst reach 138.7 um) and built a top with +0.641 ns of setup
+and +0.130 ns of hold at its final stage (42 groups, 2.42%, worst reach
+128.0 um). The top's sign-off verdict of that run is not recorded.
+
 The partition's loss comes from the ``position`` input's paths to the fill's
 ``write_data`` registers. Their window is narrow (4.25 ns outside at setup,
 -0.45 ns at hold), and with the estimate at sign-off's factors the hold

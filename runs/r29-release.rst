@@ -1,0 +1,95 @@
+..
+   ===========================================================================
+   r29-release.rst: release run of the 1.4 candidate, as far as it had come
+   ===========================================================================
+
+==========================================
+r29-release: 1.4 candidate
+==========================================
+
+1 Run
+=====
+
+Run ``r29-release`` is a ``make signoff RELEASE_RUN=r29-release THREADS=4``
+from a clean clone of commit ``18107aa`` with an empty ``build/``, started at
+18:54. A first start from commit ``36680ca`` was stopped by hand in the
+partition's routing, because CI on that commit failed the top's spare reach
+(a port buffer 156.4 um from its group at a placement reach of 140 um), which
+``18107aa`` fixes. With no patch in ``eco/`` the run printed that no ECO is
+applied. This record was written while the run went on, and it gives what
+the run had reached when it was committed. The run's later steps (the top's
+sign-off, the simulations, measurements, views check, generated notes and
+hand-off) are not recorded here.
+
+2 Partition
+===========
+
+The partition's stages took 330 s (placement), 115 s (clock tree), 1,776 s
+(routing) and about 1,550 s (ECO). ``signoff run signoff/dwe_part.toml
+--release`` ended in::
+
+   SIGNOFF PASS dwe_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check had nothing to judge in the clone, which has no locked limits
+beside it. In release run ``r27-release`` it passed in the project's own
+folder. The figures against release 1.3.1 are in the following table.
+
+=====================================  =================  =================
+Figure                                 Run r27-release    Run r29-release
+=====================================  =================  =================
+setup slack, slow                      +0.319 ns          +0.200 ns
+hold slack, fast                       +0.055 ns          +0.100 ns
+cell area                              301,176 um2        298,620 um2
+wire length                            not recorded       958,060 um
+power, typical                         39.37 mW           39.86 mW
+synthesized cells                      16,084             16,084
+spare groups, share                    54, 2.75%          44, 2.26%
+worst spare reach                      134.8 um           138.7 um
+=====================================  =================  =================
+
+The spare figures come from ``measure/spare_reach.py`` run by hand on the
+run's final database, with the 150 um and 1.5 to 3% bars, which it passed.
+The flow's final stage had read +0.200211 and +0.100178 ns, and sign-off
++0.20021 and +0.10018 ns, so the two agree to below 1 ps. The setup figure is
+below the 1.3 margin of +0.319 ns that release 1.4 must keep, for the cause
+given in the record of run ``r28-development``, section 9: the ``position``
+input's paths to the fill's ``write_data`` registers, padded for hold with
+two 0.67 ns delay cells. The sign-off command's mutant check listed the two
+partition mutants that ``make proofs`` shows harmless (22 and 91) as
+survivors, as it has no knowledge of the proofs.
+
+3 Top
+=====
+
+The top was built on the partition's new views. Its stages took 163 s
+(placement), 152 s (clock tree), 220 s (global route), 1,347 s (detailed
+route) and 54 s (final). The stage figures are in the following table, the
+final stage's read with sign-off's factors, as sign-off reads them.
+
+==============================================  ====================================
+Stage line                                      Run r29-release
+==============================================  ====================================
+clock tree, setup (slow) / hold (fast)          +0.459 / +0.080 ns
+global route, after two repair rounds           +0.458 / +0.150 ns
+final stage                                     +0.641 / +0.130 ns
+detailed route violations                       0
+longest run of buffers in series                3
+spare groups, share, worst reach (final)        42, 2.42% of 15,621 logic cells, 128.0 um
+==============================================  ====================================
+
+Against release 1.3.1 (+0.107 ns setup and +0.072 ns hold at sign-off on the
+ECO top, +0.150 ns on the 1.3 top), the final stage's setup figure meets the
+0.40 ns target of release 1.4. The top's own sign-off run
+(``signoff run signoff/dwe_top.toml --release``) had started when this
+record was committed, and its verdict is not recorded here. The spare
+figures come from ``measure/spare_reach.py`` run by hand on the run's final
+database with the 150 um and 1.5 to 3% bars, which it passed.
+
+4 Not covered
+=============
+
+The top's sign-off, the flat timing, hop hold, clock, IR, current density,
+worst paths, correlation, views check, simulations, partition power,
+generated notes, pictures and hand-off of this run are not recorded. The
+partition's setup margin misses the 1.3 margin, so the run cannot make 1.4 a
+release, whatever the top's verdict.
