@@ -58,6 +58,15 @@ two 0.67 ns delay cells. The sign-off command's mutant check listed the two
 partition mutants that ``make proofs`` shows harmless (22 and 91) as
 survivors, as it has no knowledge of the proofs.
 
+``make correlation CORRELATION_LEVELS=dwe_part``, run by hand on the run's
+folders after the partition's sign-off, wrote the 10 worst setup and hold
+endpoints with their slack at global route, at the final stage and at
+sign-off (``runs/r29-correlation-part.txt``). The final stage equals sign-off
+at every one of the 3,909 endpoints to 0.000001 ns. The global-route
+estimate lay 0.05 to 0.26 ns below sign-off on the 10 worst setup endpoints
+(the filter's product path the most) and 0.01 to 0.07 ns above it on the 10
+worst hold endpoints, so it was pessimistic on both.
+
 3 Top
 =====
 
