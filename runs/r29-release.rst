@@ -65,7 +65,8 @@ sign-off (``runs/r29-correlation-part.txt``). The final stage equals sign-off
 at every one of the 3,909 endpoints to 0.000001 ns. The global-route
 estimate lay 0.05 to 0.26 ns below sign-off on the 10 worst setup endpoints
 (the filter's product path the most) and 0.01 to 0.07 ns above it on the 10
-worst hold endpoints, so it was pessimistic on both.
+worst hold endpoints, so it was pessimistic on setup and optimistic on
+hold.
 
 3 Top
 =====
