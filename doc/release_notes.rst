@@ -475,8 +475,9 @@ Partition spare groups and share            54, 2.75%          38, 1.94% (global
 Release run ``r29-release`` of commit ``18107aa`` confirmed the partition's
 figures at sign-off (SIGNOFF PASS, setup +0.200 ns, hold +0.100 ns, 44 spare
 groups, 2.26%, worst reach 138.7 um) and built a top with +0.641 ns of setup
-and +0.130 ns of hold at its final stage (42 groups, 2.42%, worst reach
-128.0 um). The top's sign-off verdict of that run is not recorded.
+and +0.130 ns of hold in its recorded sign-off checks (42 groups, 2.42%, worst
+reach 128.0 um, 321,260 um2 of cells, 185.42 mW with four partitions at the
+typical corner). The top's release verdict of that run is not recorded.
 
 The partition's loss comes from the ``position`` input's paths to the fill's
 ``write_data`` registers. Their window is narrow (4.25 ns outside at setup,

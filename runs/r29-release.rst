@@ -87,19 +87,35 @@ longest run of buffers in series                3
 spare groups, share, worst reach (final)        42, 2.42% of 15,621 logic cells, 128.0 um
 ==============================================  ====================================
 
-Against release 1.3.1 (+0.107 ns setup and +0.072 ns hold at sign-off on the
-ECO top, +0.150 ns on the 1.3 top), the final stage's setup figure meets the
-0.40 ns target of release 1.4. The top's own sign-off run
-(``signoff run signoff/dwe_top.toml --release``) had started when this
-record was committed, and its verdict is not recorded here. The spare
+The run's recorded checks of the top (``signoff run signoff/dwe_top.toml
+--record --only bench,size,placement,routing,power,slack,constrained,exceptions``)
+passed and gave sign-off's slack: +0.640594 ns setup in the functional mode
+at slow and +0.129542 ns hold at fast, the final stage's figures to below
+1 ps. Against release 1.3.1 (+0.107 ns setup and +0.072 ns hold on the ECO
+top, +0.150 ns on the 1.3 top) the setup figure meets the 0.40 ns target of
+release 1.4. The same checks gave 321,260 um2 of cells, 1,192,500 um of wire,
+13,198 synthesized cells and 185.42 mW with four partitions at the typical
+corner (1.3.1: 328,962 um2 and 183.50 mW). The release run of the top's
+sign-off had passed 26 checks, slack, mutants and IR among them, and was
+running its routing, DRC and LVS checks when this record was committed, so
+its verdict is not recorded here.
+
+``make correlation`` on the top, read against the recorded checks' folder,
+is in ``runs/r29-correlation-top.txt``. The final stage equals sign-off at
+all 7,768 setup and 7,765 hold endpoints to 0.000001 ns. The worst setup
+endpoint, ``east_fill[66]``, read +0.791 ns at global route against +0.641 ns
+at sign-off, an optimistic estimate of the kind of finding R25 on the
+corridor nets to the east fill registers. The other nine of the ten worst
+setup endpoints were pessimistic at global route by 0.11 to 0.22 ns, and the
+ten worst hold endpoints optimistic by 0.01 to 0.06 ns. The spare
 figures come from ``measure/spare_reach.py`` run by hand on the run's final
 database with the 150 um and 1.5 to 3% bars, which it passed.
 
 4 Not covered
 =============
 
-The top's sign-off, the flat timing, hop hold, clock, IR, current density,
-worst paths, correlation, views check, simulations, partition power,
+The top's sign-off verdict, the flat timing, hop hold, clock, IR, current
+density, worst paths, views check, simulations, partition power,
 generated notes, pictures and hand-off of this run are not recorded. The
 partition's setup margin misses the 1.3 margin, so the run cannot make 1.4 a
 release, whatever the top's verdict.
