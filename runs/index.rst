@@ -64,7 +64,7 @@ Run                      Level     Stage        WNS (ns)      TNS (ns)  Hold (ns
 ``r28-development``      dwe_top   6_final      +0.539        0.00      +0.125       0         0            on the 1.3 partition views
 ``r28-development``      dwe_part  6_final      +0.200        0.00      +0.100       0         0            final stage, sign-off factors
 ``r29-release``          dwe_part  GDS          +0.200        0.00      +0.100       0         0            298,620 um2 of cells
-``r29-release``          dwe_top   record run   +0.641        0.00      +0.130       0         0            321,260 um2, no verdict recorded
+``r29-release``          dwe_top   GDS          +0.641        0.00      +0.130       0         0            321,260 um2 of cells
 =======================  ========  ===========  ============  ========  ===========  ========  ===========  ==========================
 
 Each run has a record beside this file under the run's name, and run
@@ -72,6 +72,4 @@ Each run has a record beside this file under the run's name, and run
 ``r15-release``, run ``r17-release`` with ``r18-release``, run ``r24-release`` with
 ``r23-release``, run ``r26-eco-bench`` with ``r26-eco`` and run ``r27-mutants``
 with ``r27-release``. Rows of run ``r28-development`` give the flow's final stage, read with
-sign-off's capacitance factors, not a sign-off run, and the top's row of
-``r29-release`` gives the recorded sign-off checks of that run, whose
-release verdict is not recorded.
+sign-off's capacitance factors, not a sign-off run.

@@ -17,9 +17,9 @@ partition's routing, because CI on that commit failed the top's spare reach
 (a port buffer 156.4 um from its group at a placement reach of 140 um), which
 ``18107aa`` fixes. With no patch in ``eco/`` the run printed that no ECO is
 applied. This record was written while the run went on, and it gives what
-the run had reached when it was committed. The run's later steps (the top's
-sign-off, the simulations, measurements, views check, generated notes and
-hand-off) are not recorded here.
+the run had reached when it was committed: SIGNOFF PASS under ``--release``
+at both levels. The run's later steps (the simulations, measurements, views
+check, generated notes and hand-off) are not recorded here.
 
 2 Partition
 ===========
@@ -95,10 +95,13 @@ at slow and +0.129542 ns hold at fast, the final stage's figures to below
 top, +0.150 ns on the 1.3 top) the setup figure meets the 0.40 ns target of
 release 1.4. The same checks gave 321,260 um2 of cells, 1,192,500 um of wire,
 13,198 synthesized cells and 185.42 mW with four partitions at the typical
-corner (1.3.1: 328,962 um2 and 183.50 mW). The release run of the top's
-sign-off had passed 26 checks, slack, mutants and IR among them, and was
-running its routing, DRC and LVS checks when this record was committed, so
-its verdict is not recorded here.
+corner (1.3.1: 328,962 um2 and 183.50 mW). The top's release sign-off then ended in::
+
+   SIGNOFF PASS dwe_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Its mutant check listed the three top mutants that ``make proofs`` shows
+harmless or that no test reaches (93, 96 and 102) as survivors, and no
+longer the clock-gate mutant.
 
 ``make correlation`` on the top, read against the recorded checks' folder,
 is in ``runs/r29-correlation-top.txt``. The final stage equals sign-off at
@@ -114,8 +117,8 @@ database with the 150 um and 1.5 to 3% bars, which it passed.
 4 Not covered
 =============
 
-The top's sign-off verdict, the flat timing, hop hold, clock, IR, current
-density, worst paths, views check, simulations, partition power,
+The flat timing, hop hold, clock, IR, current density, worst paths, spare
+check of ``make spares``, views check, simulations, partition power,
 generated notes, pictures and hand-off of this run are not recorded. The
-partition's setup margin misses the 1.3 margin, so the run cannot make 1.4 a
-release, whatever the top's verdict.
+partition's setup margin misses the 1.3 margin, so the run does not make 1.4
+a release although both levels signed off.
