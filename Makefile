@@ -70,7 +70,7 @@ cts:       $(PART_BUILD)/4_cts.odb
 
 $(PART_BUILD)/4_cts.key: $(PART_BUILD)/3_place.odb FORCE
 	@$(STAMP) $@ $(TOOLS) $< $(PART_SDC) $(STAGE_LIB) $(PART_FLOW)/config.tcl@kit,placement,clock\ tree,routing \
-	  $(PART_FLOW)/corridor.tcl $(PART_FLOW)/cts.tcl
+	  $(PART_FLOW)/corridor.tcl $(PART_FLOW)/position_cone.tcl $(PART_FLOW)/cts.tcl
 
 $(PART_BUILD)/4_cts.odb: $(PART_BUILD)/4_cts.key
 	$(call run_stage,4_cts,$(PART_ENV) $(OPENROAD) -threads $(THREADS) -exit $(PART_FLOW)/cts.tcl)
@@ -79,7 +79,7 @@ route:     $(PART_BUILD)/5_route.odb
 
 $(PART_BUILD)/5_route.key: $(PART_BUILD)/4_cts.odb FORCE
 	@$(STAMP) $@ $(TOOLS) $< $(PART_SDC) $(STAGE_LIB) $(PART_FLOW)/config.tcl@kit,placement,routing \
-	  $(PART_FLOW)/corridor.tcl $(PART_FLOW)/route.tcl flow/common/spares.tcl flow/common/spare_group.txt
+	  $(PART_FLOW)/corridor.tcl $(PART_FLOW)/position_cone.tcl $(PART_FLOW)/route.tcl flow/common/spares.tcl flow/common/spare_group.txt
 
 $(PART_BUILD)/5_route.odb: $(PART_BUILD)/5_route.key
 	@mkdir -p $(PART_BUILD)/reports
@@ -102,7 +102,7 @@ views:     $(PART_BUILD)/views/dwe_part_fast.lib
 
 $(PART_BUILD)/6_final.key: $(PART_BUILD)/5_3_eco.odb FORCE
 	@$(STAMP) $@ $(TOOLS) $< $(STAGE_LIB) $(PART_FLOW)/config.tcl@kit,routing $(PART_FLOW)/final.tcl \
-	  flow/common/abstract_slot.py flow/common/corner_timing.tcl
+	  flow/common/abstract_slot.py flow/common/corner_timing.tcl $(PART_FLOW)/position_cone.tcl
 
 $(PART_BUILD)/6_final.odb: $(PART_BUILD)/6_final.key
 	$(call run_stage,6_final,$(PART_ENV) $(OPENROAD) -threads $(THREADS) -exit $(PART_FLOW)/final.tcl)

@@ -29,7 +29,6 @@ set hop_inputs  [get_ports {inner_fill[*] inner_res_credit outer_res_data[*] out
                             outer_res_last outer_res_source}]
 set hop_outputs [get_ports {outer_fill[*] outer_res_credit inner_res_data[*] inner_res_valid
                             inner_res_last inner_res_source}]
-set control_inputs [get_ports {rst_n position}]
 set scan_inputs    [get_ports {scan_en scan_in[*]}]
 set scan_outputs   [get_ports {scan_out[*]}]
 set outside [at_mean_arrival clk]
@@ -42,14 +41,20 @@ set_input_delay  {*}$outside -min -0.45 $hop_inputs
 set_output_delay {*}$outside -max  4.25 $hop_outputs
 set_output_delay {*}$outside -min  0.00 $hop_outputs
 
-# ---- reset and position ----------------------------------------------------
+# ---- reset -----------------------------------------------------------------
 # rst_n comes from the top's distribution register, so it is timed as a hop
 # although the partition's registers use it as an asynchronous clear. It gets
 # 3.0 ns outside, which leaves the rest of the period to its buffer tree and
 # to the delay cells that removal at the fast corner needs at its root.
-set_input_delay  {*}$outside -max  4.25 [get_ports position]
 set_input_delay  {*}$outside -max  3.00 [get_ports rst_n]
-set_input_delay  {*}$outside -min -0.45 $control_inputs
+set_input_delay  {*}$outside -min -0.45 [get_ports rst_n]
+
+# ---- position --------------------------------------------------------------
+# The top ties position in each copy, so it never switches and has no hold
+# window. Its minimum equals its maximum, the hop's, so that hold repair
+# spends no cell on its cone.
+set_input_delay  {*}$outside -max  4.25 [get_ports position]
+set_input_delay  {*}$outside -min  4.25 [get_ports position]
 
 # ---- scan ports ------------------------------------------------------------
 set_input_delay  {*}$outside -max  4.25 $scan_inputs

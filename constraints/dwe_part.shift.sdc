@@ -44,8 +44,11 @@ set_output_delay {*}$outside -max 20.00 $hop_outputs
 set_output_delay {*}$outside -min  0.00 $hop_outputs
 
 # ---- reset and position ----------------------------------------------------
+# position is tied in the top, so its minimum equals its maximum, as in the
+# functional mode.
 set_input_delay  {*}$outside -max 20.00 [get_ports {rst_n position}]
-set_input_delay  {*}$outside -min -0.45 [get_ports {rst_n position}]
+set_input_delay  {*}$outside -min -0.45 [get_ports rst_n]
+set_input_delay  {*}$outside -min 20.00 [get_ports position]
 
 # ---- scan chains -----------------------------------------------------------
 set_input_delay  {*}$outside -max 16.00 $scan_inputs

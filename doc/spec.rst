@@ -523,7 +523,7 @@ Ports                                                    Dir    Max (ns)    Min 
 =======================================================  =====  ==========  ==========
 ``inner_fill``, ``inner_res_credit``, ``outer_res_*``    in     4.25        -0.45
 ``rst_n``                                                in     3.00        -0.45
-``position``                                             in     4.25        -0.45
+``position``                                             in     4.25        4.25
 ``inner_res_*``, ``outer_fill``, ``outer_res_credit``    out    4.25        0
 ``scan_en``                                              in     held at 0
 =======================================================  =====  ==========  ==========
@@ -534,6 +534,12 @@ delay of -0.45 ns, every copy pads its own inputs for the worst hop. The
 minimum output delay of 0 leaves all of the padding to the receiving side, so
 it is done once. The top pads the inputs of its own result registers in the
 same way. In shift mode the scan ports have 16 ns in and out.
+
+The top ties ``position`` in each copy, so it never switches and has no hold
+window. Its minimum input delay equals its maximum, 4.25 ns in functional mode
+and 20 ns in shift mode, so that hold repair spends no cell on its cone. The
+flow stops at the clock tree, global route and final stages when a hold buffer
+or delay cell lies in the fan-out cone of ``position``.
 
 ``rst_n`` reaches 286 asynchronous clears and the enable of the filter clock
 gate. The flow builds its tree after global placement, like the leaf levels of

@@ -61,8 +61,9 @@ DERIVATION = {
     "reset": "The top's distribution register drives it with no logic. Its buffer tree to about 1,650 "
              "registers, padded for removal, takes more than half the period inside, so the outside "
              "gets 3.00 ns. The minimum is the hop hold budget.",
-    "position": "Tied in the top, so it carries no path in the assembled strip. It keeps the hop budget "
-                "so that the partition alone times it like any other input.",
+    "position": "Tied in the top, so it carries no path in the assembled strip and never switches. It has "
+                "no hold window, so its minimum equals its maximum, the hop's 4.25 ns (20.00 ns in the "
+                "shift mode), and hold repair spends no cell on its cone.",
     "scan": "Held at its functional value in the functional mode, which times the ports against the "
             "hop budget. In the shift mode the chains get 16 ns in and out of the 40 ns period.",
 }

@@ -33,6 +33,22 @@ input_ns  = [-0.45, 3.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 
+# position is tied in the top and never switches, so it has no hold window.
+# Its minimum equals its maximum, which keeps hold repair out of its cone.
+[[timing.port]]
+name      = "position"
+modes     = ["func"]
+input_ns  = [4.25, 4.25]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "position"
+modes     = ["shift"]
+input_ns  = [20.0, 20.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
 [[timing.port]]
 name      = "*"
 modes     = ["func"]

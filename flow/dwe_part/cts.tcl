@@ -4,6 +4,7 @@
 
 source flow/common/stage.tcl
 source flow/common/buffer_chains.tcl
+source flow/dwe_part/position_cone.tcl
 source flow/dwe_part/corridor.tcl
 read_db $build/3_place.odb
 set_wire_parasitics
@@ -71,4 +72,5 @@ report_stage cts
 report_checks -path_delay min -corner fast -group_path_count 3 -format end >> $build/cts.rpt
 report_clock_latency -include_internal_latency >> $build/cts.rpt
 check_buffer_chains cts
+check_position_cone cts
 write_db $build/4_cts.odb

@@ -15,7 +15,9 @@ if {[info exists ::env(FINAL_CORNER)]} {
 
 source flow/common/stage.tcl
 source flow/common/corner_timing.tcl
+source flow/dwe_part/position_cone.tcl
 read_db $build/5_3_eco.odb
+check_position_cone final
 source $platform_dir/setRC.tcl
 set views $build/views
 file mkdir $views $build/reports

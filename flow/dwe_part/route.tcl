@@ -4,6 +4,7 @@
 
 source flow/common/stage.tcl
 source flow/common/buffer_chains.tcl
+source flow/dwe_part/position_cone.tcl
 source flow/dwe_part/corridor.tcl
 read_db $build/4_cts.odb
 set_wire_parasitics
@@ -40,6 +41,7 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 estimate_parasitics -global_routing
 report_stage global_route_repair
 check_buffer_chains "global route"
+check_position_cone "global route"
 write_db $build/5_1_grt.odb
 
 # ---- fill and detailed route -----------------------------------------------
