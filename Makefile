@@ -160,6 +160,7 @@ clean_part:
 -include tests/sim.mk
 -include measure/measure.mk
 -include flow/release.mk
+-include tests/four_state/four_state.mk
 -include eco/eco.mk
 -include tests/proofs/proofs.mk
 
@@ -167,7 +168,7 @@ clean_part:
 SIGNOFF ?= signoff
 .PHONY: check check_model check_function check_early hand_mutants
 
-check: check_model check_function check_eco hand_mutants proofs check_floorplan top_check_floorplan check_spares \
+check: check_model check_function check_eco hand_mutants four_state_traffic proofs check_floorplan top_check_floorplan check_spares \
   check_gds_layers check_early
 	@echo "check: every step passed"
 

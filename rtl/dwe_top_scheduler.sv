@@ -96,13 +96,17 @@ module dwe_top_scheduler (
   end
 
   // search from the copy after the last one that took a tile
+  logic [1:0] candidate;
+
   always_comb begin
-    found  = 1'b0;
-    chosen = last_part;
+    found     = 1'b0;
+    chosen    = last_part;
+    candidate = last_part;
     for (int step = 1; step <= 4; step++) begin
-      if (!found && eligible[2'(int'(last_part) + step)]) begin
+      candidate = candidate + 2'd1;
+      if (!found && eligible[candidate]) begin
         found  = 1'b1;
-        chosen = 2'(int'(last_part) + step);
+        chosen = candidate;
       end
     end
   end
