@@ -12,14 +12,6 @@ STAMP    := $(PYTHON) flow/common/stamp.py
 .PHONY: all synth floorplan place cts route eco final check_floorplan check_outline image clean_part FORCE
 all: place
 
-# ---- shipped top -------------------------------------------------------------
-# With patches in eco/, the top that is signed off, measured and handed off is
-# the ECO's, built on the frozen top's final database. Without them it is the
-# top's own build.
-SHIP_TOP         := $(if $(wildcard eco/*.patch),build/eco,build/dwe_top)
-SHIP_TOP_CONFIG  := $(if $(wildcard eco/*.patch),dwe_top_eco,dwe_top)
-SHIP_TOP_SIGNOFF := build/signoff/$(SHIP_TOP_CONFIG)
-
 # ---- dwe_part --------------------------------------------------------------
 PART       := dwe_part
 PART_BUILD := build/$(PART)
@@ -158,18 +150,17 @@ clean_part:
 
 # ---- simulations and measurements ------------------------------------------
 -include tests/sim.mk
+-include tests/four_state/four_state.mk
 -include measure/measure.mk
 -include flow/release.mk
--include tests/four_state/four_state.mk
--include eco/eco.mk
 -include tests/proofs/proofs.mk
 
 # ---- checks run in CI ------------------------------------------------------
 SIGNOFF ?= signoff
 .PHONY: check check_model check_function check_early hand_mutants
 
-check: check_model check_function check_eco hand_mutants four_state_traffic proofs check_floorplan top_check_floorplan check_spares \
-  check_gds_layers check_early
+check: check_model check_function hand_mutants four_state_traffic proofs check_floorplan top_check_floorplan check_spares \
+  check_early
 	@echo "check: every step passed"
 
 check_model:
@@ -182,17 +173,10 @@ check_function:
 # The sign-off command's mutant sample of the top holds no mutant of the
 # mesh-format logic or of the destination stride rule, so these hand mutants
 # are applied to scratch copies of rtl/ and every one must fail the top's
-# bench while the unmutated copy passes. While eco/ holds patches, they run on
-# the patched copy and its bench.
-ifneq ($(ECO_PATCHES),)
-hand_mutants: eco_src
-	@$(PYTHON) tests/mutants/mesh_format.py --jobs $(THREADS)
-	@$(PYTHON) tests/mutants/stride_rule.py --design designs/dwe_top_eco.json --jobs $(THREADS)
-else
+# bench while the unmutated copy passes.
 hand_mutants:
 	@$(PYTHON) tests/mutants/mesh_format.py --jobs $(THREADS)
 	@$(PYTHON) tests/mutants/stride_rule.py --design designs/dwe_top.json --jobs $(THREADS)
-endif
 
 # The top's early run reads the abstract written from the partition's placement.
 check_early: $(PART_BUILD)/3_place.odb $(TOP_BUILD)/3_place.odb

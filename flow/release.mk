@@ -4,7 +4,7 @@
 
 SIGNOFF_LOG   := build/release
 HANDOFF       := build/handoff
-TOP_VIEWS     ?= $(SHIP_TOP)/views
+TOP_VIEWS     ?= $(TOP_BUILD)/views
 
 # The run that make signoff is, named on the command line (for example
 # make signoff RELEASE_RUN=r17-release), and the commit that it builds. A
@@ -15,7 +15,7 @@ RELEASE_COMMIT ?= $(shell git rev-parse --short=7 HEAD 2>/dev/null || echo unkno
 
 # Sign-off's own extraction, maximum RC at slow, typical RC at typ and minimum RC at fast
 PART_SIGNOFF_OUT ?= build/signoff/dwe_part
-TOP_SIGNOFF_OUT  ?= $(SHIP_TOP_SIGNOFF)
+TOP_SIGNOFF_OUT  ?= build/signoff/dwe_top
 SPEF_slow        := parasitics/slow_1p08V_125C.spef
 SPEF_typ         := parasitics/typ_1p20V_25C.spef
 SPEF_fast        := parasitics/fast_1p32V_m40C.spef
@@ -23,8 +23,7 @@ SPEF_fast        := parasitics/fast_1p32V_m40C.spef
 SIM_RESULTS     := scan_shift_part scan_shift_top reset_four_state
 HANDOFF_RESULTS := part_power release_docs handoff
 OUTLINE_RESULTS := part_outline top_check_outline
-MEASURE_RESULTS := flat_timing hop_hold clock utilization hold_buffers current_density ir_total worst_paths spares views_check \
-  $(if $(MEASURE_ECO),mask_list)
+MEASURE_RESULTS := flat_timing hop_hold clock utilization hold_buffers current_density ir_total worst_paths spares views_check
 
 .PHONY: signoff signoff_results handoff top_views budgets htree_image release_docs hop_hold_doc \
         part_power_doc htree_doc layout_images
@@ -43,8 +42,7 @@ step_log = $(if $(dry_run),,2>&1 | tee $(SIGNOFF_LOG)/$(1).log)
 # others gave, and signoff_results fails unless each verdict and script is as
 # expected. OPEN exits 0 from signoff, so the verdict line itself is tested.
 RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions
-SIGNOFF_RUNS  := dwe_part.record:PARTIAL dwe_part:PASS dwe_top.record:PARTIAL dwe_top:PASS \
-  $(if $(filter dwe_top_eco,$(SHIP_TOP_CONFIG)),dwe_top_eco.record:PARTIAL dwe_top_eco:PASS)
+SIGNOFF_RUNS  := dwe_part.record:PARTIAL dwe_part:PASS dwe_top.record:PARTIAL dwe_top:PASS
 
 signoff:
 	@test -n "$(RELEASE_RUN)" || { echo "signoff: name the run, for example make signoff RELEASE_RUN=r17-release"; exit 1; }
@@ -59,15 +57,6 @@ signoff:
 	-$(SIGNOFF) run signoff/dwe_top.toml --record --only $(RECORD_CHECKS) --out build/signoff/dwe_top.record \
 	  2>&1 | tee $(SIGNOFF_LOG)/dwe_top.record.log
 	-$(SIGNOFF) run signoff/dwe_top.toml --release 2>&1 | tee $(SIGNOFF_LOG)/dwe_top.log
-ifeq ($(SHIP_TOP_CONFIG),dwe_top_eco)
-	$(MAKE) eco
-	-$(SIGNOFF) run signoff/dwe_top_eco.toml --record --only $(RECORD_CHECKS) --out build/signoff/dwe_top_eco.record \
-	  2>&1 | tee $(SIGNOFF_LOG)/dwe_top_eco.record.log
-	-$(SIGNOFF) run signoff/dwe_top_eco.toml --release 2>&1 | tee $(SIGNOFF_LOG)/dwe_top_eco.log
-else
-	@echo "signoff: no patch in eco/, so no functional ECO is applied and the top is built and signed off from the mainline RTL" \
-	  | tee $(SIGNOFF_LOG)/eco.log
-endif
 	-$(MAKE) top_views $(call step_log,top_views)
 	-$(MAKE) -k check_outline top_check_outline $(call step_log,outline)
 	-$(MAKE) -k sim_checks $(call step_log,sim_checks)
@@ -110,19 +99,19 @@ TOP_VIEW_SPEFS := $(foreach level,$(PART_SIGNOFF_OUT) $(TOP_SIGNOFF_OUT),\
   $(foreach corner,slow typ fast,$(level)/$(SPEF_$(corner))))
 
 $(TOP_SIGNOFF_OUT)/parasitics/%.spef:
-	@echo "$(TOP): $@ is missing. It is written by the shipped top's sign-off run" \
-	  "(signoff run signoff/$(SHIP_TOP_CONFIG).toml), which make signoff runs before the views."; exit 1
+	@echo "$(TOP): $@ is missing. It is written by the top's sign-off run" \
+	  "(signoff run signoff/dwe_top.toml), which make signoff runs before the views."; exit 1
 
 top_views: $(TOP_VIEWS)/dwe_top_fast.lib
 
 $(TOP_VIEWS)/dwe_top.lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/dwe_top_$(corner).lib) &: \
-  $(SHIP_TOP)/6_final.odb $(SHIP_TOP)/6_final.v $(PART_BUILD)/views/dwe_part.v $(TOP_FLOW)/views.tcl $(TOP_VIEW_SPEFS)
-	@for spef in $(filter $(TOP_SIGNOFF_OUT)/%,$(TOP_VIEW_SPEFS)); do test $$spef -nt $(SHIP_TOP)/6_final.odb || \
-	  { echo "$(TOP): $$spef is older than $(SHIP_TOP)/6_final.odb; run the top's sign-off again"; exit 1; }; done
-	@mkdir -p $(TOP_VIEWS); echo "$(TOP): views of $(SHIP_TOP) in $(TOP_VIEWS)"
-	@VIEW=abstract TOP_VIEWS=$(TOP_VIEWS) $(TOP_ENV) TOP_BUILD=$(SHIP_TOP) $(OPENROAD) -threads $(TOP_THREADS) \
+  $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.v $(PART_BUILD)/views/dwe_part.v $(TOP_FLOW)/views.tcl $(TOP_VIEW_SPEFS)
+	@for spef in $(filter $(TOP_SIGNOFF_OUT)/%,$(TOP_VIEW_SPEFS)); do test $$spef -nt $(TOP_BUILD)/6_final.odb || \
+	  { echo "$(TOP): $$spef is older than $(TOP_BUILD)/6_final.odb; run the top's sign-off again"; exit 1; }; done
+	@mkdir -p $(TOP_VIEWS); echo "$(TOP): views of $(TOP_BUILD) in $(TOP_VIEWS)"
+	@VIEW=abstract TOP_VIEWS=$(TOP_VIEWS) $(TOP_ENV) $(OPENROAD) -threads $(TOP_THREADS) \
 	  -exit $(TOP_FLOW)/views.tcl > $(TOP_VIEWS)/abstract.log 2>&1 || { tail -30 $(TOP_VIEWS)/abstract.log; exit 1; }
-	@$(foreach corner,slow typ fast,VIEW=$(corner) TOP_VIEWS=$(TOP_VIEWS) TOP_NETLIST=$(SHIP_TOP)/6_final.v \
+	@$(foreach corner,slow typ fast,VIEW=$(corner) TOP_VIEWS=$(TOP_VIEWS) TOP_NETLIST=$(TOP_BUILD)/6_final.v \
 	  PART_NETLIST=$(PART_BUILD)/views/dwe_part.v TOP_SPEF=$(TOP_SIGNOFF_OUT)/$(SPEF_$(corner)) \
 	  PART_SPEF=$(PART_SIGNOFF_OUT)/$(SPEF_$(corner)) \
 	  $(STA) -no_init -no_splash -threads $(TOP_THREADS) -exit $(TOP_FLOW)/views.tcl > $(TOP_VIEWS)/$(corner).log 2>&1 \
@@ -132,29 +121,28 @@ $(TOP_VIEWS)/dwe_top.lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/dwe_top_$(c
 # GDS, LEF, Liberty, netlist, SPEF, SDC and spare list of both levels, as
 # SOURCE:NAME, and the generated hand-off documents. The SPEF files are
 # sign-off's own, one for each corner of the Liberty views, so each must be
-# newer than its database. The spare lists are written by make spares, and
-# after an ECO the mask list by make mask_list.
+# newer than its database. The spare lists are written by make spares.
 HANDOFF_dwe_part := $(PART_BUILD)/6_final.gds:dwe_part.gds \
   $(foreach file,dwe_part.lef dwe_part_slow.lib dwe_part_typ.lib dwe_part_fast.lib dwe_part.v,$(PART_BUILD)/views/$(file):$(file)) \
   $(foreach corner,slow typ fast,$(PART_SIGNOFF_OUT)/$(SPEF_$(corner)):dwe_part_$(corner).spef) \
   constraints/dwe_part.func.sdc:dwe_part.func.sdc constraints/dwe_part.shift.sdc:dwe_part.shift.sdc \
   $(MEASURE_BUILD)/spares_dwe_part.csv:dwe_part_spares.csv
 HANDOFF_doc = $(foreach file,$(RELEASE_DOCS) $(RELEASE_IMAGES),$(file):$(patsubst doc/%,%,$(file)))
-HANDOFF_dwe_top := $(SHIP_TOP)/6_final.gds:dwe_top.gds \
+HANDOFF_dwe_top := $(TOP_BUILD)/6_final.gds:dwe_top.gds \
   $(foreach file,dwe_top.lef dwe_top_slow.lib dwe_top_typ.lib dwe_top_fast.lib,$(TOP_VIEWS)/$(file):$(file)) \
-  $(SHIP_TOP)/6_final.v:dwe_top.v \
+  $(TOP_BUILD)/6_final.v:dwe_top.v \
   $(foreach corner,slow typ fast,$(TOP_SIGNOFF_OUT)/$(SPEF_$(corner)):dwe_top_$(corner).spef) \
   constraints/dwe_top.func.sdc:dwe_top.func.sdc constraints/dwe_top.shift.sdc:dwe_top.shift.sdc \
-  $(MEASURE_BUILD)/spares_dwe_top.csv:dwe_top_spares.csv $(if $(MEASURE_ECO),$(MASK_LIST):dwe_top_mask_list.csv)
+  $(MEASURE_BUILD)/spares_dwe_top.csv:dwe_top_spares.csv
 
-handoff: $(PART_BUILD)/6_final.gds $(PART_BUILD)/views/dwe_part_fast.lib $(SHIP_TOP)/6_final.gds \
+handoff: $(PART_BUILD)/6_final.gds $(PART_BUILD)/views/dwe_part_fast.lib $(TOP_BUILD)/6_final.gds \
          $(TOP_VIEWS)/dwe_top_fast.lib
 	@for spef in $(foreach corner,slow typ fast,$(PART_SIGNOFF_OUT)/$(SPEF_$(corner))); do \
 	  test ! -f $$spef -o $$spef -nt $(PART_BUILD)/6_final.odb || \
 	  { echo "handoff: $$spef is older than $(PART_BUILD)/6_final.odb; run signoff on dwe_part again"; exit 1; }; done
 	@for spef in $(foreach corner,slow typ fast,$(TOP_SIGNOFF_OUT)/$(SPEF_$(corner))); do \
-	  test ! -f $$spef -o $$spef -nt $(SHIP_TOP)/6_final.odb || \
-	  { echo "handoff: $$spef is older than $(SHIP_TOP)/6_final.odb; run signoff on $(SHIP_TOP_CONFIG) again"; exit 1; }; done
+	  test ! -f $$spef -o $$spef -nt $(TOP_BUILD)/6_final.odb || \
+	  { echo "handoff: $$spef is older than $(TOP_BUILD)/6_final.odb; run signoff on dwe_top again"; exit 1; }; done
 	@rm -rf $(HANDOFF)
 	@for level in dwe_part dwe_top doc; do \
 	  mkdir -p $(HANDOFF)/$$level; \
@@ -177,8 +165,7 @@ handoff: $(PART_BUILD)/6_final.gds $(PART_BUILD)/views/dwe_part_fast.lib $(SHIP_
 # source too, because the hand-off's copies are always new.
 RELEASE_DOCS   := doc/handoff/budgets.rst doc/handoff/hop_hold.rst doc/handoff/part_power.rst doc/handoff/htree.rst
 RELEASE_IMAGES := doc/images/dwe_top_final.png doc/images/dwe_part_final.png doc/images/dwe_top_htree.png
-RELEASE_LISTS  := $(MEASURE_BUILD)/spares_dwe_part.csv $(MEASURE_BUILD)/spares_dwe_top.csv \
-  $(if $(MEASURE_ECO),$(MEASURE_BUILD)/spares_dwe_top_base.csv $(SPARES_USED) $(MASK_LIST))
+RELEASE_LISTS  := $(MEASURE_BUILD)/spares_dwe_part.csv $(MEASURE_BUILD)/spares_dwe_top.csv
 RELEASE_FILES   = $(RELEASE_DOCS) $(RELEASE_IMAGES) $(RELEASE_LISTS) $(HANDOFF)/SHA256SUMS $(HANDOFF)/RELEASE.txt \
   $(foreach level,dwe_part dwe_top doc,$(foreach pair,$(HANDOFF_$(level)),$(HANDOFF)/$(level)/$(lastword $(subst :, ,$(pair)))))
 release_note = run $(RELEASE_RUN), commit $(RELEASE_COMMIT)
@@ -213,7 +200,7 @@ part_power_doc:
 htree_doc:
 	$(call require_run,htree_doc)
 	$(MEASURE_PYTHON) $(TOP_FLOW)/htree_doc.py --run $(RELEASE_RUN) --commit $(RELEASE_COMMIT) \
-	  --report $(TOP_BUILD)/reports/htree.rpt --cts-log $(TOP_BUILD)/logs/4_cts.log --def $(SHIP_TOP)/6_final.def \
+	  --report $(TOP_BUILD)/reports/htree.rpt --cts-log $(TOP_BUILD)/logs/4_cts.log --def $(TOP_BUILD)/6_final.def \
 	  --clock $(MEASURE_BUILD)/clock.txt --template $(TOP_FLOW)/htree_doc.rst.in --out doc/handoff/htree.rst
 
 htree_image:

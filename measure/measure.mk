@@ -7,7 +7,6 @@ MEASURE_THREADS ?= 4
 STA             ?= sta
 MEASURE_PYTHON  ?= python3
 MEASURE_ODB_PY  = $(OPENROAD) -no_init -threads $(MEASURE_THREADS) -python -exit
-MEASURE_PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 
 # ---- inputs ----------------------------------------------------------------
 # Final views by default. Each level's final stage writes its extraction
@@ -15,22 +14,19 @@ MEASURE_PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 # times at fast, as sign-off reads it. Each can be pointed elsewhere on make's
 # command line, for example at a sign-off run's layout/final.v and
 # parasitics/CORNER.spef.
-MEASURE_TOP_NETLIST    ?= $(SHIP_TOP)/6_final.v
-MEASURE_TOP_SPEF_slow  ?= $(SHIP_TOP)/6_final_slow.spef
-MEASURE_TOP_SPEF_fast  ?= $(SHIP_TOP)/6_final_fast.spef
+MEASURE_TOP_NETLIST    ?= $(TOP_BUILD)/6_final.v
+MEASURE_TOP_SPEF_slow  ?= $(TOP_BUILD)/6_final_slow.spef
+MEASURE_TOP_SPEF_fast  ?= $(TOP_BUILD)/6_final_fast.spef
 MEASURE_PART_NETLIST   ?= build/dwe_part/views/dwe_part.v
 MEASURE_PART_SPEF_slow ?= build/dwe_part/6_final_slow.spef
 MEASURE_PART_SPEF_fast ?= build/dwe_part/6_final_fast.spef
 MEASURE_PART_FLOORPLAN ?= build/dwe_part/2_floorplan.odb
 MEASURE_PART_ODB       ?= build/dwe_part/6_final.odb
-MEASURE_TOP_ODB        ?= $(SHIP_TOP)/6_final.odb
+MEASURE_TOP_ODB        ?= $(TOP_BUILD)/6_final.odb
 MEASURE_PART_CONFIG    ?= flow/dwe_part/config.tcl
 MEASURE_PART_SIGNOFF   ?= build/signoff/dwe_part
-MEASURE_TOP_SIGNOFF    ?= $(SHIP_TOP_SIGNOFF)
+MEASURE_TOP_SIGNOFF    ?= build/signoff/dwe_top
 MEASURE_TECH_LEF       ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-
-# The ECO's top, when it is the one shipped, is measured against the frozen top
-MEASURE_ECO            := $(filter-out $(TOP_BUILD),$(SHIP_TOP))
 
 # Placed databases, for runs before routing
 MEASURE_PLACED_PART    ?= build/dwe_part/3_place.odb
@@ -106,23 +102,12 @@ SPARE_SHARE    := 1.5 3
 spare_reach = $(MEASURE_ODB_PY) measure/spare_reach.py --db $(2) --groups $(SPARE_GROUPS) --level $(1) \
   --limit $(SPARE_LIMIT_UM) --share $(SPARE_SHARE) --out $(3).txt --list $(3).csv
 
-# After a metal-only ECO the limit stays a bar of the base layers and is
-# judged on the frozen top. The ECO's top is measured as well, with its used
-# spares listed. Its list goes into the hand-off, and the reach over the
-# groups still unused is a figure of the run with no limit.
-MEASURE_BASE_TOP_ODB ?= $(TOP_BUILD)/6_final.odb
-SPARES_USED          := $(MEASURE_BUILD)/spares_dwe_top_used.txt
-
 spares:
-	$(call require,$(MEASURE_PART_ODB) $(MEASURE_TOP_ODB) $(SPARE_GROUPS) $(if $(MEASURE_ECO),$(MEASURE_BASE_TOP_ODB)))
+	$(call require,$(MEASURE_PART_ODB) $(MEASURE_TOP_ODB) $(SPARE_GROUPS))
 	@mkdir -p $(MEASURE_BUILD)
 	@status=0; \
 	$(call spare_reach,dwe_part,$(MEASURE_PART_ODB),$(MEASURE_BUILD)/spares_dwe_part) || status=1; \
-	$(if $(MEASURE_ECO),\
-	$(call spare_reach,dwe_top,$(MEASURE_BASE_TOP_ODB),$(MEASURE_BUILD)/spares_dwe_top_base) || status=1; \
-	$(call spare_reach,dwe_top,$(MEASURE_TOP_ODB),$(MEASURE_BUILD)/spares_dwe_top) --used \
-	  --used-list $(SPARES_USED) || status=1; ,\
-	$(call spare_reach,dwe_top,$(MEASURE_TOP_ODB),$(MEASURE_BUILD)/spares_dwe_top) || status=1;) \
+	$(call spare_reach,dwe_top,$(MEASURE_TOP_ODB),$(MEASURE_BUILD)/spares_dwe_top) || status=1; \
 	test $$status -eq 0 && echo "spares: PASS" || { echo "spares: FAIL"; exit 1; }
 
 # The same check on both placed databases in CI. Each level's check must
@@ -193,67 +178,6 @@ check_spares: $(PART_BUILD)/3_place.odb $(TOP_BUILD)/3_place.odb
 	done; \
 	test $$status -eq 0 && echo "check_spares: PASS" || { echo "check_spares: FAIL"; exit 1; }
 
-# ---- mask list -------------------------------------------------------------
-# GDS layers that differ between the frozen top and the ECO's top, with flat
-# shape counts and areas, for the hand-off. Layers are named by the kit's
-# KLayout layer properties, which are read where they lie.
-GDS_LAYER_NAMES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-GDS_LAYERS      := $(MEASURE_PYTHON_KLAYOUT) measure/gds_layers.py --layer-names $(GDS_LAYER_NAMES)
-MASK_LIST_BASE  ?= $(TOP_BUILD)/6_final.gds
-MASK_LIST_ECO   ?= $(SHIP_TOP)/6_final.gds
-MASK_LIST       := $(MEASURE_BUILD)/mask_list.csv
-
-.PHONY: mask_list check_gds_layers
-
-mask_list:
-	$(call require,$(MASK_LIST_BASE) $(MASK_LIST_ECO))
-	@mkdir -p $(MEASURE_BUILD)
-	$(GDS_LAYERS) $(MASK_LIST_BASE) $(MASK_LIST_ECO) --out $(MASK_LIST) > $(MEASURE_BUILD)/mask_list.txt; \
-	  status=$$?; cat $(MEASURE_BUILD)/mask_list.txt; test $$status -eq 0 || { echo "mask list: FAIL"; exit 1; }
-	@echo "mask list: PASS ($$(sed -n 's/^Layers that differ: //p' $(MEASURE_BUILD)/mask_list.txt) in $(MASK_LIST))"
-
-ifneq ($(MEASURE_ECO),)
-measure: mask_list
-endif
-
-# In CI, on small layouts written by measure/gds_layers_cases.py. A change of
-# one layer must be reported as that layer alone, a moved wire or cell as
-# well as an added one, the same layout written in another order as no change,
-# and every unreadable file must fail the comparison.
-GDS_CASES := $(MEASURE_BUILD)/check_gds_layers
-
-check_gds_layers:
-	@rm -rf $(GDS_CASES) && mkdir -p $(GDS_CASES)
-	@$(MEASURE_PYTHON_KLAYOUT) measure/gds_layers_cases.py $(GDS_CASES)
-	@status=0; \
-	for pair in "base:none" "reordered:none" "added_wire:Metal2.drawing (10/0)" "moved_wire:Metal2.drawing (10/0)" \
-	  "moved_cell:Metal1.drawing (8/0), Via1.drawing (19/0)"; do \
-	  case=$${pair%%:*}; want="Layers that differ: $${pair#*:}"; \
-	  $(GDS_LAYERS) $(GDS_CASES)/base.gds $(GDS_CASES)/$$case.gds --out $(GDS_CASES)/$$case.csv \
-	    > $(GDS_CASES)/$$case.log 2>&1 || { echo "check_gds_layers: $$case: comparison failed, FAIL"; status=1; continue; }; \
-	  got=$$(grep '^Layers that differ:' $(GDS_CASES)/$$case.log); \
-	  test "$$got" = "$$want" && echo "check_gds_layers: $$case: $${pair#*:}" \
-	    || { echo "check_gds_layers: $$case: '$$got', '$$want' expected, FAIL"; status=1; }; \
-	done; \
-	grep -qx '8,0,Metal1.drawing,4,4,0.8000,0.8000,no' $(GDS_CASES)/added_wire.csv \
-	  && grep -qx '10,0,Metal2.drawing,2,3,2.4000,3.2400,yes' $(GDS_CASES)/added_wire.csv \
-	  && echo "check_gds_layers: flat counts and areas as drawn" \
-	  || { echo "check_gds_layers: flat counts or areas in $(GDS_CASES)/added_wire.csv differ from the drawn ones, FAIL"; status=1; }; \
-	for case in missing empty text truncated no_cell two_tops; do \
-	  if $(GDS_LAYERS) $(GDS_CASES)/base.gds $(GDS_CASES)/$$case.gds --out $(GDS_CASES)/$$case.csv \
-	    > $(GDS_CASES)/$$case.log 2>&1; then \
-	    echo "check_gds_layers: $$case.gds was read, FAIL"; status=1; \
-	  elif grep -q '^gds layers: FAIL' $(GDS_CASES)/$$case.log; then \
-	    echo "check_gds_layers: $$case.gds: $$(sed -n 's/^gds layers: FAIL, //p' $(GDS_CASES)/$$case.log)"; \
-	  else \
-	    echo "check_gds_layers: $$case.gds failed without a reason, FAIL"; tail -3 $(GDS_CASES)/$$case.log; status=1; \
-	  fi; \
-	done; \
-	$(GDS_LAYERS) $(GDS_CASES)/text.gds $(GDS_CASES)/base.gds --out $(GDS_CASES)/first.csv > $(GDS_CASES)/first.log 2>&1 \
-	  && { echo "check_gds_layers: text.gds as the first file was read, FAIL"; status=1; } \
-	  || echo "check_gds_layers: text.gds as the first file fails as well"; \
-	test $$status -eq 0 && echo "check_gds_layers: PASS" || { echo "check_gds_layers: FAIL"; exit 1; }
-
 # ---- power grid ------------------------------------------------------------
 current_density:
 	$(call require,$(MEASURE_PART_ODB) $(MEASURE_TOP_ODB) $(MEASURE_TECH_LEF))
@@ -310,7 +234,7 @@ measure_placed: placed_timing
 # its final netlist with the sign-off extraction of that corner. Point
 # VIEWS_CHECK_PART and VIEWS_CHECK_TOP at another set of views to judge them.
 VIEWS_CHECK_PART ?= build/dwe_part/views
-VIEWS_CHECK_TOP  ?= $(SHIP_TOP)/views
+VIEWS_CHECK_TOP  ?= $(TOP_BUILD)/views
 VIEWS_CHECK_WORK ?= $(MEASURE_BUILD)/views
 VIEWS_SPEF_slow  := slow_1p08V_125C.spef
 VIEWS_SPEF_typ   := typ_1p20V_25C.spef
@@ -413,10 +337,10 @@ worst_paths: $(foreach session,$(WORST_SESSIONS),$(WORST)/$(session)/summary.txt
 	  --signoff dwe_part=$(MEASURE_PART_SIGNOFF) --signoff dwe_top=$(MEASURE_TOP_SIGNOFF) --out $(MEASURE_BUILD)/worst_paths.txt
 
 # ---- path correlation ------------------------------------------------------
-# One setup path of the shipped top timed three times on the same database,
-# view and SDC: from the flow's own extraction, from the sign-off run's, and
-# from the flow's with the sign-off run's capacitance unit. The default path
-# is the 1.3.1 ECO's new term. Not part of make measure: a study, run by hand.
+# One setup path of the top timed three times on the same database, view and
+# SDC: from the flow's own extraction, from the sign-off run's, and from the
+# flow's with the sign-off run's capacitance unit. Not part of make measure: a
+# study, run by hand.
 CORRELATION       := $(MEASURE_BUILD)/path_correlation
 CORRELATION_FROM  ?= u_decoder.tile_column_register[6]$$_DFFE_PN0P_
 CORRELATION_TO    ?= dst_base[24]$$_DFFE_PN0P_/D
@@ -449,9 +373,8 @@ path_correlation:
 # ---- wire parasitics per layer ---------------------------------------------
 # The values behind flow/dwe_top/wire_rc.tcl and the partition's layer_rc
 # setting: resistance and capacitance per layer fitted on each level's final
-# database and its nominal extraction, which is sign-off's typical SPEF. The
-# top is the 1.3 base, whose wiring the flow's own routing made. Not part of
-# make measure.
+# database and its nominal extraction, which is sign-off's typical SPEF. Not
+# part of make measure.
 LAYER_RC_SPEF := parasitics/typ_1p20V_25C.spef
 
 .PHONY: layer_rc
@@ -470,14 +393,11 @@ layer_rc:
 # ---- correlation -----------------------------------------------------------
 # The worst setup endpoints at slow and hold endpoints at fast of each level's
 # sign-off run, each with its slack from the flow's global-route estimate on
-# 5_1_grt.odb, from the flow's final extraction and from sign-off. The top is
-# the 1.3 base and, while an ECO is shipped, the ECO's top, whose global-route
-# database is the metal-only patch's.
+# 5_1_grt.odb, from the flow's final extraction and from sign-off.
 CORRELATION_WORK   := $(MEASURE_BUILD)/correlation
-CORRELATION_LEVELS := dwe_part dwe_top $(if $(MEASURE_ECO),dwe_top_eco)
-CORRELATION_SIGNOFF_dwe_part    ?= $(MEASURE_PART_SIGNOFF)
-CORRELATION_SIGNOFF_dwe_top     ?= build/signoff/dwe_top
-CORRELATION_SIGNOFF_dwe_top_eco ?= $(MEASURE_TOP_SIGNOFF)
+CORRELATION_LEVELS := dwe_part dwe_top
+CORRELATION_SIGNOFF_dwe_part ?= $(MEASURE_PART_SIGNOFF)
+CORRELATION_SIGNOFF_dwe_top  ?= build/signoff/dwe_top
 
 # $(1) name, $(2) level, $(3) build folder, $(4) environment of the flow's stages
 define correlation_level
@@ -502,7 +422,6 @@ endef
 
 $(eval $(call correlation_level,dwe_part,dwe_part,$(PART_BUILD),$(PART_ENV) THREADS=$(MEASURE_THREADS)))
 $(eval $(call correlation_level,dwe_top,dwe_top,$(TOP_BUILD),$(TOP_ENV)))
-$(eval $(call correlation_level,dwe_top_eco,dwe_top,$(SHIP_TOP),$(TOP_ENV) TOP_BUILD=$(SHIP_TOP)))
 
 .PHONY: correlation
 correlation: $(foreach level,$(CORRELATION_LEVELS),$(foreach session,grt final_slow final_fast,\

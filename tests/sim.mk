@@ -6,7 +6,7 @@
 # The databases default to the routed ones. While the flow ends at placement,
 # pass PART_DB=build/dwe_part/3_place.odb TOP_DB=build/dwe_top/3_place.odb.
 PART_DB          ?= build/dwe_part/6_final.odb
-TOP_DB           ?= $(SHIP_TOP)/6_final.odb
+TOP_DB           ?= $(TOP_BUILD)/6_final.odb
 SIM_BUILD        ?= build/sim
 SIM_PART_NETLIST ?= $(SIM_BUILD)/dwe_part.v
 SIM_TOP_NETLIST  ?= $(SIM_BUILD)/dwe_top.v

@@ -145,7 +145,7 @@ top_check_floorplan: $(TOP_BUILD)/3_place.odb
 # Every shape of the final database, the streamed GDS and the abstract inside
 # the die. Each file is judged even when another fails. OUTLINE_DIR may name
 # another build's top folder, whose files are read as they stand.
-OUTLINE_DIR ?= $(SHIP_TOP)
+OUTLINE_DIR ?= $(TOP_BUILD)
 
 top_check_outline:
 	$(call require,$(OUTLINE_DIR)/6_final.odb $(OUTLINE_DIR)/6_final.def $(OUTLINE_DIR)/6_final.gds \
@@ -161,14 +161,12 @@ top_image: $(TOP_BUILD)/3_place.odb
 	$(TOP_OPENROAD) $(TOP_FLOW)/write_def.tcl
 	$(TOP_ENV) $(PYTHON_EXE) $(TOP_FLOW)/layout_image.py $(TOP_BUILD)/3_place.def $(TOP_BUILD)/$(TOP)_placed.png
 
-# Reads both routed databases as they stand and starts no flow stage. The
-# ECO's cells are marked against the frozen top, and its used spares from the
-# list that make spares writes.
+# Reads both routed databases as they stand and starts no flow stage.
 top_image_final:
-	$(call require,$(SHIP_TOP)/6_final.odb $(PART_BUILD)/6_final.odb $(if $(MEASURE_ECO),$(SPARES_USED)))
+	$(call require,$(TOP_BUILD)/6_final.odb $(PART_BUILD)/6_final.odb)
 	mkdir -p doc/images
-	$(TOP_PYTHON) $(TOP_FLOW)/final_image.py $(SHIP_TOP)/6_final.odb $(PART_BUILD)/6_final.odb \
-	  doc/images/$(TOP)_final.png $(if $(MEASURE_ECO),--frozen $(TOP_BUILD)/6_final.odb --mark $(SPARES_USED))
+	$(TOP_PYTHON) $(TOP_FLOW)/final_image.py $(TOP_BUILD)/6_final.odb $(PART_BUILD)/6_final.odb \
+	  doc/images/$(TOP)_final.png
 
 clean_top:
 	rm -rf $(TOP_BUILD)
