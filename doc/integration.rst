@@ -301,13 +301,15 @@ Item                            Behavior
 ==============================  ===========================================================
 what assertion clears           every control register of the top and the four partitions,
                                 at once. SRAM contents are kept and never read before they
-                                are written again.
+                                are written again, except the missing points of a short
+                                mesh row, which are then undefined.
 release                         every register leaves reset on the third rising edge of
                                 ``clk`` after ``rst_n`` rises
 ports in reset                  no transfer is accepted or offered, so ``cmd_tready``,
                                 ``sts_tvalid``, ``axi_arvalid``, ``axi_rready``,
                                 ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are 0
-first cycle after release       ``cmd_tready`` is 1 and a command word can be accepted
+first cycle after release       ``cmd_tready`` is 1 and a command word can be accepted.
+                                ``axi_rready`` rises one cycle later.
 partners                        ``rst_n`` must also reset the NoC's AXI slave port and the
                                 ISP's stream logic (ARESETn), so that no partner is left in
                                 the middle of a transfer
@@ -561,8 +563,9 @@ is signed off by release run ``r27-release`` from commit ``6095055``, and its
 hand-off is the one to integrate. A frame start whose
 ``DST_STRIDE`` is below the ``OUT_SIZE`` width (both in bytes) is refused
 with error 6 and bit 4 of the detail, beside any other broken rule, also when
-it follows the register's write in the next cycle (interface specification,
-sections 3 and 4.5). Releases up to 1.3 accept such a frame and write its
+it is accepted two cycles after the value word of the register's write, the
+earliest that it can be accepted (interface specification, sections 3 and
+4.5). Releases up to 1.3 accept such a frame and write its
 last row beyond the frame's height x ``DST_STRIDE`` bytes, so software that
 sizes a destination buffer from those registers should keep the stride at
 least as wide as the row on every release.

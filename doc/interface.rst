@@ -92,10 +92,11 @@ Every read beat is captured in a register at the pins before it is used, and
 ``axi_rvalid`` in the same cycle. A beat that arrives while the design cannot
 take it is held in a second register, and ``axi_rready`` stays low until that
 register has drained, so no beat is lost. Out of reset ``axi_rready``
-is high except while that second register holds a beat, which lasts at most
-two cycles after the last beat of each source box, while the box's descriptor
-flits take the fill chain. The port register adds one cycle between the
-handshake of a beat and its use. The read latency bound of section 8.3 is
+is high except while that second register holds a beat, which happens only
+while a box's descriptor flits take the fill chain. ``axi_rready`` is then low
+for at most two cycles, starting within four cycles of the handshake of that
+box's last beat. The port register adds one cycle between the handshake of a
+beat and its use. The read latency bound of section 8.3 is
 counted at the pins, and the design's read queue covers that cycle within it.
 
 2 Partition ports
@@ -161,19 +162,22 @@ Index  Name             Bits     Reset       Function and rule checked at frame 
 =====  ===============  =======  ==========  =========================================================
 
 Bits above the stated width are ignored on a write. A frame start that breaks a
-rule is refused (section 4.5). ``MESH_FORMAT`` exists from release 1.2 on, and
-earlier releases answer a write to index 7 with error 3.
+rule is refused (section 4.5). Neither plane may run past the top of the 32-bit
+address space, and the design does not check this. ``MESH_FORMAT`` exists
+from release 1.2 on, and earlier releases answer a write to index 7 with
+error 3.
 
 From release 1.3.1 on, ``DST_STRIDE`` must also be at least the ``OUT_SIZE``
 width, both in bytes (one output sample is one byte), so that the rows of a
 frame do not overlap and the frame stays within the height x ``DST_STRIDE``
 bytes from ``DST_BASE`` that were set aside for it. The rule is judged at each
 frame start from the registers as they are then, so it holds in either write
-order and for a frame start accepted in the cycle right after either write. It
-is judged only while ``OUT_SIZE`` meets its own rule, so an ``OUT_SIZE`` that
-breaks its rule (in width or in height) sets bit 5 alone. A
-frame start that breaks the stride rule is refused with error 6, with bit 4 set
-in the detail beside the bits of any other broken rule (section 4.5).
+order and for a frame start accepted two cycles after the value word of either
+write, the earliest that it can be accepted. It is judged only while
+``OUT_SIZE`` meets its own rule, so an ``OUT_SIZE`` that breaks its rule (in
+width or in height) sets bit 5 alone. A frame start that breaks the stride
+rule is refused with error 6, with bit 4 set in the detail beside the bits of
+any other broken rule (section 4.5).
 
 Release 1.3.1 adds the rule in the metal layers of release 1.3, and from
 release 1.4 on it is part of the base layers. Releases up to 1.3 accept a
@@ -199,6 +203,9 @@ Type      Packet               Header [23:0]                           Words aft
                                                                        / 16 + 1 mesh points
 ``0x03``  frame start          unused                                  none
 ========  ===================  ======================================  ==========================
+
+``cmd_tready`` is 0 in the cycle after the last word of every packet is
+accepted.
 
 4.2 Register write
 ------------------
@@ -250,8 +257,9 @@ needs.
 ----------
 
 Every fault in the command stream is reported by an error packet and changes
-nothing else, except as the following table states. Detail is the value in
-bits [15:0] of the error packet.
+nothing else, except as the following table states. A packet with more than
+one fault reports the lowest code. Detail is the value in bits [15:0] of the
+error packet.
 
 ====  =========================  ================================================  ===========================================
 Code  Case                       Outcome                                           Detail
@@ -260,17 +268,17 @@ Code  Case                       Outcome                                        
 2     wrong packet length        register write or frame start consumed up to      header bits [31:16]
                                  ``cmd_tlast`` and dropped
 3     register index above 7     nothing written                                   register index
-4     mesh row with no frame     packet consumed and dropped                       number of rows received in the frame
-      running, or beyond the
-      frame's last row
+4     mesh row with no frame     packet consumed and dropped                       number of rows received in the frame, or
+      running, or beyond the                                                       in the last frame while none runs (0 after
+      frame's last row                                                             reset)
 5     frame start while rows     frame start dropped, running frame goes on        number of rows received in the frame
       are missing
 6     frame start breaks a rule  frame start dropped                               bit k set where register k breaks its rule;
                                                                                    bit 4 also where ``DST_STRIDE`` is below
                                                                                    the ``OUT_SIZE`` width (section 3), from
                                                                                    release 1.3.1 on
-7     mesh row of wrong length   the row is counted as received, missing points    number of points received
-                                 keep earlier contents and extra points are
+7     mesh row of wrong length   the row is counted as received, missing points    number of points received, saturating at
+                                 keep earlier contents and extra points are        255
                                  dropped. The frame goes on.
 ====  =========================  ================================================  ===========================================
 
@@ -288,8 +296,11 @@ reported in the frame-done packet.
 
 The design sends two kinds of status packet, listed in the following table.
 Packets leave in the order of the events that cause them and are never
-interleaved. While a status packet waits for ``sts_tready``, the decoder
-accepts no command word that would need another status packet.
+interleaved. The event of an error packet is the acceptance of the last word
+of its command packet, and that of a frame-done packet is the frame's last
+write response. Where that word is accepted no later than the cycle after that
+response, the error packet goes first. While a status packet waits or is being
+sent, the decoder accepts no command word with ``cmd_tlast`` set.
 
 ==========  =====  =====================================================================
 Packet      Word   Content
@@ -307,8 +318,9 @@ error       0      [31:24] ``0x82``, [23:16] code, [15:0] detail, ``sts_tlast`` 
 
 The fill chain carries fill, descriptor and configuration flits outward on each
 side. A flit is 80 bits, with a 16-bit header in bits [79:64] and a 64-bit
-payload in bits [63:0]. An idle cycle carries all zeros. The header fields are
-listed in the following table.
+payload in bits [63:0]. An idle cycle carries all zeros. Reset clears every
+chain register, payload included. The header fields are listed in the
+following table.
 
 =======  ==============  =========================================================
 Bits     Field           Meaning
@@ -430,14 +442,15 @@ distribution register. Assertion clears every control register at once. Every
 register of the top and of the four partitions leaves reset on the third rising
 edge of ``clk`` after ``rst_n`` rises, because the synchronizer's output is
 registered once more for the top and for each partition. Memory contents are
-kept but never read before they are written again.
+kept but never read before they are written again, except the missing points
+of a short mesh row (section 4.5), which are then undefined.
 
 While the logic behind a port is in reset the port accepts no transfer and
 offers none, so ``cmd_tready``, ``sts_tvalid``, ``axi_arvalid``, ``axi_rready``,
 ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are 0. In the first cycle
-after release ``cmd_tready`` is 1 and a command word may be accepted. While
-``scan_en`` is 1 the distributed reset is held inactive, so that shifting never
-clears a register.
+after release ``cmd_tready`` is 1 and a command word may be accepted.
+``axi_rready`` rises one cycle later. While ``scan_en`` is 1 the distributed
+reset is held inactive, so that shifting never clears a register.
 
 8 Processing
 ============

@@ -352,7 +352,8 @@ The change and the way it is built are listed below.
   which ``make eco_src`` applies to a copy in ``build/eco/src``. The bench's
   ``stride`` case, played by ``+test=edges``, holds a stride one step below
   the width, equal to it, bits 11 to 15 set one at a time, ``OUT_SIZE``
-  written after ``DST_STRIDE``, frame starts right after either write, and the
+  written after ``DST_STRIDE``, frame starts two cycles after the value word of
+  either write (the earliest accepted), and the
   rule broken beside the ``DST_BASE`` and ``PART_ENABLE`` rules. A faulty
   ``OUT_SIZE`` over a short stride sets bit 5 alone.
   ``make eco_mutants`` kills 16 of 16 mutants of the new logic.

@@ -285,10 +285,13 @@ The testbench measures throughput over a window that opens in the cycle in which
 the first frame-start header is accepted (``cmd_tvalid`` and ``cmd_tready`` high
 on a header of type 0x03) and closes in the first cycle in which ``sts_tvalid``
 is high on a frame-done header (0x81). The figure is floor(W x H x 1000 /
-cycles) for an output plane of W x H samples. The window includes the loading of
-the first mesh rows, the first fill and the drain of the last tiles, so a short
-frame reads lower than the steady rate. In the workload run the memory model
-answers reads after 64 cycles and then delivers one beat a cycle. The narrow
+cycles) for an output plane of W x H samples. The frames are 256 x 128 samples
+in the identity run, 256 x 160 in the workload and banded runs and 256 x 192 in
+the narrow run. The window includes the loading of the first mesh rows, the
+first fill and the drain of the last tiles, so a short frame reads lower than
+the steady rate. In the workload run the memory model answers reads after 64
+cycles and then delivers one beat a cycle. The memory model answers each write
+burst two cycles after it has its address and both beats. The narrow
 run reads a frame of 12 x 64 and 16 x 48 boxes only, at the same latency. The
 figures and their goals are in the following table.
 

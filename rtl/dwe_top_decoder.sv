@@ -433,7 +433,8 @@ module dwe_top_decoder (
   // units do not exceed that count. An OUT_SIZE that breaks its own rule
   // gives no width to compare with, and then only bit 5 reports it. The rule
   // is judged from the registers at each frame start, so it holds in either
-  // write order and in the cycle right after a write.
+  // write order and for a frame start two cycles after a write's value word,
+  // the earliest that is accepted.
   logic stride_short;
 
   assign stride_short = ~register_faults[5] & (dst_stride_register <= {5'd0, tile_column_register});
