@@ -508,11 +508,12 @@ was not cut the value never saturates.
 For each box row y from y0 to y0 + height - 1 in order, the scheduler reads
 ceil(width / 8) beats starting at byte address ``SRC_BASE + y x SRC_STRIDE +
 x0``. The read is one INCR burst, or two where it would cross a 4 KB boundary,
-split at the boundary. Up to 32 bursts are outstanding, which covers a read
-latency of up to 64 cycles from the address handshake to the first data beat at
-the pins, at one beat a cycle, for every box shape that section 8.2 allows. The
-engine's rate then depends on box size alone (Alfreton-DWE specification,
-section 4.5).
+split at the boundary. Up to 64 bursts are outstanding on the one read ID. With
+a read latency of up to 64 cycles from the address handshake to the first data
+beat at the pins, and one beat a cycle after it, the bursts in flight then
+never hold the read port below 95% of one beat a cycle, for every box shape
+that section 8.2 allows and for any mix of them. The engine's rate then
+depends on box size alone (Alfreton-DWE specification, sections 4.3 and 4.5).
 
 8.4 Sample positions
 --------------------

@@ -65,7 +65,7 @@ Mesh walker            Keeps three mesh rows of up to 81 points in the mesh SRAM
                        243 words used). For each tile it reads the four corner points and
                        forms the clamped and aligned source box.
 Prefetch scheduler     Assigns tiles to partitions, issues one read burst for each box row
-                       (up to 8 beats, split at 4 KB), keeps up to 32 bursts outstanding on
+                       (up to 8 beats, split at 4 KB), keeps up to 64 bursts outstanding on
                        one ARID and steers the returning beats into the east or west DMA
                        output register. The two descriptor flits of a tile follow its last
                        fill flit.
@@ -268,15 +268,24 @@ Box (w x h)    Bursts a    Beats a     Cycles a        Bursts needed
 48 x 16        16          6           72              7.1
 =============  ==========  ==========  ==============  =============
 
-The scheduler keeps up to 32 bursts outstanding, 20% above the 26.7 that 12 x
-64 boxes need. With 12 x 64 boxes the queue covers a latency of up to 32 x
-163.2 / 64 - 4 = 77.6 cycles, which leaves 13 cycles of margin on the bound of
-64. A box row meets a 4 KB boundary and takes a second burst in about (b - 1) /
-512 of rows, 0.2% for 2-beat rows, which the margin absorbs. No box takes more
-than 64 bursts apart from such splits, and 64 bursts of 8 beats need 29.0
-entries, so the queue never holds the rate below what the read port itself
-allows. The read port moves 128 beats for a 12 x 64 box and stops for the two
-descriptor flits, 130 of the 163.2 cycles.
+The condition of section 4.3 is on the average over 16 tiles, so a frame may
+mix wide boxes, whose reads are bound by the read port, with narrow ones,
+whose reads are bound by the queue. These times add, so the queue must keep
+the port busy for every row shape on its own. With N entries, a stream of
+b-beat bursts moves N x b / (L + b + 2) beats a cycle. The scheduler keeps up
+to 64 bursts outstanding. A stream of one-beat rows then keeps the port 64 /
+67 = 95.5% busy, and rows of two beats or more keep it fully busy.
+
+The following bound holds for any 16 tiles whose boxes average 768 samples.
+They read at most 16 x 64 = 1,024 rows, each of at least one beat. A row of b
+beats holds at least 8 b - 7 samples, so the 12,288 samples allow at most
+1,024 + 11,264 / 8 = 2,432 beats. One-beat rows take 67 / 64 cycles each, so
+the reads take at most 2,432 + 1,024 x 3 / 64 = 2,480 cycles, and 2,512 with
+the two descriptor flits of each tile, against the 2,611 cycles of 16 tiles at
+the camera need. With 32 entries the 1,024 one-beat rows alone would take
+2,144 cycles, and the bound would be 2,777. A box row meets a 4 KB boundary and
+takes a second burst in about (b - 1) / 512 of rows, 0.2% for 2-beat rows,
+which the margin of 99 cycles absorbs.
 
 4.6 Measured throughput
 -----------------------
@@ -287,13 +296,16 @@ on a header of type 0x03) and closes in the first cycle in which ``sts_tvalid``
 is high on a frame-done header (0x81). The figure is floor(W x H x 1000 /
 cycles) for an output plane of W x H samples. The frames are 256 x 128 samples
 in the identity run, 256 x 160 in the workload and banded runs and 256 x 192 in
-the narrow run. The window includes the loading of the first mesh rows, the
-first fill and the drain of the last tiles, so a short frame reads lower than
-the steady rate. In the workload run the memory model answers reads after 64
-cycles and then delivers one beat a cycle. The memory model answers each write
-burst two cycles after it has its address and both beats. The narrow
-run reads a frame of 12 x 64 and 16 x 48 boxes only, at the same latency. The
-figures and their goals are in the following table.
+the narrow run, and 1280 x 256 in the mixed frame. The window includes the
+loading of the first mesh rows, the first fill and the drain of the last tiles,
+so a short frame reads lower than the steady rate. In every throughput run the
+memory model answers reads after 64 cycles and then delivers one beat a cycle.
+The memory model answers each write burst two cycles after it has its address
+and both beats. The narrow run reads a frame of 12 x 64 and 16 x 48 boxes
+only, and then the mixed frame, in which every 16 consecutive tiles hold two
+boxes of 60 x 64 and fourteen of 4 x 64 samples (704 samples on average). The
+mixed figure has no sign-off goal, so the testbench itself fails the run when
+it is below 1569. The figures and their goals are in the following table.
 
 =====================================  ====================  ========  ===========================
 Figure                                 Run                   Goal      Value
@@ -302,6 +314,7 @@ Figure                                 Run                   Goal      Value
 ``bench_samples_per_kcycle``           ``+test=workload``    >= 1569   below 2000 (first estimate)
 ``bench_banded_samples_per_kcycle``    ``+test=banded``      none      below 1569 (first estimate)
 ``bench_narrow_samples_per_kcycle``    ``+test=narrow``      >= 1569   below 2000 (first estimate)
+``mixed_samples_per_kcycle``           ``+test=narrow``      >= 1569   testbench goal
 =====================================  ====================  ========  ===========================
 
 5 Floorplan

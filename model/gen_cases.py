@@ -392,6 +392,21 @@ def narrow_case():
     return case
 
 
+def mixed_case():
+    # Mesh columns step 56 samples where m mod 16 is 0 or 1 and stay put
+    # otherwise, so every 16 tiles in raster order hold two boxes of 60 x 64
+    # and fourteen of 4 x 64, 704 samples on average and none cut.
+    case = Case("mixed", 0x313ED)
+    columns = [1]
+    for m in range(80):
+        columns.append(columns[-1] + (56 if m % 16 < 2 else 0))
+    case.plane(0x00000, 576, 576, 1040)
+    case.registers(0x00000, 576, (576, 1040), 0xA0000, 1280, (1280, 256))
+    case.frame_start()
+    case.mesh([[(fixed_point(x), fixed_point(60 * n + 1)) for x in columns] for n in range(17)])
+    return case
+
+
 def stride_case():
     # Frame starts marked "at once" follow the value word of their write with
     # no other word between them, while no frame is running, and the bench
@@ -499,9 +514,10 @@ def stride_case():
 
 
 CASES = (identity_case, workload_case, banded_case, edges_case, commands_case, small_case, narrow_case,
-         fisheye_signed_case, fisheye_unsigned_case, stride_case)
+         fisheye_signed_case, fisheye_unsigned_case, stride_case, mixed_case)
 SIZE_REGISTERS = (model.DST_STRIDE, model.OUT_SIZE)
 NARROW_SHAPES = {(16, 48), (12, 64)}
+MIXED_SHAPES  = {(60, 64), (4, 64)}
 
 
 # -----------------------------------------------------------------------------
@@ -614,12 +630,16 @@ def main():
         case = build()
         engine = write_case(case)
         window = summarize(case, engine)
-        if case.name in ("workload", "narrow") and window > WINDOW_LIMIT:
+        if case.name in ("workload", "narrow", "mixed") and window > WINDOW_LIMIT:
             sys.exit(f"{case.name}: 16-tile box average {window:.1f} exceeds {WINDOW_LIMIT}")
         if case.name == "narrow":
             shapes = {(tile.box.width, tile.box.height) for frame in engine.frames for tile in frame.tiles}
             if shapes != NARROW_SHAPES:
                 sys.exit(f"narrow: box shapes {sorted(shapes)}, expected {sorted(NARROW_SHAPES)}")
+        if case.name == "mixed":
+            shapes = {(tile.box.width, tile.box.height) for frame in engine.frames for tile in frame.tiles}
+            if shapes != MIXED_SHAPES or engine.frames[0].cut_tiles:
+                sys.exit(f"mixed: box shapes {sorted(shapes)}, expected {sorted(MIXED_SHAPES)} and none cut")
     return 0
 
 

@@ -197,7 +197,7 @@ module dwe_top_scheduler (
   logic [2:0]  burst_length;
   logic        burst_issue;
   logic        row_finished;
-  logic [5:0]  outstanding;
+  logic [6:0]  outstanding;
   logic        burst_complete;
 
   assign row_tail      = {1'b0, row_address[2:0]} + {1'b0, pair_max};
@@ -205,9 +205,9 @@ module dwe_top_scheduler (
   assign second_length = row_tail[2:0];
   assign row_finished  = second_burst | ~row_crosses;
 
-  // Up to 32 bursts outstanding, so that boxes of 768 samples down to 12
-  // samples wide keep the camera rate at a 64-cycle read latency.
-  assign burst_issue = reading & (~axi_arvalid | axi_arready) & (outstanding != 6'd32);
+  // Up to 64 bursts outstanding, so that one-beat rows keep the read port
+  // 95% busy at a 64-cycle read latency.
+  assign burst_issue = reading & (~axi_arvalid | axi_arready) & (outstanding != 7'd64);
 
   always_comb begin
     if (second_burst) begin
@@ -259,9 +259,9 @@ module dwe_top_scheduler (
   end
 
   // burst lengths in issue order, for counting beats
-  logic [2:0] length_fifo [32];
-  logic [4:0] length_write;
-  logic [4:0] length_read;
+  logic [2:0] length_fifo [64];
+  logic [5:0] length_write;
+  logic [5:0] length_read;
 
   always_ff @(posedge clk) begin
     if (burst_issue)
@@ -275,13 +275,13 @@ module dwe_top_scheduler (
       outstanding  <= '0;
     end else begin
       if (burst_issue)
-        length_write <= length_write + 5'd1;
+        length_write <= length_write + 6'd1;
       if (burst_complete)
-        length_read <= length_read + 5'd1;
+        length_read <= length_read + 6'd1;
       if (burst_issue && !burst_complete)
-        outstanding <= outstanding + 6'd1;
+        outstanding <= outstanding + 7'd1;
       else if (burst_complete && !burst_issue)
-        outstanding <= outstanding - 6'd1;
+        outstanding <= outstanding - 7'd1;
     end
   end
 
@@ -441,7 +441,7 @@ module dwe_top_scheduler (
       assert (!(assign_valid && half_busy[chosen][chosen_half]));
       assert (!(half_free && !half_busy[half_free_part][half_free_half]));
       assert (!(beat_taken && descriptor_count == 2'd0));
-      assert (outstanding <= 6'd32);
+      assert (outstanding <= 7'd64);
     end
   end
 

@@ -16,6 +16,7 @@ module dwe_tb;
   localparam logic [7:0]  OUT_SIZE      = 8'd5;
   localparam logic [7:0]  MESH_FORMAT   = 8'd7;
   localparam logic [7:0]  FRAME_DONE    = 8'h81;
+  localparam int unsigned CAMERA_RATE   = 1569;
 
   // Runs start in the repository's root
   localparam string       CASE_FOLDER   = "tests/cases/";
@@ -112,6 +113,7 @@ module dwe_tb;
   string       test_name   = "identity";
   string       case_name   = "";
   string       figure_name = "";
+  int unsigned figure_goal = 0;
   int unsigned seed        = 1;
   longint      timeout     = 400000;
 
@@ -279,6 +281,24 @@ module dwe_tb;
     #(period_ns * 0.25);
   endtask
 
+  // Throughput of the case just run, from its first frame start to its first
+  // frame-done header. A figure with a goal has no sign-off limit, so the run
+  // fails when the figure is below the goal.
+  task automatic report_figure(input string name, input int unsigned goal);
+    longint figure;
+    if (failed) return;
+    if (window_start < 0 || window_end < window_start) begin
+      stop("no throughput window: frame start or frame-done header not seen");
+      return;
+    end
+    figure = samples * 1000 / (window_end - window_start);
+    $display("throughput window: cycles %0d to %0d, %0d samples in %0d cycles",
+             window_start, window_end, samples, window_end - window_start);
+    $display("FIGURE %s %0d", name, figure);
+    if (figure < longint'(goal))
+      stop($sformatf("%s %0d below its goal of %0d", name, figure, goal));
+  endtask
+
   // Run the loaded case to its last status word and check everything
   task automatic run_to_end(input string label);
     int unsigned listed_words;
@@ -431,6 +451,21 @@ module dwe_tb;
       $display("stride: %0d frame starts accepted by the cycle after their DST_STRIDE or OUT_SIZE write", prompt_starts);
   endtask
 
+  // The mixed case runs at the narrow case's read latency, right after it
+  task automatic run_narrow_test();
+    prepare("narrow");
+    release_reset(8);
+    run_to_end("case narrow");
+    report_figure("narrow_samples_per_kcycle", 0);
+
+    next_quarter();
+    assert_reset("idle, before the mixed case");
+    prepare("mixed");
+    release_reset(4);
+    run_to_end("case mixed");
+    report_figure("mixed_samples_per_kcycle", CAMERA_RATE);
+  endtask
+
   // ==========================================================================
   // Test selection
   // ==========================================================================
@@ -450,9 +485,11 @@ module dwe_tb;
         case_name   = "banded";
         figure_name = "banded_samples_per_kcycle";
       end
-      "narrow": begin
-        case_name   = "narrow";
-        figure_name = "narrow_samples_per_kcycle";
+      "narrow": case_name = "narrow";
+      "mixed": begin
+        case_name   = "mixed";
+        figure_name = "mixed_samples_per_kcycle";
+        figure_goal = CAMERA_RATE;
       end
       "edges": case_name = "edges";
       "axi": begin
@@ -519,17 +556,13 @@ module dwe_tb;
       run_signed_test();
     end else if (test_name == "edges") begin
       run_edges_test();
+    end else if (test_name == "narrow") begin
+      run_narrow_test();
     end else begin
       prepare(case_name);
       release_reset(8);
       run_to_end({"case ", case_name});
-      if (figure_name != "" && !failed) begin
-        if (window_start < 0 || window_end < window_start)
-          stop("no throughput window: frame start or frame-done header not seen");
-        $display("throughput window: cycles %0d to %0d, %0d samples in %0d cycles",
-                 window_start, window_end, samples, window_end - window_start);
-        $display("FIGURE %s %0d", figure_name, samples * 1000 / (window_end - window_start));
-      end
+      if (figure_name != "") report_figure(figure_name, figure_goal);
     end
 
     if (!failed) begin

@@ -39,10 +39,10 @@ module dwe_tb_memory (
   // --------------------------------------------------------------------------
   localparam int          WORDS           = 1 << 17;
   localparam longint      BYTES           = 64'(WORDS) * 8;
-  // At most 32 read bursts may be outstanding. The queue holds twice that, so
+  // At most 64 read bursts may be outstanding. The queue holds twice that, so
   // that a burst beyond the bound is reported and never lost.
-  localparam int          MAX_OUTSTANDING = 32;
-  localparam int          QUEUE_DEPTH     = 64;
+  localparam int          MAX_OUTSTANDING = 64;
+  localparam int          QUEUE_DEPTH     = 128;
   localparam int          WRITE_AHEAD     = 32;
   localparam int          B_LATENCY       = 2;
   localparam logic [1:0]  SLVERR          = 2'b10;
