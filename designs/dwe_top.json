@@ -58,7 +58,7 @@
       "+test=narrow",
       "+test=edges +verilator+rand+reset+2 +verilator+seed+7",
       "+test=axi",
-      "+test=axi +case=edges +seed=2 +read_errors=20",
+      "+test=axi +case=edges +seed=2 +read_errors=20 +part_enable=1",
       "+test=commands",
       "+test=commands +seed=3 +latency=1 +sts_gaps=90",
       "+test=reset",

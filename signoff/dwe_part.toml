@@ -101,6 +101,6 @@ files    = ["rtl/dwe_sram_2p256x32.sv", "rtl/dwe_reset_sync.sv", "rtl/dwe_reset_
             "tb/dwe_tb_pkg.sv", "tb/dwe_tb_memory.sv", "tb/dwe_tb_command.sv",
             "tb/dwe_tb_status.sv", "tb/dwe_tb.sv"]
 plusargs = ["+test=identity", "+test=workload", "+test=banded", "+test=edges", "+test=axi",
-            "+test=axi +case=edges +seed=2 +read_errors=20", "+test=commands",
+            "+test=axi +case=edges +seed=2 +read_errors=20 +part_enable=1", "+test=commands",
             "+test=commands +seed=3 +latency=1 +sts_gaps=90", "+test=reset",
             "+test=reset +seed=2 +cmd_gaps=30 +ar_gaps=30 +r_gaps=30 +aw_gaps=30 +w_gaps=30 +b_gaps=30 +sts_gaps=30"]

@@ -14,6 +14,7 @@ module dwe_tb;
   localparam logic [7:0]  REGISTER      = 8'h01;
   localparam logic [7:0]  DST_STRIDE    = 8'd4;
   localparam logic [7:0]  OUT_SIZE      = 8'd5;
+  localparam logic [7:0]  PART_ENABLE   = 8'd6;
   localparam logic [7:0]  MESH_FORMAT   = 8'd7;
   localparam logic [7:0]  FRAME_DONE    = 8'h81;
   localparam int unsigned CAMERA_RATE   = 1569;
@@ -260,8 +261,25 @@ module dwe_tb;
     samples = longint'(params[1]);
     u_memory.base = params[2];
     if (u_command.count == 0) stop({"no command words in ", folder});
+    restrict_copies();
     window_start = -1;
     window_end   = -1;
+  endtask
+
+  // With +part_enable=HEX, every PART_ENABLE write of all four copies sends
+  // that value instead. Output and status do not depend on which copies run,
+  // so the case's expected files still hold, and a lone copy must take every
+  // tile of a frame in turn.
+  task automatic restrict_copies();
+    logic [3:0] copies;
+    logic       header = 1'b1;
+    if (!$value$plusargs("part_enable=%h", copies)) return;
+    for (int i = 0; i + 1 < u_command.count; i++) begin
+      if (header && u_command.words[i][31:24] == REGISTER && u_command.words[i][7:0] == PART_ENABLE &&
+          u_command.words[i + 1][32] && u_command.words[i + 1][3:0] == 4'hF)
+        u_command.words[i + 1][3:0] = copies;
+      header = u_command.words[i][32];
+    end
   endtask
 
   // Release after the given number of rising edges, a quarter period after the last
@@ -497,7 +515,9 @@ module dwe_tb;
         u_memory.latency         = 40;
         u_memory.jitter          = 48;
         u_memory.ar_gaps         = 25;
-        u_memory.r_gaps          = 20;
+        // Read data pauses often enough that tiles start out of step, so the
+        // two result chains reach the top's receive buffers in every phase.
+        u_memory.r_gaps          = 40;
         u_memory.aw_gaps         = 30;
         u_memory.w_gaps          = 30;
         u_memory.b_gaps          = 40;

@@ -4,7 +4,7 @@
 
 SBY         ?= sby
 PROOF_BUILD ?= build/proofs
-PROOFS      := output_tags window_flags return_packing
+PROOFS      := output_tags window_flags return_packing filter_gate descriptor_count
 
 .PHONY: proofs
 
