@@ -19,8 +19,11 @@ mutant survivors of run r11-closure and R17 from a reading of the signed mesh
 format of release 1.2 before its RTL was written, R18 from a fix worked
 through the spare plan of release 1.3, R19 from the metal-only fix of
 release 1.3.1, R20 and R21 from a separate reading of that fix's plan, made
-apart from its writing, and R22 from the correlation of the ECO's estimate
-with sign-off in run r27-release. Every fix is in the plan and
+apart from its writing, R22 from the correlation of the ECO's estimate
+with sign-off in run r27-release, R23 to R26 from the development runs of
+release 1.4, and R27 to R29 from a reading of its RTL against the language
+standard, of the rate condition against mixed box shapes and of the tied
+partition input. Every fix is in the plan and
 in the Alfreton-DWE specification and interface specification.
 
 1 Findings
@@ -208,13 +211,36 @@ R25    moderate  The estimate's capacitance is a mean over long  The top's globa
                  the corridor band got 0.086 pF where the                                                       run
                  extraction has 0.110 pF, and the top's worst
                  path lost 0.33 ns after routing (+0.246 ns).
-R26    minor     Six mutants survived the benches of release     Three are proved to change no output (``make   ``make proofs`` with its control
-                 1.3 with no better test and no proof.           proofs``: ``output_tags``, ``window_flags``,   mutants, the top's sign-off mutant
-                                                                 ``return_packing``). ``~rst_n`` at 0 on the    check, run ``r28-development``; the
-                                                                 filter clock gate's enable is killed by two    descriptor count mutant stays in the
-                                                                 bench runs from a random start. Bit 1 of       README's weaknesses
-                                                                 ``descriptor_count - 2'd1`` at 0 survives,
-                                                                 and its proof did not finish.
+R26    minor     Six mutants survived the benches of release     Five mutants that change no output are proved  ``make proofs`` with its control mutants,
+                 1.3 with no better test and no proof.           so (``make proofs``: ``output_tags``,          and the top's sign-off mutant check (29 of
+                                                                 ``window_flags``, ``return_packing``,          30 caught, run ``r30-development``)
+                                                                 ``filter_gate`` for ``~rst_n`` at 0 on the
+                                                                 filter clock gate's enable, and
+                                                                 ``descriptor_count`` for bit 1 of
+                                                                 ``descriptor_count - 2'd1`` at 0). Two that
+                                                                 the 1.4 draw added are killed by bench runs:
+                                                                 a single-copy frame (``+part_enable=1``) and
+                                                                 read gaps of 40% in ``+test=axi``.
+R27    serious   The tile search indexed its enable vector with  The search steps an unsigned 2-bit candidate   ``make four_state_traffic`` in CI (Icarus,
+                 a 2-bit size cast of a signed sum, which keeps  from the last copy that took a tile, so every  15 frames, one for each non-zero
+                 the sign (IEEE 1800-2017, section 6.24.1), so   tool reads the order of interface              PART_ENABLE, every enabled copy takes a
+                 copies e0 and e1 were indexed as -2 and -1 and  specification, section 8.1.                    tile, no unknown control output)
+                 read x in a four-state simulator. Icarus skips
+                 the east copies, and a frame with PART_ENABLE
+                 4'b1100 never finishes. Verilator and Yosys
+                 take the low bits, so the bench, the netlist
+                 and the equivalence check did not show it.
+R28    serious   The read queue of 32 bursts was sized for one   The read queue holds 64 bursts, which never    ``+test=narrow``, whose second frame is
+                 box shape at a time. A frame that mixes two 60  hold the read port below 95% of its rate for   the mixed one
+                 x 64 and fourteen 4 x 64 boxes in every 16      any row shape. The bound over 16 tiles is      (``mixed_samples_per_kcycle``, goal 1569
+                 tiles (704 samples on average) ran at 1405      derived in specification, section 4.5.         in the bench)
+                 samples per kcycle, because queue-bound narrow
+                 boxes and port-bound wide boxes add.
+R29    moderate  The tied input ``position`` had the hop's       ``position`` has its own budget, minimum       ``check_position_cone`` at the clock tree,
+                 minimum input delay of -0.45 ns, so hold        equal to maximum, with the reason that it is   global route and final stages of the
+                 repair put delay cells on its cone, and two     tied (specification, section 7.3).             partition
+                 0.67 ns cells made it the partition's worst
+                 setup path (+0.200 ns, run r29-release).
 =====  ========  ==============================================  =============================================  ==========================================
 
 2 Checked and found to hold

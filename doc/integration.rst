@@ -262,7 +262,10 @@ is captured in a register at the pins and ``axi_rready`` is driven from a
 register, so no output of the read channel depends combinationally on an
 input. The fixed AXI4 fields that are not brought out as ports (IDs, size,
 burst type, strobes) are tied at the NoC port as section 1.1 of the
-Alfreton-DWE interface specification states.
+Alfreton-DWE interface specification states. The read port keeps up to 64
+bursts outstanding on its one read ID, and the NoC must accept that many to
+keep the camera rate at a read latency of 64 cycles (interface specification,
+section 8.3).
 
 The timing models carry no arc on ``rst_n`` (section 2.1), so the SoC must
 constrain its reset path to the budget in the table above by its own SDC.
@@ -609,6 +612,14 @@ for the SoC are known from the checkout.
   Liberty views are new and must replace those of 1.3.1 in every SoC run.
 - The stride rule of release 1.3.1 is in the base layers, with the same
   behaviour at the ports (interface specification, sections 3 and 4.5).
+- The read port keeps up to 64 bursts outstanding on its one read ID, where
+  release 1.3.1 kept 32, and the NoC must accept 64 (section 4).
+- The RTL of release 1.3.1 indexes the east copies outside their range in
+  the tile search (interface specification, section 8.1), so a four-state
+  RTL simulation of it reads their enables as unknown. In Icarus Verilog 13
+  the east copies then take no tile, and a frame with only east copies
+  enabled never finishes. Its netlists and layout are not affected. The RTL
+  of 1.4 gives the same search in every simulator.
 - The spare lists of both levels are new: 42 groups in the top and 38 in the
   partition on the development builds (run ``r28-development``), against 60
   and 54, so a later metal fix draws on groups farther apart
