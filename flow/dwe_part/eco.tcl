@@ -94,6 +94,51 @@ set old_masters {}
 foreach inst [$block getInsts] { dict set old_masters [$inst getName] [[$inst getMaster] getName] }
 global_route -start_incremental
 
+# ---- registers on branch nets ----------------------------------------------
+# Sink clustering leaves a register now and then on a branch net above the
+# leaf buffers. One that lies farther from the branch's driver than the tree's
+# buffer distance sees the branch's slew at the end of a long wire (155.7 ps
+# at typical on u_window.data[123] in run r30-development, over the 150 ps
+# limit) and gets its clock a stage early. It gets a leaf buffer of its own,
+# of its sibling leaves' master, beside it.
+if {$pass == 1} {
+  set dbu [$block getDbUnitsPerMicron]
+  set single_leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set leaves {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[string match clkbuf* [$inst getName]]} {
+        lappend leaves [[$inst getMaster] getName]
+      } elseif {[[$inst getMaster] isSequential]} {
+        lappend registers $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![llength $leaves]} continue
+    lassign [$driver getLocation] driver_x driver_y
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $clock_buffer_distance * $dbu} continue
+      lappend single_leaves [list $iterm [lindex $leaves 0] $x $y]
+    }
+  }
+  foreach single $single_leaves {
+    lassign $single iterm master x y
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    insert_buffer -buffer_cell $master -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clkbuf_single -net_name clknet_single
+    puts "Eco: leaf buffer $master for [[$iterm getInst] getName]"
+  }
+  foreach net [$block getNets] {
+    if {[string match clknet_single* [$net getName]]} { $net setSigType CLOCK }
+  }
+}
+
 # The resizer reads no SPEF, so capacitance is checked here on the extracted
 # nets, scaled to the slow corner's maximum RC. A single-drive output whose
 # net comes within the margin of its limit takes the double-drive cell. The
