@@ -65,11 +65,13 @@ Run                      Level     Stage        WNS (ns)      TNS (ns)  Hold (ns
 ``r28-development``      dwe_part  6_final      +0.200        0.00      +0.100       0         0            final stage, sign-off factors
 ``r29-release``          dwe_part  GDS          +0.200        0.00      +0.100       0         0            298,620 um2 of cells
 ``r29-release``          dwe_top   GDS          +0.641        0.00      +0.130       0         0            321,260 um2 of cells
+``r30-development``      dwe_part  6_final      +0.344        0.00      +0.104       0         0            final stage, sign-off factors
+``r30-development``      dwe_top   6_final      +0.553        0.00      +0.122       0         0            final stage, sign-off factors
 =======================  ========  ===========  ============  ========  ===========  ========  ===========  ==========================
 
 Each run has a record beside this file under the run's name, and run
 ``r13-release`` is recorded with ``r12-release``, run ``r16-release`` with
 ``r15-release``, run ``r17-release`` with ``r18-release``, run ``r24-release`` with
 ``r23-release``, run ``r26-eco-bench`` with ``r26-eco`` and run ``r27-mutants``
-with ``r27-release``. Rows of run ``r28-development`` give the flow's final stage, read with
-sign-off's capacitance factors, not a sign-off run.
+with ``r27-release``. Rows of runs ``r28-development`` and ``r30-development`` give the flow's
+final stage, read with sign-off's capacitance factors, not a sign-off run.
