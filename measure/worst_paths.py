@@ -14,6 +14,7 @@ from sessions import MeasureError, number, read_summary
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 SIGNOFF_TOLERANCE = 0.005
 ENDPOINT_COUNT = 8
+PATH_COUNT = 10
 
 NUMBER = r"-?\d+\.\d+"
 PIN_LINE = re.compile(rf"^\s*(?:(\d+)\s+({NUMBER})\s+)?({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+([v^])\s+(\S+)\s+\((\S+)\)$")
@@ -206,6 +207,8 @@ def analyse(path, where):
     shares = {"cell": 0.0, "wire": 0.0, "SRAM": 0.0, "partition": 0.0, "input drive": 0.0}
     depth = 0
     buffers = 0
+    run = 0
+    longest_run = 0
     launch_delay = None
     for item in data:
         kind = arc_class(item)
@@ -214,7 +217,10 @@ def analyse(path, where):
             launch_delay = item["delay"]
         elif kind == "cell":
             depth += 1
-            buffers += bool(BUFFER_CELL.match(item["cell"]))
+            buffered = bool(BUFFER_CELL.match(item["cell"]))
+            buffers += buffered
+            run = run + 1 if buffered else 0
+            longest_run = max(longest_run, run)
     data_delay = path["arrival"] - start_time
     if abs(sum(shares.values()) - data_delay) > 0.0001 * len(data) + 0.0002:
         raise MeasureError(f"{where}: arcs add to {sum(shares.values()):.4f} ns against a data path of "
@@ -228,6 +234,7 @@ def analyse(path, where):
     return {"start_time": start_time, "start_cell": start_cell, "external_delay": external_delay,
             "launch_pin": launch_pin, "launch_delay": launch_delay,
             "data_delay": data_delay, "shares": shares, "depth": depth, "buffers": buffers,
+            "longest_run": longest_run,
             "end_pin": data[-1]["pin"], "end_cell": data[-1]["cell"], "launch_latency": launch_latency,
             "capture_latency": capture_latency, "capture_pin": pins[-1]["pin"] if pins else None,
             "pessimism": labels.get("clock reconvergence pessimism"), "labels": labels}
@@ -344,6 +351,24 @@ def summarize(folder, signoff, notes, overview):
         lines.append(f"    {slack:+8.4f}  {start:<40} {end}")
         if len(seen) == ENDPOINT_COUNT:
             break
+    # the worst path to each of the worst endpoints, with its depth
+    ends = sorted(read_paths(os.path.join(folder, "ends.rpt")), key=lambda path: path["slack"])
+    lines += ["", f"  Worst paths, one for each endpoint (slack, cells, buffers, inverters and delay cells, "
+                  f"longest run of them in series, startpoint, endpoint)"]
+    listed = set()
+    for path in ends:
+        facts = analyse(path, f"{folder}/ends.rpt")
+        if facts["end_pin"] in listed:
+            continue
+        listed.add(facts["end_pin"])
+        lines.append(f"    {path['slack']:+8.4f}  {facts['depth']:>3} {facts['buffers']:>3} {facts['longest_run']:>3}  "
+                     f"{path['start']:<40} {facts['end_pin']}")
+        if len(listed) == PATH_COUNT:
+            break
+    if abs(ends[0]["slack"] - worst) > 0.0001:
+        raise MeasureError(f"{folder}/ends.rpt: worst path {ends[0]['slack']:.4f} ns against the "
+                           f"session's worst slack {worst:.4f} ns")
+
     unannotated = number(session.get("unannotated", ""), f"{folder} unannotated")
     if unannotated:
         raise MeasureError(f"{folder}: {unannotated:.0f} drivers with loads have no parasitics in {session['spef']}")

@@ -63,6 +63,9 @@ if {[llength $srams]} {
   report_checks -path_delay $side $through $srams {*}$format > $output/sram.rpt
 }
 
+# The worst path to each of the worst endpoints, for their depth
+report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack {*}$format > $output/ends.rpt
+
 # The worst endpoints of every group, one path each, worst first
 set ends [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
 set table [open $output/endpoints.tsv w]
