@@ -16,13 +16,12 @@ status on a 32-bit AXI4-Stream output, and reads and writes memory through a
 64-bit AXI4 master at the NoC port to the south. The ports and their behavior
 are given in the Alfreton-DWE interface specification, and the structure and
 budgets in the Alfreton-DWE specification. Every figure below names the run
-that produced it. Release 1.3 (run ``r25-release``) is a revision of the base
-layers that carries the mesh format of release 1.2 in its RTL, spare-cell
-groups at both levels (section 10) and a planned scan-enable tree in the
-partition. Sections 1 to 8 give the figures of release run ``r18-release``
-(release 1.1.1) unless a figure is marked otherwise, section 9 describes the
-mesh format and section 11 gives the figures of release 1.3, which the
-hand-off notes and views of that run carry as well.
+that produced it. Release 1.4 (run ``r31-release``) is a revision of the base
+layers of both levels (section 13). Sections 1 to 8 give the figures of
+release run ``r18-release`` (release 1.1.1) unless a figure is marked
+otherwise, section 9 describes the mesh format, section 10 the spare cells
+and section 11 gives the figures of release 1.4, which the hand-off notes and
+views of that run carry as well.
 
 1 Outline and pins
 ==================
@@ -280,14 +279,14 @@ such output whose earliest change comes more than 20 ps before its latest
 (section 2.2). Only ``cmd_tready`` does, because it is decoded from several
 of the command decoder's registers through logic of different depth. Its arrivals after the rising edge at
 ``clk`` are in the following table, from the views check of run
-``r18-release`` on its layout with a load of 10 fF and no OCV. The SoC must check hold on ``cmd_tready``
+``r31-release`` on its layout with a load of 10 fF and no OCV. The SoC must check hold on ``cmd_tready``
 against the earliest arrival, not against the timing model.
 
 ==================  ==========  ==========  ==========
 ``cmd_tready``      Slow        Typical     Fast
 ==================  ==========  ==========  ==========
-earliest change     3.056 ns    1.895 ns    1.253 ns
-latest change       5.128 ns    3.157 ns    2.055 ns
+earliest change     3.042 ns    1.891 ns    1.265 ns
+latest change       5.266 ns    3.217 ns    2.086 ns
 ==================  ==========  ==========  ==========
 
 5 Reset
@@ -487,15 +486,15 @@ can be fixed in the metal layers alone (Alfreton-DWE specification, section
 ``sg13g2_tielo`` that hold every input low, the flop's clock and clear
 included. No spare is a sink of the clock or reset tree or a member of a scan
 chain, every spare is ``dont_touch`` in the final databases, and every output
-is open. The groups of release run ``r25-release`` are in the following
+is open. The groups of release run ``r31-release`` are in the following
 table, with the largest distance from any logic cell to the farthest cell of
 its nearest complete group (limit 150 um).
 
 ============  ======  ===========  ===========  ===========
 Level         Groups  Spare cells  Tie cells    Worst reach
 ============  ======  ===========  ===========  ===========
-``dwe_part``  54      486          162          134.8 um
-``dwe_top``   60      540          180          133.2 um
+``dwe_part``  44      396          132          135.1 um
+``dwe_top``   43      387          129          140.2 um
 ============  ======  ===========  ===========  ===========
 
 The partition's groups are part of the hardened block, so each of the four
@@ -512,40 +511,39 @@ wire has to move for it.
 11 State of the block
 =====================
 
-Release run ``r27-release`` is a ``make signoff`` from a clean clone of commit
-``6095055`` (release 1.3.1) with an empty ``build/``. It built both levels of
-release 1.3 from the RTL and signed them off, built the metal-only ECO of
-release 1.3.1 on the 1.3 top and signed it off, ran the project's
-simulations, measurements, spare reach, mask list, views check and partition
-power on the ECO top, wrote the generated hand-off notes and pictures and
-collected the hand-off folder. Every step passed. The figures that concern
-the SoC are in the following table, against the specification's limits. The
-top's figures are those of the ECO top; the 1.3 top's, where they differ,
-are in brackets (its flat timing and tap spread measured on that run's
-folders after the run).
+Release run ``r31-release`` is a ``make signoff`` from a clean clone of commit
+``8e266a0`` (release 1.4) with an empty ``build/``. It built both levels from
+the RTL and signed them off under ``--release``, ran the project's
+simulations, measurements, spare reach, views check and partition power,
+wrote the generated hand-off notes and pictures and collected the hand-off
+folder. Every step passed. The figures that concern the SoC are in the
+following table, against the specification's limits.
 
 =====================================  ==========================================  =========
-Figure                                 Run ``r27-release``                         Limit
+Figure                                 Run ``r31-release``                         Limit
 =====================================  ==========================================  =========
-sign-off setup, ``dwe_top``            +0.107 ns (func, slow; 1.3: +0.150 ns)      0 ns
-sign-off hold, ``dwe_top``             +0.072 ns (fast; 1.3: +0.071 ns)            0 ns
-sign-off setup and hold, ``dwe_part``  +0.319 ns (slow), +0.055 ns (fast)          0 ns
-flat setup, both levels                +0.246 ns (func, slow; 1.3: +0.252 ns)      0 ns
-flat hold, both levels                 +0.237 ns (slow), +0.090 ns (fast)          0 ns
-insertion delay, slow / fast           2.466 / 1.158 ns                            5.1 ns
-skew, slow / fast                      0.231 / 0.179 ns                            0.7 ns
-tap spread, slow / fast                1 / 1 ps (1.3: 0 / 1 ps)                    100 ps
-hold buffers, share of cell area       3.10% (partition), 1.12% (top)              below 10%
-static IR drop, both levels added      0.307% (VSS)                                3%
-power, typical, four partitions        183.50 mW (1.3: 183.49 mW)                  none
-spare groups, partition / top          54 / 60, worst reach 134.8 / 133.2 um       150 um
-                                       (1.3 top); 29 top spares used
-DRC and LVS                            clean at both levels and on the ECO top     no waiver
+sign-off setup, ``dwe_top``            +0.517 ns (func, slow)                      0 ns
+sign-off hold, ``dwe_top``             +0.127 ns (fast)                            0 ns
+sign-off setup and hold, ``dwe_part``  +0.344 ns (slow), +0.104 ns (fast)          0 ns
+flat setup, both levels                +0.346 ns (func, slow)                      0 ns
+flat hold, both levels                 +0.327 ns (slow), +0.102 ns (fast)          0 ns
+insertion delay, slow / fast           2.485 / 1.092 ns                            5.1 ns
+skew, slow / fast                      0.344 / 0.170 ns                            0.7 ns
+tap spread, slow / fast                0 / 0 ps                                    100 ps
+hold buffers, share of cell area       2.57% (partition), 1.29% (top)              below 10%
+static IR drop, both levels added      0.282% (VSS)                                3%
+power, typical, four partitions        186.73 mW                                   none
+spare groups, partition / top          44 / 43, worst reach 135.1 / 140.2 um       150 um
+DRC and LVS                            clean at both levels                        no waiver
 =====================================  ==========================================  =========
 
 Sections 1 to 8 give figures of earlier runs where they are so marked. The
 hand-off notes, views and spare lists in the hand-off folder are those of run
-``r27-release``, and they supersede those figures where the two differ.
+``r31-release``, and they supersede those figures where the two differ.
+
+Release 1.3.1 was signed off by run ``r27-release`` from commit ``6095055``,
+as a metal-only ECO of the top of release 1.3, and stays buildable from that
+commit.
 
 Release 1.3 was signed off by run ``r25-release`` from commit ``19cc420``,
 and stays buildable from that commit.
@@ -597,12 +595,11 @@ counts for every layer, and its top spare list marks the 29 used spares with
 the nets they drive. The partitions' hand-off is that of release 1.3, rebuilt
 by the same run.
 
-13 Release 1.4 in development
-=============================
+13 Release 1.4
+==============
 
-Release 1.4 is not released, and the hand-off of release 1.3.1 is the one to
-integrate (release notes, section 11). For planning, the following changes
-for the SoC are known from the checkout.
+Release 1.4 is the hand-off to integrate (release notes, section 11). The
+following changes for the SoC come with it.
 
 - Every mask changes. Release 1.4 is a new placement and routing of both
   levels, so the base layers and every metal and via layer differ from
@@ -620,10 +617,12 @@ for the SoC are known from the checkout.
   the east copies then take no tile, and a frame with only east copies
   enabled never finishes. Its netlists and layout are not affected. The RTL
   of 1.4 gives the same search in every simulator.
-- The spare lists of both levels are new: 42 groups in the top and 38 in the
-  partition on the development builds (run ``r28-development``), against 60
-  and 54, so a later metal fix draws on groups farther apart
-  (specification, section 14.4).
-- The flat timing, hop hold and clock figures of a 1.4 release run will be
-  read with sign-off's capacitance factors, where those of earlier runs (as
-  in sections 3 and 11) read the flow's nominal extraction.
+- The partition's ``position`` input has a budget of its own, 4.25 ns both
+  minimum and maximum, because the top ties it (hand-off note Partition port
+  budgets). It must stay tied in any other use of the partition.
+- The spare lists of both levels are new: 43 groups in the top and 44 in the
+  partition, against 60 and 54, so a later metal fix draws on groups farther
+  apart (specification, section 14.4).
+- The flat timing, hop hold and clock figures of section 11 are read with
+  sign-off's capacitance factors, where those of earlier runs (as in section
+  3) read the flow's nominal extraction.

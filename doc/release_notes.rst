@@ -4,7 +4,7 @@
    ===========================================================================
 
 ===========================================
-Release notes, versions 1.0 to 1.3.1
+Release notes, versions 1.0 to 1.4
 ===========================================
 
 1 Release
@@ -418,72 +418,94 @@ the stride compare and ``_10655_`` to ``dst_base[24]``, at +0.107 ns
 read +0.572 ns on the new term; the record of run ``r27-release`` follows the
 difference stage by stage (design review, finding R22).
 
-11 Release 1.4 in development
-=============================
+11 Release 1.4
+==============
 
-Release 1.4 is planned as a revision of the base layers. It takes the
-destination stride rule of release 1.3.1 into the mainline RTL, times the
-flow at sign-off's capacitance factors, removes the cause of release 1.3's
-top setup loss and places fewer spare groups. It is not released: the
-partition's setup margin on the development builds is below that of release
-1.3 (below). Release 1.3.1 stays the release. The changes in the checkout
-are listed below.
+Release 1.4 is a revision of the base layers of both levels. It is commit
+``8e266a0``, signed off by release run ``r31-release``: a ``make signoff
+RELEASE_RUN=r31-release THREADS=4`` from a clean clone of that commit with an
+empty ``build/``, which gave SIGNOFF PASS under ``--release`` for
+``dwe_part`` (29 checks) and ``dwe_top`` (30 checks), every script passing,
+the spare reach and share at both levels included. The figures below come
+from that run. The changes against release 1.3.1 are listed below.
 
-- The stride rule is part of the RTL, the bench and the model (interface
-  specification, sections 3 and 4.5), and ``eco/`` holds no patch, so
-  ``make signoff`` applies no ECO and says so. ``make hand_mutants`` runs
-  the 16 stride and 18 mesh-format mutants on the mainline in CI. The top
-  synthesizes to 13,198 cells and the partition to 16,084, without macros.
+- The stride rule of release 1.3.1 is part of the RTL, the bench and the
+  model (interface specification, sections 3 and 4.5), and ``eco/`` holds no
+  patch. The ECO scripts of releases 1.2 and 1.3.1 stay in the tree outside
+  the build and CI, and run at commit ``6095055``. ``make hand_mutants`` runs
+  the 16 stride and 18 mesh-format mutants on the mainline in CI.
+- The tile search indexes the copies with an unsigned 2-bit value. The RTL
+  of 1.3.1 indexed e0 and e1 as -2 and -1, which a four-state simulator reads
+  as unknown, so there the east copies took no tile (design review, finding
+  R27). ``make four_state_traffic`` runs 15 frames in Icarus, one for each
+  non-zero ``PART_ENABLE``, in CI.
+- The read queue holds 64 bursts, where 1.3.1 held 32, so that frames that
+  mix narrow and wide boxes keep the camera rate (finding R28). The NoC must
+  accept 64 outstanding reads on the one read ID. ``+test=narrow`` plays a
+  mixed frame after the narrow one and fails below 1569 samples per kcycle.
+- The partition's tied ``position`` input has a budget of its own, minimum
+  equal to maximum, so hold repair spends no cell on its cone, and the
+  partition's flow stops when one does (finding R29).
 - Each final stage and the partition's ECO stage read the extraction with
-  sign-off's capacitance factors (1.12 at slow, 0.88 at fast) and time each
-  corner in a session of its own, so their slack is sign-off's. The
+  sign-off's capacitance factors (1.12 at slow, 0.88 at fast), and the
   estimates of placement, clock tree and global route take the extraction's
-  wire values times the same factors (run ``r28-development``, section 4).
-- The clock-tree stage's setup repair only sizes, which removes the run of 43
-  buffers in front of ``u_decoder.input_taken``, and every placement,
+  wire values times the same factors. The final stage equals sign-off at
+  every endpoint of both levels in this run.
+- The clock-tree stage's setup repair only sizes, and every placement,
   clock-tree and global-route stage fails on a run of more than 8 buffers in
-  series (design review, finding R23). The top's repairs aim at 0.45 ns, and
-  its global-route repair keeps slew to half its limit (finding R25).
-- Spare groups are placed at the reach less their own size, held on legal
-  rows where they fit and added at global route after legalization, at a
-  reach of 128 um in the top and 140 um in the partition
-  (specification, section 14). ``make spares`` also fails on a share outside
-  1.5 to 3% of a level's logic cells.
-- The partition's corridor rule keeps the cells behind an outer port's
-  buffers and delay cells, and moves a cell whose drivers and loads lie on
-  different sides of a bank to the logic region's edge (finding R24).
-- Three mutants that no output can show have proofs (``make proofs``), and
-  two bench runs start from a random state. One mutant of the scheduler
-  survives (run ``r28-development``, section 8).
+  series (finding R23). The top's worst path of release 1.3 held 43 in
+  series, and no path of 1.4 holds more than 8.
+- The partition's ECO gives a leaf buffer to each register that sink
+  clustering left on a branch net farther than 100 um from its driver, which
+  keeps the clock-pin slew at typical under 150 ps (run record
+  ``r30-development``, section 3).
+- Spare groups are placed at the reach less their own size and added at
+  global route after legalization, 44 in the partition and 43 in the top.
+- Five mutants that no output can show have proofs (``make proofs``), and two
+  that the 1.4 draw added are killed by a single-copy frame and by read gaps
+  of 40% in ``+test=axi`` (finding R26).
 
-The development builds compare with release 1.3.1 as in the following table.
-The 1.4 figures are the final stage's, read with sign-off's factors, and the
-top's was built on the 1.3 partition's views (run ``r28-development``). No
-sign-off run judged them.
+The two releases compare as in the following table. The 1.3.1 column gives
+the ECO top of run ``r27-release`` and, where it differs, the 1.3 top in
+brackets. Top setup is the functional mode's at slow.
 
-==========================================  =================  =================
-Figure                                      Release 1.3.1      1.4 development
-==========================================  =================  =================
-Top setup slack, func, slow                 +0.107 ns          +0.539 ns
-Top hold slack, fast                        +0.072 ns          +0.125 ns
-Partition setup slack, slow                 +0.319 ns          +0.200 ns
-Partition hold slack, fast                  +0.055 ns          +0.100 ns
-Top spare groups and share                  60, 3.43%          42, 2.42% (global route)
-Top worst spare reach                       133.2 um (1.3)     144.4 um (final, reach 140 um)
-Partition spare groups and share            54, 2.75%          38, 1.94% (global route)
-==========================================  =================  =================
+==========================================  =======================  =================
+Figure                                      Release 1.3.1            Release 1.4
+==========================================  =======================  =================
+Partition setup slack, slow                 +0.319 ns                +0.344 ns
+Partition hold slack, fast                  +0.055 ns                +0.104 ns
+Top setup slack, func, slow                 +0.107 ns (1.3: +0.150)  +0.517 ns
+Top hold slack, fast                        +0.072 ns                +0.127 ns
+Flat setup, func, slow                      +0.246 ns                +0.346 ns
+Flat hold, slow / fast                      +0.237 / +0.090 ns       +0.327 / +0.102 ns
+Partition cells, synthesized / placed       16,084 / not recorded    16,084 / 20,578
+Top cells, synthesized / placed             13,198 / 19,095          13,772 / 19,462
+Partition cell area                         301,176 um2              299,269 um2
+Top cell area                               328,962 um2              334,017 um2
+Partition utilization, final                52.0%                    51.7%
+Top utilization of its own core             22.7%                    23.1%
+Partition power, typical                    39.37 mW                 39.95 mW
+Top power with four partitions, typical     183.50 mW                186.73 mW
+Hold buffers, partition / top               3.10% / 1.12%            2.57% / 1.29%
+Spare groups, partition                     54, 2.75%                44, 2.25%
+Spare groups, top                           60, 3.43%                43, 2.38%
+Worst spare reach, partition / top          134.8 / 133.2 um (1.3)   135.1 / 140.2 um
+Clock insertion, slow / fast                2.466 / 1.158 ns         2.485 / 1.092 ns
+Clock skew, slow / fast                     0.231 / 0.179 ns         0.344 / 0.170 ns
+Mixed frame throughput                      1405 (bench of 1.4)      1667
+==========================================  =======================  =================
 
-Release run ``r29-release`` of commit ``18107aa`` confirmed the partition's
-figures at sign-off (SIGNOFF PASS, setup +0.200 ns, hold +0.100 ns, 44 spare
-groups, 2.26%, worst reach 138.7 um) and built a top with +0.641 ns of setup
-and +0.130 ns of hold in its recorded sign-off checks (42 groups, 2.42%, worst
-reach 128.0 um, 321,260 um2 of cells, 185.42 mW with four partitions at the
-typical corner). The top's release sign-off ended in SIGNOFF PASS (30 checks). The rest of
-that run is not recorded.
-
-The partition's loss comes from the ``position`` input's paths to the fill's
-``write_data`` registers. Their window is narrow (4.25 ns outside at setup,
--0.45 ns at hold), and with the estimate at sign-off's factors the hold
-repair padded them with the 0.67 ns delay cell twice (run
-``r28-development``, section 9). A build that padded with the shortest delay
-cell stopped in global routing and was not kept.
+The top's utilization is its cell area over its own core, the core less the
+four copies' die areas, computed from the sign-off figures. The mixed frame's
+1.3.1 figure is the 1.4 bench's on the scheduler with 32 entries (run
+``r30-development``). The top's setup figure rose because the clock-tree
+stage no longer strings buffers in front of the decoder's registers, and its
+worst path is now ``axi_arready`` to the scheduler's ``row_address``, 20
+cells with at most 5 buffers in series. The partition's rose because the
+``position`` input's paths carry no delay cell, and its worst path is the
+filter's first product, as in release 1.3. The flow's global-route estimate
+lies up to 0.32 ns below sign-off on that path (run record ``r31-release``,
+section 4). The spare share of the top fell from 3.43% to 2.38% with 43
+groups. The skew at slow, the spread of the late clock arrivals over every
+register and SRAM (``make clock``), rose to 0.344 ns, within its limit of
+0.7 ns. Its cause was not traced.

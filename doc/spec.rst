@@ -961,24 +961,22 @@ Every logic cell must have a complete group within 150 um, where the distance
 is the largest Manhattan distance from the cell's centre to the centre of any
 cell of the group. ``make spares`` measures it on both final databases, writes
 each level's spare list (group, instance, master, location) and fails on any
-cell beyond the limit or any incomplete group. The figures of run
-``r28-development``, on the placed and globally routed databases, are in the
-following table.
+cell beyond the limit or any incomplete group. The figures of release run
+``r31-release`` on the final databases are in the following table.
 
-============  =============  ======  ===========  ===========  =====  ============  ===========
-Level         Stage          Groups  Spare cells  Logic cells  Share  Median reach  Worst reach
-============  =============  ======  ===========  ===========  =====  ============  ===========
-``dwe_part``  placement      38      342          16,567       2.06%  87.7 um       136.9 um
-``dwe_part``  global route   38      342          17,586       1.94%  87.8 um       139.1 um
-``dwe_top``   placement      33      297          14,744       2.01%  86.8 um       138.8 um
-``dwe_top``   global route   39      351          15,710       2.23%  86.7 um       136.1 um
-============  =============  ======  ===========  ===========  =====  ============  ===========
+============  ======  ===========  ===========  =====  ============  ===========
+Level         Groups  Spare cells  Logic cells  Share  Median reach  Worst reach
+============  ======  ===========  ===========  =====  ============  ===========
+``dwe_part``  44      396          17,561       2.25%  83.1 um       135.1 um
+``dwe_top``   43      387          16,252       2.38%  78.8 um       140.2 um
+============  ======  ===========  ===========  =====  ============  ===========
 
 The spare cells are counted without their tie cells, and the share is over
-the logic cells. The plan aims at 1.5 to 3% at each level. Of the top's 39
-groups, 30 serve the band. Of the other nine, one stands in each inner
+the logic cells. The plan aims at 1.5 to 3% at each level. In the top of run
+``r28-development``, of 39 groups at global route, 30 served the band. Of the
+other nine, one stood in each inner
 channel beside the crossing cells and one at the north scan-out buffers. Six
-serve only the 15 buffers that repair at global route added to the crossing
+served only the 15 buffers that repair at global route added to the crossing
 nets, which legalization put at the south ends of the channels and of the
 top region and beside the staging SRAM. The design review works a fix
 through the plan (finding R18).

@@ -67,6 +67,8 @@ Run                      Level     Stage        WNS (ns)      TNS (ns)  Hold (ns
 ``r29-release``          dwe_top   GDS          +0.641        0.00      +0.130       0         0            321,260 um2 of cells
 ``r30-development``      dwe_part  6_final      +0.344        0.00      +0.104       0         0            final stage, sign-off factors
 ``r30-development``      dwe_top   6_final      +0.553        0.00      +0.122       0         0            final stage, sign-off factors
+``r31-release``          dwe_part  GDS          +0.344        0.00      +0.104       0         0            299,269 um2 of cells
+``r31-release``          dwe_top   GDS          +0.517        0.00      +0.127       0         0            334,017 um2 of cells
 =======================  ========  ===========  ============  ========  ===========  ========  ===========  ==========================
 
 Each run has a record beside this file under the run's name, and run
