@@ -171,12 +171,14 @@ check_function:
 	$(SIGNOFF) run signoff/dwe_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_dwe_top
 
 # The sign-off command's mutant sample of the top holds no mutant of the
-# mesh-format logic or of the destination stride rule, so these hand mutants
-# are applied to scratch copies of rtl/ and every one must fail the top's
-# bench while the unmutated copy passes.
+# mesh-format logic, of the destination stride rule or of the decoder's answer
+# to a mesh row sent as its header alone, so these hand mutants are applied to
+# scratch copies of rtl/ and every one must fail the top's bench while the
+# unmutated copy passes.
 hand_mutants:
 	@$(PYTHON) tests/mutants/mesh_format.py --jobs $(THREADS)
 	@$(PYTHON) tests/mutants/stride_rule.py --design designs/dwe_top.json --jobs $(THREADS)
+	@$(PYTHON) tests/mutants/mesh_row.py --design designs/dwe_top.json --jobs $(THREADS)
 
 # The top's early run reads the abstract written from the partition's placement.
 check_early: $(PART_BUILD)/3_place.odb $(TOP_BUILD)/3_place.odb

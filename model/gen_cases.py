@@ -235,8 +235,9 @@ def commands_case():
     mesh_a = mapped_mesh(64, 48, affine(1.15, 0.2, 6.0, -0.18, 1.1, 8.0))
     mesh_b = mapped_mesh(48, 32, affine(0.7, 0.0, 20.5, 0.0, 0.75, 12.25))
 
-    # faults with no frame running
+    # faults with no frame running, among them a mesh row of its header alone
     case.mesh_row(mesh_a[0])
+    case.mesh_row([])
     case.frame_start()
     case.packet([0x00123456, 1, 2])
     case.packet([0x04000000])
@@ -285,11 +286,14 @@ def commands_case():
     case.mesh_row(mesh_a[2])
     case.mesh_row(mesh_a[3][:3])
     case.mesh_row(mesh_a[0])
+    case.mesh_row([])
     case.register(model.OUT_SIZE, 48 | (32 << 16))
 
-    # frame 1 held behind frame 0, copies w1 and e1 only
+    # frame 1 held behind frame 0, copies w1 and e1 only. Its row 1 is a
+    # header alone, so all four of its points keep frame 0's row 1 in slot 1.
     case.frame_start()
-    case.mesh(mesh_b)
+    case.mesh([mesh_b[0], [], mesh_b[2]])
+    case.mesh_row([])
     return case
 
 

@@ -69,6 +69,7 @@ Run                      Level     Stage        WNS (ns)      TNS (ns)  Hold (ns
 ``r30-development``      dwe_top   6_final      +0.553        0.00      +0.122       0         0            final stage, sign-off factors
 ``r31-release``          dwe_part  GDS          +0.344        0.00      +0.104       0         0            299,269 um2 of cells
 ``r31-release``          dwe_top   GDS          +0.517        0.00      +0.127       0         0            334,017 um2 of cells
+``r32-mesh-row``         dwe_top   RTL bench    n/a           n/a       n/a          n/a       n/a          5 of 5 mesh-row mutants
 =======================  ========  ===========  ============  ========  ===========  ========  ===========  ==========================
 
 Each run has a record beside this file under the run's name, and run

@@ -220,40 +220,47 @@ def check(design, out, mutant):
     folder = os.path.join(out, name)
     shutil.rmtree(folder, ignore_errors=True)
     rtl = os.path.join(folder, "rtl")
-    shutil.copytree(RTL_FOLDER, rtl)
+    shutil.copytree(design["source"], rtl)
     try:
         if mutant:
             apply(mutant, rtl)
         binary = build(design, folder, rtl)
-
-        # the runs that read MESH_FORMAT and the index limit go first, so that
-        # a killed mutant stops early
-        runs = sorted(design["runs"], key=lambda text: 0 if "signed" in text else 1 if "commands" in text else 2)
-        return judge(design, binary, runs, folder, mutant)
+        return judge(design, binary, design["runs"], folder, mutant)
     except Failure as error:
         return False, f"ERROR    {error}"
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Hand mutants of the mesh-format logic on the top's bench")
+# the runs that read MESH_FORMAT and the index limit go first, so that a
+# killed mutant stops early
+def order_runs(runs):
+    return sorted(runs, key=lambda text: 0 if "signed" in text else 1 if "commands" in text else 2)
+
+
+# Builds the unmutated copy and each chosen mutant on its own and runs them
+# on the runs that order_runs returns, in that order, and writes results.txt
+# under out. A mutant must fail a run, and the unmutated copy must pass every
+# run.
+def run_mutants(tool, description, mutants, default_out, order_runs):
+    parser = argparse.ArgumentParser(description=description)
     parser.add_argument("--design", default="designs/dwe_top.json")
-    parser.add_argument("--out", default="build/mutants/mesh_format")
+    parser.add_argument("--out", default=default_out)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("names", nargs="*", help="mutants to run, every one if none")
     arguments = parser.parse_args()
 
     try:
         design = read_design(arguments.design)
+        design["runs"] = order_runs(design["runs"])
     except Failure as error:
-        print(f"mesh_format: {error}")
-        print("mesh_format: FAIL")
+        print(f"{tool}: {error}")
+        print(f"{tool}: FAIL")
         return 1
-    unknown = [name for name in arguments.names if name not in {mutant.name for mutant in MUTANTS}]
+    unknown = [name for name in arguments.names if name not in {mutant.name for mutant in mutants}]
     if unknown:
-        print(f"mesh_format: unknown mutants {' '.join(unknown)}")
-        print("mesh_format: FAIL")
+        print(f"{tool}: unknown mutants {' '.join(unknown)}")
+        print(f"{tool}: FAIL")
         return 1
-    chosen = [mutant for mutant in MUTANTS if not arguments.names or mutant.name in arguments.names]
+    chosen = [mutant for mutant in mutants if not arguments.names or mutant.name in arguments.names]
     os.makedirs(arguments.out, exist_ok=True)
 
     # unmutated copy and mutants
@@ -270,13 +277,18 @@ def main():
             passed &= good
             killed += bool(mutant and good)
 
-    summary = f"mesh_format: {killed} of {len(chosen)} mutants killed"
-    verdict = f"mesh_format: {'PASS' if passed else 'FAIL'}"
+    summary = f"{tool}: {killed} of {len(chosen)} mutants killed"
+    verdict = f"{tool}: {'PASS' if passed else 'FAIL'}"
     with open(os.path.join(arguments.out, "results.txt"), "w") as stream:
         stream.write("\n".join(lines + [summary, verdict]) + "\n")
     print(summary)
     print(verdict)
     return 0 if passed else 1
+
+
+def main():
+    return run_mutants("mesh_format", "Hand mutants of the mesh-format logic on the top's bench", MUTANTS,
+                       "build/mutants/mesh_format", order_runs)
 
 
 if __name__ == "__main__":
